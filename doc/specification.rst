@@ -1,0 +1,145 @@
+Specification of rv40_recon
+===========================
+
+``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with about 32,000 standard cells and 14 single-port SRAMs. The ports, stream formats and registers are in the interface document (:doc:`interface`). This document covers what happens inside, the memory maps and the derived sizes and margins.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Macroblock pipeline
+-------------------
+
+A 720p30 stream is 3,600 MBs a picture, which leaves 1,231 core cycles for each MB. The block is designed for at most 800 cycles an MB in the worst case, a bidirectional MB with a vector for each 8x8 quadrant in both directions, every vector at a quarter-pel position in x and y, and every block coded. Three stages work on three MBs at once:
+
+============  ==========================================================================  ====================================================
+stage         work on MB n                                                                units
+============  ==========================================================================  ====================================================
+syntax        receive MB n+1, build its record, write its coefficients to a bank          ``syntax_input``
+reconstruct   dequantize and transform MB n, predict it, add, clip, write an MB buffer    ``inverse_transform``, ``interpolator``, ``intra_predictor``, ``reconstruct``
+deblock       filter MB n-1 in the other MB buffer, send its tile                         ``deblocking_filter``, ``pixel_output``
+============  ==========================================================================  ====================================================
+
+The reference input fills the reference store with the windows of later MBs while the interpolator reads the current MB's windows. The sequencer (``mb_sequencer``) runs the three stages in lockstep steps. A step starts when every active stage of the previous step is done, so the step length is that of the slowest stage. Each stage is designed to finish the worst-case MB in at most 760 cycles, which leaves 40 cycles for the step overhead and the per-row flush passes.
+
+Each MB's record (type, QP, coded-block bits, modes and vectors) is built by the syntax stage and moves with its MB: the sequencer copies it into the reconstruction record and then into the deblocking record at step boundaries, so three records are live and none is overwritten while its stage holds it. The deblocking filter keeps the record of its left neighbor, and the line buffers keep the records of the MB row above.
+
+Steps and passes
+~~~~~~~~~~~~~~~~
+
+The deblocking stage works in passes over a grid of ``(W+1) x (H+1)`` positions in raster order, one pass a step. Pass ``(x, y)`` with ``x < W`` and ``y < H`` is a normal pass on MB ``(x, y)``. Pass ``(W, y)`` is a right flush, passes ``(x, H)`` are the bottom flush, and ``(W, H)`` is the corner. Each pass sends tile ``(x, y)`` of the pixel stream. In a step whose pass is a flush, the syntax and reconstruction stages are idle. In the first two steps of a picture the deblocking stage is idle, and the syntax stage is idle once every MB has been received.
+
+=======================  ==================================================================
+signal                   meaning
+=======================  ==================================================================
+``picture_start``        one-cycle pulse before the first step of a picture
+``picture_active``       high from ``picture_start`` until the picture's last beat has left
+``step_start``           one-cycle pulse that starts a step; descriptors below hold until the next
+``syn_active``           the syntax stage receives an MB in this step
+``syn_bank``             coefficient bank that the syntax stage writes
+``rec_active``           the reconstruction stage works on ``rec_record``'s MB
+``rec_coef_bank``        coefficient bank of that MB (the other bank from ``syn_bank``)
+``rec_mb_buffer``        MB buffer that the reconstruction stage writes
+``dbk_active``           the deblocking stage runs a pass
+``dbk_kind``             0 normal, 1 right flush, 2 bottom flush, 3 corner
+``dbk_x``, ``dbk_y``     pass position
+``dbk_mb_buffer``        MB buffer of the normal pass's MB (the other buffer from ``rec_mb_buffer``)
+``syn_done``             level, held until the next ``step_start``: the MB is received and ``syn_record`` is valid
+``rec_done``             level: every block of the MB is in the MB buffer and its bottom row in the above-row buffers
+``dbk_done``             level: every beat of the pass's tile has been taken by the pixel output
+=======================  ==================================================================
+
+A stage that is not active in a step raises its done signal in the step's first cycles. The sequencer fills ``mb_x`` and ``mb_y`` of each record.
+
+Reconstruction stage
+~~~~~~~~~~~~~~~~~~~~
+
+Within the reconstruction stage the units pass 4x4 blocks with valid and ready handshakes. A block's pixel ``(r, c)`` is at index ``4r+c`` of its bus.
+
+- ``inverse_transform`` delivers exactly 24 residual blocks an MB, blocks 0 to 23 in order, each pixel a signed 9-bit value. A block with no coefficients, and every block of a skip MB, is all zero. The residual is clamped to -256 to 255, which changes no result, since the prediction lies in 0 to 255 and the sum is clipped to that range.
+- ``interpolator`` writes the whole MB's prediction into the MB buffer (through ``reconstruct``) and then raises ``interp_done``. For intra MBs it raises ``interp_done`` at once.
+- ``reconstruct`` reads the above-row context at the start of the MB and hands it with the left context to ``intra_predictor``. For an intra MB it passes each residual block to the intra predictor and writes the reconstructed block that comes back. For an inter MB it waits for ``interp_done``, then reads each block's prediction, adds the residual, clips and writes it back. Last it writes the MB's unfiltered bottom rows to the above-row buffers and keeps its right columns as the next MB's left context.
+- ``intra_predictor`` predicts one 4x4 block a cycle, adds the residual and clips. The reconstructed pixels of one block reach the next block's prediction within 3 cycles.
+
+Neighbor availability: the left context exists for ``x > 0``, the above context for ``y > 0``, the above-left for both, and the above-right MB for ``y > 0`` and ``x < W-1``. Rules for unavailable neighbors are in the intra prediction section.
+
+Memories
+--------
+
+All memories are single-port IHP macros behind the wrappers ``sram_256x64``, ``sram_256x32`` and ``sram_64x64``. The wrappers tie the BIST pins inactive and A_DLY to 1, and tie the bit mask high except in ``sram_64x64``. A read's data appears after the clock edge that samples the address, about 5.2 ns later at the slow corner, and is captured in a register with no logic ahead of it. So a read issued by a unit's registers in cycle t is usable from cycle t+2 on. The address, data and enables of every macro come from registers, through at most a two-way select by a bank or buffer number that is static during a step.
+
+==================================  ========================================  ===========================================================
+instances                           macro                                     content
+==================================  ========================================  ===========================================================
+``u_coef_bank0``, ``u_coef_bank1``  RM_IHPSG13_1P_256x32_c2_bm_bist           coefficients of one MB each, alternating between syntax and transform
+``u_ref_bank0``, ``u_ref_bank1``    RM_IHPSG13_1P_256x64_c2_bm_bist           the 512-word reference store
+``u_above_luma``                    RM_IHPSG13_1P_256x64_c2_bm_bist           unfiltered bottom luma row of the MB row above
+``u_above_chroma``                  RM_IHPSG13_1P_256x64_c2_bm_bist           unfiltered bottom Cb and Cr rows of the MB row above
+``u_mb_buffer0``, ``u_mb_buffer1``  RM_IHPSG13_1P_64x64_c2_bm_bist            one MB each, alternating between reconstruction and deblocking
+``u_line_bank0`` to ``u_line_bank5``  RM_IHPSG13_1P_256x64_c2_bm_bist         bottom rows and records of the MB row above, for the filter
+==================================  ========================================  ===========================================================
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+Block ``b`` (0 to 24) occupies words ``8b`` to ``8b+7``, so an MB uses 200 words. Word ``8b+k`` holds coefficients ``2k`` in bits 15:0 and ``2k+1`` in bits 31:16, in raster order within the block. Words of uncoded blocks are not written, and the transform does not read them.
+
+Reference store
+~~~~~~~~~~~~~~~
+
+The two reference banks form one 512-word circular store. Word ``p`` (0 to 511) is in bank ``p[8]`` at address ``p[7:0]``. The reference input writes beats in stream order at its write pointer, and the interpolator reads each MB's windows in the order in which they arrive, starting where the previous MB's windows ended. Pointers count words modulo 1024, so that a full store and an empty one differ.
+
+- The reference input keeps the write pointer and a four-entry list of MB ends (the pointer after each MB's tlast beat).
+- The interpolator reads a word only once the write pointer has passed it, and after each window moves its release pointer past it.
+- The reference input stops (``ref_tready`` low) while the write pointer is 512 words ahead of the release pointer, while the MB-end list is full, and for a beat whose bank the interpolator reads in the same cycle.
+- The interpolator knows each MB's window count from its type (0, 144 or 288 words). If the MB's end in the list differs from that count, it raises ``ref_error`` and moves its read pointer to the listed end, so one faulty MB does not shift the windows of the next.
+
+The worst-case MB needs 288 words, so the next MB's first windows can arrive while the current MB is read, and the rest follow as words are released.
+
+Above-row buffers
+~~~~~~~~~~~~~~~~~
+
+``u_above_luma`` word ``2x+k`` holds pixels ``8k`` to ``8k+7`` of luma row 15 of MB ``x`` of the row above (160 words). ``u_above_chroma`` word ``x`` holds Cb row 7 and word ``80+x`` holds Cr row 7 of MB ``x`` (160 words). Both hold pixels before deblocking. The reconstruction stage reads MB ``x``'s above row and the first four pixels of MB ``x+1``'s above row at the start of MB ``x``, and writes MB ``x``'s own bottom rows at its end. The above-left pixels of MB ``x+1`` are the last pixels of MB ``x``'s above row, which the stage keeps in registers before it overwrites them.
+
+MB buffers
+~~~~~~~~~~
+
+==========  ===========================================
+words       content
+==========  ===========================================
+0 to 31     luma row ``r`` in words ``2r`` (pixels 0 to 7) and ``2r+1`` (pixels 8 to 15)
+32 to 39    Cb row ``r`` in word ``32+r``
+40 to 47    Cr row ``r`` in word ``40+r``
+48 to 63    unused
+==========  ===========================================
+
+A 4x4 block row is half a word, written with a byte mask. An 8x8 luma quadrant row is one whole word.
+
+Line buffers
+~~~~~~~~~~~~
+
+At 80 MBs a row the line buffers hold four luma rows of 160 words, four Cb and four Cr rows of 80 words and 80 words of MB records, which is 1,360 of their 1,536 words. The map lets the filter read the four luma rows of one position in one cycle.
+
+=====================  =====================================================================
+bank                   content
+=====================  =====================================================================
+``u_line_bank0`` to 3  bank ``k``: words 0 to 159 luma row ``12+k`` (MB ``x`` at ``2x``, ``2x+1``), words 160 to 239 Cb row ``4+k`` (MB ``x`` at ``160+x``)
+``u_line_bank4``       words 0 to 79 Cr row 4, 80 to 159 Cr row 5, 160 to 199 records of MBs 0 to 39
+``u_line_bank5``       words 0 to 79 Cr row 6, 80 to 159 Cr row 7, 160 to 199 records of MBs 40 to 79
+=====================  =====================================================================
+
+The rows are stored as they stand when their own MB's pass ends, before the deferred edges (see the deblocking section).
+
+Units
+-----
+
+.. toctree::
+   :maxdepth: 1
+
+   units/syntax_input
+   units/inverse_transform
+   units/interpolator
+   units/intra_predictor
+   units/reconstruct
+   units/deblocking_filter
+   units/sequencer_and_registers
