@@ -130,6 +130,76 @@ bank                   content
 
 The rows are stored as they stand when their own MB's pass ends, before the deferred edges (see the deblocking section).
 
+Clocks and resets
+-----------------
+
+=========  ============  ==========  ========================================  ==============
+clock      port          SDC name    functional period                         shift period
+=========  ============  ==========  ========================================  ==============
+core       ``clk``       core_clk    7.5 ns (133 MHz)                          40 ns
+APB        ``apb_pclk``  apb_clk     20 ns (50 MHz), asynchronous to the core  40 ns
+=========  ============  ==========  ========================================  ==============
+
+Every clock has 200 ps of setup and 50 ps of hold uncertainty in every mode, and the timing runs with 5% OCV derates, early and late, on cells and nets, at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners for hold.
+
+``rst_n`` and ``apb_presetn`` are asserted asynchronously and released by the wrapper ``reset_synchronizer`` (two flip-flops) in their own domains. With ``test_mode`` at 1 the wrapper passes the port straight through, so that the tester controls every flip-flop's reset. What each reset does alone and its minimum length are stated in the interface document. The minimum length of 8 periods of the slower clock covers the reset synchronizer of the other domain (2 cycles), the peer-reset synchronizer (2 cycles) and the abort of a handshake in flight (2 more), with margin.
+
+Clock-domain crossings
+----------------------
+
+All crossings go through the wrapper ``synchronizer`` (two flip-flops). Multi-bit values never cross on their own: they are held stable by the sender while a request is high, and the receiver samples them only after the synchronized request.
+
+==================  ==========  =====================================================================
+crossing            direction   scheme
+==================  ==========  =====================================================================
+configuration       APB to core four-phase request and acknowledge; width and height held while the request is high
+status              core to APB four-phase request and acknowledge; done flags, MB count and error MB held while the request is high
+core reset          core to APB synchronized level, aborts the APB side of both handshakes
+APB reset           APB to core synchronized level, aborts the core side of both handshakes
+==================  ==========  =====================================================================
+
+The configuration is written only while the core is idle, and START is refused while BUSY is 1, so the held values cannot change under a handshake. A value that the receiver captured while the sender's side was in reset is discarded. The core checks the picture size (1 to 80 by 1 to 45 MBs) before it starts, so a mixed value can at worst raise SIZE_ERROR. The timing constraints bound each crossing's data and request paths with a maximum delay of one period of the receiving clock, with no hold check.
+
+Test
+----
+
+The design has full scan with 16 chains. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. No chain starts or ends on a synchronizer's first stage. The scan ports stand in the RTL with their outputs tied low, and the flow swaps the flip-flops for scan flip-flops after the floorplan and stitches them by location after the first global placement. Every clock gate is the wrapper ``clock_gate`` around ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable, so that every flip-flop is clocked during shift.
+
+In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz from the tester. The functional mode holds both at 0.
+
+Sizes and margins
+-----------------
+
+SRAM read and write paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's slow-corner Liberty gives the macros' clock-to-data delay as up to 5.46 ns at the largest load and slew of its tables, and about 5.2 ns at the loads that a register beside the pins presents. With 200 ps of uncertainty and about 0.1 ns of register setup, a read leaves under 2 ns of the 7.5 ns period, which is less than the wire and cell delay of any useful logic, so read data goes straight into a register beside the macro. The SRAM clock pins are hung on earlier taps of the tree than the registers, which adds that lead to the read path and must stay within the 0.6 ns skew limit.
+
+The same Liberty asks for a hold time of up to 1.38 ns on the address and 1.22 ns on the data and mask inputs. A clock lead of the SRAMs of at most 0.6 ns cannot cover that, so hold repair puts delay cells on those inputs. They sit in the channels beside the pin edges, which is one reason for the channel height below.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the block's registers, because the chip balances the neighbors' trees to this block's insertion delay. Every stream and APB input enters a register at the port, and every output leaves from one.
+
+===========  ==========  ===============  ==================  ===============================
+interface    budget      outside (base)   inside (base)       inside, ECO revision
+===========  ==========  ===============  ==================  ===============================
+syntax       40%         3.00 ns          4.50 ns             unchanged
+reference    45%         3.375 ns         4.125 ns            3.375 ns (55% outside)
+pixels       40%         3.00 ns          4.50 ns             3.75 ns (50% outside)
+APB, irq     50% of 20   10.0 ns          10.0 ns             unchanged
+===========  ==========  ===============  ==================  ===============================
+
+The inside figure, less 200 ps of uncertainty and the port register's setup or clock-to-output delay, is the budget for the port buffer and the wire between the pin and its register.
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The macros cover 1.132 mm2: ten 256x64 macros of 784.48 by 118.78 um, two 256x32 of 416.64 by 118.78 um and two 64x64 of 784.48 by 64.36 um. With about 0.85 mm2 of standard cells after the clock tree and repair, 53% utilization gives a core of about 3.74 mm2, which at 3:2 is about 2.37 by 1.58 mm. The outline is fixed at RTL freeze from the first full pass's routed cell area.
+
+A channel between two facing 256x64 strips holds the registers of both pin edges (about 280 with their scan muxes), the hold delay cells of both (about 150) and their clock buffers, about 21,000 to 24,000 um2. At a 10 um halo on the pin edges a 100 um channel gives about 62,000 um2 of rows over the 784 um strip length, which leaves room at the density of the rest of the core. Because Metal5 is horizontal and TopMetal1 carries the grid, no signal crosses a strip from north to south, so every strip has a vertical channel of at least 50 um at each end that is not flush with the core edge.
+
 Units
 -----
 

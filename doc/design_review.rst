@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 1280 pixels a chroma row is 80 words. Four rows of one plane need 320 words against a 256-word buffer, so MB columns 64 to 79 overwrite columns 0 to 15 before the next row reads them. The above-row chroma buffer was sized at 80 words where Cb and Cr need 160.
+     - high
+     - The six line buffers form one 1,536-word store with the map of the specification (1,360 words used), and the above-row chroma buffer holds Cb in words 0 to 79 and Cr in 80 to 159.
+     - Bench run ``wide`` (80x2 MBs, every pixel compared with the model, MB columns 64 to 79 included).
+   * - R2
+     - A two-entry header store serves three stages, so MB n+1's header overwrites MB n-1's while MB n-1 is deblocked, and an intra MB followed two MBs later by a skip MB is filtered with the wrong strength, QP and coded bits.
+     - high
+     - Three records live at once, one a stage, copied at step boundaries. The filter keeps the left MB's record and the line buffers the above row's.
+     - Bench runs with a random MB-type mix and a new QP every MB (``inter``, ``bidir``), and the assertions in ``mb_sequencer`` that a stage's record loads only at a step boundary.
+   * - R3
+     - RV40 filters an MB's bottom boundary in that MB's own pass, with the vertical edges of its bottom block row and its own QP. Filtering it in the lower MB's pass on rows stored after the upper MB's edges gives other pixels for stacked inter MBs with different QPs.
+     - high
+     - The filter follows RV40's edge order: the bottom block row's edges are deferred to the pass of the MB below, its rows go to the line buffers as they stand at the deferral, and its QP, strengths and masks go into its record. The last MB row is flushed, and the flush counts in the cycle figures.
+     - The model's order check (stacked MBs with differing QPs in every intra and inter pairing), bench runs ``intra``, ``inter`` and ``bidir`` compared bit for bit, and the workload's cycle figure, which includes the flush.
+   * - R4
+     - Metal5 is horizontal and TopMetal1 carries the grid, so no signal crosses a strip from north to south. With 784 um strips in an 800 um column about 64 vertical tracks remain for more than 200 nets.
+     - medium
+     - Every strip has a vertical channel of at least 50 um at both ends that are not flush with the core edge, sized from a count of the crossing nets.
+     - The floorplan's crossing count in its run record, and global routing of the first full pass with no overflow at the strip ends.
+   * - R5
+     - A 40 um channel between facing 256x64 strips must hold about 280 registers, 150 hold cells, clock buffers and ties (21,000 to 24,000 um2 in 31,400 um2), and has no legal row at the stock 40 um halo.
+     - medium
+     - Channels between facing strips are about 100 um, with a halo of at most 10 um on pin edges.
+     - The placed design's density in each channel, and the floorplan check in CI (halos, keep-outs, orientation).
+   * - R6
+     - Moving the reference input registers toward the ECO's east-third pins lengthens their frozen leaf clock nets by 400 to 600 um, which moves those sinks by 0.1 to 0.2 ns and can break the 100 ps match with the base.
+     - medium
+     - The ECO moves pins and adds data buffers only. The port registers stay where the base placed them, in the middle of the north band, and the base run reports the port paths against the ECO budgets and pin positions.
+     - The base run's report of port paths against the ECO budgets, and the ECO's clock-tree comparison against the base.
+   * - R7
+     - An APB reset in the cycle in which the core captures the configuration hands it a mixed value (a width of 0, so a row never ends). A core reset during a status capture mixes the MB count.
+     - medium
+     - The configuration is written only while the core is idle. A reset on either side aborts a handshake in flight on both sides, and a value captured while the other side was in reset is discarded. The core checks the size (1 to 80 by 1 to 45 MBs) and raises SIZE_ERROR instead of starting.
+     - Bench reset runs: each reset alone and both together, asserted in each cycle of both handshakes at the minimum length, with an access in the first cycle after each reset, and from random start states in the four-state simulator; run ``size_error``.
+   * - R8
+     - Cells added after synthesis (ties, SRAM hold cells, clock buffers) come to about 4,700, so the routed count runs about 15% above the synthesized one. One tie cell for each tied macro pin alone is up to 2,700 cells.
+     - medium
+     - The size is counted as sign-off counts it, from the synthesized logic cells without buffers and ties, with the routed count beside it. Tied macro pins share tie cells up to the kit's fanout of 8.
+     - The first synthesis's run record, with the count by unit, and the routed count of the first full pass.
+   * - R9
+     - Scan outputs are tied low in the RTL but driven by the last flip-flop of a chain after stitching, so equivalence fails on them, and in the functional mode they are unconstrained endpoints.
+     - medium
+     - The scan ports are listed as inserted ports, the equivalence reference leaves the scan outputs out, and the constraints give the scan ports delays in both modes.
+     - Equivalence of the stitched netlist with the RTL in CI, and the early constraint check in both modes.
+   * - R10
+     - The plan listed a chroma DC transform, which RV40 does not have. It would change every coded chroma block.
+     - low
+     - The inverse transform has the luma DC transform only.
+     - Model cases of coded chroma blocks with large DC levels, compared bit for bit (unit bench of the transform and bench run ``intra``).
+   * - R11
+     - Choosing the interpolator width to bring the cell count nearest 32,000 could pick a wider interpolator than throughput needs, which would read as logic added for size.
+     - low
+     - None. The requirements name the width as the sizing parameter, with 4 to 8 accepted, and each width is a working design whose throughput target moves with it.
+     - The first synthesis's run record: the count at the chosen width and the cycle figure at that width.
+   * - S1
+     - Deferring an MB's bottom block row reverses RV40's edge order at MB corners. In an intra picture with A and B on top, C below A and D below B, RV40 filters B's A|B edge on rows 12 to 15 before C's strong top edge reads A's right columns, and the deferral puts C's top edge first. The filters are nonlinear, so pixels on both sides of the A/C edge differ.
+     - high
+     - The strong top-edge segment of an MB's last block column (luma and chroma) is held back until the next pass has run the above-right MB's deferred edges, and is filtered before that pass's own left edge. The reference model filters in RV40's own order.
+     - The model's order check, which fails without the hold-back and passes with it, and bench run ``intra`` on pictures of 2x2 MBs and larger.

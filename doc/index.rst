@@ -1,0 +1,11 @@
+rv40_recon
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   verification
+   design_review

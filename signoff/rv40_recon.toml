@@ -1,0 +1,42 @@
+# RV40 reconstruction block, base revision
+
+include = "signoff/rv40_recon.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/rv40_recon.v"
+def = "build/flow/final/rv40_recon.def"
+gds = "build/flow/final/rv40_recon.gds"
+
+# Functional mode, the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# Scan shift, both clocks at 25 MHz from the tester
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan chains are stitched in layout; the RTL ties the outputs low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped and stitched after placement"
+
+# Scan ports, 40% of the shift period on each side in both modes
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0, 40]
+output_pct = [0, 40]
