@@ -128,7 +128,7 @@ bank                   content
 ``u_line_bank5``       words 0 to 79 Cr row 6, 80 to 159 Cr row 7, 160 to 199 records of MBs 40 to 79
 =====================  =====================================================================
 
-The rows are stored as they stand when their own MB's pass ends, before the deferred edges (see the deblocking section).
+The rows are stored as they stand when their own MB's pass ends, before the deferred edges (see the deblocking section). Record words (banks 4 and 5, words 160 to 199) have the format given in the deblocking section.
 
 Clocks and resets
 -----------------
