@@ -104,9 +104,9 @@ Cb          5       1                       columns 0 to 4 (5 to 7 are sent as 0
 Cr          5       1                       columns 0 to 4
 ==========  ======  ======================  ==============================================
 
-A quadrant is thus 36 beats, a one-direction MB 144 beats and a bidirectional MB 288 beats. Each window row starts on a beat. Luma window pixel ``(r, c)`` is the reference picture's luma at row ``16y + 8qy + (mv.y >> 2) - 2 + r`` and column ``16x + 8qx + (mv.x >> 2) - 2 + c``, with ``>>`` an arithmetic shift. Chroma window pixel ``(r, c)`` is at row ``8y + 4qy + cy_int + r`` and column ``8x + 4qx + cx_int + c``, where the chroma vector is derived from the luma vector as the interpolator section of the specification states. Coordinates outside the reference picture are clamped to its edge.
+A quadrant is thus 36 beats, a one-direction MB 144 beats and a bidirectional MB 288 beats. Each window row starts on a beat. Luma window pixel ``(r, c)`` is the reference picture's luma at row ``16y + 8qy + (mv.y >> 2) - 2 + r`` and column ``16x + 8qx + (mv.x >> 2) - 2 + c``, with ``>>`` an arithmetic shift. Chroma window pixel ``(r, c)`` is at row ``8y + 4qy + cy_int + r`` and column ``8x + 4qx + cx_int + c``, with ``cx_int = (mv.x + s) >> 3``, where ``s`` is 1 for a negative ``mv.x`` and 0 otherwise, and ``cy_int`` alike. This is the integer part of the chroma vector, which is half the luma vector rounded toward zero. Coordinates outside the reference picture are clamped to its edge.
 
-The block writes these beats into a 512-word reference store and accepts the next MB's windows while it reads the current ones. ``ref_tready`` falls when the store is full, and while a write would meet a read of the same bank. A tlast that falls elsewhere than on an MB's last expected beat raises ``REFERENCE_ERROR``. Between pictures ``ref_tready`` stays low.
+The block writes these beats into a 512-word reference store and accepts the next MB's windows while it reads the current ones. A write waits while the store is full, while four MB ends are already listed, and in a cycle in which the interpolator reads the same bank. ``ref_tready`` falls once the skid buffer behind the port register has filled, one or two cycles after writes start to wait. A tlast that falls elsewhere than on an MB's last expected beat raises ``REFERENCE_ERROR``. Between pictures ``ref_tready`` stays low.
 
 Pixel stream
 ------------
