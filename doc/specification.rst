@@ -212,4 +212,6 @@ Units
    units/intra_predictor
    units/reconstruct
    units/deblocking_filter
+   units/deblocking_structure
+   units/pixel_output
    units/sequencer_and_registers
