@@ -1,0 +1,203 @@
+Verification
+============
+
+The block is verified against a bit-exact Python reference model by a self-checking testbench of the top level, ``rv40_recon_tb``. The model decodes each test picture from its MB records, coefficient blocks and reference pictures, and writes the three input streams and the expected pixel stream into ``tests/cases/``. The testbench streams those beats into the block with random gaps, takes the pixel stream with random back-pressure, compares every pixel beat with the model's, and checks the registers and the interrupt after each picture. Its last line is ``BENCH PASS`` or ``BENCH FAIL`` with the reason.
+
+Reference model
+---------------
+
+The model is the package ``model``, in plain Python 3 with integer arithmetic only. Each unit model follows its unit's section of the specification, and ``model.picture.decode_picture(W, H, mbs, refs)`` joins them into a picture:
+
+#. It builds the syntax beats of every MB, or takes an edited beat list for a malformed case.
+#. It reads the beats back as the block does, with the outcomes of the malformed-syntax table of the interface document, and so gets each MB's record as the later stages see it.
+#. It builds the reference windows of every inter MB from the reference pictures, in stream order.
+#. It reconstructs each MB, intra MBs through the intra model and inter MBs as the clipped sum of prediction and residual.
+#. It deblocks the picture in RV40's own edge order and cuts it into output tiles.
+
+``model.stimulus`` draws random but legal MBs from a seed. Its knobs choose the MB-type mix (intra only, P only, B mix), the worst case (bidirectional, four quarter-pel vectors in each direction, every block coded), a new QP in every MB, and large levels (up to 2,047). Reference pictures are smooth random images with some hard-edged patches, so that the six-tap filter overshoots and clips.
+
+Test cases
+----------
+
+You regenerate every case from the project's root::
+
+    python3 -m model.gen_cases
+
+Each case is seeded by its own name, so the files do not change unless the model or the generator does. Name cases on the command line to write only those. Every file opens with a comment that gives its case, its seed and this command. A case folder holds four files, each read with ``$readmemh``:
+
+============  ==================================================================================
+file          content
+============  ==================================================================================
+meta.hex      width and height in MBs, beat counts of the three streams, the expected INTERRUPT_STATUS, MB_COUNT and SYNTAX_ERROR_MB, and whether pixel data is compared
+syn.hex       syntax beats, one a line, ``{tlast, tdata}``
+ref.hex       reference beats, ``{tlast, tdata}``
+pix.hex       expected pixel beats, ``{tuser, tlast, tdata}``
+============  ==================================================================================
+
+================  ======  ====================================================================================
+case              MBs     content
+================  ======  ====================================================================================
+intra4            4x3     intra 4x4 MBs, every MB with all nine modes, chroma modes in turn
+intra16           4x4     intra 16x16 MBs, each pair of luma and chroma mode, coded (0, 0) levels that the DC block replaces
+intra_mix         5x3     both intra types, a new QP every MB, large levels
+p_picture         6x3     intra, forward and skip MBs, a new QP every MB, skip MBs with a stale cbp field
+b_picture         6x3     every MB type, a new QP every MB, large levels
+stacked           10x2    ten type pairs stacked in one column (intra and inter in every pairing), QPs of each pair far apart
+wide              80x2    B mix at the largest width
+stall             4x3     B mix, sparse coefficients, for the back-pressure run
+small             2x2     intra 4x4, forward, bidirectional and intra 16x16
+tiny              1x1     one forward MB
+pair              2x1     a bidirectional and an intra 4x4 MB
+malformed         5x3     B mix with six syntax faults (below)
+workload          6x4     the worst case in every MB
+reference_fault   3x2     forward, intra, bidirectional, backward, skip and forward MBs with two reference faults (below)
+================  ======  ====================================================================================
+
+The malformed case is built by editing the beat list of a legal picture. MB 2 (inter) gets mb_type 6 and MB 8 gets mb_type 7, MB 4 (intra 4x4) gets 4x4 modes 9, 12 and 15, MB 6 ends with a tlast in the middle of its third block, MB 13 ends on its first coefficient beat, and MB 9 loses its tlast and is followed by three extra beats, the last with tlast. SYNTAX_ERROR_MB must read 2.
+
+The reference_fault case edits the reference beats instead. MB 2 (bidirectional) sends only 101 of its 288 words, with tlast on the last, and MB 3 (backward) loses its tlast and sends seven extra words, the last with tlast. REFERENCE_ERROR and PICTURE_DONE must be raised and every later picture must decode normally. The interface document does not define the pixels of a faulty MB, so the bench checks the number of pixel beats and their tlast and tuser but not their data in this case.
+
+Testbench
+---------
+
+The bench instantiates the block once, as ``dut``, and reads nothing inside it. The core clock has the period of ``+period_ns`` (7.5 ns by default) and the APB clock 20 ns, started 3.1 ns later, so the two are asynchronous and their edges never meet. Every run starts with both resets asserted together for the minimum length of 160 ns.
+
+The two stream sources present each beat after a random gap and hold it until it is taken. Gaps and the back-pressure of the pixel sink come in runs of random length. After a picture's last syntax beat, and between pictures on the reference stream, the sources present a stray beat whose acceptance fails the run. The APB master drives each access 1 ns after an APB edge and samples ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` 1 ns before the edge that ends the access phase.
+
+These rules are checked in every run:
+
+- Every pixel beat matches the model's, tdata, tlast and tuser, and no beat comes beyond the picture's last.
+- A pixel beat that waits for ``pix_tready`` stays valid and unchanged.
+- No syntax or reference beat is accepted while no picture is started (between pictures, after SIZE_ERROR, after a core reset), and no syntax beat after the picture's last.
+- While ``rst_n`` is low, ``syn_tready``, ``ref_tready`` and ``pix_tvalid`` are 0. While ``apb_presetn`` is low, ``apb_pready`` and ``irq`` are 0.
+- ``apb_pready`` is high in every access phase, and ``apb_prdata`` and ``apb_pslverr`` are known.
+- After each picture, INTERRUPT_STATUS, MB_COUNT and SYNTAX_ERROR_MB read the model's values, BUSY is 0, and a write of one clears the status bits.
+- A watchdog fails the run when no stream beat moves for 40,000 core cycles while a picture is expected to run, and the whole run is bounded at 20 ms of simulated time.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and takes ``+seed=N`` (1 by default) for the gaps, back-pressure and reset times. ``+cases=DIR`` reads the cases from another folder.
+
+==============  ==================================  ==============================================================================
+run             cases                               checks
+==============  ==================================  ==============================================================================
+intra           intra4, intra16, intra_mix          nine 4x4 modes, four 16x16 and four chroma modes, unavailable neighbors at the picture edges, luma DC block, QP change every MB
+inter           p_picture, small                    forward and skip MBs, skip MBs without coefficients whatever their cbp, vectors out of the picture (edge clamping)
+bidir           b_picture, stacked                  backward and bidirectional MBs, the mixed-type record flow, stacked MBs of differing QP in every intra and inter pairing
+wide            wide                                80x2 MBs, every pixel of MB columns 64 to 79 included
+stall           stall, small                        long runs of gaps on both inputs and of back-pressure (up to 90% of the cycles), held pixel beats
+apb             small, tiny                         every register's reset value and fields, write of read-only registers, unmapped addresses, writes of PICTURE_SIZE and CONTROL while BUSY, W1C, interrupt masking, ``irq``
+malformed       malformed, reference_fault, small   every fault of the malformed-syntax table, SYNTAX_ERROR and SYNTAX_ERROR_MB, early and late reference tlast and REFERENCE_ERROR, a clean picture after them
+size_error      tiny                                sizes 0x1, 1x0, 81x1, 1x46, 0x0, 127x63, 80x46 and 81x45: SIZE_ERROR, BUSY falls, no port moves; then a 1x1 picture
+reset_core      p_picture, tiny, pair               ``rst_n`` alone (below)
+reset_apb       p_picture, tiny, pair               ``apb_presetn`` alone (below)
+reset_both      b_picture, tiny, pair               both resets together (below)
+workload        workload                            the sustained worst case and its cycle figure
+==============  ==================================  ==============================================================================
+
+Reset runs
+~~~~~~~~~~
+
+Every reset in these runs lasts exactly 160 ns, the minimum of the interface document. Each run has three parts:
+
+#. Mid-traffic, three times: a 6x3 picture is started and the reset is asserted at a random time after its second syntax beat and before three quarters of its pixel beats have left.
+#. START handshake: a 1x1 picture is started, and the reset is asserted 1 ns plus ``k`` core periods after the edge that ends the START write, for ``k`` from 0 to 29, which sweeps it over every core and APB cycle of the configuration handshake and into the first step.
+#. Status handshake: a 1x1 or 2x1 picture runs, and the reset is asserted 1 ns plus ``k`` core periods after its last pixel beat, for ``k`` from 0 to 29, which sweeps it over the status handshake.
+
+After a core reset alone the bench reads STATUS in the first APB cycle after the release, checks that CORE_IN_RESET read 1 during the reset, that BUSY and CORE_IN_RESET fall, that CORE_RESET is set and raises ``irq``, that the other registers kept their values, and that no port moves while the source offers the first syntax beat from the first cycle after the release. The picture is then started again from its first MB and must match the model. In the status sweep, PICTURE_DONE and MB_COUNT must arrive together or not at all: the two pictures alternate between 1 and 2 MBs, so a mixed count is seen.
+
+After an APB reset alone the bench reads ID in the first APB cycle after the release has taken effect (the setup phase in the cycle after the second APB edge), and checks that every register holds its reset value and ``irq`` is 0. A picture in progress must run to its end with every pixel correct, its status must not reach the registers, and a new START must then decode normally. In the START sweep the bench finds out from the streams whether the core took the picture before the reset, and feeds it to the end if so.
+
+After both resets the registers must hold their reset values, except that CORE_RESET may read either value, because the two domains leave reset through their own synchronizers. Each iteration ends with a full picture, which shows that no handshake was left half done.
+
+A random start state is covered in the four-state simulator (below) and by the random initial values of the two-state simulators.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+The workload run streams the 6x4 worst-case picture with no gaps and no back-pressure and stamps the core cycle of the last beat of every tile. It prints::
+
+    FIGURE mb_cycles N
+
+where ``N`` is the core cycles from the last beat of tile ``(W, 0)`` (the right flush of MB row 0) to the last beat of tile ``(W, H-1)`` (the right flush of the last MB row), divided by the ``(H-1) x W`` MB tiles in between, rounded to the nearest integer. Row 0 fills the pipeline, and every counted row holds its ``W`` MB steps and its one right-flush step, so the flush time is included but flush tiles are not counted as MBs. The bottom flush row, which comes once a picture, is left out. The goal is 800 cycles at 6 luma pixels per cycle, and the run prints the figure whatever its value.
+
+Results
+-------
+
+Every run passes on the RTL in both simulators, with seed 1, in about 10 seconds for all twelve in Verilator. The times are wall-clock seconds of the run alone on one CPU thread, and the Verilator build takes about 75 seconds on 4 threads.
+
+==============  =========  ========  ========================================================
+run             Verilator  Poppy     notes
+==============  =========  ========  ========================================================
+intra           0.3        1.0
+inter           0.1        0.7
+bidir           0.4        0.8
+wide            1.4        2.2
+stall           0.2        0.6
+apb             0.1        0.4
+malformed       0.2        0.7
+size_error      0.1        0.3
+reset_core      1.7        4.7       status sweep: abandoned in 12 steps, taken in 18
+reset_apb       3.0        6.7       START sweep: the core took the picture from step 6
+reset_both      1.7        5.7
+workload        0.2        0.7       ``FIGURE mb_cycles 637``
+==============  =========  ========  ========================================================
+
+The reset runs also pass from random register values (``+verilator+rand+reset+2`` with seeds 2 to 5, and Poppy's ``--two-state=random:N --two-state-module rv40_recon``). Each check of the bench was seen to fail once: a flipped expected pixel in an 80x2 picture (in MB column 70) and a wrong SYNTAX_ERROR_MB in the case files, a design that accepts writes of PICTURE_SIZE while BUSY (run ``apb``), one whose ``pix_tuser`` follows tlast (every run), and one that predicts 4x4 modes 9 to 15 as vertical instead of DC (run ``malformed``). ``xcheck_tb`` passes on the RTL and fails when the pixel output's beat count loses its reset.
+
+The bench does not check that a write of one to an INTERRUPT_STATUS bit in the cycle in which the core sets it leaves the bit set, because that cycle cannot be seen from the ports.
+
+Design-review cases
+-------------------
+
+==========  ===================================================================================
+finding     covered by
+==========  ===================================================================================
+R1          run ``wide``: 80x2 MBs, every output pixel compared, MB columns 64 to 79 included
+R2          runs ``inter``, ``bidir`` and ``malformed``: random type mix with a new QP every MB
+R3, S1      run ``bidir`` (case stacked) and run ``intra`` on pictures of 2x2 MBs and larger, compared bit for bit; run ``workload``, whose figure includes the flush
+R7          runs ``reset_core``, ``reset_apb`` and ``reset_both`` (both handshakes swept, minimum length, access in the first cycle after each reset) and run ``size_error``
+R10         runs ``intra`` and ``bidir``: coded chroma blocks with large DC levels
+==========  ===================================================================================
+
+Running the testbench
+---------------------
+
+The bench needs the IHP SRAM models (with ``FUNCTIONAL`` defined) and the kit's model of the clock-gate cell ``sg13g2_slgcp_1``. Write a file list in the build folder, from the project's root::
+
+    mkdir -p build/bench
+    S=/opt/pdk/ihp-sg13g2/libs.ref
+    { echo +define+FUNCTIONAL
+      ls $S/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+         $S/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+         $S/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+         $S/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+         $S/sg13g2_stdcell/verilog/sg13g2_udp.v $S/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+      ls rtl/rv40_pkg.sv; ls rtl/*.sv | grep -v rv40_pkg
+      echo tb/rv40_recon_tb.sv; } > build/bench/bench.f
+
+Build it in Verilator and run one test::
+
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+        --top-module rv40_recon_tb -f build/bench/bench.f -Mdir build/bench/obj
+    build/bench/obj/Vrv40_recon_tb +test=intra +period_ns=7.5
+
+Run every test in turn::
+
+    for test in intra inter bidir wide stall apb malformed size_error \
+                reset_core reset_apb reset_both workload; do
+      build/bench/obj/Vrv40_recon_tb +test=$test | tail -2
+    done
+
+Add ``+verilator+rand+reset+2 +verilator+seed+N`` to start from random register values. In the four-state simulator the same bench runs as::
+
+    poppy sim -f build/bench/bench.f --top rv40_recon_tb --seed 1 +test=intra
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``xcheck_tb`` holds both resets for 160 ns with every input at a known value, then samples every control output (each tvalid, tready, tlast and tuser, ``apb_pready``, ``apb_pslverr`` and ``irq``) after each core edge for 2 us, and fails with ``$error`` on an unknown value. Its last line is ``XCHECK PASS`` or ``XCHECK FAIL``::
+
+    sed 's|tb/rv40_recon_tb.sv|tb/xcheck_tb.sv|' build/bench/bench.f > build/bench/xcheck.f
+    poppy sim -f build/bench/xcheck.f --top xcheck_tb --seed 1

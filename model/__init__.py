@@ -1,0 +1,1 @@
+# RV40 reconstruction reference model
