@@ -67,7 +67,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=intra"
+      "+test=intra",
+      "+test=inter",
+      "+test=bidir",
+      "+test=wide",
+      "+test=stall",
+      "+test=apb",
+      "+test=malformed",
+      "+test=size_error",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
@@ -81,7 +92,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/rv40_recon_func.sdc"
     ]
   },
   "goal": {

@@ -11,12 +11,12 @@ gds = "build/flow/final/rv40_recon.gds"
 # Functional mode, the main one
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/rv40_recon_func.sdc"]
 
 # Scan shift, both clocks at 25 MHz from the tester
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/rv40_recon_shift.sdc"]
 
 # Kit SRAMs
 [[macro]]
