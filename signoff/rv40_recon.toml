@@ -35,8 +35,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched after placement"
 
-# Scan ports, 40% of the shift period on each side in both modes
+# Scan ports in the functional mode, where scan_en holds them idle: half the core period
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Every port in scan shift, 40% of the 40 ns tester period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]

@@ -1,0 +1,158 @@
+# rv40_recon build
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DESIGN := rv40_recon
+BUILD := $(PROJECT_DIR)/build/flow
+STAMPS := $(BUILD)/stamps
+TIMES := $(BUILD)/stage_times.txt
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Sources and views
+RTL := rtl/rv40_pkg.sv $(filter-out rtl/rv40_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/rv40_recon_func.sdc
+SHIFT_SDC := constraints/rv40_recon_shift.sdc
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+
+# Stock flow in the build folder
+ORFS_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+ORFS_LOGS := $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
+ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs \
+  PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(BUILD) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
+
+# Stage inputs, by content
+SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+  flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
+PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+
+# Hash the content of a stage's inputs, and touch the stamp only when it changes
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@cd $(PROJECT_DIR) && sha256sum $(1) | sed 's|$(PROJECT_DIR)/||' > $@.new
+	@echo 'tools: $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(THREADS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Record how long a stage took
+timed = start=$$(date +%s); $(2) || exit 1; \
+  echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(TIMES)
+
+.PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan \
+  picture timing crossings clean-flow tool-versions FORCE
+all: place
+
+# Synthesis
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.hash: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS))
+# Synthesis reads a copy of the RTL, which the equivalence check takes as its reference
+SYNTH_RTL := $(addprefix $(BUILD)/synth/,$(RTL))
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	rm -rf $(BUILD)/synth/rtl && mkdir -p $(BUILD)/synth/rtl && cp $(RTL) $(BUILD)/synth/rtl/ && echo $(SYNTH_RTL) > $(BUILD)/synth/rtl.f
+	@$(call timed,synth,$(call run_synthesis,$(BUILD)/synth,$(SYNTH_RTL)))
+	cat $(BUILD)/synth/cells_by_unit.txt
+	touch $@
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.done
+
+# Floorplan: netlist, floorplan, macros and pins, rows, power grid
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.done FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
+	mkdir -p $(ORFS_RESULTS)
+	@$(call timed,netlist,$(ORFS) do-yosys do-1_synth)
+	@$(call timed,floorplan,$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell)
+	@$(call timed,pdn,$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+	grep -h '^floorplan:\|^pins:\|^scan:' $(ORFS_LOGS)/2_1_floorplan.log $(ORFS_LOGS)/2_2_floorplan_macro.log
+	touch $@
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.done
+
+# Placement through global and detailed placement, scan stitched after global placement
+place: $(STAMPS)/place.done
+$(STAMPS)/global_place.hash: $(STAMPS)/floorplan.done FORCE
+	$(call hash_inputs,$(PLACE_INPUTS))
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.hash
+	@$(call timed,io_placement,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop)
+	@$(call timed,global_place,$(ORFS) do-3_3_place_gp)
+	grep -h '^scan:' $(ORFS_LOGS)/3_3_place_gp.log
+	touch $@
+$(STAMPS)/place.done: $(STAMPS)/global_place.done
+	@$(call timed,resize,$(ORFS) do-3_4_place_resized)
+	@$(call timed,detail_place,$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc)
+	touch $@
+
+# Placed DEF for the early sign-off check
+placed-def: $(BUILD)/$(DESIGN)_placed.def
+$(BUILD)/$(DESIGN)_placed.def: $(STAMPS)/place.done flow/write_def.tcl
+	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/3_place.odb DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl
+
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+early: $(BUILD)/$(DESIGN)_placed.def
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(STAMPS)/place.done
+	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/3_place.odb CONFIG=flow/config.mk STAGE=placed \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+	@! grep -q '^check: FAIL' $(BUILD)/check_floorplan.log
+
+# Continuous integration: through global placement, then the checks
+ci-flow: $(STAMPS)/global_place.done
+	$(MAKE) --no-print-directory ci-checks
+ci-checks:
+	rm -f $(BUILD)/ci_checks.log
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/3_3_place_gp.odb SDC=$$sdc LIBS="$(SYNTH_LIBS)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/ci_checks.tcl 2>&1 | tee -a $(BUILD)/ci_checks.log; \
+	done
+	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/2_floorplan.odb $(LAYOUT_RUN) flow/check_grid.tcl 2>&1 \
+	  | tee -a $(BUILD)/ci_checks.log
+	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/3_3_place_gp.odb CONFIG=flow/config.mk STAGE=global \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee -a $(BUILD)/ci_checks.log
+	@log=$(BUILD)/ci_checks.log; \
+	if grep -E 'WARNING STA-[0-9]+|^ci: FAIL|^check: FAIL' $$log || \
+	   [ $$(grep -c '^ci: [0-9]* failures in' $$log) -ne 2 ] || \
+	   [ $$(grep -c '^ci: pass power grid' $$log) -ne 2 ] || \
+	   [ $$(grep -c '^check: [0-9]* failures' $$log) -ne 1 ]; then \
+	  echo "ci-flow: FAIL"; exit 1; else echo "ci-flow: PASS"; fi
+
+# Equivalence of the last netlist of the CI flow with the RTL
+equivalence: $(STAMPS)/global_place.done
+	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/3_3_place_gp.odb VERILOG=$(BUILD)/$(DESIGN)_gp.v \
+	  $(LAYOUT_RUN) flow/write_netlist.tcl
+	@echo "$$(date -u +%FT%TZ) equivalence start" >> $(TIMES)
+	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/$(DESIGN)_gp.v,$(BUILD)/synth/stages,$$(cat $(BUILD)/synth/rtl.f))
+	@echo "$$(date -u +%FT%TZ) equivalence end" >> $(TIMES)
+
+# Layout picture
+picture: $(BUILD)/$(DESIGN)_placed.def
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(BUILD)/$(DESIGN)_placed.png \
+	  LEFS="$(TECH_LEF) $(SYNTH_LEFS)" openroad -exit flow/picture.tcl
+
+# Placed timing by unit and port budgets
+timing: $(STAMPS)/place.done
+	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/3_place.odb SDC=$(FUNC_SDC) LIBS="$(SYNTH_LIBS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(BUILD)/timing_place.txt $(LAYOUT_RUN) flow/report_timing.tcl
+	sed -n '1,/^$$/p;/endpoint unit/,/^Startpoint/p' $(BUILD)/timing_place.txt
+
+# Nets that pass each macro strip through its end channels
+crossings: $(STAMPS)/place.done
+	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/3_place.odb $(LAYOUT_RUN) flow/crossing_count.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^read\|generated-by' | tee $(BUILD)/crossings.txt
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

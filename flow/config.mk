@@ -1,0 +1,66 @@
+# rv40_recon flow settings
+
+export DESIGN_NAME = rv40_recon
+export DESIGN_NICKNAME = rv40_recon
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Synthesis
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/rv40_pkg.sv $(filter-out %/rv40_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD_DIR)/synth/rv40_recon.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/rv40_recon_func.sdc
+
+# Corners, SRAM views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Cells
+# Plain flip-flops are kept to the ones with a scan twin, and decap cells stay out of the fill because they break M1.b.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# 418 rows of 3.78 um and 4935 sites of 0.48 um give a 2368.80 x 1580.04 um core, 3:2 wide.
+export DIE_AREA = 0 0 2388.96 1602.72
+export CORE_AREA = 10.08 11.34 2378.88 1591.38
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+
+# The macro placer finds every macro fixed and keeps cells off them by this halo, as flow/floorplan.tcl does.
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# Placement
+# Timing-driven placement stays off, as scan on this kit needs, and setup is repaired once after it.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# Clock tree
+# The tree step skips its own repair, and the hook repairs after reading the constraints again on the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export FLOW_SDC = $(SDC_FILE)
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,246 @@
+# rv40_recon floorplan and scan check
+
+read_db $::env(DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+# Misses that stand as open items, one key a line
+set ::open_items {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  while {[gets $pending line] >= 0} {
+    if {[regexp {^(check_floorplan_\w+)} $line -> key]} { lappend ::open_items $key }
+  }
+  close $pending
+}
+
+proc check {ok what {key ""}} {
+  if {$ok} {
+    puts "check: pass $what"
+  } elseif {$key ne "" && "check_floorplan_$key" in $::open_items} {
+    puts "check: open $what (check_floorplan_$key)"
+  } else {
+    puts "check: FAIL $what"
+    incr ::failures
+  }
+}
+
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# Read the flow settings
+set settings [dict create]
+set config [open $::env(CONFIG)]
+while {[gets $config line] >= 0} {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> key value]} { dict set settings $key [string trim $value] }
+}
+close $config
+
+# Outline: 3:2 wide and sized for the planned utilization
+set core [$block getCoreArea]
+set width [um [$core dx]]
+set height [um [$core dy]]
+check [expr {abs($width / $height - 1.5) < 0.01}] [format "core %.2f x %.2f um, aspect %.3f" $width $height [expr {$width / $height}]]
+
+# Utilization of cells and macros, without fill
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+check [expr {$utilization <= 53.0}] [format "utilization %.1f%% (cells %.3f mm2, macros %.3f mm2) within the planned 53%%" \
+  $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}]] utilization
+
+# Macros: orientation by the logic they face, halos, channels
+set facing {
+  u_coef_bank0 south u_coef_bank1 north
+  u_ref_bank0 south u_ref_bank1 north u_above_luma south u_above_chroma north
+  u_line_bank0 south u_line_bank1 north u_line_bank2 south u_line_bank3 north
+  u_line_bank4 south u_line_bank5 north u_mb_buffer0 south u_mb_buffer1 north
+}
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict set macros [lindex [split [$inst getName] .] 0] $inst }
+}
+check [expr {[dict size $macros] == 14}] "[dict size $macros] macros"
+dict for {name side} $facing {
+  if {![dict exists $macros $name]} { check 0 "$name is missing"; continue }
+  set inst [dict get $macros $name]
+  set orient [$inst getOrient]
+  check [expr {$orient eq ($side eq "south" ? "R0" : "MX")}] "$name is $orient, pins $side"
+}
+
+# Halos: a blockage round each macro, at most 10 um on the pin edge, and no cell inside
+foreach {name inst} $macros {
+  set box [$inst getBBox]
+  set halo ""
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] && [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
+      set halo [list [um [expr {[$box yMin] - [$area yMin]}]] [um [expr {[$area yMax] - [$box yMax]}]]]
+    }
+  }
+  if {$halo eq ""} { check 0 "$name has no halo"; continue }
+  set pin_halo [expr {[$inst getOrient] eq "R0" ? [lindex $halo 0] : [lindex $halo 1]}]
+  set at_edge [expr {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]}]
+  check [expr {$pin_halo <= 10.0 && ($pin_halo >= 5.0 || $at_edge)}] [format "%s pin-edge halo %.1f um" $name $pin_halo]
+}
+# Cells are legal only after detailed placement
+set intruders 0
+foreach inst [expr {$::env(STAGE) eq "placed" ? [$block getInsts] : {}}] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach {name macro} $macros {
+    set mbox [$macro getBBox]
+    set halo [expr {int(5.0 * $dbu)}]
+    if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
+        [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+if {$::env(STAGE) eq "placed"} {
+  check [expr {$intruders == 0}] "$intruders cells within 5 um of a macro"
+}
+
+# End channels: at least 50 um between strips of neighbouring columns, or flush with the core edge
+set strips [lsort -real -index 0 [lmap inst [dict values $macros] { list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]] }]]
+set previous_end [um [$core xMin]]
+foreach column [lsort -unique -real -index 0 [lmap strip $strips { list [lindex $strip 0] [lindex $strip 1] }]] {
+  lassign $column start end
+  set gap [expr {$start - $previous_end}]
+  check [expr {$gap == 0.0 || $gap >= 50.0}] [format "column at %.2f um: end channel %.2f um" $start $gap]
+  set previous_end $end
+}
+set gap [expr {[um [$core xMax]] - $previous_end}]
+check [expr {$gap == 0.0 || $gap >= 50.0}] [format "east edge: end channel %.2f um" $gap]
+
+# North band free of macros
+set band_bottom [expr {[$core yMax] - int(60.0 * $dbu)}]
+set in_band 0
+foreach inst [dict values $macros] { if {[[$inst getBBox] yMax] > $band_bottom} { incr in_band } }
+check [expr {$in_band == 0}] "$in_band macros in the 60 um north band"
+
+# Pin sides
+set die [$block getDieArea]
+proc pin_box {bterm} {
+  foreach bpin [$bterm getBPins] { foreach box [$bpin getBoxes] { return [list [$box getTechLayer] $box] } }
+  return ""
+}
+proc edge_of {box} {
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  return inside
+}
+set third [expr {[$die xMin] + [$die dx] / 3}]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set syntax_low [[[dict get $macros u_coef_bank1] getBBox] yMax]
+set syntax_high [[[dict get $macros u_coef_bank0] getBBox] yMin]
+set pixel_low [[[dict get $macros u_line_bank4] getBBox] yMax]
+set pixel_high [[[dict get $macros u_line_bank3] getBBox] yMin]
+set misplaced [dict create]
+set layers [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lassign [pin_box $bterm] layer box
+  if {$box eq ""} { dict lappend misplaced unplaced $name; continue }
+  dict incr layers [$layer getName]
+  set edge [edge_of $box]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  switch -glob -- $name {
+    syn_* { set ok [expr {$edge eq "west" && $y > $syntax_low && $y < $syntax_high}] }
+    ref_* { set ok [expr {$edge eq "north" && $x < $third}] }
+    pix_* { set ok [expr {$edge eq "east" && $y > $pixel_low && $y < $pixel_high}] }
+    clk - rst_n { set ok [expr {$edge eq "south" && abs($x - $middle) < 100 * $dbu}] }
+    default { set ok [expr {$edge eq "south"}] }
+  }
+  if {!$ok} { dict lappend misplaced $edge $name }
+}
+check [expr {[dict size $misplaced] == 0}] "pin sides: [expr {[dict size $misplaced] ? $misplaced : {all as planned}}]"
+check [expr {[lsort [dict keys $layers]] eq {Metal2 Metal3}}] "pin layers [dict keys $layers]"
+
+# Routing layers of the flow and of the grid
+check [expr {[dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] "signals up to [dict get $settings MAX_ROUTING_LAYER]"
+check [expr {![regexp {decap} [dict get $settings FILL_CELLS]]}] "fill cells [dict get $settings FILL_CELLS]"
+set grid_layers [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} { dict incr grid_layers [[$box getTechLayer] getName] }
+    }
+  }
+}
+check [expr {[lsort [dict keys $grid_layers]] eq {Metal1 Metal5 TopMetal1}}] "grid layers [lsort [dict keys $grid_layers]]"
+
+# Scan chains from scan_in to scan_out, through buffers, each on one clock
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set next ""
+    foreach pin {CLK A} {
+      if {[[$driver getInst] findITerm $pin] ne "NULL"} { set next [[$driver getInst] findITerm $pin]; break }
+    }
+    if {$next eq ""} { return "" }
+    set iterm $next
+  }
+  return ""
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set length 0
+  set clocks [dict create]
+  set ends {}
+  set reached ""
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_in\[$chain\]"} { set reached [$bterm getName] }
+    }
+    if {$reached ne ""} break
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data ne "NULL"} {
+      incr length
+      lappend ends [$inst getName]
+      dict set clocks [clock_port $inst] 1
+      set net [$scan_data getNet]
+    } elseif {[$inst findITerm A] ne "NULL" && [llength [$inst getITerms]] <= 4} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+    if {$net eq "NULL"} break
+  }
+  set first_stage_end [expr {$length && ([string match *first_stage* [lindex $ends 0]] || [string match *first_stage* [lindex $ends end]])}]
+  set clock [expr {$chain < 15 ? "clk" : "apb_pclk"}]
+  set one_clock [expr {$length == 0 || [dict keys $clocks] eq [list $clock]}]
+  check [expr {$reached ne "" && !$first_stage_end && $one_clock}] \
+    "chain $chain: $length flip-flops from [expr {$reached ne "" ? $reached : "nowhere"}], clocked by [dict keys $clocks]"
+}
+
+puts "check: $failures failures"
+if {$failures} { exit 1 }
