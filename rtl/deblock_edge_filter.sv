@@ -71,7 +71,9 @@ module deblock_edge_filter
     return value;
   endfunction
 
-  // Capture the segment
+  // Capture the segment, then take each filtered half back into its lines.
+  // Lines 0 and 1 are overwritten in stage 5 and lines 2 and 3 in stage 6,
+  // each after the last read of its unfiltered pixels.
   logic [3:0][7:0][7:0] lines;
   logic [3:0][8:0]      limit_alpha;
   logic [4:0]           limit_beta;
@@ -81,13 +83,23 @@ module deblock_edge_filter
   logic [3:0]           dither_base;
   logic                 is_chroma;
   logic                 is_strong_mode;
+  logic [7:0]           stage_valid;
+  logic [1:0][7:0][7:0] half_result;
 
-  deblock_gated_register #(.WIDTH(256)) u_lines (
+  deblock_gated_register #(.WIDTH(128)) u_lines_low (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (start),
-    .d       (window),
-    .q       (lines)
+    .enable  (start || stage_valid[5]),
+    .d       (stage_valid[5] ? half_result : window[1:0]),
+    .q       (lines[1:0])
+  );
+
+  deblock_gated_register #(.WIDTH(128)) u_lines_high (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (start || stage_valid[6]),
+    .d       (stage_valid[6] ? half_result : window[3:2]),
+    .q       (lines[3:2])
   );
 
   deblock_gated_register #(.WIDTH(62)) u_parameters (
@@ -98,20 +110,18 @@ module deblock_edge_filter
     .q       ({limit_alpha, limit_beta, limit_beta2, limit_p, limit_q, dither_base, is_chroma, is_strong_mode})
   );
 
-  // Track the segment through its seven cycles
-  logic [6:0] stage_valid;
-
+  // Track the segment through its eight cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:0], start};
+      stage_valid <= {stage_valid[6:0], start};
     end
   end
 
-  assign done = stage_valid[6];
+  assign done = stage_valid[7];
 
-  // Cycle 1: sums over the lines and the alpha and beta tests
+  // Cycle 1: sums over the lines
   logic signed [11:0]      sum_p1p0;
   logic signed [11:0]      sum_q1q0;
   logic signed [11:0]      sum_p1p2;
@@ -126,8 +136,6 @@ module deblock_edge_filter
     logic signed [11:0] total_q1q0;
     logic signed [11:0] total_p1p2;
     logic signed [11:0] total_q1q2;
-    logic signed [11:0] difference;
-    logic [8:0]         magnitude;
     total_p1p0 = '0;
     total_q1q0 = '0;
     total_p1p2 = '0;
@@ -137,20 +145,6 @@ module deblock_edge_filter
       total_q1q0 = total_q1q0 + widen(lines[k][5]) - widen(lines[k][4]);
       total_p1p2 = total_p1p2 + widen(lines[k][2]) - widen(lines[k][1]);
       total_q1q2 = total_q1q2 + widen(lines[k][5]) - widen(lines[k][6]);
-
-      difference = widen(lines[k][4]) - widen(lines[k][3]);
-      magnitude = difference < 0 ? 9'(-difference) : 9'(difference);
-      for (int m = 0; m < 4; m++) begin
-        alpha_pass[k][m] <= magnitude < limit_alpha[m];
-      end
-      step_nonzero[k] <= lines[k][4] != lines[k][3];
-
-      difference = widen(lines[k][2]) - widen(lines[k][1]);
-      magnitude = difference < 0 ? 9'(-difference) : 9'(difference);
-      beta_pass_p[k] <= magnitude <= {4'd0, limit_beta};
-      difference = widen(lines[k][5]) - widen(lines[k][6]);
-      magnitude = difference < 0 ? 9'(-difference) : 9'(difference);
-      beta_pass_q[k] <= magnitude <= {4'd0, limit_beta};
     end
     sum_p1p0 <= total_p1p0;
     sum_q1q0 <= total_q1q0;
@@ -192,7 +186,8 @@ module deblock_edge_filter
   end
 
   // Lines 0 and 1 go through the two lanes from cycle 2 and lines 2 and 3
-  // one cycle behind, so each stage picks the lines of the half it holds.
+  // one cycle behind. Only one segment is in flight, so stages 2, 4 and 6
+  // share one pick of the half, and stage 5 takes the other.
   logic [1:0][7:0][7:0] half_lines [2:6];
   logic [1:0][3:0]      half_alpha_pass;
   logic [1:0]           half_step_nonzero;
@@ -200,43 +195,111 @@ module deblock_edge_filter
   logic [1:0]           half_beta_pass_q;
 
   always_comb begin
-    for (int stage = 2; stage <= 6; stage++) begin
-      half_lines[stage] = stage_valid[stage] ? lines[3:2] : lines[1:0];
-    end
+    half_lines[2] = (stage_valid[2] || stage_valid[4] || stage_valid[6]) ? lines[3:2] : lines[1:0];
+    half_lines[3] = half_lines[2];
+    half_lines[4] = half_lines[2];
+    half_lines[5] = (stage_valid[3] || stage_valid[5]) ? lines[3:2] : lines[1:0];
+    half_lines[6] = half_lines[2];
     half_alpha_pass = stage_valid[6] ? alpha_pass[3:2] : alpha_pass[1:0];
     half_step_nonzero = stage_valid[6] ? step_nonzero[3:2] : step_nonzero[1:0];
     half_beta_pass_p = stage_valid[6] ? beta_pass_p[3:2] : beta_pass_p[1:0];
     half_beta_pass_q = stage_valid[6] ? beta_pass_q[3:2] : beta_pass_q[1:0];
   end
 
-  // Cycles 2 and 3: weak steps
-  logic signed [11:0] weak_step_both [2];
-  logic signed [11:0] weak_step_one [2];
-
+  // Cycles 2 and 3: alpha and beta tests of a half
+  // A half's tests land just before its strong limit in cycles 3 and 4 needs them.
   always_ff @(posedge clk) begin
-    logic signed [11:0] step;
+    logic signed [11:0] difference;
+    logic [8:0]         magnitude;
+    logic [1:0]         line;
     for (int lane = 0; lane < 2; lane++) begin
-      step = 4 * (widen(half_lines[2][lane][4]) - widen(half_lines[2][lane][3]))
-           + widen(half_lines[2][lane][2]) - widen(half_lines[2][lane][5]) + 12'sd4;
-      weak_step_both[lane] <= step >>> 3;
-      step = 4 * (widen(half_lines[2][lane][4]) - widen(half_lines[2][lane][3])) + 12'sd4;
-      weak_step_one[lane] <= step >>> 3;
+      line = {stage_valid[2], 1'(lane)};
+      if (stage_valid[1] || stage_valid[2]) begin
+        difference = widen(half_lines[2][lane][4]) - widen(half_lines[2][lane][3]);
+        magnitude = difference < 0 ? 9'(-difference) : 9'(difference);
+        for (int m = 0; m < 4; m++) begin
+          alpha_pass[line][m] <= magnitude < limit_alpha[m];
+        end
+        step_nonzero[line] <= half_lines[2][lane][4] != half_lines[2][lane][3];
+
+        difference = widen(half_lines[2][lane][2]) - widen(half_lines[2][lane][1]);
+        magnitude = difference < 0 ? 9'(-difference) : 9'(difference);
+        beta_pass_p[line] <= magnitude <= {4'd0, limit_beta};
+        difference = widen(half_lines[2][lane][5]) - widen(half_lines[2][lane][6]);
+        magnitude = difference < 0 ? 9'(-difference) : 9'(difference);
+        beta_pass_q[line] <= magnitude <= {4'd0, limit_beta};
+      end
     end
   end
 
   // Strong filter sums, one unit a side and lane for p0, p1 and p2 in turn.
-  // Each is (25*a + 26*(b + c + d) + 25*e + bias) >> 7, and p2 takes its
-  // 51*p2 as c = e = p2.
-  function automatic logic [7:0] weighted_sum(input logic [7:0] a, input logic [7:0] b,
-                                              input logic [7:0] c, input logic [7:0] d,
-                                              input logic [7:0] e, input logic [6:0] bias);
+  // Each is (25*a + 26*(b + c + d) + 25*e + bias) >> 7. All terms but 26 times
+  // the limited value of the cycle before are summed one cycle early, so that
+  // the operand selects sit ahead of the base registers.
+  // The true total stays below 2**15, so 15 bits of it are exact.
+  function automatic logic [14:0] weighted_base(input logic [4:0][7:0] operands, input logic [6:0] bias);
     logic [10:0] total;
-    logic [15:0] weighted;
-    total = 11'(a) + 11'(b) + 11'(c) + 11'(d) + 11'(e);
-    weighted = {total, 4'd0} + {1'b0, total, 3'd0} + {4'd0, total, 1'b0}
-             - 16'(a) - 16'(e) + 16'(bias);
-    return 8'(weighted >> 7);
+    logic [14:0] weighted;
+    total = 11'(operands[4]) + 11'(operands[3]) + 11'(operands[2]) + 11'(operands[1]) + 11'(operands[0]);
+    weighted = {total, 4'd0} + {1'b0, total, 3'd0} + {3'd0, total, 1'b0}
+             - 15'(operands[4]) - 15'(operands[0]) + 15'(bias);
+    return weighted;
   endfunction
+
+  logic [1:0][14:0]     base_p;
+  logic [1:0][14:0]     base_q;
+  logic [1:0][1:0][7:0] strong_p0;
+  logic [1:0][1:0][7:0] strong_q0;
+  logic [1:0][1:0][7:0] strong_p1;
+  logic [1:0][1:0][7:0] strong_q1;
+
+  always_ff @(posedge clk) begin
+    logic            next_half;
+    logic [3:0]      line;
+    logic [7:0][7:0] pixels;
+    logic [4:0][7:0] operands_p;
+    logic [4:0][7:0] operands_q;
+    logic [6:0]      bias_p;
+    logic [6:0]      bias_q;
+    next_half = stage_valid[1] || stage_valid[3] || stage_valid[5];
+    for (int lane = 0; lane < 2; lane++) begin
+      line = {2'd0, next_half, 1'(lane)};
+      pixels = lines[line];
+      bias_p = dither_left(dither_base + line);
+      bias_q = dither_right(dither_base + line);
+      if (stage_valid[0] || stage_valid[1]) begin
+        operands_p = {pixels[1], pixels[2], pixels[3], pixels[4], pixels[5]};
+        operands_q = {pixels[2], pixels[3], pixels[4], pixels[5], pixels[6]};
+      end else if (stage_valid[2] || stage_valid[3]) begin
+        operands_p = {pixels[0], pixels[1], pixels[2], 8'd0, pixels[4]};
+        operands_q = {pixels[3], pixels[5], pixels[6], 8'd0, pixels[7]};
+      end else begin
+        operands_p = {strong_p0[next_half][lane], pixels[0], pixels[1], 8'd0, pixels[1]};
+        operands_q = {strong_q0[next_half][lane], pixels[7], pixels[6], 8'd0, pixels[6]};
+        bias_p = 7'd64;
+        bias_q = 7'd64;
+      end
+      base_p[lane] <= weighted_base(operands_p, bias_p);
+      base_q[lane] <= weighted_base(operands_q, bias_q);
+    end
+  end
+
+  // Pick the half and the limited value of the next sum
+  logic sum_half;
+  logic sum_takes_zero;
+  logic sum_takes_one;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_half <= 1'b0;
+      sum_takes_zero <= 1'b0;
+      sum_takes_one <= 1'b0;
+    end else begin
+      sum_half <= stage_valid[1] || stage_valid[3] || stage_valid[5];
+      sum_takes_zero <= stage_valid[2] || stage_valid[3];
+      sum_takes_one <= stage_valid[4] || stage_valid[5];
+    end
+  end
 
   function automatic logic [7:0] clip_near(input logic [7:0] value, input logic [7:0] centre,
                                            input logic [3:0] limit);
@@ -254,43 +317,32 @@ module deblock_edge_filter
   endfunction
 
   // Strong values by half: p0 and q0 limited in cycles 3 and 4, p1 and q1 in 5 and 6
-  logic [1:0][1:0][7:0] strong_p0;
-  logic [1:0][1:0][7:0] strong_q0;
-  logic [1:0][1:0][7:0] strong_p1;
-  logic [1:0][1:0][7:0] strong_q1;
   logic [1:0][7:0]      sum_p;
   logic [1:0][7:0]      sum_q;
   logic [1:0][7:0]      sum_p_held;
   logic [1:0][7:0]      sum_q_held;
   logic [1:0][7:0]      limited_p;
   logic [1:0][7:0]      limited_q;
-  logic                 sum_half;
   logic                 limit_half;
   logic [1:0][7:0][7:0] limit_lines;
 
   always_comb begin
-    logic [3:0] line;
-    sum_half = stage_valid[2] || stage_valid[4] || stage_valid[6];
+    logic [7:0] extra_p;
+    logic [7:0] extra_q;
     limit_half = stage_valid[3] || stage_valid[5];
     limit_lines = limit_half ? lines[3:2] : lines[1:0];
     for (int lane = 0; lane < 2; lane++) begin
-      line = {2'd0, sum_half, 1'(lane)};
-      if (stage_valid[1] || stage_valid[2]) begin
-        sum_p[lane] = weighted_sum(lines[line][1], lines[line][2], lines[line][3], lines[line][4],
-                                   lines[line][5], dither_left(dither_base + line));
-        sum_q[lane] = weighted_sum(lines[line][2], lines[line][3], lines[line][4], lines[line][5],
-                                   lines[line][6], dither_right(dither_base + line));
-      end else if (stage_valid[3] || stage_valid[4]) begin
-        sum_p[lane] = weighted_sum(lines[line][0], lines[line][1], lines[line][2], strong_p0[sum_half][lane],
-                                   lines[line][4], dither_left(dither_base + line));
-        sum_q[lane] = weighted_sum(lines[line][3], strong_q0[sum_half][lane], lines[line][5], lines[line][6],
-                                   lines[line][7], dither_right(dither_base + line));
-      end else begin
-        sum_p[lane] = weighted_sum(strong_p0[sum_half][lane], strong_p1[sum_half][lane], lines[line][1],
-                                   lines[line][0], lines[line][1], 7'd64);
-        sum_q[lane] = weighted_sum(strong_q0[sum_half][lane], strong_q1[sum_half][lane], lines[line][6],
-                                   lines[line][7], lines[line][6], 7'd64);
+      extra_p = 8'd0;
+      extra_q = 8'd0;
+      if (sum_takes_zero) begin
+        extra_p = strong_p0[sum_half][lane];
+        extra_q = strong_q0[sum_half][lane];
+      end else if (sum_takes_one) begin
+        extra_p = strong_p1[sum_half][lane];
+        extra_q = strong_q1[sum_half][lane];
       end
+      sum_p[lane] = 8'((base_p[lane] + 15'(extra_p) * 15'd26) >> 7);
+      sum_q[lane] = 8'((base_q[lane] + 15'(extra_q) * 15'd26) >> 7);
       if (!alpha_pass[{limit_half, 1'(lane)}][0]) begin
         limited_p[lane] = clip_near(sum_p_held[lane],
                                     (stage_valid[2] || stage_valid[3]) ? limit_lines[lane][3] : limit_lines[lane][2], lims);
@@ -330,8 +382,13 @@ module deblock_edge_filter
   logic signed [11:0] delta [2];
 
   always_ff @(posedge clk) begin
+    logic signed [11:0] step;
     for (int lane = 0; lane < 2; lane++) begin
-      delta[lane] <= clip_symmetric((filter_p && filter_q) ? weak_step_both[lane] : weak_step_one[lane], clip_zero);
+      step = 4 * (widen(half_lines[5][lane][4]) - widen(half_lines[5][lane][3])) + 12'sd4;
+      if (filter_p && filter_q) begin
+        step = step + widen(half_lines[5][lane][2]) - widen(half_lines[5][lane][5]);
+      end
+      delta[lane] <= clip_symmetric(step >>> 3, clip_zero);
     end
   end
 
@@ -366,10 +423,7 @@ module deblock_edge_filter
     end
   end
 
-  // Cycles 6 and 7: final values of a half, the first one held
-  logic [1:0][7:0][7:0] half_result;
-  logic [1:0][7:0][7:0] first_half;
-
+  // Cycles 6 and 7: final values of a half
   always_comb begin
     logic weak_line;
     logic strong_line;
@@ -400,14 +454,6 @@ module deblock_edge_filter
     end
   end
 
-  deblock_gated_register #(.WIDTH(128)) u_first_half (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (stage_valid[5]),
-    .d       (half_result),
-    .q       (first_half)
-  );
-
-  assign result = {half_result, first_half};
+  assign result = lines;
 
 endmodule

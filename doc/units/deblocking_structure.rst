@@ -25,22 +25,23 @@ Rows A, B and C rotate left by one block after every block column of an iteratio
 Edge filter
 -----------
 
-``deblock_edge_filter`` takes the two blocks of a segment as four lines of eight pixels, transposed for a horizontal edge, and returns them filtered eight cycles later. The table lists what each cycle computes. Lines 0 and 1 go through two lanes one cycle ahead of lines 2 and 3.
+``deblock_edge_filter`` takes the two blocks of a segment as four lines of eight pixels, transposed for a horizontal edge, and returns them filtered nine cycles later. The table lists what each cycle computes. Lines 0 and 1 go through two lanes one cycle ahead of lines 2 and 3.
 
 =====  ============================================================================
 cycle  work
 =====  ============================================================================
 0      capture the lines and the parameters
-1      sums over the four lines, alpha and beta tests of every line
+1      sums over the four lines, base of the strong ``p0`` and ``q0`` sums
 2      decision (``fp``, ``fq``, strong or weak, ``lims`` and the weak limits)
-2, 3   weak steps, strong ``p0`` and ``q0`` sums
-3, 4   weak delta, strong ``p0`` and ``q0`` limited
+2, 3   alpha and beta tests, strong ``p0`` and ``q0`` sums
+3, 4   weak step and delta, strong ``p0`` and ``q0`` limited
 4, 5   weak side steps, strong ``p1`` and ``q1`` sums
 5, 6   weak ``p0``, ``q0`` and side corrections, strong ``p1`` and ``q1`` limited
-6, 7   strong ``p2`` and ``q2`` sums and the final choice of every pixel
+6, 7   strong ``p2`` and ``q2`` sums, final choice of every pixel into the lines
+8      filtered lines returned
 =====  ============================================================================
 
-The alpha test ``(alpha*|t|) >> 7 <= m`` is made as ``|t| < T[m]`` with the limits of ``deblock_qp_table``, where ``T[m]`` is ``(m+1)*128/alpha`` rounded up and capped at 256. Each lane has one weighted-sum unit a side, which computes ``p0``, ``p1`` and ``p2`` of the strong filter in turn.
+The alpha test ``(alpha*|t|) >> 7 <= m`` is made as ``|t| < T[m]`` with the limits of ``deblock_qp_table``, where ``T[m]`` is ``(m+1)*128/alpha`` rounded up and capped at 256. Each lane has one weighted-sum unit a side, which computes ``p0``, ``p1`` and ``p2`` of the strong filter in turn. The unit adds every term but the limited value of the cycle before into a base register one cycle early, so the cycle of a sum only adds 26 times that value (``p0`` for the ``p1`` sum, ``p1`` for the ``p2`` sum). The final values of each half are written back over its lines, and the filter returns the line registers, so the row registers never load a pixel straight from the filter's arithmetic.
 
 ``deblock_step_decoder`` chooses the segment of each step from the pass geometry and the records of the MBs involved, and gives its mode, clip limits, dither base and the parameters of its current MB's ``qp``.
 
@@ -71,7 +72,7 @@ action  work                                                                    
 32      wait until ``pixel_output`` has taken the last beat, raise ``dbk_done``
 ======  =============================================================================================================================  ======================================
 
-An iteration walks four block columns of four steps (bottom, left in the normal mode, top, left in the strong mode) and a rotation. A step whose segment is not filtered takes one cycle and a filtered one takes eight. Tile positions outside the picture are sent as 0.
+An iteration walks four block columns of four steps (bottom, left in the normal mode, top, left in the strong mode) and a rotation. A step whose segment is not filtered takes one cycle and a filtered one takes nine. Tile positions outside the picture are sent as 0.
 
 Cycles
 ------
@@ -81,17 +82,17 @@ The longest pass is a normal pass on an inter MB with every block coded, below a
 ==================================================  ======
 part                                                cycles
 ==================================================  ======
-51 filtered segments, 8 cycles each                 408
+51 filtered segments, 9 cycles each                 459
 48 steps without a segment                          48
 24 rotations                                        24
 six reads of 8 or 9 words, 4 cycles each to drain   97
 three writes of 8, 8 and 1 words                    20
 48 tile beats                                       48
 copies, chroma update, start and end                7
-**total, measured by the testbench**                **652**
+**total, measured by the testbench**                **703**
 ==================================================  ======
 
-The measured figure, from ``step_start`` to ``dbk_done`` with ``pix_tready`` always high, is printed by the unit testbench as ``FIGURE dbk_pass_cycles``. It leaves 108 cycles of the stage's 760. Back-pressure on the pixel stream lengthens a pass only while a tile beat waits.
+The measured figure, from ``step_start`` to ``dbk_done`` with ``pix_tready`` always high, is printed by the unit testbench as ``FIGURE dbk_pass_cycles``. It leaves 57 cycles of the stage's 760. Back-pressure on the pixel stream lengthens a pass only while a tile beat waits.
 
 Memory traffic
 --------------
