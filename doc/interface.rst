@@ -65,9 +65,10 @@ bits       field         meaning
 31:8       cbp           coded-block bits, bit ``8+b`` for block ``b`` (0 to 23)
 32         dc_coded      intra 16x16 only: the luma DC block is coded
 34:33      luma16_mode   intra 16x16 only: 0 vertical, 1 horizontal, 2 DC, 3 plane
-36:35      chroma_mode   intra MBs only: 0 vertical, 1 horizontal, 2 DC, 3 plane
-63:37      reserved      written as 0, ignored
+63:35      reserved      written as 0, ignored
 =========  ============  =====================================================================
+
+The header carries no chroma mode, because RV40 derives the chroma prediction of an intra MB from its luma modes. An intra 16x16 MB predicts chroma in ``luma16_mode``, with plane taken as DC, and an intra 4x4 MB predicts each 4x4 chroma block with the 4x4 mode of a luma block. The intra predictor's section of the specification (:doc:`units/intra_predictor`) gives the rules.
 
 Header beat 1 holds the sixteen 4x4 prediction modes of an intra 4x4 MB, block ``b`` in bits ``4b+3`` to ``4b``: 0 vertical, 1 horizontal, 2 DC, 3 diagonal down-left, 4 diagonal down-right, 5 vertical-right, 6 horizontal-down, 7 vertical-left, 8 horizontal-up. It is ignored for other types.
 
@@ -84,7 +85,7 @@ The block counts the beats that an MB's header calls for. It reacts to a fault a
 fault                                          outcome
 =============================================  =========================================================
 mb_type 6 or 7                                 the MB is decoded as intra 16x16, DC luma and chroma, no residual; beats up to tlast are discarded, and no reference data is expected for it
-4x4 mode 9 to 15                               that block is predicted in DC mode
+4x4 mode 9 to 15                               that block, and a chroma block that takes its mode, is predicted in DC mode
 ``syn_tlast`` before the MB's last beat        the MB ends there and its missing coefficients are 0
 no ``syn_tlast`` on the MB's last beat         later beats are discarded up to and including the next beat with ``syn_tlast``
 =============================================  =========================================================

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'
 from model import intra  # noqa: E402
 
 PICTURE_MBS = 3
-WORDS_PER_MB = 6 + 71 + 2 * 24 * 16
+WORDS_PER_MB = 6 + 79 + 2 * 24 * 16
 
 
 def random_plane(rng, rows, columns):
@@ -85,6 +85,8 @@ def context_words(rng, picture, x, y, W):
     cy = 8 * y
     for name in ('Cb', 'Cr'):
         words += [pick(picture[name], cy - 1, cx + c, avail['above']) for c in range(8)]
+    for name in ('Cb', 'Cr'):
+        words += [pick(picture[name], cy - 1, cx + 8 + c, avail['above_right']) for c in range(4)]
     for name in ('Cb', 'Cr'):
         words += [pick(picture[name], cy - 1, cx - 1, avail['above_left'])]
     for name in ('Cb', 'Cr'):

@@ -178,7 +178,10 @@ def adjust_whole(mode, up, left):
 
 
 def predict_whole(size, mode, top, left_col, lt, up, left):
-    """Return size x size predicted pixels (rows) for a 16x16 or 8x8 block."""
+    """Return size x size predicted pixels (rows) for a 16x16 or 8x8 block.
+
+    Plane is a luma mode only, since RV40 predicts no chroma in plane.
+    """
     mode, variant = adjust_whole(mode, up, left)
     log = 4 if size == 16 else 3
     if mode == PRED_VERTICAL:
@@ -196,20 +199,14 @@ def predict_whole(size, mode, top, left_col, lt, up, left):
             value = 128
         return [[value] * size for _ in range(size)]
 
-    # Plane: edges extended by the above-left pixel at index -1
-    half = size // 2
+    # Plane (luma only): edges extended by the above-left pixel at index -1
     top_ext = [lt] + list(top)
     left_ext = [lt] + list(left_col)
-    h = sum(k * (top_ext[half + k] - top_ext[half - k]) for k in range(1, half + 1))
-    v = sum(k * (left_ext[half + k] - left_ext[half - k]) for k in range(1, half + 1))
-    if size == 16:
-        h = (h + (h >> 2)) >> 4
-        v = (v + (v >> 2)) >> 4
-        a = 16 * (left_col[15] + top[15] + 1) - 7 * (v + h)
-    else:
-        h = (17 * h + 16) >> 5
-        v = (17 * v + 16) >> 5
-        a = 16 * (left_col[7] + top[7] + 1) - 3 * (v + h)
+    h = sum(k * (top_ext[8 + k] - top_ext[8 - k]) for k in range(1, 9))
+    v = sum(k * (left_ext[8 + k] - left_ext[8 - k]) for k in range(1, 9))
+    h = (h + (h >> 2)) >> 4
+    v = (v + (v >> 2)) >> 4
+    a = 16 * (left_col[15] + top[15] + 1) - 7 * (v + h)
     return [[clip((a + r * v + c * h) >> 5) for c in range(size)] for r in range(size)]
 
 
@@ -232,18 +229,20 @@ def _whole_component(plane, size, px, py, mode, up, left, blocks, residuals):
         _add_block(plane, px + bx, py + by, block_pred, residuals[b])
 
 
-def block_edges(plane, px, py, i, j, avail):
-    """Return (t, l, lt, up, left) of luma block (i, j) of the MB at (px, py).
+def block_edges(plane, px, py, i, j, avail, blocks=4):
+    """Return (t, l, lt, up, left) of 4x4 block (i, j) of the MB at (px, py).
 
+    blocks is the MB's width in 4x4 blocks (4 for luma, 2 for chroma), and
     avail holds the MB flags 'left', 'above', 'above_right', 'above_left'.
     """
+    last = blocks - 1
     up = j > 0 or avail['above']
     left = i > 0 or avail['left']
     if j == 0:
-        right = avail['above'] if i < 3 else avail['above_right']
+        right = avail['above'] if i < last else avail['above_right']
     else:
-        right = i < 3
-    down = i == 0 and j < 3 and avail['left']
+        right = i < last
+    down = i == 0 and j < last and avail['left']
     if i == 0 and j == 0:
         lt_avail = avail['above_left']
     elif j == 0:
@@ -261,6 +260,13 @@ def block_edges(plane, px, py, i, j, avail):
     l += [plane[y0 + k][x0 - 1] if down else l[3] for k in range(4, 8)]
     lt = plane[y0 - 1][x0 - 1] if lt_avail else UNAVAILABLE
     return t, l, lt, up, left
+
+
+def chroma_mode_of(record):
+    """Whole-block chroma mode of an intra 16x16 MB: its luma mode, plane taken as DC."""
+    if record['mb_type'] > 5 or record['luma16_mode'] == PRED_PLANE:
+        return PRED_DC
+    return record['luma16_mode']
 
 
 def availability(x, y, W):
@@ -282,19 +288,28 @@ def reconstruct_intra_mb(picture, x, y, W, H, record, residuals):
     # Types 6 and 7 are decoded as intra 16x16 with DC luma and chroma
     malformed = record['mb_type'] > 5
     luma16_mode = PRED_DC if malformed else record['luma16_mode']
-    chroma_mode = PRED_DC if malformed else record['chroma_mode']
 
     if record['mb_type'] != MB_INTRA4X4:
         _whole_component(luma, 16, px, py, luma16_mode,
                          avail['above'], avail['left'], range(16), residuals)
-    else:
-        for b in range(16):
-            i = b % 4
-            j = b // 4
-            t, l, lt, up, left = block_edges(luma, px, py, i, j, avail)
-            pred = predict_4x4(record['intra4_modes'][b], t, l, lt, up, left)
-            _add_block(luma, px + 4 * i, py + 4 * j, pred, residuals[b])
+        for plane_name, first in (('Cb', 16), ('Cr', 20)):
+            _whole_component(picture[plane_name], 8, 8 * x, 8 * y, chroma_mode_of(record),
+                             avail['above'], avail['left'], range(first, first + 4), residuals)
+        return
 
+    for b in range(16):
+        i = b % 4
+        j = b // 4
+        t, l, lt, up, left = block_edges(luma, px, py, i, j, avail)
+        pred = predict_4x4(record['intra4_modes'][b], t, l, lt, up, left)
+        _add_block(luma, px + 4 * i, py + 4 * j, pred, residuals[b])
+
+    # Chroma block (i, j) takes the mode of luma block (2i, 2j)
     for plane_name, first in (('Cb', 16), ('Cr', 20)):
-        _whole_component(picture[plane_name], 8, 8 * x, 8 * y, chroma_mode,
-                         avail['above'], avail['left'], range(first, first + 4), residuals)
+        plane = picture[plane_name]
+        for n in range(4):
+            i = n % 2
+            j = n // 2
+            t, l, lt, up, left = block_edges(plane, 8 * x, 8 * y, i, j, avail, blocks=2)
+            pred = predict_4x4(record['intra4_modes'][8 * j + 2 * i], t, l, lt, up, left)
+            _add_block(plane, 8 * x + 4 * i, 8 * y + 4 * j, pred, residuals[first + n])

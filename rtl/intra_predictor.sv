@@ -23,6 +23,8 @@ module intra_predictor
   input  logic [15:0][7:0]  ctx_left_luma,
   input  logic [7:0][7:0]   ctx_above_cb,
   input  logic [7:0][7:0]   ctx_above_cr,
+  input  logic [3:0][7:0]   ctx_above_right_cb,
+  input  logic [3:0][7:0]   ctx_above_right_cr,
   input  logic [7:0]        ctx_above_left_cb,
   input  logic [7:0]        ctx_above_left_cr,
   input  logic [7:0][7:0]   ctx_left_cb,
@@ -52,11 +54,15 @@ module intra_predictor
   logic       load;
   logic [4:0] load_block;
   logic       whole_ready;
+  logic       hold_load;
 
+  // Chroma blocks 18 and 22 of an intra 4x4 MB take their above-right pixels from the bottom row of the block
+  // just before them. Load them one cycle after that block, from the top-row registers, to keep the loop short.
+  assign hold_load  = luma4x4 & pending_q[4] & (pending_q[1:0] == 2'b01);
   assign ires_ready = loaded_q & (~irec_valid | irec_ready) & ~intra_start;
   assign fire       = ires_valid & ires_ready;
   assign load_block = loaded_q ? pending_q + 5'd1 : pending_q;
-  assign load       = ~intra_start & (fire | ~loaded_q) & whole_ready;
+  assign load       = ~intra_start & ((fire & ~hold_load) | ~loaded_q) & whole_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,7 +114,6 @@ module intra_predictor
     .intra_start         (intra_start),
     .mb_type             (rec_record.mb_type),
     .luma16_mode         (rec_record.luma16_mode),
-    .chroma_mode         (rec_record.chroma_mode),
     .avail_left          (avail_left),
     .avail_above         (avail_above),
     .ctx_above_luma      (ctx_above_luma),
@@ -179,28 +184,51 @@ module intra_predictor
     irec_data <= recon;
   end
 
-  // Bottom rows of the reconstructed luma blocks, loaded with the above context at the MB start
+  // Row above the blocks to come: the above luma context from the MB start, then the bottom rows of reconstructed
+  // blocks. At the load of block 15 or 19 the first three groups take the above and above-right context of the
+  // next chroma component, after the last luma or Cb block that reads them.
   logic [15:0][7:0] top_row_q;
   logic [1:0]       fire_column;
   logic             write_top;
+  logic             chroma_context;
+  logic [11:0][7:0] chroma_above;
 
-  assign fire_column = pending_q[1:0];
-  assign write_top   = fire & luma4x4 & ~pending_q[4];
+  assign fire_column    = pending_q[1:0];
+  assign write_top      = fire & luma4x4 & (~pending_q[4] | ~pending_q[1]);
+  assign chroma_context = (load_block == 5'd15) | (load_block == 5'd19);
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      chroma_above[c] = avail_above ? (load_block[4] ? ctx_above_cr[c] : ctx_above_cb[c]) : 8'd128;
+    end
+    for (int c = 0; c < 4; c++) begin
+      chroma_above[8 + c] = load_block[4] ? ctx_above_right_cr[c] : ctx_above_right_cb[c];
+    end
+  end
 
   for (genvar g = 0; g < 4; g++) begin : gen_top_row
     logic            group_clk;
+    logic            group_context;
     logic [3:0][7:0] group_q;
+
+    assign group_context = (g < 3) & chroma_context;
 
     clock_gate u_top_row_gate (
       .clk         (clk),
-      .enable      (intra_start | (write_top & (fire_column == 2'(g)))),
+      .enable      (intra_start | (load & group_context) | (write_top & (fire_column == 2'(g)))),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
 
     always_ff @(posedge group_clk) begin
       for (int c = 0; c < 4; c++) begin
-        group_q[c] <= intra_start ? (avail_above ? ctx_above_luma[4*g + c] : 8'd128) : recon[12 + c];
+        if (intra_start) begin
+          group_q[c] <= avail_above ? ctx_above_luma[4*g + c] : 8'd128;
+        end else if (group_context) begin
+          group_q[c] <= chroma_above[(4*g + c) % 12];
+        end else begin
+          group_q[c] <= recon[12 + c];
+        end
       end
     end
 
@@ -212,7 +240,8 @@ module intra_predictor
   logic [1:0]       next_row;
   logic             next_chroma;
   logic             next_cr;
-  logic             next_luma4x4;
+  logic             next_last_column;
+  logic             next_last_row;
   logic [7:0][7:0]  next_top;
   logic [7:0][7:0]  next_left;
   logic [7:0]       next_corner;
@@ -221,6 +250,7 @@ module intra_predictor
   logic             next_up;
   logic             next_left_avail;
   logic             next_down;
+  logic [3:0]       mode_block;
   logic [3:0]       raw_mode;
   logic [3:0]       next_mode;
   logic [9:0]       next_mode_onehot;
@@ -228,35 +258,44 @@ module intra_predictor
   logic [10:0]      next_dc_base;
   logic [1:0]       next_dc_weight;
 
-  assign next_chroma     = load_block[4];
-  assign next_cr         = load_block[2];
-  assign next_luma4x4    = luma4x4 & ~next_chroma;
-  assign next_column     = next_chroma ? {1'b0, load_block[0]} : load_block[1:0];
-  assign next_row        = next_chroma ? {1'b0, load_block[1]} : load_block[3:2];
-  assign next_up         = (next_row != 2'd0) | avail_above;
-  assign next_left_avail = (next_column != 2'd0) | avail_left;
-  assign next_down       = (next_column == 2'd0) & (next_row != 2'd3) & avail_left;
-  assign corner_context  = avail_above_left ? ctx_above_left_luma : 8'd128;
+  // Chroma blocks use the luma rules on a 2x2 grid, with the chroma context in the low half of the left column
+  assign next_chroma      = load_block[4];
+  assign next_cr          = load_block[2];
+  assign next_column      = next_chroma ? {1'b0, load_block[0]} : load_block[1:0];
+  assign next_row         = next_chroma ? {1'b0, load_block[1]} : load_block[3:2];
+  assign next_last_column = next_chroma ? load_block[0] : (load_block[1:0] == 2'd3);
+  assign next_last_row    = next_chroma ? load_block[1] : (load_block[3:2] == 2'd3);
+  assign next_up          = (next_row != 2'd0) | avail_above;
+  assign next_left_avail  = (next_column != 2'd0) | avail_left;
+  assign next_down        = (next_column == 2'd0) & ~next_last_row & avail_left;
 
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      left_context[k] = avail_left ? ctx_left_luma[k] : 8'd128;
+    left_context = '0;
+    if (next_chroma) begin
+      for (int k = 0; k < 8; k++) begin
+        left_context[k] = avail_left ? (next_cr ? ctx_left_cr[k] : ctx_left_cb[k]) : 8'd128;
+      end
+    end else begin
+      for (int k = 0; k < 16; k++) begin
+        left_context[k] = avail_left ? ctx_left_luma[k] : 8'd128;
+      end
+    end
+
+    corner_context = 8'd128;
+    if (avail_above_left) begin
+      corner_context = next_chroma ? (next_cr ? ctx_above_left_cr : ctx_above_left_cb) : ctx_above_left_luma;
     end
   end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      if (next_chroma) begin
-        next_top[c] = next_cr ? ctx_above_cr[{next_column[0], 2'(c)}] : ctx_above_cb[{next_column[0], 2'(c)}];
-      end else begin
-        next_top[c] = top_row_q[{next_column, 2'(c)}];
-      end
-      if (next_column != 2'd3) begin
+      next_top[c] = top_row_q[{next_column, 2'(c)}];
+      if (!next_last_column) begin
         next_top[4 + c] = top_row_q[{next_column + 2'd1, 2'(c)}];
       end else if (next_row == 2'd0 && avail_above_right) begin
-        next_top[4 + c] = ctx_above_right_luma[c];
+        next_top[4 + c] = next_chroma ? top_row_q[8 + c] : ctx_above_right_luma[c];
       end else begin
-        next_top[4 + c] = top_row_q[15];
+        next_top[4 + c] = top_row_q[{next_column, 2'd3}];
       end
     end
 
@@ -270,9 +309,7 @@ module intra_predictor
 
     // The left column of a 4x4 block inside a row is the previous block's right column, the loop's feedback.
     for (int r = 0; r < 4; r++) begin
-      if (next_chroma) begin
-        next_left[r] = next_cr ? ctx_left_cr[{next_row[0], 2'(r)}] : ctx_left_cb[{next_row[0], 2'(r)}];
-      end else if (next_luma4x4 && next_column != 2'd0) begin
+      if (luma4x4 && next_column != 2'd0) begin
         next_left[r] = recon[4*r + 3];
       end else begin
         next_left[r] = left_context[{next_row, 2'(r)}];
@@ -287,8 +324,11 @@ module intra_predictor
     end
   end
 
+  // Chroma block (i, j) takes the mode of luma block (2i, 2j)
+  assign mode_block = next_chroma ? {load_block[1], 1'b0, load_block[0], 1'b0} : load_block[3:0];
+
   always_comb begin
-    raw_mode = rec_record.intra4_modes[load_block[3:0]];
+    raw_mode = rec_record.intra4_modes[mode_block];
     if (raw_mode > 4'd8) begin
       raw_mode = 4'd2;
     end

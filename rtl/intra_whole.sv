@@ -10,7 +10,6 @@ module intra_whole
   input  logic              intra_start,
   input  logic [2:0]        mb_type,
   input  logic [1:0]        luma16_mode,
-  input  logic [1:0]        chroma_mode,
   input  logic              avail_left,
   input  logic              avail_above,
   input  logic [15:0][7:0]  ctx_above_luma,
@@ -51,7 +50,7 @@ module intra_whole
 
   assign component = block[4] ? (block[2] ? 2'd2 : 2'd1) : 2'd0;
   assign chroma    = component_q != 2'd0;
-  assign whole     = block[4] || (mb_type != MB_INTRA4X4);
+  assign whole     = mb_type != MB_INTRA4X4;
   assign ready     = (block < 5'd24) && (!whole || ((step_q == STEP_READY) && (component == component_q)));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,10 +59,10 @@ module intra_whole
       step_q      <= STEP_READY;
     end else if (intra_start) begin
       component_q <= 2'd0;
-      step_q      <= 5'd0;
+      step_q      <= whole ? 5'd0 : STEP_READY;
     end else if (step_q != STEP_READY) begin
       step_q <= step_q + 5'd1;
-    end else if (idle && block < 5'd24 && component != component_q) begin
+    end else if (whole && idle && block < 5'd24 && component != component_q) begin
       component_q <= component;
       step_q      <= 5'd0;
     end
@@ -155,11 +154,8 @@ module intra_whole
     end
   end
 
-  // Scale the gradients and form the DC value
-  function automatic logic signed [12:0] scale(input logic signed [15:0] raw, input logic is_chroma);
-    if (is_chroma) begin
-      return 13'((21'(raw) * 21'sd17 + 21'sd16) >>> 5);
-    end
+  // Scale the luma gradients and form the DC value. Chroma has DC and no plane, so its gradients go unused.
+  function automatic logic signed [12:0] scale(input logic signed [15:0] raw);
     return 13'((21'(raw) + (21'(raw) >>> 2)) >>> 4);
   endfunction
 
@@ -190,8 +186,8 @@ module intra_whole
   );
 
   always_ff @(posedge scale_clk) begin
-    slope_h_q <= scale(gradient_above_q, chroma);
-    slope_v_q <= scale(gradient_q, chroma);
+    slope_h_q <= scale(gradient_above_q);
+    slope_v_q <= scale(gradient_q);
     dc_q      <= dc_next;
   end
 
@@ -209,15 +205,14 @@ module intra_whole
   logic               last_column;
 
   assign slope_sum  = 18'(slope_h_q) + 18'(slope_v_q);
-  assign corner_sum = chroma ? ({2'd0, edge_left[7]} + {2'd0, edge_above[7]} + 10'd1) :
-                               ({2'd0, edge_left[15]} + {2'd0, edge_above[15]} + 10'd1);
+  assign corner_sum = {2'd0, edge_left[15]} + {2'd0, edge_above[15]} + 10'd1;
   assign origin     = $signed({4'd0, corner_sum, 4'd0}) - slope_weight_q;
 
-  assign last_column = chroma ? block[0] : (block[1:0] == 2'd3);
+  assign last_column = block[1:0] == 2'd3;
 
   always_ff @(posedge clk) begin
     if (step_q == STEP_WEIGHT) begin
-      slope_weight_q <= chroma ? (slope_sum <<< 1) + slope_sum : (slope_sum <<< 3) - slope_sum;
+      slope_weight_q <= (slope_sum <<< 3) - slope_sum;
       slope_h3_q     <= (15'(slope_h_q) <<< 1) + 15'(slope_h_q);
       slope_v3_q     <= (15'(slope_v_q) <<< 1) + 15'(slope_v_q);
     end
@@ -234,12 +229,12 @@ module intra_whole
     end
   end
 
-  // Mode after the availability rules
+  // Mode after the availability rules, with chroma in the luma mode and plane taken as DC
   logic [1:0] raw_mode;
 
   always_comb begin
-    raw_mode = block[4] ? chroma_mode : luma16_mode;
-    if (mb_type > MB_SKIP) begin
+    raw_mode = luma16_mode;
+    if (mb_type > MB_SKIP || (block[4] && luma16_mode == PRED_PLANE)) begin
       raw_mode = PRED_DC;
     end
     mode = raw_mode;
@@ -252,7 +247,7 @@ module intra_whole
     end
   end
 
-  // Plane pixels of the block being loaded, clipped and registered for the loop
+  // Plane pixels of the luma block being loaded, clipped and registered for the loop
   logic signed [17:0] row_offset [4];
   logic signed [17:0] column_offset [4];
   logic signed [17:0] row_start [4];

@@ -42,6 +42,8 @@ module reconstruct
   output logic [15:0][7:0]  ctx_left_luma,
   output logic [7:0][7:0]   ctx_above_cb,
   output logic [7:0][7:0]   ctx_above_cr,
+  output logic [3:0][7:0]   ctx_above_right_cb,
+  output logic [3:0][7:0]   ctx_above_right_cr,
   output logic [7:0]        ctx_above_left_cb,
   output logic [7:0]        ctx_above_left_cr,
   output logic [7:0][7:0]   ctx_left_cb,
@@ -150,10 +152,10 @@ module reconstruct
         // Hand residuals over only after the cycle of intra_start
         if (context_running) begin
           context_count <= context_count + 3'd1;
-          if (context_count == 3'd4) begin
+          if (context_count == 3'd5) begin
             intra_start <= mb_intra;
           end
-          if (context_count == 3'd5) begin
+          if (context_count == 3'd6) begin
             context_running <= 1'b0;
             context_ready   <= 1'b1;
           end
@@ -168,7 +170,7 @@ module reconstruct
     end
   end
 
-  // Above-row context, luma words 2x, 2x+1, 2x+2 and chroma words x, 80+x
+  // Above-row context, luma words 2x, 2x+1, 2x+2 and chroma words x, 80+x, x+1, 81+x
   logic [7:0] luma_word;
   logic [7:0] cb_word;
   logic [7:0] cr_word;
@@ -227,8 +229,13 @@ module reconstruct
         above_chroma_en   <= 1'b1;
         above_chroma_addr <= cr_word;
       end else if (context_running && context_count == 3'd1 && above_luma_en) begin
-        above_luma_en   <= 1'b1;
-        above_luma_addr <= above_luma_addr + 8'd1;
+        above_luma_en     <= 1'b1;
+        above_luma_addr   <= above_luma_addr + 8'd1;
+        above_chroma_en   <= 1'b1;
+        above_chroma_addr <= cb_word + 8'd1;
+      end else if (context_running && context_count == 3'd2 && above_chroma_en) begin
+        above_chroma_en   <= 1'b1;
+        above_chroma_addr <= cr_word + 8'd1;
       end else if (write_bottom && write_block[0]) begin
         if (write_block[4]) begin
           above_chroma_en   <= 1'b1;
@@ -257,6 +264,7 @@ module reconstruct
   logic context_first_clk;
   logic context_second_clk;
   logic context_right_clk;
+  logic context_right_cr_clk;
   logic context_left_clk;
 
   clock_gate u_context_first_gate (
@@ -278,6 +286,13 @@ module reconstruct
     .enable      (context_running & (context_count == 3'd4)),
     .test_enable (scan_en),
     .gated_clk   (context_right_clk)
+  );
+
+  clock_gate u_context_right_cr_gate (
+    .clk         (clk),
+    .enable      (context_running & (context_count == 3'd5)),
+    .test_enable (scan_en),
+    .gated_clk   (context_right_cr_clk)
   );
 
   clock_gate u_context_left_gate (
@@ -304,6 +319,11 @@ module reconstruct
 
   always_ff @(posedge context_right_clk) begin
     ctx_above_right_luma <= above_luma_q[31:0];
+    ctx_above_right_cb   <= above_chroma_q[31:0];
+  end
+
+  always_ff @(posedge context_right_cr_clk) begin
+    ctx_above_right_cr <= above_chroma_q[31:0];
   end
 
   // The above-left pixels are the last pixels of the previous MB's above row, taken before the new row replaces it

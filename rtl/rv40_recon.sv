@@ -3,7 +3,7 @@
 module rv40_recon
   import rv40_pkg::*;
 #(
-  parameter int INTERP_LANES = 6
+  parameter int INTERP_LANES = 4
 )
 (
   // Core clock and reset
@@ -155,6 +155,8 @@ module rv40_recon
   logic [15:0][7:0]  ctx_left_luma;
   logic [7:0][7:0]   ctx_above_cb;
   logic [7:0][7:0]   ctx_above_cr;
+  logic [3:0][7:0]   ctx_above_right_cb;
+  logic [3:0][7:0]   ctx_above_right_cr;
   logic [7:0]        ctx_above_left_cb;
   logic [7:0]        ctx_above_left_cr;
   logic [7:0][7:0]   ctx_left_cb;
@@ -384,6 +386,8 @@ module rv40_recon
     .ctx_left_luma        (ctx_left_luma),
     .ctx_above_cb         (ctx_above_cb),
     .ctx_above_cr         (ctx_above_cr),
+    .ctx_above_right_cb   (ctx_above_right_cb),
+    .ctx_above_right_cr   (ctx_above_right_cr),
     .ctx_above_left_cb    (ctx_above_left_cb),
     .ctx_above_left_cr    (ctx_above_left_cr),
     .ctx_left_cb          (ctx_left_cb),
@@ -430,6 +434,8 @@ module rv40_recon
     .ctx_left_luma        (ctx_left_luma),
     .ctx_above_cb         (ctx_above_cb),
     .ctx_above_cr         (ctx_above_cr),
+    .ctx_above_right_cb   (ctx_above_right_cb),
+    .ctx_above_right_cr   (ctx_above_right_cr),
     .ctx_above_left_cb    (ctx_above_left_cb),
     .ctx_above_left_cr    (ctx_above_left_cr),
     .ctx_left_cb          (ctx_left_cb),

@@ -1,7 +1,7 @@
 Intra predictor
 ===============
 
-``intra_predictor`` predicts the 24 blocks of an intra MB, adds each residual block and clips the sum to 0 to 255. Luma blocks of an intra 4x4 MB are predicted one at a time from the pixels of the blocks reconstructed before them, with the nine directional modes and RV40's variants of them. Luma of an intra 16x16 MB and the chroma of both intra types are predicted as whole 16x16 or 8x8 blocks (vertical, horizontal, DC, plane) and handed out in 4x4 blocks. The arithmetic follows FFmpeg's RV40 decoder (the 4x4 and 16x16 prediction of its RV30/40 common decoder, with the availability adjustments made there, and the H.264 prediction functions in their RV40 variants). The reference model is ``model/intra.py``, function ``reconstruct_intra_mb``.
+``intra_predictor`` predicts the 24 blocks of an intra MB, adds each residual block and clips the sum to 0 to 255. Every block of an intra 4x4 MB, luma and chroma, is predicted one at a time from the pixels of the blocks reconstructed before them, with the nine directional modes and RV40's variants of them. Each chroma block takes the mode of a luma block. Luma and chroma of an intra 16x16 MB are predicted as whole 16x16 and 8x8 blocks (vertical, horizontal, DC, and plane for luma) and handed out in 4x4 blocks, chroma in the luma mode. The arithmetic follows FFmpeg's RV40 decoder (the 4x4 and 16x16 prediction of its RV30/40 common decoder, with the availability adjustments made there, and the H.264 prediction functions in their RV40 variants). The reference model is ``model/intra.py``, function ``reconstruct_intra_mb``.
 
 The unit is made of three modules:
 
@@ -9,8 +9,8 @@ The unit is made of three modules:
 module                content
 ====================  =========================================================================
 ``intra_predictor``   handshakes, loop registers, the edge loader, residual add and clip
-``intra_luma4x4``     the nine 4x4 modes, a combinational block between the loop registers
-``intra_whole``       the DC values and plane parameters of each component, and the plane pixels
+``intra_luma4x4``     the nine 4x4 modes of luma and chroma, a combinational block between the loop registers
+``intra_whole``       the DC values of each component and the luma plane parameters and pixels
 ====================  =========================================================================
 
 Normal operation
@@ -25,41 +25,55 @@ The residual blocks arrive on ``ires_*`` in the order 0 to 23 (luma 0 to 15 in r
 Timing
 ~~~~~~
 
-The loop takes one block a cycle. When block ``n`` is taken, its reconstruction is computed in that cycle from the loop registers and ``ires_data``, and at the same clock edge it is written to ``irec_data``, its bottom row goes to the bottom-row registers, and its right column goes into the left edge of block ``n+1``. Block ``n+1`` can therefore be taken in the next cycle. A block's pixels are used by the next block's prediction one cycle later (left edge), by the block below and to the left three cycles later (above-right edge) and by the block below four cycles later (above edge).
+The loop takes one block a cycle. When block ``n`` is taken, its reconstruction is computed in that cycle from the loop registers and ``ires_data``, and at the same clock edge it is written to ``irec_data``, its bottom row goes to the top-row registers, and its right column goes into the left edge of block ``n+1``. Block ``n+1`` can therefore be taken in the next cycle. A luma block's pixels are used by the next block's prediction one cycle later (left edge), by the block below and to the left three cycles later (above-right edge) and by the block below four cycles later (above edge).
+
+In a chroma component, counting its blocks 0 to 3, the block below and to the left of block 1 is the next block, block 2, whose above-right edge is block 1's bottom row. To keep that row off the loop's path, block 2 (18 or 22) is loaded from the top-row registers one cycle after block 1 is taken, so it can be taken two cycles after block 1. Block 3 takes block 2's right column as feedback, like a luma block.
 
 The critical path of the unit is the loop: from the left-edge registers through the 4x4 filters (up to five operands for DC), the mode select, the residual add, the clip and the edge select back into the left-edge registers. ``ires_data`` enters that path only at the add, so it must come from a register, which it does in ``reconstruct``.
 
-Before a component's first whole block the unit computes that component's DC value and plane parameters, which takes 22 cycles. For an intra 4x4 MB this runs for luma while the luma blocks stream, and it adds 22 cycles before block 16 and 22 before block 20.
+Before each component of an intra 16x16 MB the unit computes that component's DC value, and for luma the plane parameters, which takes 22 cycles. An intra 4x4 MB needs neither.
 
 ===========================================================  ==========================================
 event                                                        first cycle ``ires_ready`` can be high
 ===========================================================  ==========================================
 ``intra_start`` in cycle 0, intra 4x4 MB                     2
 ``intra_start`` in cycle 0, intra 16x16 MB                   22
-block 15 (or 19) taken in cycle ``f``                        ``f + 23``
+block 15 (or 19) of an intra 16x16 MB taken in cycle ``f``   ``f + 23``
+block 17 (or 21) of an intra 4x4 MB taken in cycle ``f``     ``f + 2``
 any other block taken in cycle ``f``                         ``f + 1``
 ===========================================================  ==========================================
 
-At the stage's rate of one block in four cycles an intra MB takes about 165 cycles, well inside the stage budget.
+At the stage's rate of one block in four cycles an intra MB takes about 170 cycles, well inside the stage budget.
 
 Neighbors and availability
 --------------------------
 
-The MB-level availability is that of the specification: left for ``x > 0``, above for ``y > 0``, above-left for both, and above-right for ``y > 0`` and ``x < W-1``. There are no slices, so no other rule applies. Inside the MB, a 4x4 block can use every block before it in raster order.
+The MB-level availability is that of the specification: left for ``x > 0``, above for ``y > 0``, above-left for both, and above-right for ``y > 0`` and ``x < W-1``. There are no slices, so no other rule applies. Inside a component of the MB, a 4x4 block can use every block of that component before it in raster order.
 
-For luma 4x4 block ``(i, j)`` (column ``i = b%4``, row ``j = b/4``) the edges are eight above pixels ``t0`` to ``t7``, the above-left pixel ``lt`` and eight left pixels ``l0`` to ``l7``. The block has these neighbors:
+Luma block ``b`` is block ``(i, j)`` with column ``i = b%4`` and row ``j = b/4`` of a grid of ``n = 4`` blocks a side. Chroma block ``b`` (16 to 19 for Cb, 20 to 23 for Cr) is block ``(i, j)`` with ``i = b%2`` and ``j = (b/2)%2`` of a grid of ``n = 2``. Each block's edges are eight above pixels ``t0`` to ``t7``, the above-left pixel ``lt`` and eight left pixels ``l0`` to ``l7``, taken from its own component. The block has these neighbors:
 
 =============  ======================================================================
 neighbor       available when
 =============  ======================================================================
 up             ``j > 0``, or the above MB is available
 left           ``i > 0``, or the left MB is available
-above-right    ``j = 0`` and ``i < 3``: the above MB. ``j = 0``, ``i = 3``: the above-right MB. ``j > 0``: ``i < 3``
-below-left     ``i = 0``, ``j < 3`` and the left MB is available
+above-right    ``j = 0`` and ``i < n-1``: the above MB. ``j = 0``, ``i = n-1``: the above-right MB. ``j > 0``: ``i < n-1``
+below-left     ``i = 0``, ``j < n-1`` and the left MB is available
 above-left     the MB or block that holds the pixel is available
 =============  ======================================================================
 
-The edges are then filled as follows. The substitution value 128 only reaches a prediction for a mode that a valid stream does not use at that position (RV40 codes only DC, vertical and horizontal where a neighbor is missing), so the value is the rule of this block, not of FFmpeg's decoder.
+For a chroma component this gives the following, which is FFmpeg's rule for the chroma of an intra 4x4 MB. The above-right pixels of block 1 are the bottom row of the above-right MB's chroma, and block 3 has none.
+
+=====  ==========  ==========  ====================  ==========  ============
+block  up          left        above-right           below-left  above-left
+=====  ==========  ==========  ====================  ==========  ============
+0      above MB    left MB     above MB              left MB     above-left MB
+1      above MB    yes         above-right MB        no          above MB
+2      yes         left MB     yes (block 1)         no          left MB
+3      yes         yes         no                    no          yes
+=====  ==========  ==========  ====================  ==========  ============
+
+The edges are then filled as follows. The substitution value 128 only reaches a prediction for a mode that a valid stream does not use at that position (RV40 codes only DC, vertical and horizontal where a neighbor is missing), so the value is the rule of this block, not of FFmpeg's decoder. For the same reason the below-left pixels of chroma block 0, which FFmpeg's decoder reads whether or not the left MB is available, are taken only from an available left MB.
 
 =============  ================================================================================
 pixels         value
@@ -71,12 +85,12 @@ pixels         value
 ``lt``         the pixel above-left if available, else 128
 =============  ================================================================================
 
-The above-right pixels of block 3 are ``ctx_above_right_luma``. Filling ``l4..l7`` with ``l3`` gives exactly FFmpeg's "no down" variants of the down-left, vertical-left and horizontal-up modes, and filling ``t4..t7`` with ``t3`` is FFmpeg's rule for a missing above-right block.
+The above-right pixels of luma block 3 are ``ctx_above_right_luma``, and those of chroma blocks 17 and 21 are ``ctx_above_right_cb`` and ``ctx_above_right_cr``. Filling ``l4..l7`` with ``l3`` gives exactly FFmpeg's "no down" variants of the down-left, vertical-left and horizontal-up modes, and filling ``t4..t7`` with ``t3`` is FFmpeg's rule for a missing above-right block.
 
 4x4 modes
 ---------
 
-The mode of luma block ``b`` is ``intra4_modes[b]`` in the numbering of the syntax stream. Modes 9 to 15 are taken as DC. The mode is then adjusted:
+The mode of luma block ``b`` is ``intra4_modes[b]`` in the numbering of the syntax stream. Chroma block ``(i, j)`` of both components takes the mode of luma block ``(2i, 2j)``, so blocks 16 to 19 and 20 to 23 take ``intra4_modes`` 0, 2, 8 and 10. Modes 9 to 15 are taken as DC. The mode is then adjusted with the block's own neighbors:
 
 - with neither up nor left, every mode becomes DC with the value 128,
 - with no up, vertical becomes horizontal,
@@ -134,7 +148,7 @@ pixels                value
 Whole-block modes
 -----------------
 
-An intra 16x16 MB predicts its luma as one 16x16 block in ``luma16_mode``. Both intra types predict Cb and Cr each as one 8x8 block in ``chroma_mode``. The numbering is that of the syntax stream (0 vertical, 1 horizontal, 2 DC, 3 plane). MB types 6 and 7 are predicted as intra 16x16 with DC luma and chroma, whatever their mode fields hold.
+An intra 16x16 MB predicts its luma as one 16x16 block in ``luma16_mode``, and Cb and Cr each as one 8x8 block in the same mode, with plane replaced by DC. The numbering is that of the syntax stream (0 vertical, 1 horizontal, 2 DC, 3 plane). MB types 6 and 7 are predicted as intra 16x16 with DC luma and chroma, whatever their mode fields hold.
 
 The above row ``T``, the left column ``L`` and the above-left pixel ``LT`` are the MB's context (``N = 16`` for luma, 8 for chroma). The mode is adjusted with the MB's availability first:
 
@@ -148,35 +162,29 @@ mode          prediction of pixel ``(r, c)`` of the ``N x N`` block
 vertical      ``T[c]``
 horizontal    ``L[r]``
 DC            both: ``(sum T + sum L + N) >> (log2 N + 1)``. Left only: ``(sum L + N/2) >> log2 N``. Above only: ``(sum T + N/2) >> log2 N``
-plane         ``clip((a + r*V + c*H) >> 5)``
+plane         luma only: ``clip((a + r*V + c*H) >> 5)``
 ============  ======================================================================================================
 
 The chroma DC is RV40's: one value over all 16 neighbors for the whole 8x8 block, where H.264 uses one per 4x4 quadrant.
 
-The plane gradients use the edges extended by ``T[-1] = L[-1] = LT``, with ``h = N/2``:
+The plane gradients use the edges extended by ``T[-1] = L[-1] = LT``:
 
-- ``H0 = sum over k = 1..h of k * (T[h-1+k] - T[h-1-k])``, and ``V0`` the same over ``L``,
-- luma (RV40's rounding): ``H = (H0 + (H0 >> 2)) >> 4``, ``V = (V0 + (V0 >> 2)) >> 4``, ``a = 16 * (L[15] + T[15] + 1) - 7 * (V + H)``,
-- chroma (H.264's 8x8 rounding): ``H = (17*H0 + 16) >> 5``, ``V = (17*V0 + 16) >> 5``, ``a = 16 * (L[7] + T[7] + 1) - 3 * (V + H)``.
+- ``H0 = sum over k = 1..8 of k * (T[7+k] - T[7-k])``, and ``V0`` the same over ``L``,
+- ``H = (H0 + (H0 >> 2)) >> 4``, ``V = (V0 + (V0 >> 2)) >> 4`` (RV40's rounding), ``a = 16 * (L[15] + T[15] + 1) - 7 * (V + H)``.
 
 The shifts are arithmetic, rounding toward minus infinity, and ``clip`` limits to 0 to 255.
-
-Chroma of intra 4x4 MBs
-~~~~~~~~~~~~~~~~~~~~~~~
-
-FFmpeg's RV40 decoder predicts the chroma of an intra 4x4 MB block by block with the 4x4 modes of luma blocks 0, 2, 8 and 10, and the chroma of an intra 16x16 MB with the luma mode, plane replaced by DC. The syntax stream carries ``chroma_mode`` instead, and the context has no above-right chroma pixels, which the 4x4 modes would need. This block therefore predicts chroma as described above for both intra types. The entropy unit matches FFmpeg for intra 16x16 MBs if it sends ``chroma_mode`` equal to the luma mode with plane replaced by DC. It cannot match it for intra 4x4 MBs.
 
 Reconstruction
 --------------
 
-Each pixel is ``clip(prediction + residual)``, with the residual as a signed 9-bit value. The bottom row of each luma block of an intra 4x4 MB replaces the stored above row at its columns, and its right column is the left edge of the next block in the row. The bottom-row registers are loaded from ``ctx_above_luma`` (or with 128 when the above MB is missing) at ``intra_start``.
+Each pixel is ``clip(prediction + residual)``, with the residual as a signed 9-bit value. In an intra 4x4 MB the bottom row of each luma block, and of chroma blocks 0 and 1 of each component, replaces the stored above row at its columns, and the block's right column is the left edge of the next block in the row. The sixteen top-row registers are loaded from ``ctx_above_luma`` (or with 128 when the above MB is missing) at ``intra_start``. When block 15 is loaded, the first twelve take the Cb above row (or 128) and ``ctx_above_right_cb``, and when block 19 is loaded, the Cr ones. By then no later block reads the values that they replace. The chroma blocks of an intra 16x16 MB read their above row from the same registers.
 
-Plane pixels come from registers that are loaded with the block's clipped plane values when its edges are loaded, so they stay off the loop's path. ``intra_whole`` computes the per-component parameters with one adder chain instead of a tree. In 16 cycles it picks the pixel pairs of the above and then the left edge, adding each pair one cycle later into the gradient and the edge sum. It then scales the gradients and forms the DC value, weighs the gradients for the origin, and sets the plane origin, a cycle each.
+Plane pixels come from registers that are loaded with the block's clipped plane values when its edges are loaded, so they stay off the loop's path. ``intra_whole`` computes the per-component parameters with one adder chain instead of a tree. The chain runs for chroma too, for the DC value, and its chroma gradients are not used. In 16 cycles it picks the pixel pairs of the above and then the left edge, adding each pair one cycle later into the gradient and the edge sum. It then scales the gradients and forms the DC value, weighs the gradients for the origin, and sets the plane origin, a cycle each.
 
 Verification
 ------------
 
-``model/gen_unit_intra.py`` draws MBs at every position of a 3x3 MB picture, so that every combination of the four availability flags occurs, with random content (noise, ramps and flat areas), random 4x4 modes including 9 to 15, random whole-block modes, intra 16x16 and 4x4 types with some of types 6 and 7, and residuals that are zero, small, wide or at the extremes. Missing context is filled with random pixels to show that the unit ignores them. It writes ``tests/cases/unit_intra/vectors.hex``.
+``model/gen_unit_intra.py`` draws MBs at every position of a 3x3 MB picture, so that every combination of the four availability flags occurs, with random content (noise, ramps and flat areas), random 4x4 modes including 9 to 15, random 16x16 modes, intra 16x16 and 4x4 types with some of types 6 and 7, and residuals that are zero, small, wide or at the extremes. Missing context, including the above-right chroma pixels of the last MB column, is filled with random pixels, and the reserved header bits 36:35 with a random value, to show that the unit ignores them. It writes ``tests/cases/unit_intra/vectors.hex``.
 
 ``tb/unit/intra_predictor_tb.sv`` drives the context and residual stream as ``reconstruct`` does, with ``ires_valid`` possibly high in the cycle of ``intra_start``, and with four settings of gaps on ``ires_valid`` and back-pressure on ``irec_ready`` (none, ready one cycle in four, 50% on both, random). It compares every block number and pixel with the model and ends with ``PASS`` or ``FAIL``.
 

@@ -6,7 +6,7 @@ Reconstruction
 Context
 -------
 
-At every step with ``rec_active`` high the unit reads, for MB ``(x, y)`` with ``y > 0``, luma words ``2x``, ``2x+1`` and ``2x+2`` of ``u_above_luma`` and words ``x`` and ``80+x`` of ``u_above_chroma``, one word a cycle from the cycle after ``step_start``. Word ``2x+2`` gives the four above-right pixels. The read data of both buffers is registered as it leaves the macro and loaded into the context registers two cycles after each read.
+At every step with ``rec_active`` high the unit reads, for MB ``(x, y)`` with ``y > 0``, luma words ``2x``, ``2x+1`` and ``2x+2`` of ``u_above_luma`` and words ``x``, ``80+x``, ``x+1`` and ``81+x`` of ``u_above_chroma``, one word of each buffer a cycle from the cycle after ``step_start``. Luma word ``2x+2`` gives the four above-right luma pixels (``ctx_above_right_luma``), and the first four pixels of chroma words ``x+1`` and ``81+x`` give the above-right Cb and Cr pixels (``ctx_above_right_cb``, ``ctx_above_right_cr``), which the intra predictor needs for chroma block 1 of an intra 4x4 MB. The read data of both buffers is registered as it leaves the macro and loaded into the context registers two cycles after each read. In the last MB column these words hold no neighbor, and ``avail_above_right`` is low.
 
 Before the new above row replaces the old one, the unit copies the last pixel of the previous MB's above row (luma pixel 15, Cb and Cr pixel 7) into the above-left registers, and the right columns collected during the previous MB into the left context. The availability outputs are registered at ``step_start``:
 
@@ -19,7 +19,7 @@ output                 high when
 ``avail_above_right``  ``y > 0`` and ``x < W-1``
 =====================  =========================
 
-``intra_start`` is pulsed for intra MBs (types 0, 1, 6 and 7) in cycle 6 of the step, counting the cycle after ``step_start`` as 1, and the first residual block is offered on ``ires_*`` from the cycle after it. The context outputs then hold until the next MB's step starts, which is after the last reconstructed block has been taken. The context is read for inter MBs too, because the above-left pixels of the next MB come from it, but ``intra_start`` is not pulsed for them.
+``intra_start`` is pulsed for intra MBs (types 0, 1, 6 and 7) in cycle 7 of the step, counting the cycle after ``step_start`` as 1, and the first residual block is offered on ``ires_*`` from the cycle after it. The context outputs then hold until the next MB's step starts, which is after the last reconstructed block has been taken. The context is read for inter MBs too, because the above-left pixels of the next MB come from it, but ``intra_start`` is not pulsed for them.
 
 Intra MBs
 ---------
@@ -52,4 +52,4 @@ A step with ``rec_active`` low raises ``rec_done`` in its first cycle.
 Verification
 ------------
 
-``tb/unit/reconstruct_tb.sv`` models the two MB buffers and the above-row buffers with the macros' read timing, and has stand-ins for the inverse transform (random residuals from -256 to 255, with gaps), the interpolator (a random prediction written as half-words, with gaps) and the intra predictor (a fixed prediction pattern plus the residual, with back-pressure). It runs pictures of up to 6x4 MBs with random types and idle steps. At each ``intra_start`` it checks the availability flags and every context pixel against the pictures it has built, and at each ``rec_done`` it checks all 48 words of the MB buffer, the above-row words of the MB and that the other MB buffer was not touched. It prints ``FIGURE inter_pass_cycles``, the longest pass of the pictures without stalls as the bench counts it (194 to 195), and fails above 200.
+``tb/unit/reconstruct_tb.sv`` models the two MB buffers and the above-row buffers with the macros' read timing, and has stand-ins for the inverse transform (random residuals from -256 to 255, with gaps), the interpolator (a random prediction written as half-words, with gaps) and the intra predictor (a fixed prediction pattern plus the residual, with back-pressure). It runs pictures of up to 6x4 MBs with random types and idle steps. At each ``intra_start`` it checks the availability flags and every context pixel, the above-right luma and chroma pixels included, against the pictures it has built, and at each ``rec_done`` it checks all 48 words of the MB buffer, the above-row words of the MB and that the other MB buffer was not touched. It prints ``FIGURE inter_pass_cycles``, the longest pass of the pictures without stalls as the bench counts it (194 to 195), and fails above 200.

@@ -5,7 +5,7 @@
 module intra_predictor_tb;
   import rv40_pkg::*;
 
-  localparam int WORDS_PER_MB = 6 + 71 + 2 * 24 * 16;
+  localparam int WORDS_PER_MB = 6 + 79 + 2 * 24 * 16;
   localparam int MAX_MBS      = 1000;
   localparam int TIMEOUT      = 2000;
 
@@ -27,6 +27,8 @@ module intra_predictor_tb;
   logic [15:0][7:0]  ctx_left_luma;
   logic [7:0][7:0]   ctx_above_cb;
   logic [7:0][7:0]   ctx_above_cr;
+  logic [3:0][7:0]   ctx_above_right_cb;
+  logic [3:0][7:0]   ctx_above_right_cr;
   logic [7:0]        ctx_above_left_cb;
   logic [7:0]        ctx_above_left_cr;
   logic [7:0][7:0]   ctx_left_cb;
@@ -56,6 +58,8 @@ module intra_predictor_tb;
     .ctx_left_luma        (ctx_left_luma),
     .ctx_above_cb         (ctx_above_cb),
     .ctx_above_cr         (ctx_above_cr),
+    .ctx_above_right_cb   (ctx_above_right_cb),
+    .ctx_above_right_cr   (ctx_above_right_cr),
     .ctx_above_left_cb    (ctx_above_left_cb),
     .ctx_above_left_cr    (ctx_above_left_cr),
     .ctx_left_cb          (ctx_left_cb),
@@ -108,6 +112,10 @@ module intra_predictor_tb;
     w += 8;
     for (int k = 0; k < 8; k++) ctx_above_cr[k] = pixel(w + k);
     w += 8;
+    for (int k = 0; k < 4; k++) ctx_above_right_cb[k] = pixel(w + k);
+    w += 4;
+    for (int k = 0; k < 4; k++) ctx_above_right_cr[k] = pixel(w + k);
+    w += 4;
     ctx_above_left_cb = pixel(w);
     ctx_above_left_cr = pixel(w + 1);
     w += 2;
@@ -131,7 +139,7 @@ module intra_predictor_tb;
   task automatic send_residuals(int mb);
     int start;
     logic taken;
-    start = 1 + mb * WORDS_PER_MB + 6 + 71;
+    start = 1 + mb * WORDS_PER_MB + 6 + 79;
     for (int b = 0; b < 24; b++) begin
       while ($urandom_range(99) >= valid_percent) begin
         @(negedge clk);
@@ -157,7 +165,7 @@ module intra_predictor_tb;
     #1;
     if (irec_valid && irec_ready) begin
       int expect_base;
-      expect_base = 1 + result_mb * WORDS_PER_MB + 6 + 71 + 24 * 16 + 16 * result_count;
+      expect_base = 1 + result_mb * WORDS_PER_MB + 6 + 79 + 24 * 16 + 16 * result_count;
       if (irec_block != 5'(result_count)) begin
         $error("MB %0d: block %0d returned, %0d expected", result_mb, irec_block, result_count);
         errors++;

@@ -45,6 +45,8 @@ module reconstruct_tb;
   logic [15:0][7:0]  ctx_left_luma;
   logic [7:0][7:0]   ctx_above_cb;
   logic [7:0][7:0]   ctx_above_cr;
+  logic [3:0][7:0]   ctx_above_right_cb;
+  logic [3:0][7:0]   ctx_above_right_cr;
   logic [7:0]        ctx_above_left_cb;
   logic [7:0]        ctx_above_left_cr;
   logic [7:0][7:0]   ctx_left_cb;
@@ -245,6 +247,10 @@ module reconstruct_tb;
       for (int i = 0; i < 4; i++) begin
         if (ctx_above_right_luma[i] != pixel(0, 16 * current_y - 1, 16 * current_x + 16 + i)) begin
           fail($sformatf("MB %0d,%0d: above-right pixel %0d", current_x, current_y, i));
+        end
+        if (ctx_above_right_cb[i] != pixel(1, 8 * current_y - 1, 8 * current_x + 8 + i) ||
+            ctx_above_right_cr[i] != pixel(2, 8 * current_y - 1, 8 * current_x + 8 + i)) begin
+          fail($sformatf("MB %0d,%0d: above-right chroma pixel %0d", current_x, current_y, i));
         end
       end
     end
