@@ -38,7 +38,7 @@ pix.hex       expected pixel beats, ``{tuser, tlast, tdata}``
 case              MBs     content
 ================  ======  ====================================================================================
 intra4            4x3     intra 4x4 MBs, every MB with all nine modes, chroma modes in turn
-intra16           4x4     intra 16x16 MBs, each pair of luma and chroma mode, coded (0, 0) levels that the DC block replaces
+intra16           4x4     intra 16x16 MBs, each pair of luma and chroma mode, coded (0, 0) levels that the DC block replaces, two DC blocks that saturate the DC transform
 intra_mix         5x3     both intra types, a new QP every MB, large levels
 p_picture         6x3     intra, forward and skip MBs, a new QP every MB, skip MBs with a stale cbp field
 b_picture         6x3     every MB type, a new QP every MB, large levels
@@ -49,20 +49,25 @@ small             2x2     intra 4x4, forward, bidirectional and intra 16x16
 tiny              1x1     one forward MB
 pair              2x1     a bidirectional and an intra 4x4 MB
 malformed         5x3     B mix with six syntax faults (below)
+bad_type          3x2     two header-only MBs of mb_type 6 and 7 as the only faults (below)
 workload          6x4     the worst case in every MB
-reference_fault   3x2     forward, intra, bidirectional, backward, skip and forward MBs with two reference faults (below)
+reference_fault   3x2     forward, intra, bidirectional, backward, skip and forward MBs with three reference faults (below)
 ================  ======  ====================================================================================
 
 The malformed case is built by editing the beat list of a legal picture. MB 2 (inter) gets mb_type 6 and MB 8 gets mb_type 7, MB 4 (intra 4x4) gets 4x4 modes 9, 12 and 15, MB 6 ends with a tlast in the middle of its third block, MB 13 ends on its first coefficient beat, and MB 9 loses its tlast and is followed by three extra beats, the last with tlast. SYNTAX_ERROR_MB must read 2.
 
-The reference_fault case edits the reference beats instead. MB 2 (bidirectional) sends only 101 of its 288 words, with tlast on the last, and MB 3 (backward) loses its tlast and sends seven extra words, the last with tlast. REFERENCE_ERROR and PICTURE_DONE must be raised and every later picture must decode normally. The interface document does not define the pixels of a faulty MB, so the bench checks the number of pixel beats and their tlast and tuser but not their data in this case.
+In the bad_type case MB 1 has mb_type 6 and MB 3 has mb_type 7. Each is sent as its six header beats with tlast on the last, which is the right length for the type, so the type is the only fault. Their other fields ask for plane prediction, a coded DC block and a random cbp, all of which the block must ignore. SYNTAX_ERROR must be raised and SYNTAX_ERROR_MB must read 1.
+
+The two largest DC blocks of the intra16 case (every level 2,047 in MB 5 and -2,047 in MB 10, at QP 20) drive the DC transform past the 16-bit range in both directions.
+
+The reference_fault case edits the reference beats instead. MB 2 (bidirectional) sends only 101 of its 288 words, with tlast on the last, and MB 3 (backward) loses its tlast and sends seven extra words, the last with tlast. MB 5 (forward) loses its tlast and is followed by 600 extra words, the last with tlast, which fills the 512-word reference store before its end arrives. REFERENCE_ERROR and PICTURE_DONE must be raised and every later picture must decode normally. The interface document does not define the pixels of a faulty MB, so the bench checks the number of pixel beats and their tlast and tuser but not their data in this case.
 
 Testbench
 ---------
 
 The bench instantiates the block once, as ``dut``, and reads nothing inside it. The core clock has the period of ``+period_ns`` (7.5 ns by default) and the APB clock 20 ns, started 3.1 ns later, so the two are asynchronous and their edges never meet. Every run starts with both resets asserted together for the minimum length of 160 ns.
 
-The two stream sources present each beat after a random gap and hold it until it is taken. Gaps and the back-pressure of the pixel sink come in runs of random length. After a picture's last syntax beat, and between pictures on the reference stream, the sources present a stray beat whose acceptance fails the run. The APB master drives each access 1 ns after an APB edge and samples ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` 1 ns before the edge that ends the access phase.
+The two stream sources present each beat after a random gap and hold it until it is taken. Gaps and the back-pressure of the pixel sink come in runs of random length. After a picture's last syntax beat, and between pictures on the reference stream, the sources present a stray beat whose acceptance fails the run. The APB master drives each access 1 ns after an APB edge and samples ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` 1 ns before the edge that ends the access phase. It can also drive a write to another slave of the bus, with ``apb_penable`` rising while ``apb_psel`` stays low. ``test_mode`` and ``scan_en`` are 0 except in the test-mode part of the ``reset_both`` run.
 
 These rules are checked in every run:
 
@@ -87,12 +92,13 @@ inter           p_picture, small                    forward and skip MBs, skip M
 bidir           b_picture, stacked                  backward and bidirectional MBs, the mixed-type record flow, stacked MBs of differing QP in every intra and inter pairing
 wide            wide                                80x2 MBs, every pixel of MB columns 64 to 79 included
 stall           stall, small                        long runs of gaps on both inputs and of back-pressure (up to 90% of the cycles), held pixel beats
-apb             small, tiny                         every register's reset value and fields, write of read-only registers, unmapped addresses, writes of PICTURE_SIZE and CONTROL while BUSY, W1C, interrupt masking, ``irq``
-malformed       malformed, reference_fault, small   every fault of the malformed-syntax table, SYNTAX_ERROR and SYNTAX_ERROR_MB, early and late reference tlast and REFERENCE_ERROR, a clean picture after them
+apb             small, tiny                         every register's reset value and fields, write of read-only registers, unmapped addresses, writes to another slave, writes of PICTURE_SIZE and CONTROL while BUSY, W1C, interrupt masking, ``irq``
+malformed       malformed, bad_type,                every fault of the malformed-syntax table, a bad mb_type alone, SYNTAX_ERROR and SYNTAX_ERROR_MB, early and late reference tlast, a reference store filled by one MB, REFERENCE_ERROR, a clean picture after them
+                reference_fault, small
 size_error      tiny                                sizes 0x1, 1x0, 81x1, 1x46, 0x0, 127x63, 80x46 and 81x45: SIZE_ERROR, BUSY falls, no port moves; then a 1x1 picture
 reset_core      p_picture, tiny, pair               ``rst_n`` alone (below)
 reset_apb       p_picture, tiny, pair               ``apb_presetn`` alone (below)
-reset_both      b_picture, tiny, pair               both resets together (below)
+reset_both      b_picture, tiny, pair               both resets together, then both in test mode (below)
 workload        workload                            the sustained worst case and its cycle figure
 ==============  ==================================  ==============================================================================
 
@@ -111,6 +117,8 @@ After an APB reset alone the bench reads ID in the first APB cycle after the rel
 
 After both resets the registers must hold their reset values, except that CORE_RESET may read either value, because the two domains leave reset through their own synchronizers. Each iteration ends with a full picture, which shows that no handshake was left half done.
 
+The ``reset_both`` run ends with ``test_mode`` at 1, in which the resets bypass their synchronizers. Both resets are asserted for 160 ns, and an APB read of ID whose setup phase starts at the first APB edge after the release must be served, one cycle earlier than the synchronizer allows in functional mode. A 1x1 picture is then decoded in test mode, and a 2x1 picture after ``test_mode`` returns to 0.
+
 A random start state is covered in the four-state simulator (below) and by the random initial values of the two-state simulators.
 
 Throughput figure
@@ -125,26 +133,47 @@ where ``N`` is the core cycles from the last beat of tile ``(W, 0)`` (the right 
 Results
 -------
 
-Every run passes on the RTL in both simulators, with seed 1, in about 10 seconds for all twelve in Verilator. The times are wall-clock seconds of the run alone on one CPU thread, and the Verilator build takes about 75 seconds on 4 threads.
+Every run passes on the RTL in both simulators, with seed 1, in about 8 seconds for all twelve in Verilator. The times are wall-clock seconds of the run alone, and the Verilator build takes about 90 seconds on 4 threads.
 
 ==============  =========  ========  ========================================================
 run             Verilator  Poppy     notes
 ==============  =========  ========  ========================================================
 intra           0.3        1.0
-inter           0.1        0.7
-bidir           0.4        0.8
-wide            1.4        2.2
-stall           0.2        0.6
-apb             0.1        0.4
-malformed       0.2        0.7
+inter           0.2        0.8
+bidir           0.3        1.2
+wide            0.9        2.1
+stall           0.2        0.7
+apb             0.1        0.5
+malformed       0.2        0.8
 size_error      0.1        0.3
-reset_core      1.7        4.7       status sweep: abandoned in 12 steps, taken in 18
-reset_apb       3.0        6.7       START sweep: the core took the picture from step 6
-reset_both      1.7        5.7
-workload        0.2        0.7       ``FIGURE mb_cycles 637``
+reset_core      1.6        3.0       status sweep: abandoned in 12 steps, taken in 18
+reset_apb       2.2        4.1       START sweep: the core took the picture from step 6
+reset_both      1.7        3.2
+workload        0.2        0.9       ``FIGURE mb_cycles 684``
 ==============  =========  ========  ========================================================
 
-The reset runs also pass from random register values (``+verilator+rand+reset+2`` with seeds 2 to 5, and Poppy's ``--two-state=random:N --two-state-module rv40_recon``). Each check of the bench was seen to fail once: a flipped expected pixel in an 80x2 picture (in MB column 70) and a wrong SYNTAX_ERROR_MB in the case files, a design that accepts writes of PICTURE_SIZE while BUSY (run ``apb``), one whose ``pix_tuser`` follows tlast (every run), and one that predicts 4x4 modes 9 to 15 as vertical instead of DC (run ``malformed``). ``xcheck_tb`` passes on the RTL and fails when the pixel output's beat count loses its reset.
+The reset, ``apb`` and ``malformed`` runs also pass from random register values (``+verilator+rand+reset+2`` with seeds 2 to 5, and Poppy's ``--two-state=random:N --two-state-module rv40_recon``). Each check of the bench was seen to fail once: a flipped expected pixel in an 80x2 picture (in MB column 70) and a wrong SYNTAX_ERROR_MB in the case files, a design that accepts writes of PICTURE_SIZE while BUSY (run ``apb``), one whose ``pix_tuser`` follows tlast (every run), one that predicts 4x4 modes 9 to 15 as vertical instead of DC (run ``malformed``), one that takes a write whose ``apb_psel`` is low (run ``apb``), one that takes mb_type 6 and 7 as legal types (run ``malformed``), and one whose reset synchronizers ignore ``test_mode`` (run ``reset_both``). ``xcheck_tb`` passes on the RTL and fails when the pixel output's beat count loses its reset.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's coverage and mutant checks run the twelve runs above::
+
+    signoff run signoff/rv40_recon.toml --only coverage --out build/signoff_coverage
+    signoff run signoff/rv40_recon.toml --only mutants --out build/signoff_mutants
+
+=====================  ==========  =========
+figure                 result      required
+=====================  ==========  =========
+lines                  99.7 %      90 %
+branches               99.7 %      90 %
+mutants, all           29 of 30    26 of 30
+mutants, control       19 of 20    14 of 20
+=====================  ==========  =========
+
+No input reaches the four points that coverage leaves open. The interpolator turns a chroma position of (3, 3) into (2, 2) before the chroma filter, so the filter's (3, 3) bias is never selected. The syntax input replaces 4x4 modes 9 to 15 by DC before the intra predictor reads them, the interpolator's state register holds only its five named states, and the sequencer cannot reach its size check with the discard flag set, because an APB reset during the confirmation returns it to idle.
+
+Two mutants survive, and neither changes an output. The lost reset of the first stage of the sequencer's APB reset synchronizer only lets ``apb_in_reset`` rise one cycle earlier after a core reset, while the sequencer is idle and its synchronized request is still 0, so the discard flag that it sets is cleared by the next configuration anyway. The reconstruction stage's ``context_ready`` set in the first cycle of a step instead of the sixth is never used early, because the inverse transform hands over its first residual block of a step no earlier than 24 cycles into it, after the eight reads of its slot and the transform pipeline.
 
 The bench does not check that a write of one to an INTERRUPT_STATUS bit in the cycle in which the core sets it leaves the bit set, because that cycle cannot be seen from the ports.
 

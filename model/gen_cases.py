@@ -43,6 +43,13 @@ def intra16_case(rng):
         for b in range(16):
             if b in blocks:
                 blocks[b][0] = rng.randint(-40, 40) or 7
+
+    # Saturate the DC transform both ways with the largest levels
+    for number, level in ((5, 2047), (10, -2047)):
+        record, blocks = mbs[number]
+        record['qp'] = 20
+        record['dc_coded'] = 1
+        blocks[24] = [level] * 16
     return W, H, mbs
 
 
@@ -172,6 +179,22 @@ def malformed_case(rng):
     return W, H, mbs, flat
 
 
+def bad_type_case(rng):
+    knobs = stimulus.Knobs(mix='b', coded_fraction=0.3)
+    W, H = 3, 2
+    types = [0, 6, 2, 7, 4, 1]
+    legal = [t if t < 6 else 1 for t in types]
+    mbs = stimulus.random_picture(rng, W, H, knobs, legal)
+
+    # Header-only MBs of types 6 and 7, whose other fields ask for a plane and a residual
+    for number in (1, 3):
+        record, blocks = mbs[number]
+        record.update(mb_type=types[number], cbp=rng.getrandbits(24), dc_coded=1,
+                      luma16_mode=3, chroma_mode=3 - number // 2)
+        blocks.clear()
+    return W, H, mbs
+
+
 def reference_fault_case(rng):
     knobs = stimulus.Knobs(mix='b', coded_fraction=0.3)
     W, H = 3, 2
@@ -179,13 +202,16 @@ def reference_fault_case(rng):
 
 
 def cut_reference(result):
-    """Cut MB 2's windows short and give MB 3's seven extra beats."""
+    """Cut MB 2's windows short, give MB 3 seven extra beats and MB 5 enough to fill the store."""
     beats = result['ref']
     ends = [index for index, (_, last) in enumerate(beats) if last]
     short = beats[ends[0] + 1:ends[0] + 101] + [(beats[ends[0] + 101][0], 1)]
     long = beats[ends[1] + 1:ends[2]] + [(beats[ends[2]][0], 0)]
     long += [(0x0101010101010101 * k, int(k == 7)) for k in range(1, 8)]
-    result['ref'] = beats[:ends[0] + 1] + short + long + beats[ends[2] + 1:]
+    overlong = beats[ends[3] + 1:ends[4]] + [(beats[ends[4]][0], 0)]
+    overlong += [(0x0202020202020202 * (k % 100), int(k == 600)) for k in range(1, 601)]
+    result['ref'] = (beats[:ends[0] + 1] + short + long + beats[ends[2] + 1:ends[3] + 1]
+                     + overlong + beats[ends[4] + 1:])
     result['interrupt_status'] |= picture.INTERRUPT_REFERENCE_ERROR
     result['compare_pixels'] = 0
 
@@ -203,6 +229,7 @@ CASES = [
     ('tiny', tiny_case),
     ('pair', pair_case),
     ('malformed', malformed_case),
+    ('bad_type', bad_type_case),
     ('workload', workload_case),
     ('reference_fault', reference_fault_case),
 ]

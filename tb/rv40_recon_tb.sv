@@ -83,6 +83,7 @@ module rv40_recon_tb;
   logic        apb_pslverr;
   logic        irq;
   logic [15:0] scan_out;
+  logic        test_mode = 1'b0;
 
   rv40_recon dut (
     .clk         (clk),
@@ -111,7 +112,7 @@ module rv40_recon_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .irq         (irq),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (16'd0),
     .scan_out    (scan_out)
@@ -395,6 +396,7 @@ module rv40_recon_tb;
   logic [11:0] apb_request_address;
   logic [31:0] apb_request_data;
   bit          apb_request_at_once;
+  bit          apb_request_other;
   logic [31:0] apb_result_data;
   logic        apb_result_error;
   event        apb_request;
@@ -409,7 +411,7 @@ module rv40_recon_tb;
         @(posedge apb_pclk);
         #1;
       end
-      apb_psel = 1'b1;
+      apb_psel = !apb_request_other;
       apb_penable = 1'b0;
       apb_pwrite = apb_request_write;
       apb_paddr = apb_request_address;
@@ -418,13 +420,13 @@ module rv40_recon_tb;
       #1;
       apb_penable = 1'b1;
       #(APB_PERIOD_NS - 2.0);
-      if (apb_pready !== 1'b1) begin
+      if (!apb_request_other && apb_pready !== 1'b1) begin
         fail($sformatf("APB %s of 0x%03h: apb_pready is %b in the access phase",
                        apb_request_write ? "write" : "read", apb_request_address, apb_pready));
       end
       apb_result_data = apb_prdata;
       apb_result_error = apb_pslverr;
-      if ($isunknown(apb_pslverr) || (!apb_request_write && $isunknown(apb_prdata))) begin
+      if (!apb_request_other && ($isunknown(apb_pslverr) || (!apb_request_write && $isunknown(apb_prdata)))) begin
         fail($sformatf("APB access to 0x%03h: unknown read data or pslverr", apb_request_address));
       end
       @(posedge apb_pclk);
@@ -436,8 +438,10 @@ module rv40_recon_tb;
   end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
-                            output logic [31:0] read_data, output logic error, input bit at_once);
+                            output logic [31:0] read_data, output logic error, input bit at_once,
+                            input bit other = 1'b0);
     apb_request_write = write;
+    apb_request_other = other;
     apb_request_address = address;
     apb_request_data = write_data;
     apb_request_at_once = at_once;
@@ -455,6 +459,13 @@ module rv40_recon_tb;
     if (error !== expect_error) begin
       fail($sformatf("APB write of %s to 0x%03h: pslverr %b, expected %b", hex32(value), address, error, expect_error));
     end
+  endtask
+
+  // Write to another slave of the bus: apb_penable rises with apb_psel low
+  task automatic apb_write_other(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    logic        error;
+    apb_access(1'b1, address, value, unused, error, 1'b0, 1'b1);
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0,
@@ -635,6 +646,15 @@ module rv40_recon_tb;
     apb_write(ADDR_INTERRUPT_ENABLE, 32'h0000_000A);
     apb_expect(ADDR_INTERRUPT_ENABLE, 32'h0000_000A);
     apb_write(ADDR_INTERRUPT_ENABLE, 32'h0);
+
+    // Ignore the access phases of another slave's writes
+    apb_write_other(ADDR_INTERRUPT_ENABLE, 32'h0000_001F);
+    apb_write_other(ADDR_PICTURE_SIZE, 32'h0000_0101);
+    apb_write_other(ADDR_CONTROL, 32'h1);
+    apb_expect(ADDR_INTERRUPT_ENABLE, 32'h0);
+    apb_expect(ADDR_PICTURE_SIZE, 32'h0000_2D50);
+    apb_expect(ADDR_STATUS, 32'h0);
+    if (irq !== 1'b0) fail("irq high after writes to another slave");
 
     // Refuse writes to read-only registers
     apb_write(ADDR_ID, 32'h0, 1'b1);
@@ -899,6 +919,30 @@ module rv40_recon_tb;
     end
     sweep_start(core, apb, 30, period_ns);
     sweep_status(core, apb, 30, period_ns);
+    if (core && apb) begin
+      test_mode_resets();
+    end
+  endtask
+
+  // Take both resets straight from the ports in test mode
+  task automatic test_mode_resets();
+    load_case("tiny");
+    test_mode = 1'b1;
+    $display("[%0t] test mode on", $realtime);
+    assert_resets(1'b1, 1'b1);
+
+    // Serve the access whose setup phase starts at the first APB edge after the release
+    @(posedge apb_pclk);
+    #1;
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b1);
+    apb_expect(ADDR_STATUS, 32'h0);
+    apb_write(ADDR_INTERRUPT_STATUS, 32'h1F);
+    run_case("tiny");
+
+    // Return to functional mode with the resets inactive
+    test_mode = 1'b0;
+    $display("[%0t] test mode off", $realtime);
+    run_case("pair");
   endtask
 
   // Sustained worst-case workload and its figure
@@ -928,7 +972,7 @@ module rv40_recon_tb;
       "bidir": names = '{"b_picture", "stacked"};
       "wide": names = '{"wide"};
       "stall": names = '{"stall", "small"};
-      default: names = '{"malformed", "reference_fault", "small"};
+      default: names = '{"malformed", "bad_type", "reference_fault", "small"};
     endcase
     for (int i = 0; i < names.size(); i++) begin
       if (test_name == "wide") begin
