@@ -8,4 +8,5 @@ rv40_recon
    interface
    integration
    verification
+   signoff_checks
    design_review

@@ -1,6 +1,12 @@
 # rv40_recon floorplan and scan check
 
-read_db $::env(DB)
+# Read the database, or a DEF with its LEF views
+if {[info exists ::env(DEF)]} {
+  foreach lef $::env(LEFS) { read_lef $lef }
+  read_def $::env(DEF)
+} else {
+  read_db $::env(DB)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
@@ -41,6 +47,20 @@ set core [$block getCoreArea]
 set width [um [$core dx]]
 set height [um [$core dy]]
 check [expr {abs($width / $height - 1.5) < 0.01}] [format "core %.2f x %.2f um, aspect %.3f" $width $height [expr {$width / $height}]]
+set points [[$block getDieAreaPolygon] getPoints]
+if {[llength $points] == 1 && [llength [lindex $points 0]] == 1} {
+  # OpenROAD hands back a vector of points rather than a list
+  set vector $points
+  set points {}
+  for {set index 0} {$index < [$vector size]} {incr index} {
+    set point [$vector get $index]
+    lappend points [list [$point getX] [$point getY]]
+  }
+}
+set corners [lsort -unique [lmap point $points { join $point " " }]]
+set die_box [$block getDieArea]
+set on_box [lmap point $corners { expr {[lindex $point 0] in [list [$die_box xMin] [$die_box xMax]] && [lindex $point 1] in [list [$die_box yMin] [$die_box yMax]]} }]
+check [expr {[llength $corners] == 4 && 0 ni $on_box}] "die outline is a rectangle ([llength $corners] corners)"
 
 # Utilization of cells and macros, without fill
 set cell_area 0.0
@@ -54,9 +74,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The routed layout must reach 53% within a point, earlier stages must stay below it
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
-check [expr {$utilization <= 53.0}] [format "utilization %.1f%% (cells %.3f mm2, macros %.3f mm2) within the planned 53%%" \
-  $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}]] utilization
+set areas [format "cells %.3f mm2, macros %.3f mm2" [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}]]
+if {$::env(STAGE) eq "final"} {
+  check [expr {abs($utilization - 53.0) <= 1.0}] [format "utilization %.1f%% (%s), 53%% within 1 point" $utilization $areas] utilization
+} else {
+  check [expr {$utilization <= 53.0}] [format "utilization %.1f%% (%s) within the planned 53%%" $utilization $areas] utilization
+}
 
 # Macros: orientation by the logic they face, halos, channels
 set facing {
@@ -94,7 +119,7 @@ foreach {name inst} $macros {
 }
 # Cells are legal only after detailed placement
 set intruders 0
-foreach inst [expr {$::env(STAGE) eq "placed" ? [$block getInsts] : {}}] {
+foreach inst [expr {$::env(STAGE) in {placed final} ? [$block getInsts] : {}}] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
@@ -107,7 +132,7 @@ foreach inst [expr {$::env(STAGE) eq "placed" ? [$block getInsts] : {}}] {
     }
   }
 }
-if {$::env(STAGE) eq "placed"} {
+if {$::env(STAGE) in {placed final}} {
   check [expr {$intruders == 0}] "$intruders cells within 5 um of a macro"
 }
 
@@ -243,4 +268,5 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 puts "check: $failures failures"
+puts "check: [expr {$failures ? "FAIL" : "PASS"}]"
 if {$failures} { exit 1 }

@@ -1,0 +1,86 @@
+Sign-off checks of the project
+==============================
+
+The sign-off command judges the routed block on its own terms. A few targets of the specification lie outside what it measures, and the project's own scripts cover them. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits with a non-zero status on failure. A missing input file, report section or tool, or a line that a script cannot read, is a failure. You run each one from the project's root through its make target, and ``make signoff`` runs them after the command.
+
+==========================  =================================  ==============================================
+make target                 scripts                            target checked
+==========================  =================================  ==============================================
+``scan-shift``              ``tools/scan_shift.sh``,           every scan chain shifts a pattern from
+                            ``scripts/scan_chains.py``,        ``scan_in[k]`` to ``scan_out[k]`` after exactly
+                            ``scripts/cell_models.py``,        its length, with no bit lost or inverted
+                            ``tb/scan_shift_tb.sv``
+``clock-tree``              ``scripts/check_clock_tree.tcl``   insertion delay, skew and clock-path slew of
+                                                               the core clock tree, in both modes at three
+                                                               corners
+``check-floorplan-final``   ``scripts/check_floorplan.tcl``    outline, utilization and pin sides of the
+                            with ``STAGE=final``               routed layout
+==========================  =================================  ==============================================
+
+Flat timing across a hierarchy does not apply, because the design is one flat level.
+
+Scan shift
+----------
+
+The stitched netlist is simulated in four states with the kit's Verilog models of the cells and the kit's behavioural SRAM models, without timing checks. ``scan_chains.py`` first traces every chain back from ``scan_out[k]`` through buffers, inverters and the scan data pins of the flip-flops until it reaches ``scan_in[k]``. It fails if a chain ends anywhere else, if a chain is empty, or if any scan flip-flop of the netlist lies on no chain. The traced lengths go to the testbench as plusargs (``+chain_length_K=N``).
+
+The testbench holds ``test_mode``, ``scan_en``, ``rst_n`` and ``apb_presetn`` at 1 and runs ``clk`` and ``apb_pclk`` at the shift period of 40 ns, a quarter period apart. Chains 0 to 14 shift on the core clock and chain 15 on the APB clock. Every chain gets its own pseudo-random bit stream on the falling edge of its clock, and the bit that leaves ``scan_out[k]`` after rising edge n must equal the bit sent before edge n - L + 1, where L is the chain's length. The first 512 bits out of each chain are compared, so every flip-flop of a chain carries both values many times. The last line of the testbench is ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+The kit's cell models have no delays. Behind a clock buffer or a clock gate, a flip-flop could then take its neighbour's new output in the same time step, depending on the simulator's event order, and a bit would be lost. ``cell_models.py`` therefore writes a copy of the kit's models into the build folder with a delay of 0.1 ns on the output of every flip-flop and latch, which orders the edges as the silicon does.
+
+You run it on any stitched netlist::
+
+    tools/scan_shift.sh build/flow/rv40_recon_gp.v build/own_checks/scan_shift
+
+Clock tree
+----------
+
+The check reads the final DEF with the LEF views, the Liberty files of one corner, the parasitics extracted for that corner and the constraints of one mode, and propagates the clocks. It runs one session for each mode (``func`` and ``shift``) and each corner, as listed below.
+
+=========  ======================  =====================  ===========================
+corner     cell Liberty            SRAM Liberty           parasitics file
+=========  ======================  =====================  ===========================
+slow       ``slow_1p08V_125C``     ``slow_1p08V_125C``    ``slow_1p08V_125C.spef``
+typical    ``typ_1p20V_25C``       ``typ_1p20V_25C``      ``typ_1p20V_25C.spef``
+fast       ``fast_1p32V_m40C``     ``fast_1p32V_m55C``    ``fast_1p32V_m40C.spef``
+=========  ======================  =====================  ===========================
+
+The parasitics are taken from ``SPEF_DIR``, which by default is the folder in which the sign-off command leaves the files that it extracted from the final layout.
+
+The clock network is traced from the port ``clk`` through buffers, inverters and clock gates. Its sinks are the clock pins of the registers and the ``A_CLK`` pins of the 14 SRAMs, taken together. The check fails if the clock reaches any other pin, if an SRAM clock pin is not found, or if no tree has been built (no buffer on the network, or sinks and gates hung straight on the port's net). Each sink's arrival of the rising edge is taken midway between its early and late value, so that the derates of the constraints cancel, as in the sign-off command's own clock figures. The insertion delay is the latest arrival, and the skew is the latest less the earliest. The ranges of the registers and of the SRAM pins are printed beside them.
+
+==============================  =====================================
+quantity                        limit
+==============================  =====================================
+insertion delay, every sink     at most 3.0 ns
+skew over every sink            at most 0.6 ns
+slew at every clock-tree pin    the constraints' clock-path limit, or
+                                the kit's Liberty limit
+==============================  =====================================
+
+The slew is read at every pin of the tree, the pins of buffers and gates and the sinks' clock pins included. The constraints of both modes set no clock-path slew limit (``set_max_transition -clock_path``) today, so the check says so and holds each pin to the kit's Liberty limit instead. That is the pin's own ``max_transition``, or the library's ``default_max_transition`` where the pin has none (2.507 ns for the cells, 0.38 to 0.60 ns on the SRAM inputs). If a constraint file sets a clock-path limit later, that limit applies in its mode, and a limit that is not a plain number fails the check.
+
+Outline and utilization
+-----------------------
+
+The floorplan check of continuous integration (``make check-floorplan``) also runs on the routed layout with ``STAGE=final``. It then reads the final DEF, and it requires a rectangular die, a core of 3:2 within 0.01 of the ratio, and a utilization of 53% within one point. Utilization counts the standard cells without fill and decap cells, plus the macros, over the core area. On earlier stages the utilization must stay at or below 53%. The pin sides (syntax west between the coefficient banks, reference bus in the west third of the north edge, pixels east between the line buffers, ``clk`` and ``rst_n`` at the middle of the south edge, and APB, ``irq``, test and scan pins south) are checked at every stage.
+
+Results on the current layout
+-----------------------------
+
+The final DEF does not exist yet. These figures come from the routed database before the final stage, with parasitics extracted by the flow's nominal rules and used at all three corners, so the clock figures are estimates until the sign-off parasitics replace them.
+
+===============  ==================================================  ===========================================
+check            input                                               result
+===============  ==================================================  ===========================================
+scan shift       routed netlist, 15 chains of 835 or 836             PASS
+                 flip-flops and one of 133
+clock tree       routed DEF, both modes                              FAIL at slow: skew 0.704 ns, insertion
+                                                                     delay 2.832 ns. PASS at typical (0.495 ns,
+                                                                     1.863 ns) and fast (0.387 ns, 1.315 ns)
+clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.444 ns at slow
+outline          routed DEF, ``STAGE=final``                         FAIL: utilization 68.9%, every other
+                                                                     item passes
+===============  ==================================================  ===========================================
+
+At the slow corner the registers alone spread from 2.168 to 2.832 ns, and the SRAM clock pins lie from 2.128 to 2.240 ns, so the tree misses the skew limit even without the SRAMs.
