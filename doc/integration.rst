@@ -6,7 +6,7 @@ This page is for you if you place ``rv40_recon`` in the chip. The block is one f
 Outline and pins
 ----------------
 
-The die is 2388.96 by 1602.72 um, with the core 10 um inside it. The outline is a rectangle of 3:2 and is fixed at RTL freeze. Signal pins are on Metal2 (north and south edges) and Metal3 (west and east edges), in bus order within each group.
+The die is 2388.96 by 1602.72 um, with the core about 10 um inside it. The outline is a rectangle of 3:2 and is fixed at RTL freeze. Signal pins are on Metal2 (north and south edges) and Metal3 (west and east edges), in bus order within each group.
 
 ==========================================  ======  =============================================================
 group                                       edge    position
@@ -34,12 +34,12 @@ The block's supply pins are its TopMetal1 straps (VDD and VSS, 2.2 um wide at a 
 Clocks and resets
 -----------------
 
-``clk`` and ``apb_pclk`` enter at the south edge. The core clock tree's insertion delay is at most 3.0 ns; the chip balances the neighbors' trees to the block's measured insertion delay, from which the port budgets count. ``rst_n`` and ``apb_presetn`` may be asserted asynchronously and must be held for at least 8 periods of the slower clock.
+``clk`` and ``apb_pclk`` enter at the south edge. The core clock tree's insertion delay is at most 3.0 ns. The chip balances the neighbors' trees to the block's measured insertion delay, from which the port budgets count. ``rst_n`` and ``apb_presetn`` may be asserted asynchronously and must be held for at least 8 periods of the slower clock.
 
 Scan
 ----
 
-There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops (about 860 each) and chain 15 the APB-clock ones (about 130). In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
+There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones. The chain lengths of the present layout are listed with the scan-shift check (:doc:`signoff_checks`). In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
 
 Views
 -----

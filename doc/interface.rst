@@ -1,7 +1,7 @@
 Interface of rv40_recon
 =======================
 
-The block takes parsed macroblocks (MBs) on the syntax stream and motion-compensation reference windows on the reference stream, and returns deblocked 4:2:0 pictures on the pixel stream. Software sets the picture size and starts each picture through APB3. Every stream is AXI4-Stream with 64-bit data, and a beat passes in a cycle in which both tvalid and tready are high. All stream ports are in the core clock domain (``clk``).
+The block takes parsed macroblocks (MBs) on the syntax stream and motion-compensation reference windows on the reference stream, and returns deblocked 4:2:0 pictures on the pixel stream. You set the picture size and start each picture through APB3. Every stream is AXI4-Stream with 64-bit data, and a beat passes in a cycle in which both tvalid and tready are high. All stream ports are in the core clock domain (``clk``).
 
 Ports
 -----
@@ -65,7 +65,7 @@ bits       field         meaning
 31:8       cbp           coded-block bits, bit ``8+b`` for block ``b`` (0 to 23)
 32         dc_coded      intra 16x16 only: the luma DC block is coded
 34:33      luma16_mode   intra 16x16 only: 0 vertical, 1 horizontal, 2 DC, 3 plane
-63:35      reserved      written as 0, ignored
+63:35      reserved      ignored, to be written as 0
 =========  ============  =====================================================================
 
 The header carries no chroma mode, because RV40 derives the chroma prediction of an intra MB from its luma modes. An intra 16x16 MB predicts chroma in ``luma16_mode``, with plane taken as DC, and an intra 4x4 MB predicts each 4x4 chroma block with the 4x4 mode of a luma block. The intra predictor's section of the specification (:doc:`units/intra_predictor`) gives the rules.
@@ -84,7 +84,7 @@ The block counts the beats that an MB's header calls for. It reacts to a fault a
 =============================================  =========================================================
 fault                                          outcome
 =============================================  =========================================================
-mb_type 6 or 7                                 the MB is decoded as intra 16x16, DC luma and chroma, no residual; beats up to tlast are discarded, and no reference data is expected for it
+mb_type 6 or 7                                 the MB is decoded as intra 16x16, DC luma and chroma, with no residual. Beats up to tlast are discarded, and no reference data is expected for it
 4x4 mode 9 to 15                               that block, and a chroma block that takes its mode, is predicted in DC mode
 ``syn_tlast`` before the MB's last beat        the MB ends there and its missing coefficients are 0
 no ``syn_tlast`` on the MB's last beat         later beats are discarded up to and including the next beat with ``syn_tlast``
@@ -129,18 +129,18 @@ APB registers
 
 The APB3 slave answers every access with no wait state: ``apb_pready`` is high in each access phase. Addresses are byte addresses, and every register is a 32-bit word at an address that is a multiple of 4. Bits not listed read 0 and are ignored on write.
 
-=======  ====================  ======  =======  ================================================================
-address  register              access  reset    fields
-=======  ====================  ======  =======  ================================================================
+=======  ====================  ======  ==========  ================================================================
+address  register              access  reset       fields
+=======  ====================  ======  ==========  ================================================================
 0x000    ID                    RO      0x52563430  constant
-0x004    CONTROL               WO      0        bit 0 START: starts a picture
-0x008    PICTURE_SIZE          RW      0        bits 6:0 WIDTH_MBS, bits 13:8 HEIGHT_MBS
-0x00C    STATUS                RO      0        bit 0 BUSY, bit 1 CORE_IN_RESET
-0x010    INTERRUPT_STATUS      RW1C    0        bit 0 PICTURE_DONE, bit 1 SIZE_ERROR, bit 2 SYNTAX_ERROR, bit 3 REFERENCE_ERROR, bit 4 CORE_RESET
-0x014    INTERRUPT_ENABLE      RW      0        one enable for each bit of INTERRUPT_STATUS
-0x018    MB_COUNT              RO      0        bits 12:0, MBs reconstructed in the last picture
-0x01C    SYNTAX_ERROR_MB       RO      0        bits 12:0, number of the first MB with a syntax fault in the last picture
-=======  ====================  ======  =======  ================================================================
+0x004    CONTROL               WO      0           bit 0 START: starts a picture
+0x008    PICTURE_SIZE          RW      0           bits 6:0 WIDTH_MBS, bits 13:8 HEIGHT_MBS
+0x00C    STATUS                RO      0           bit 0 BUSY, bit 1 CORE_IN_RESET
+0x010    INTERRUPT_STATUS      RW1C    0           bit 0 PICTURE_DONE, bit 1 SIZE_ERROR, bit 2 SYNTAX_ERROR, bit 3 REFERENCE_ERROR, bit 4 CORE_RESET
+0x014    INTERRUPT_ENABLE      RW      0           one enable for each bit of INTERRUPT_STATUS
+0x018    MB_COUNT              RO      0           bits 12:0, MBs reconstructed in the last picture
+0x01C    SYNTAX_ERROR_MB       RO      0           bits 12:0, number of the first MB with a syntax fault in the last picture
+=======  ====================  ======  ==========  ================================================================
 
 ``apb_pslverr`` is high in the access phase of an access to an unmapped address, of a write to a read-only register, and of a write to PICTURE_SIZE or CONTROL while BUSY is 1. Such a write changes nothing. A read of an unmapped address returns 0.
 
@@ -149,8 +149,8 @@ A write of 1 to START while BUSY is 0 sets BUSY and hands PICTURE_SIZE to the co
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
 
-- A write of 1 to an INTERRUPT_STATUS bit in the cycle in which the core sets it leaves the bit set: the event wins.
-- A write to START in the same access as nothing else: START and PICTURE_SIZE are separate registers, so software writes the size first.
+- A write of 1 to an INTERRUPT_STATUS bit in the cycle in which the core sets it leaves the bit set, because the event wins.
+- START and PICTURE_SIZE are separate registers, so a size and a START never arrive in one access. You write the size first.
 - A read of STATUS in the cycle in which BUSY changes returns either value.
 
 Resets
@@ -161,12 +161,12 @@ Resets
 =====================  ===================================================================================================
 reset                  outcome
 =====================  ===================================================================================================
-``rst_n`` alone        The core stops at once. The stream ports accept and send nothing until the core has left reset and a new picture is started: ``syn_tready``, ``ref_tready`` and ``pix_tvalid`` are 0. The APB registers keep their values; BUSY falls, CORE_IN_RESET is 1 while the core is in reset, and CORE_RESET is raised. A start or status transfer in flight is abandoned on both sides. The upstream units must restart their streams from the first MB of a picture.
+``rst_n`` alone        The core stops at once. The stream ports accept and send nothing until the core has left reset and a new picture is started: ``syn_tready``, ``ref_tready`` and ``pix_tvalid`` are 0. The APB registers keep their values, except that BUSY falls, CORE_IN_RESET is 1 while the core is in reset, and CORE_RESET is raised. A start or status transfer in flight is abandoned on both sides, and a START written while CORE_IN_RESET is 1 is ignored. The upstream units must restart their streams from the first MB of a picture.
 ``apb_presetn`` alone  The registers return to their reset values and ``irq`` to 0, and ``apb_pready`` is 0 while the reset is low. A picture in progress in the core runs to its end, and its status is discarded. The core takes no new picture until START is written again.
 both                   Both domains return to their reset values.
 =====================  ===================================================================================================
 
-After a reset ends, the first APB access in the cycle after the release has taken effect is served normally.
+After a reset ends, you can make an APB access in the first cycle after the release has taken effect, and it is served normally.
 
 Test ports
 ----------

@@ -1,11 +1,7 @@
 Specification of rv40_recon
 ===========================
 
-``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with about 32,000 standard cells and 14 single-port SRAMs. The ports, stream formats and registers are in the interface document (:doc:`interface`). This document covers what happens inside, the memory maps and the derived sizes and margins.
-
-.. contents::
-   :local:
-   :depth: 1
+``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with about 32,000 standard cells and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
 
 Macroblock pipeline
 -------------------
@@ -20,7 +16,7 @@ reconstruct   dequantize and transform MB n, predict it, add, clip, write an MB 
 deblock       filter MB n-1 in the other MB buffer, send its tile                         ``deblocking_filter``, ``pixel_output``
 ============  ==========================================================================  ====================================================
 
-The reference input fills the reference store with the windows of later MBs while the interpolator reads the current MB's windows. The sequencer (``mb_sequencer``) runs the three stages in lockstep steps. A step starts when every active stage of the previous step is done, so the step length is that of the slowest stage. Each stage is designed to finish the worst-case MB in at most 760 cycles, which leaves 40 cycles for the step overhead and the per-row flush passes.
+The reference input fills the reference store with the windows of later MBs while the interpolator reads the current MB's windows. The sequencer (``mb_sequencer``) runs the three stages in lockstep steps. A step starts when every active stage of the previous step is done, so the step length is that of the slowest stage. Each stage is designed to finish the worst-case MB in at most 760 cycles, which leaves 40 cycles for the step overhead and the per-row flush passes. The top level builds the interpolator with 4 luma lanes (``INTERP_LANES = 4``), because the reference store's single read port bounds its cycle count at every width from 4 to 8. The workload run of the top-level testbench measures the sustained cycles an MB (:doc:`verification`).
 
 Each MB's record (type, QP, coded-block bits, modes and vectors) is built by the syntax stage and moves with its MB: the sequencer copies it into the reconstruction record and then into the deblocking record at step boundaries, so three records are live and none is overwritten while its stage holds it. The deblocking filter keeps the record of its left neighbor, and the line buffers keep the records of the MB row above.
 
@@ -34,7 +30,7 @@ signal                   meaning
 =======================  ==================================================================
 ``picture_start``        one-cycle pulse before the first step of a picture
 ``picture_active``       high from ``picture_start`` until the picture's last beat has left
-``step_start``           one-cycle pulse that starts a step; descriptors below hold until the next
+``step_start``           one-cycle pulse that starts a step, after which the descriptors below hold until the next
 ``syn_active``           the syntax stage receives an MB in this step
 ``syn_bank``             coefficient bank that the syntax stage writes
 ``rec_active``           the reconstruction stage works on ``rec_record``'s MB
@@ -61,23 +57,23 @@ Within the reconstruction stage the units pass 4x4 blocks with valid and ready h
 - ``reconstruct`` reads the above-row context at the start of the MB and hands it with the left context to ``intra_predictor``. For an intra MB it passes each residual block to the intra predictor and writes the reconstructed block that comes back. For an inter MB it waits for ``interp_done``, then reads each block's prediction, adds the residual, clips and writes it back. Last it writes the MB's unfiltered bottom rows to the above-row buffers and keeps its right columns as the next MB's left context.
 - ``intra_predictor`` predicts one 4x4 block a cycle, adds the residual and clips. The reconstructed pixels of one block reach the next block's prediction within 3 cycles.
 
-Neighbor availability: the left context exists for ``x > 0``, the above context for ``y > 0``, the above-left for both, and the above-right MB for ``y > 0`` and ``x < W-1``. Rules for unavailable neighbors are in the intra prediction section.
+The left context exists for ``x > 0``, the above context for ``y > 0``, the above-left for both, and the above-right MB for ``y > 0`` and ``x < W-1``. Rules for unavailable neighbors are in the intra prediction section.
 
 Memories
 --------
 
 All memories are single-port IHP macros behind the wrappers ``sram_256x64``, ``sram_256x32`` and ``sram_64x64``. The wrappers tie the BIST pins inactive and A_DLY to 1, and tie the bit mask high except in ``sram_64x64``. A read's data appears after the clock edge that samples the address, about 5.2 ns later at the slow corner, and is captured in a register with no logic ahead of it. So a read issued by a unit's registers in cycle t is usable from cycle t+2 on. The address, data and enables of every macro come from registers, through at most a two-way select by a bank or buffer number that is static during a step.
 
-==================================  ========================================  ===========================================================
-instances                           macro                                     content
-==================================  ========================================  ===========================================================
-``u_coef_bank0``, ``u_coef_bank1``  RM_IHPSG13_1P_256x32_c2_bm_bist           coefficients of one MB each, alternating between syntax and transform
-``u_ref_bank0``, ``u_ref_bank1``    RM_IHPSG13_1P_256x64_c2_bm_bist           the 512-word reference store
-``u_above_luma``                    RM_IHPSG13_1P_256x64_c2_bm_bist           unfiltered bottom luma row of the MB row above
-``u_above_chroma``                  RM_IHPSG13_1P_256x64_c2_bm_bist           unfiltered bottom Cb and Cr rows of the MB row above
-``u_mb_buffer0``, ``u_mb_buffer1``  RM_IHPSG13_1P_64x64_c2_bm_bist            one MB each, alternating between reconstruction and deblocking
-``u_line_bank0`` to ``u_line_bank5``  RM_IHPSG13_1P_256x64_c2_bm_bist         bottom rows and records of the MB row above, for the filter
-==================================  ========================================  ===========================================================
+====================================  ===============================  =====================================================================
+instances                             macro                            content
+====================================  ===============================  =====================================================================
+``u_coef_bank0``, ``u_coef_bank1``    RM_IHPSG13_1P_256x32_c2_bm_bist  coefficients of one MB each, alternating between syntax and transform
+``u_ref_bank0``, ``u_ref_bank1``      RM_IHPSG13_1P_256x64_c2_bm_bist  the 512-word reference store
+``u_above_luma``                      RM_IHPSG13_1P_256x64_c2_bm_bist  unfiltered bottom luma row of the MB row above
+``u_above_chroma``                    RM_IHPSG13_1P_256x64_c2_bm_bist  unfiltered bottom Cb and Cr rows of the MB row above
+``u_mb_buffer0``, ``u_mb_buffer1``    RM_IHPSG13_1P_64x64_c2_bm_bist   one MB each, alternating between reconstruction and deblocking
+``u_line_bank0`` to ``u_line_bank5``  RM_IHPSG13_1P_256x64_c2_bm_bist  bottom rows and records of the MB row above, for the filter
+====================================  ===============================  =====================================================================
 
 Coefficient banks
 ~~~~~~~~~~~~~~~~~
@@ -147,16 +143,16 @@ Every clock has 200 ps of setup and 50 ps of hold uncertainty in every mode, and
 Clock-domain crossings
 ----------------------
 
-All crossings go through the wrapper ``synchronizer`` (two flip-flops). Multi-bit values never cross on their own: they are held stable by the sender while a request is high, and the receiver samples them only after the synchronized request.
+All crossings go through the wrapper ``synchronizer`` (two flip-flops). Multi-bit values never cross on their own. They are held stable by the sender while a request is high, and the receiver samples them only after the synchronized request.
 
-==================  ==========  =====================================================================
-crossing            direction   scheme
-==================  ==========  =====================================================================
-configuration       APB to core four-phase request and acknowledge; width and height held while the request is high
-status              core to APB four-phase request and acknowledge; done flags, MB count and error MB held while the request is high
-core reset          core to APB synchronized level, aborts the APB side of both handshakes
-APB reset           APB to core synchronized level, aborts the core side of both handshakes
-==================  ==========  =====================================================================
+==================  ===========  =====================================================================
+crossing            direction    scheme
+==================  ===========  =====================================================================
+configuration       APB to core  four-phase request and acknowledge, with width and height held while the request is high
+status              core to APB  four-phase request and acknowledge, with done flags, MB count and error MB held while the request is high
+core reset          core to APB  synchronized level, aborts the APB side of both handshakes
+APB reset           APB to core  synchronized level, aborts the core side of both handshakes
+==================  ===========  =====================================================================
 
 The configuration is written only while the core is idle, and START is refused while BUSY is 1, so the held values cannot change under a handshake. A value that the receiver captured while the sender's side was in reset is discarded. The core checks the picture size (1 to 80 by 1 to 45 MBs) before it starts, so a mixed value can at worst raise SIZE_ERROR. The timing constraints bound each crossing's data and request paths with a maximum delay of one period of the receiving clock, with no hold check.
 

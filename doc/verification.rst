@@ -37,8 +37,8 @@ pix.hex       expected pixel beats, ``{tuser, tlast, tdata}``
 ================  ======  ====================================================================================
 case              MBs     content
 ================  ======  ====================================================================================
-intra4            4x3     intra 4x4 MBs, every MB with all nine modes, chroma modes in turn
-intra16           4x4     intra 16x16 MBs, each pair of luma and chroma mode, coded (0, 0) levels that the DC block replaces, two DC blocks that saturate the DC transform
+intra4            4x3     intra 4x4 MBs, every MB with all nine modes, the reserved header bits 36:35 stepped
+intra16           4x4     intra 16x16 MBs, each 16x16 mode with each value of bits 36:35, coded (0, 0) levels that the DC block replaces, two DC blocks that saturate the DC transform
 intra_mix         5x3     both intra types, a new QP every MB, large levels
 p_picture         6x3     intra, forward and skip MBs, a new QP every MB, skip MBs with a stale cbp field
 b_picture         6x3     every MB type, a new QP every MB, large levels
@@ -53,6 +53,8 @@ bad_type          3x2     two header-only MBs of mb_type 6 and 7 as the only fau
 workload          6x4     the worst case in every MB
 reference_fault   3x2     forward, intra, bidirectional, backward, skip and forward MBs with three reference faults (below)
 ================  ======  ====================================================================================
+
+The header bits 36:35 are reserved, and the generator fills them on purpose with nonzero values: stepped in the intra4 and intra16 cases, random in every intra MB that ``model.stimulus`` draws, and nonzero in the two MBs of the bad_type case. The block must ignore them, so every pixel beat of those cases tests that a reserved value changes no prediction.
 
 The malformed case is built by editing the beat list of a legal picture. MB 2 (inter) gets mb_type 6 and MB 8 gets mb_type 7, MB 4 (intra 4x4) gets 4x4 modes 9, 12 and 15, MB 6 ends with a tlast in the middle of its third block, MB 13 ends on its first coefficient beat, and MB 9 loses its tlast and is followed by three extra beats, the last with tlast. SYNTAX_ERROR_MB must read 2.
 
@@ -87,7 +89,7 @@ Each run is selected with ``+test=NAME`` and takes ``+seed=N`` (1 by default) fo
 ==============  ==================================  ==============================================================================
 run             cases                               checks
 ==============  ==================================  ==============================================================================
-intra           intra4, intra16, intra_mix          nine 4x4 modes, four 16x16 and four chroma modes, unavailable neighbors at the picture edges, luma DC block, QP change every MB
+intra           intra4, intra16, intra_mix          nine 4x4 modes and four 16x16 modes with the chroma prediction derived from them, unavailable neighbors at the picture edges, luma DC block, QP change every MB, reserved header bits ignored
 inter           p_picture, small                    forward and skip MBs, skip MBs without coefficients whatever their cbp, vectors out of the picture (edge clamping)
 bidir           b_picture, stacked                  backward and bidirectional MBs, the mixed-type record flow, stacked MBs of differing QP in every intra and inter pairing
 wide            wide                                80x2 MBs, every pixel of MB columns 64 to 79 included
@@ -95,7 +97,7 @@ stall           stall, small                        long runs of gaps on both in
 apb             small, tiny                         every register's reset value and fields, write of read-only registers, unmapped addresses, writes to another slave, writes of PICTURE_SIZE and CONTROL while BUSY, W1C, interrupt masking, ``irq``
 malformed       malformed, bad_type,                every fault of the malformed-syntax table, a bad mb_type alone, SYNTAX_ERROR and SYNTAX_ERROR_MB, early and late reference tlast, a reference store filled by one MB, REFERENCE_ERROR, a clean picture after them
                 reference_fault, small
-size_error      tiny                                sizes 0x1, 1x0, 81x1, 1x46, 0x0, 127x63, 80x46 and 81x45: SIZE_ERROR, BUSY falls, no port moves; then a 1x1 picture
+size_error      tiny                                sizes 0x1, 1x0, 81x1, 1x46, 0x0, 127x63, 80x46 and 81x45: SIZE_ERROR, BUSY falls, no port moves, then a 1x1 picture
 reset_core      p_picture, tiny, pair               ``rst_n`` alone (below)
 reset_apb       p_picture, tiny, pair               ``apb_presetn`` alone (below)
 reset_both      b_picture, tiny, pair               both resets together, then both in test mode (below)
@@ -128,15 +130,15 @@ The workload run streams the 6x4 worst-case picture with no gaps and no back-pre
 
     FIGURE mb_cycles N
 
-where ``N`` is the core cycles from the last beat of tile ``(W, 0)`` (the right flush of MB row 0) to the last beat of tile ``(W, H-1)`` (the right flush of the last MB row), divided by the ``(H-1) x W`` MB tiles in between, rounded to the nearest integer. Row 0 fills the pipeline, and every counted row holds its ``W`` MB steps and its one right-flush step, so the flush time is included but flush tiles are not counted as MBs. The bottom flush row, which comes once a picture, is left out. The goal is 800 cycles at 6 luma pixels per cycle, and the run prints the figure whatever its value.
+where ``N`` is the core cycles from the last beat of tile ``(W, 0)`` (the right flush of MB row 0) to the last beat of tile ``(W, H-1)`` (the right flush of the last MB row), divided by the ``(H-1) x W`` MB tiles in between, rounded to the nearest integer. Row 0 fills the pipeline, and every counted row holds its ``W`` MB steps and its one right-flush step, so the flush time is included but flush tiles are not counted as MBs. The bottom flush row, which comes once a picture, is left out. The run prints the figure whatever its value, and the sign-off holds it to at most 800 cycles, the limit for 6 interpolator lanes. The block is built with 4 lanes (``INTERP_LANES = 4``), for which about 1,000 cycles would be allowed, and is held to the tighter limit because its cycle count does not depend on the width (see the interpolator section).
 
 Results
 -------
 
-Every run passes on the RTL in both simulators, with seed 1, in about 8 seconds for all twelve in Verilator. The times are wall-clock seconds of the run alone, and the Verilator build takes about 90 seconds on 4 threads.
+Every run passes on the RTL in Verilator and in the four-state simulator, with seed 1, in about 8 seconds for all twelve in Verilator. The times are wall-clock seconds of the run alone, and the Verilator build takes about 90 seconds on 4 threads.
 
 ==============  =========  ========  ========================================================
-run             Verilator  Poppy     notes
+run             Verilator  4-state   notes
 ==============  =========  ========  ========================================================
 intra           0.3        1.0
 inter           0.2        0.8
@@ -152,7 +154,7 @@ reset_both      1.7        3.2
 workload        0.2        0.9       ``FIGURE mb_cycles 684``
 ==============  =========  ========  ========================================================
 
-The reset, ``apb`` and ``malformed`` runs also pass from random register values (``+verilator+rand+reset+2`` with seeds 2 to 5, and Poppy's ``--two-state=random:N --two-state-module rv40_recon``). Each check of the bench was seen to fail once: a flipped expected pixel in an 80x2 picture (in MB column 70) and a wrong SYNTAX_ERROR_MB in the case files, a design that accepts writes of PICTURE_SIZE while BUSY (run ``apb``), one whose ``pix_tuser`` follows tlast (every run), one that predicts 4x4 modes 9 to 15 as vertical instead of DC (run ``malformed``), one that takes a write whose ``apb_psel`` is low (run ``apb``), one that takes mb_type 6 and 7 as legal types (run ``malformed``), and one whose reset synchronizers ignore ``test_mode`` (run ``reset_both``). ``xcheck_tb`` passes on the RTL and fails when the pixel output's beat count loses its reset.
+The reset, ``apb`` and ``malformed`` runs also pass from random register values, in Verilator (``+verilator+rand+reset+2`` with seeds 2 to 5) and in the four-state simulator (random initial values of the two-state variables of ``rv40_recon``). Each check of the bench was seen to fail once: a flipped expected pixel in an 80x2 picture (in MB column 70) and a wrong SYNTAX_ERROR_MB in the case files, a design that accepts writes of PICTURE_SIZE while BUSY (run ``apb``), one whose ``pix_tuser`` follows tlast (every run), one that predicts 4x4 modes 9 to 15 as vertical instead of DC (run ``malformed``), one that takes a write whose ``apb_psel`` is low (run ``apb``), one that takes mb_type 6 and 7 as legal types (run ``malformed``), and one whose reset synchronizers ignore ``test_mode`` (run ``reset_both``). ``xcheck_tb`` passes on the RTL and fails when the pixel output's beat count loses its reset.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -185,7 +187,7 @@ finding     covered by
 ==========  ===================================================================================
 R1          run ``wide``: 80x2 MBs, every output pixel compared, MB columns 64 to 79 included
 R2          runs ``inter``, ``bidir`` and ``malformed``: random type mix with a new QP every MB
-R3, S1      run ``bidir`` (case stacked) and run ``intra`` on pictures of 2x2 MBs and larger, compared bit for bit; run ``workload``, whose figure includes the flush
+R3, S1      run ``bidir`` (case stacked) and run ``intra`` on pictures of 2x2 MBs and larger, compared bit for bit, and run ``workload``, whose figure includes the flush
 R7          runs ``reset_core``, ``reset_apb`` and ``reset_both`` (both handshakes swept, minimum length, access in the first cycle after each reset) and run ``size_error``
 R10         runs ``intra`` and ``bidir``: coded chroma blocks with large DC levels
 ==========  ===================================================================================
@@ -219,14 +221,16 @@ Run every test in turn::
       build/bench/obj/Vrv40_recon_tb +test=$test | tail -2
     done
 
-Add ``+verilator+rand+reset+2 +verilator+seed+N`` to start from random register values. In the four-state simulator the same bench runs as::
+Add ``+verilator+rand+reset+2 +verilator+seed+N`` to start from random register values. The four-state simulator runs the bench from the same file list, and ``tools/`` holds its command.
 
-    poppy sim -f build/bench/bench.f --top rv40_recon_tb --seed 1 +test=intra
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+Each unit has its own self-checking testbench, described in its section of the specification, with a file list in ``tests/unit/`` and its vectors in ``tests/cases/unit_*``. ``make unit-tests`` runs all of them in the simulator, and ``make unit-NAME`` runs one, where ``NAME`` is ``sequencer``, ``apb``, ``reconstruct``, ``syntax_transform``, ``interpolator``, ``intra_predictor`` or ``deblocking_filter``. Each prints its last lines and ``PASS`` or ``FAIL``.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``xcheck_tb`` holds both resets for 160 ns with every input at a known value, then samples every control output (each tvalid, tready, tlast and tuser, ``apb_pready``, ``apb_pslverr`` and ``irq``) after each core edge for 2 us, and fails with ``$error`` on an unknown value. Its last line is ``XCHECK PASS`` or ``XCHECK FAIL``::
+``xcheck_tb`` holds both resets for 160 ns with every input at a known value, then samples every control output (each tvalid, tready, tlast and tuser, ``apb_pready``, ``apb_pslverr`` and ``irq``) after each core edge for 2 us, and fails with ``$error`` on an unknown value. Its last line is ``XCHECK PASS`` or ``XCHECK FAIL``. It runs in the four-state simulator with::
 
-    sed 's|tb/rv40_recon_tb.sv|tb/xcheck_tb.sv|' build/bench/bench.f > build/bench/xcheck.f
-    poppy sim -f build/bench/xcheck.f --top xcheck_tb --seed 1
+    make xcheck

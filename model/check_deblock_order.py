@@ -111,7 +111,7 @@ def cases(rng, count):
     inter = [2, 3, 4, 5]
     high_qps = list(range(8, 32))
 
-    # stacked MBs, every pairing, differing QPs
+    # Stacked MBs, every pairing, differing QPs
     for upper in all_types:
         for lower in all_types:
             for W in (1, 2, 3):
@@ -126,17 +126,17 @@ def cases(rng, count):
                 name = 'stacked %s over %s, W=%d' % (TYPE_NAMES[upper], TYPE_NAMES[lower], W)
                 yield name, random_picture(rng, W, 2), records, W, 2
 
-    # intra pictures, the corner case of the pass order
+    # Intra pictures, the corner case of the pass order
     for W, H in ((2, 2), (3, 2), (2, 3), (3, 3), (4, 3), (5, 4)):
         records = [random_record(rng, intra, high_qps) for _ in range(W * H)]
         yield 'intra %dx%d' % (W, H), random_picture(rng, W, H), records, W, H
 
-    # thin pictures
+    # Thin pictures
     for W, H in ((1, 1), (1, 2), (1, 4), (2, 1), (4, 1), (6, 1)):
         records = [random_record(rng, all_types, high_qps) for _ in range(W * H)]
         yield 'thin %dx%d' % (W, H), random_picture(rng, W, H), records, W, H
 
-    # random mixes
+    # Random mixes
     mixes = (('intra', intra), ('inter', inter), ('mixed', all_types), ('intra-heavy', [0, 1, 0, 1, 2, 5]))
     for index in range(count):
         W = rng.randint(1, 6)

@@ -117,7 +117,7 @@ def mb_iterations(records, W, H, x, y, plane, superset=False):
         for i in range(size):
             c_here = coded(cur, j, i)
 
-            # bottom segment
+            # Bottom segment
             if j < last:
                 c_next = coded(cur, j + 1, i)
                 if superset or c_here or c_next:
@@ -129,7 +129,7 @@ def mb_iterations(records, W, H, x, y, plane, superset=False):
                     steps.append(segment(False, j, i, False, c_here * clip_cur,
                                          c_next * clip_cur, 0, 'bottom'))
 
-            # left segment, normal mode
+            # Left segment, normal mode
             left_strong_mode = i == 0 and (superset or strong_cur or strong_left)
             if i > 0:
                 c_prev = coded(cur, j, i - 1)
@@ -142,14 +142,14 @@ def mb_iterations(records, W, H, x, y, plane, superset=False):
                     steps.append(segment(True, j, i, False, c_prev * clip_left,
                                          c_here * clip_cur, 0, 'left'))
 
-            # top segment, strong mode
+            # Top segment, strong mode
             if j == 0 and above is not None and (superset or strong_cur or strong_above):
                 c_prev = coded(above, last, i)
                 if superset or c_prev or c_here:
                     steps.append(segment(False, j, i, True, c_prev * clip_above,
                                          c_here * clip_cur, scale * i, 'top'))
 
-            # left segment, strong mode
+            # Left segment, strong mode
             if i == 0 and left is not None and left_strong_mode:
                 c_prev = coded(left, j, last)
                 if superset or c_prev or c_here:

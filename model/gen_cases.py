@@ -22,7 +22,7 @@ def intra4_case(rng):
     W, H = 4, 3
     mbs = stimulus.random_picture(rng, W, H, knobs, [0] * (W * H))
 
-    # Give every MB every 4x4 mode and step through the chroma modes
+    # Give every MB every 4x4 mode, and step the reserved bits 36:35 to show they are ignored
     for number, (record, _) in enumerate(mbs):
         modes = [(b + number) % 9 for b in range(16)]
         rng.shuffle(modes)
@@ -36,7 +36,7 @@ def intra16_case(rng):
     W, H = 4, 4
     mbs = stimulus.random_picture(rng, W, H, knobs, [1] * (W * H))
 
-    # Cover every pair of luma and chroma mode, with coded (0, 0) levels
+    # Pair every 16x16 mode with every value of the reserved bits, with coded (0, 0) levels
     for number, (record, blocks) in enumerate(mbs):
         record['luma16_mode'] = number % 4
         record['chroma_mode'] = (number // 4) % 4

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the intra predictor's unit test vectors into tests/cases/unit_intra/."""
+# Intra predictor unit vectors
 
 import argparse
 import copy
@@ -138,7 +138,7 @@ def make_case(rng):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description='Write tests/cases/unit_intra/vectors.hex')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--mbs', type=int, default=600)
     parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),

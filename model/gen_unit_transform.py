@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the vectors of the syntax and transform unit testbench."""
+# Syntax and transform unit vectors
 
 import os
 import random

@@ -1,4 +1,4 @@
-"""Motion-compensated interpolation"""
+# Motion-compensated interpolation
 
 MB_FORWARD = 2
 MB_BACKWARD = 3

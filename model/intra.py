@@ -1,4 +1,4 @@
-"""RV40 intra prediction and reconstruction of one macroblock."""
+# RV40 intra prediction and reconstruction
 
 MB_INTRA4X4 = 0
 MB_INTRA16X16 = 1

@@ -110,9 +110,11 @@ def random_mb(rng, knobs, qp, mb_type=None):
         'mv_backward': [(0, 0)] * 4,
     }
 
-    # Fill the fields that the type uses
+    # Fill the reserved bits 36:35 of intra MBs, which the block must ignore
     if mb_type in (0, 1):
         record['chroma_mode'] = rng.randint(0, 3)
+
+    # Fill the fields that the type uses
     if mb_type == 0:
         record['intra4_modes'] = [rng.randint(0, 8) for _ in range(16)]
     if mb_type == 1:

@@ -1,4 +1,4 @@
-"""Syntax stream beats of one MB and the syntax_input unit's reading of them."""
+# Syntax stream beats of one MB
 
 HEADER_BEATS = 6
 DC_BLOCK = 24

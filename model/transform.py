@@ -1,4 +1,4 @@
-"""RV40 dequantization and inverse transform, bit-exact to the inverse_transform unit."""
+# RV40 dequantization and inverse transform
 
 # Quantizer scale for QP 0 to 31
 QUANTIZER_SCALE = [

@@ -71,7 +71,7 @@ module deblock_edge_filter
     return value;
   endfunction
 
-  // Capture the segment, then take each filtered half back into its lines.
+  // Capture the segment, then take each filtered half back
   // Lines 0 and 1 are overwritten in stage 5 and lines 2 and 3 in stage 6,
   // each after the last read of its unfiltered pixels.
   logic [3:0][7:0][7:0] lines;
@@ -232,7 +232,7 @@ module deblock_edge_filter
     end
   end
 
-  // Strong filter sums, one unit a side and lane for p0, p1 and p2 in turn.
+  // Strong filter sums, one unit a side and lane for p0, p1 and p2 in turn
   // Each is (25*a + 26*(b + c + d) + 25*e + bias) >> 7. All terms but 26 times
   // the limited value of the cycle before are summed one cycle early, so that
   // the operand selects sit ahead of the base registers.

@@ -9,7 +9,7 @@ module deblock_qp_table
   output logic [3:0]      clip_intra
 );
 
-  // Limits on |q0 - p0| that replace the alpha product.
+  // Limits on |q0 - p0| that replace the alpha product
   // alpha_limit[m] is the smallest |t| with (alpha * |t|) >> 7 > m, capped at 256.
   always_comb begin
     case (qp)

@@ -736,7 +736,7 @@ module deblocking_filter
   assign pop_left = beat_last_of_action && !emit_chroma;
   assign update_chroma = action_run && action_kind == DO_UPDATE;
 
-  // Shift each loaded word into row B from below.
+  // Shift loaded words into row B from below
   // Every list reads rows 0 to 3 of a half in order, so four shifts fill the half.
   logic        load_word;
   logic [63:0] loaded_word;

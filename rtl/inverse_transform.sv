@@ -16,7 +16,7 @@ module inverse_transform
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic              rec_coef_bank,
 
-  // Coefficient bank read port, steered to bank rec_coef_bank; read data of both banks
+  // Coefficient bank read port, steered to bank rec_coef_bank, and read data of both banks
   output logic              coef_rd_en,
   output logic [7:0]        coef_rd_addr,
   input  logic [31:0]       coef_bank0_rdata,

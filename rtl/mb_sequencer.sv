@@ -30,7 +30,7 @@ module mb_sequencer
   output logic [6:0]        pic_width_mbs,
   output logic [5:0]        pic_height_mbs,
 
-  // Steps; every descriptor is held from step_start to the next step_start
+  // Steps, each descriptor held from step_start to the next step_start
   output logic              step_start,
   output logic              syn_active,
   output logic              syn_bank,

@@ -17,14 +17,14 @@ module reference_input
   input  logic              picture_start,
   input  logic              picture_active,
 
-  // Store state for the interpolator; pointers count words modulo 1024
+  // Store state for the interpolator, pointers modulo 1024
   output logic [9:0]        ref_write_pointer,
   output logic              ref_mb_end_valid,
   output logic [9:0]        ref_mb_end_pointer,
   input  logic              ref_mb_end_pop,
   input  logic [9:0]        ref_release_pointer,
 
-  // Read requests from the interpolator; a read always wins over a write
+  // Read requests from the interpolator, which win over writes
   input  logic              ref_read_request,
   input  logic [8:0]        ref_read_address,
 

@@ -1,7 +1,7 @@
 First synthesis and placement
 =============================
 
-This run took the whole RTL for the first time through synthesis, the floorplan with all 14 macros and the pins, the power grid, scan swap and stitching, and placement. It was made at 23:28 UTC on the RTL of commit 6c29372, with the intra predictor's chroma change in progress in the working tree, at ``INTERP_LANES = 6``. Synthesis took 25 s and the flow to detailed placement about 50 s on 8 threads.
+This run took the whole RTL for the first time through synthesis, the floorplan with all 14 macros and the pins, the power grid, scan swap and stitching, and placement (``make place``). It was made at 23:28 UTC on the RTL of commit 6c29372, with the intra predictor's chroma change in progress in the working tree, at ``INTERP_LANES = 6``. Synthesis took 25 s and the flow to detailed placement about 50 s on 8 threads.
 
 .. image:: first_synthesis/placed.png
    :width: 600
@@ -11,22 +11,22 @@ Size
 
 Synthesis counted 66,334 cells: 49,858 logic cells, 12,990 registers, 3,472 buffers and 14 macros (cell area 1.138 mm2 before scan). Counted as the sign-off counts it, without buffers and ties, that is 62,848 cells against the specification's estimate of about 32,000.
 
-======================  =======  =========
-unit                    logic    registers
-======================  =======  =========
-u_deblocking_filter     20,034   4,303
-u_intra_predictor        9,190     775
-u_interpolator           8,286   2,924
-u_inverse_transform      7,078   1,793
-u_reconstruct            2,143   1,677
-u_syntax_input             874     453
-u_mb_sequencer             553     384
-u_pixel_output             483     203
-u_reference_input          452     343
-u_apb_registers            270     131
-other (top, wrappers)      495       4
-total                   49,858  12,990
-======================  =======  =========
+======================  ========  =========
+unit                       logic  registers
+======================  ========  =========
+u_deblocking_filter       20,034      4,303
+u_intra_predictor          9,190        775
+u_interpolator             8,286      2,924
+u_inverse_transform        7,078      1,793
+u_reconstruct              2,143      1,677
+u_syntax_input               874        453
+u_mb_sequencer               553        384
+u_pixel_output               483        203
+u_reference_input            452        343
+u_apb_registers              270        131
+other (top, wrappers)        495          4
+total                     49,858     12,990
+======================  ========  =========
 
 The unit syntheses of the interpolator gave 10,141 cells at 4 lanes, 12,076 at 6 and 13,659 at 8. A bidirectional worst-case MB takes 300 cycles in the interpolator at every width from 4 to 7 lanes and 299 at 8, because one store read a cycle bounds it, not the lanes. The width nearest the estimate is therefore 4, which removes about 1,900 cells and leaves the cycle figure unchanged. The deblocking filter holds most of the excess: about 2,560 bits of block registers with their selects, capture registers of eight macros, and two filter lanes. An attempt to move its working pixels into the spare words of the MB and line buffers was judged from unit syntheses: with one register row and one filter lane it would land near 11,000 cells, but only with a new control that overlaps the memory traffic with filtering, which was not built.
 
@@ -71,4 +71,4 @@ Decisions
 - ``INTERP_LANES`` is set to 4, the width nearest the size estimate, with the same cycle figure as at 6 lanes.
 - The deblocking filter's long paths are pipelined next, and the outline waits for the first routed pass.
 
-Not checked in this run: the clock tree, routing and every sign-off check after placement.
+This run did not check the clock tree, routing or any sign-off check after placement.

@@ -390,7 +390,6 @@ module rv40_recon_tb;
     end
   end
 
-  // APB master
   // APB master, one process so that the access is built only once
   bit          apb_request_write;
   logic [11:0] apb_request_address;

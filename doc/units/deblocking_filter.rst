@@ -245,4 +245,4 @@ Run the order check and the unit vectors from the repository's top folder::
     python3 model/check_deblock_order.py
     python3 model/gen_unit_deblock.py
 
-The check has two parts. The first lists, for every picture size up to 5x4 MBs and for 8x6, 1x8 and 8x1, every segment that any records could filter, each in its widest mode, and confirms that every two of them that share a written pixel run in the same relative order in both orders. Because the pass order does not depend on the records, this holds for any pixels and records at those sizes. The second compares the two orders bit for bit on random pictures and MB mixes (stacked MBs with differing QPs in every pairing of types, intra pictures from 2x2 MBs, and pictures one MB wide or high), and compares every tile at the end of its pass with the same tile of the final picture. It also runs ``block_model_tiles``, in which each pass sees only its window filled from the MB buffer, the line buffers and the left registers, and compares its beats with those of the final picture. ``--without-hold-back`` runs both parts on the deferral alone, which fails. The unit vectors for a bench of ``deblocking_filter`` are in ``tests/cases/unit_deblock/``, whose README gives the file format.
+The check has two parts. The first lists, for every picture size up to 5x4 MBs and for 8x6, 1x8 and 8x1, every segment that any records could filter, each in its widest mode, and confirms that every two of them that share a written pixel run in the same relative order in both orders. Because the pass order does not depend on the records, this holds for any pixels and records at those sizes. The second compares the two orders bit for bit on random pictures and MB mixes (stacked MBs with differing QPs in every pairing of types, intra pictures from 2x2 MBs, and pictures one MB wide or high), and compares every tile at the end of its pass with the same tile of the final picture. It also runs ``block_model_tiles``, in which each pass sees only its window filled from the MB buffer, the line buffers and the left registers, and compares its beats with those of the final picture. ``--without-hold-back`` runs both parts on the deferral alone, which fails. The unit vectors of ``deblocking_filter`` are in ``tests/cases/unit_deblock/``, whose README gives the file format, and ``make unit-deblocking_filter`` runs the unit testbench ``tb/unit/deblocking_filter_tb.sv`` on them.

@@ -1,7 +1,7 @@
 Deblocking filter structure
 ===========================
 
-``deblocking_filter`` runs one pass a step in the order that the deblocking filter document gives, on block registers that hold three 4x4 block rows of the plane being filtered. The edge filter takes one segment at a time, so every segment sees the pixels that the segment before it wrote. This page describes the registers, the schedule of a pass and its cycle count and memory traffic.
+``deblocking_filter`` runs one pass a step in the order that the deblocking filter document gives, on block registers that hold three 4x4 block rows of the plane being filtered. The edge filter takes one segment at a time, so every segment sees the pixels that the segment before it wrote.
 
 Registers
 ---------
@@ -92,7 +92,7 @@ copies, chroma update, start and end                7
 **total, measured by the testbench**                **703**
 ==================================================  ======
 
-The measured figure, from ``step_start`` to ``dbk_done`` with ``pix_tready`` always high, is printed by the unit testbench as ``FIGURE dbk_pass_cycles``. It leaves 57 cycles of the stage's 760. Back-pressure on the pixel stream lengthens a pass only while a tile beat waits.
+The measured figure, from ``step_start`` to ``dbk_done`` with ``pix_tready`` always high, is printed by the unit testbench (``make unit-deblocking_filter``) as ``FIGURE dbk_pass_cycles``. It leaves 57 cycles of the stage's 760. Back-pressure on the pixel stream lengthens a pass only while a tile beat waits.
 
 Memory traffic
 --------------

@@ -3,7 +3,7 @@ Interpolator and reference input
 
 ``reference_input`` takes the reference windows from the fetch engine and writes them into the 512-word reference store (``u_ref_bank0`` and ``u_ref_bank1``). ``interpolator`` reads the windows of the MB in the reconstruction stage, filters them with RV40's quarter-pel six-tap luma filter and bilinear chroma filter, averages the two directions of a bidirectional MB, and writes the whole prediction into the MB buffer through ``reconstruct``. The arithmetic is that of FFmpeg's RV40 decoder (its quarter-pel luma and chroma motion-compensation functions, and the motion compensation of its RV30/40 common decoder), so the prediction is bit-exact with that decoder for the MB types that this block accepts. Bidirectional MBs are averaged with equal weights. The reference model is ``model/interp.py``.
 
-The interpolator is sized by the parameter ``INTERP_LANES`` (4 to 8), the number of luma pixels that each of its two filter passes produces in a cycle.
+The interpolator is sized by the parameter ``INTERP_LANES`` (4 to 8), the number of luma pixels that each of its two filter passes produces in a cycle. The top level sets it to 4.
 
 Normal operation
 ----------------
@@ -85,7 +85,7 @@ Each direction is predicted as above, and every pixel of the MB is ``(f + b + 1)
 Reference store
 ---------------
 
-The store is one circular buffer of 512 words. Word ``p`` is in bank ``p[8]`` at address ``p[7:0]``, and pointers count modulo 1024.
+The store is the circular buffer of the specification's memory map. These signals pass its state between the two units:
 
 ========================  ==========================  ==============================================================
 signal                    owner                       meaning
@@ -129,7 +129,7 @@ Pipeline and throughput
 
 Each read is tagged with its quadrant, word and filter positions, and the tag follows the data. Two words make a luma window row, which the horizontal lanes filter in ``P = ceil(8 / INTERP_LANES)`` cycles, one phase a cycle. The six newest filtered rows form a window of 6 by 8 pixels of 9 bits, and the vertical lanes filter it in ``P`` cycles into one predicted row. Each lane is two register stages deep: pair sums first, then the sum, shift and clip. A window row arrives every two cycles at most, so both passes keep pace with one read a cycle for ``P <= 2``, that is for every width from 4 to 8. The chroma path filters one window row a cycle in four fixed lanes.
 
-The interpolator is therefore bound by the store's single read port. It reads 36 words a quadrant without a gap, and the cycle count from ``step_start`` to ``interp_done``, with the MB's windows already stored, was measured in the unit testbench:
+The interpolator is therefore bound by the store's single read port. It reads 36 words a quadrant without a gap, and the cycle count from ``step_start`` to ``interp_done``, with the MB's windows already stored, was measured in the unit testbench. ``make unit-interpolator`` runs it at the bench's default of 6 lanes, and the other widths were run with the bench's ``INTERP_LANES`` set to 4 and 8:
 
 =================  ================  ================  ================
 MB type            4 lanes           6 lanes           8 lanes
@@ -144,7 +144,7 @@ These figures are 288 and 144 reads plus 12 cycles of start and pipeline, one fe
 Size
 ----
 
-Synthesis at the slow corner (1.08 V, 125 C) with the 7.5 ns clock gave these counts, which are estimates before layout:
+Syntheses of each unit alone, with the project's synthesis script at the slow corner (1.08 V, 125 C) and the 7.5 ns clock, gave these counts, which are estimates before layout:
 
 =====================  =========  ==========  ===========
 unit                   cells      registers   worst slack
@@ -162,9 +162,6 @@ Testing
 
 ``model/gen_unit_interp.py`` writes the unit vectors into ``tests/cases/unit_interp/``: random reference pictures with noise, saturated checkers and ramps, and 48 MBs of every type, with vectors at every quarter position, negative odd vectors, vectors that point outside the picture, and three faulty MBs (a short one, a long one and one of 600 words that overruns the store). The testbench ``tb/unit/interpolator_tb.sv`` streams the windows through ``reference_input`` into the store (the real ``sram_256x64`` wrappers with the PDK's behavioural SRAM models), runs each MB as the sequencer does, with steps of inactive MBs in between, and compares the final MB-buffer contents with the model. It also checks the write count, that no byte is written twice, the ``ref_error`` pulses, and that the store fills. The stream has random gaps in some stretches, and the first MBs are held back so that eight bidirectional MBs fill the store.
 
-Generate the vectors from the repository's root with ``python3 -m model.gen_unit_interp 1`` (the argument is the seed). The testbench's top is ``interpolator_tb``, its parameter ``INTERP_LANES`` sets the width, and ``+cases=DIR`` and ``+seed=N`` choose the vectors and the gaps of the stream. It needs these sources, with ``FUNCTIONAL`` defined:
+Generate the vectors from the repository's root with ``python3 -m model.gen_unit_interp 1`` (the argument is the seed), and run the testbench with ``make unit-interpolator``. Its file list is ``tests/unit/interpolator.f``. The testbench's top is ``interpolator_tb``, its parameter ``INTERP_LANES`` sets the width, and ``+cases=DIR`` and ``+seed=N`` choose the vectors and the gaps of the stream.
 
-- ``rtl/rv40_pkg.sv``, ``rtl/clock_gate.sv``, ``rtl/sram_256x64.sv``, ``rtl/reference_input.sv``, ``rtl/interp_six_tap.sv``, ``rtl/interp_luma.sv``, ``rtl/interp_chroma.sv``, ``rtl/interp_output.sv``, ``rtl/interpolator.sv`` and ``tb/unit/interpolator_tb.sv``,
-- from the PDK, the SRAM models ``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` and ``RM_IHPSG13_1P_256x64_c2_bm_bist.v``, and the standard-cell models ``sg13g2_udp.v`` and ``sg13g2_stdcell.v`` for the clock gate.
-
-It runs in the simulator and in Verilator (``--binary --timing``), takes under a second for the 48 MBs, and ends with ``48 passed, 0 failed``. It drives and samples every signal at the falling clock edge, because in Verilator a change at the rising edge races with the gated registers.
+The testbench runs in the simulator and in Verilator (``--binary --timing``), takes under a second for the 48 MBs, and ends with ``48 passed, 0 failed``. It drives and samples every signal at the falling clock edge, because in Verilator a change at the rising edge races with the gated registers.

@@ -188,4 +188,4 @@ Verification
 
 ``tb/unit/intra_predictor_tb.sv`` drives the context and residual stream as ``reconstruct`` does, with ``ires_valid`` possibly high in the cycle of ``intra_start``, and with four settings of gaps on ``ires_valid`` and back-pressure on ``irec_ready`` (none, ready one cycle in four, 50% on both, random). It compares every block number and pixel with the model and ends with ``PASS`` or ``FAIL``.
 
-You run it from the repository's top with the PDK's cell models, ``rtl/rv40_pkg.sv``, ``rtl/clock_gate.sv``, ``rtl/intra_luma4x4.sv``, ``rtl/intra_whole.sv``, ``rtl/intra_predictor.sv`` and the testbench, top ``intra_predictor_tb``. It drives the inputs on the falling clock edge, so that it gives the same result in an event-driven simulator and in Verilator. ``+vectors=PATH`` selects another vector file.
+You run it from the repository's top with ``make unit-intra_predictor``, whose file list is ``tests/unit/intra_predictor.f``. It drives the inputs on the falling clock edge, so that it gives the same result in an event-driven simulator and in Verilator. ``+vectors=PATH`` selects another vector file.

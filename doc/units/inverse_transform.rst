@@ -116,9 +116,9 @@ cycle after slot start     stage
 
 For an MB that is not intra 16x16 the first slot starts two cycles after ``step_start`` and the last block is ready about 210 cycles after it. An intra 16x16 MB adds the DC slot and waits until the DC results are in (24 cycles after the DC slot started) before block 0 starts, so its last block is ready about 235 cycles after ``step_start``. Both are well inside the 760 cycles of a step, and the blocks come one every 8 cycles while ``reconstruct`` keeps up.
 
-A synthesis of the unit alone at the slow corner (1.08 V, 125 C) gives about 9,200 cells, 1,782 of them registers, and meets the 7.5 ns clock with about 0.05 ns to spare by the synthesis tool's own layout estimate. The output buffer, the first-pass array and the DC results are more than half of the registers. The latest path runs from the pipeline tag through the butterfly's input select and first half. These figures are estimates from a unit run, before layout.
+A synthesis of the unit alone, with the project's synthesis script and this module as the top, at the slow corner (1.08 V, 125 C) gives about 9,200 cells, 1,782 of them registers, and meets the 7.5 ns clock with about 0.05 ns to spare by the synthesis step's own wire estimate. The output buffer, the first-pass array and the DC results are more than half of the registers. The latest path runs from the pipeline tag through the butterfly's input select and first half. These figures are estimates from a unit run, before layout.
 
 Verification
 ------------
 
-The unit testbench ``tb/unit/syntax_transform_tb.sv`` runs it behind ``syntax_input`` on two coefficient banks, as described in the syntax input document (:doc:`syntax_input`), and compares every residual block with ``model/transform.py``.
+The unit testbench ``tb/unit/syntax_transform_tb.sv`` runs it behind ``syntax_input`` on two coefficient banks, as described in the syntax input document (:doc:`syntax_input`), and compares every residual block with ``model/transform.py``. You run it with ``make unit-syntax_transform``.

@@ -40,7 +40,7 @@ last write on the port                               193
 ``rec_done``                                         194
 ===================================================  ==========
 
-The pass takes 194 cycles when the inverse transform offers each block in time, which is within the budget of 200. The residual register is released in the cycle of the last row's add, so the next block can be taken before the port frees.
+The pass takes 194 cycles in the unit testbench (``make unit-reconstruct``) when the inverse transform offers each block in time, which is within the budget of 200. The residual register is released in the cycle of the last row's add, so the next block can be taken before the port frees.
 
 Bottom rows and right columns
 -----------------------------
@@ -52,4 +52,4 @@ A step with ``rec_active`` low raises ``rec_done`` in its first cycle.
 Verification
 ------------
 
-``tb/unit/reconstruct_tb.sv`` models the two MB buffers and the above-row buffers with the macros' read timing, and has stand-ins for the inverse transform (random residuals from -256 to 255, with gaps), the interpolator (a random prediction written as half-words, with gaps) and the intra predictor (a fixed prediction pattern plus the residual, with back-pressure). It runs pictures of up to 6x4 MBs with random types and idle steps. At each ``intra_start`` it checks the availability flags and every context pixel, the above-right luma and chroma pixels included, against the pictures it has built, and at each ``rec_done`` it checks all 48 words of the MB buffer, the above-row words of the MB and that the other MB buffer was not touched. It prints ``FIGURE inter_pass_cycles``, the longest pass of the pictures without stalls as the bench counts it (194 to 195), and fails above 200.
+``tb/unit/reconstruct_tb.sv`` models the two MB buffers and the above-row buffers with the macros' read timing, and has stand-ins for the inverse transform (random residuals from -256 to 255, with gaps), the interpolator (a random prediction written as half-words, with gaps) and the intra predictor (a fixed prediction pattern plus the residual, with back-pressure). It runs pictures of up to 6x4 MBs with random types and idle steps. At each ``intra_start`` it checks the availability flags and every context pixel, the above-right luma and chroma pixels included, against the pictures it has built, and at each ``rec_done`` it checks all 48 words of the MB buffer, the above-row words of the MB and that the other MB buffer was not touched. It prints ``FIGURE inter_pass_cycles``, the longest pass of the pictures without stalls as the bench counts it (194 to 195), and fails above 200. You run it with ``make unit-reconstruct``.

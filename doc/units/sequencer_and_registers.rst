@@ -18,11 +18,11 @@ The first two steps of a picture are advance steps in which the deblocking stage
 =====================  ==========================================================================
 descriptor             rule
 =====================  ==========================================================================
-``syn_bank``           toggles at every advance step; ``rec_coef_bank`` is always the other bank
-``rec_mb_buffer``      toggles at every advance step; ``dbk_mb_buffer`` is always the other buffer
+``syn_bank``           toggles at every advance step, and ``rec_coef_bank`` is always the other bank
+``rec_mb_buffer``      toggles at every advance step, and ``dbk_mb_buffer`` is always the other buffer
 ``rec_record``         loaded from ``syn_record`` at an advance step, with ``mb_x`` and ``mb_y`` filled in
 ``dbk_record``         loaded from ``rec_record`` at an advance step
-``dbk_x``, ``dbk_y``   pass position; ``dbk_kind`` 0 normal, 1 right flush, 2 bottom flush, 3 corner
+``dbk_x``, ``dbk_y``   pass position, with ``dbk_kind`` 0 normal, 1 right flush, 2 bottom flush, 3 corner
 =====================  ==========================================================================
 
 In a flush pass ``dbk_mb_buffer`` is still the buffer of the last normal pass, so a right flush can read MB ``(W-1, y)``. Because the records move only at advance steps, ``syn_record`` must stay valid from the end of the step in which the MB was received until the next ``step_start`` of an advance step, through any flush step between them.
@@ -44,8 +44,8 @@ APB slave
 ==========================  =====================================================================
 access                      side effect
 ==========================  =====================================================================
-CONTROL, START = 1          BUSY rises and the size is sent to the core; ignored while CORE_IN_RESET is 1
-PICTURE_SIZE write          taken only while BUSY is 0; the register itself is the value sent to the core
+CONTROL, START = 1          BUSY rises and the size is sent to the core, except while CORE_IN_RESET is 1
+PICTURE_SIZE write          taken only while BUSY is 0, and the register itself is the value sent to the core
 INTERRUPT_STATUS write      each bit written as 1 is cleared, unless its event arrives in the same cycle
 INTERRUPT_ENABLE write      sets the five enables
 status from the core        sets PICTURE_DONE or SIZE_ERROR, and SYNTAX_ERROR and REFERENCE_ERROR, loads MB_COUNT and SYNTAX_ERROR_MB, and BUSY falls, all in one cycle
@@ -102,11 +102,11 @@ CORE_IN_RESET reads 0 for the first two APB cycles after an APB reset even if th
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset must last until the other domain has seen it and abandoned its half of a transfer. The other side needs up to 3 of its cycles for the reset flag to pass its synchronizer, and 1 more to act. The request or acknowledge that the reset side dropped needs the same 3 cycles, so the other side is idle at most 4 of its cycles after the assertion. The reset side then needs 2 cycles of its own clock for the release. The specification's minimum of 8 periods of the slower clock (160 ns in functional operation, 320 ns with both clocks at 25 MHz) covers this with a margin of two. A shorter reset can leave the other side waiting for an acknowledge that never comes.
+A reset must last until the other domain has seen it and abandoned its half of a transfer. The other side needs up to 3 of its cycles for the reset flag to pass its synchronizer, and 1 more to act. The request or acknowledge that the reset side dropped needs the same 3 cycles, so the other side is idle at most 4 of its cycles after the assertion. The reset side then needs 2 cycles of its own clock for the release. The minimum length of the interface document covers this with a margin of two. A shorter reset can leave the other side waiting for an acknowledge that never comes.
 
 Verification
 ------------
 
-``tb/unit/sequencer_tb.sv`` drives the sequencer with stand-ins for the three stages that finish after random delays. It follows every step and checks the pass order over the grid, the idle stages of flush and fill steps, the record, bank and buffer that each MB carries from stage to stage, the step count, the status fields and the size check. It prints ``FIGURE step_overhead_cycles``, the largest number of cycles from the last done signal to the next ``step_start``, which is 1.
+``tb/unit/sequencer_tb.sv`` drives the sequencer with stand-ins for the three stages that finish after random delays. It follows every step and checks the pass order over the grid, the idle stages of flush and fill steps, the record, bank and buffer that each MB carries from stage to stage, the step count, the status fields and the size check. It prints ``FIGURE step_overhead_cycles``, the largest number of cycles from the last done signal to the next ``step_start``, which is 1. You run it with ``make unit-sequencer``.
 
-``tb/unit/apb_registers_tb.sv`` runs the registers and the sequencer together with their reset synchronizers, at 7.5 ns and 20 ns. It covers every register, the read-only, unmapped and locked cases of ``apb_pslverr``, W1C with an event in the same cycle, the size errors, a core reset and an APB reset in the middle of a picture, and a sweep of minimum-length resets (core, APB and both) started at every core cycle of a picture from its START to the end of its status handshake. After each reset of the sweep a full picture must complete with the right MB_COUNT. A monitor fails the run if a picture starts with a size that software did not write.
+``tb/unit/apb_registers_tb.sv`` runs the registers and the sequencer together with their reset synchronizers, at 7.5 ns and 20 ns. It covers every register, the read-only, unmapped and locked cases of ``apb_pslverr``, W1C with an event in the same cycle, the size errors, a core reset and an APB reset in the middle of a picture, and a sweep of minimum-length resets (core, APB and both) started at every core cycle of a picture from its START to the end of its status handshake. After each reset of the sweep a full picture must complete with the right MB_COUNT. A monitor fails the run if a picture starts with a size that software did not write. You run it with ``make unit-apb``.

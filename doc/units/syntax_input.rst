@@ -40,7 +40,7 @@ qp                beat 0 bits 7:3
 cbp               beat 0 bits 31:8 for types 0 to 4, 0 for skip and for the types 6 and 7
 dc_coded          beat 0 bit 32 for intra 16x16, 0 otherwise
 luma16_mode       beat 0 bits 34:33, DC for the types 6 and 7
-chroma_mode       beat 0 bits 36:35, DC for the types 6 and 7
+chroma_mode       beat 0 bits 36:35 (reserved bits, which no unit reads), DC for the types 6 and 7
 intra4_modes      beat 1, each mode of 9 to 15 replaced by DC (2), for every type
 mv_forward        beats 2 and 3
 mv_backward       beats 4 and 5
@@ -67,9 +67,9 @@ While zero beats are written ``syn_tready`` is low. The zero words take the same
 Timing
 ------
 
-The longest path runs from the skid buffer state through the take decision to the block mask. A well-formed MB with ``n`` coded blocks needs ``6 + 8n`` cycles at a full stream, plus about three cycles from ``step_start`` to the first beat. The worst case (intra 16x16, 25 blocks) is 206 cycles of the 760 of a step. The unit testbench measured 207 cycles for it with the stream valid in every cycle.
+The longest path runs from the skid buffer state through the take decision to the block mask. A well-formed MB with ``n`` coded blocks needs ``6 + 8n`` cycles at a full stream, plus about three cycles from ``step_start`` to the first beat. The worst case (intra 16x16, 25 blocks) is 206 cycles of the 760 of a step. The unit testbench (``make unit-syntax_transform``) measured 207 cycles for it with the stream valid in every cycle.
 
-A synthesis of the unit alone at the slow corner gives about 1,600 cells, 645 of them registers (most of them the record and the skid buffer), with about 2.1 ns to spare at 7.5 ns by the synthesis tool's estimate, before layout.
+A synthesis of the unit alone at the slow corner, with the project's synthesis script and this module as the top, gives about 1,600 cells, 645 of them registers (most of them the record and the skid buffer), with about 2.1 ns to spare at 7.5 ns. These are estimates before layout.
 
 Verification
 ------------
@@ -82,6 +82,6 @@ Verification
 - with ``+valid_percent=100``, that header beats 1 to 5 of well-formed MBs are accepted in consecutive cycles,
 - every residual block and its number against ``residual_blocks``.
 
-The cases come from ``model/gen_unit_transform.py`` (``python3 model/gen_unit_transform.py 1``). They hold MBs of every type with random QPs and coded-block patterns, a sweep of every QP with all 25 blocks coded for intra 4x4 or inter and for intra 16x16, intra 16x16 MBs with and without the DC block, levels up to the 16-bit limits (which saturate both the dequantization and the DC transform), and malformed MBs: an early tlast in the header and among the coefficients, a late tlast, mb_type 6 and 7 with and without further beats, and bad 4x4 modes. The stream source leaves a beat out at random (25% by default, ``+valid_percent=N`` to change it), the sink takes a block every 3 to 8 cycles, and about one step in ten has no syntax work.
+The cases come from ``model/gen_unit_transform.py``. They hold MBs of every type with random QPs and coded-block patterns, a sweep of every QP with all 25 blocks coded for intra 4x4 or inter and for intra 16x16, intra 16x16 MBs with and without the DC block, levels up to the 16-bit limits (which saturate both the dequantization and the DC transform), and malformed MBs: an early tlast in the header and among the coefficients, a late tlast, mb_type 6 and 7 with and without further beats, and bad 4x4 modes. The stream source leaves a beat out at random (25% by default, ``+valid_percent=N`` to change it), the sink takes a block every 3 to 8 cycles, and about one step in ten has no syntax work.
 
-To run it, generate the cases with ``python3 model/gen_unit_transform.py 1`` from the repository's top folder, then simulate ``syntax_transform_tb`` with ``FUNCTIONAL`` defined, on the SRAM's behavioural model, the standard-cell models of the PDK and the sources ``rtl/rv40_pkg.sv``, ``rtl/clock_gate.sv``, ``rtl/sram_256x32.sv``, ``rtl/syntax_input.sv``, ``rtl/transform_butterfly.sv`` and ``rtl/inverse_transform.sv``. ``+cases=DIR`` points it at another set of cases. The bench prints its progress every eight MBs, the longest syntax and transform steps, and ``PASS`` or ``FAIL`` with a nonzero exit.
+You regenerate the cases from the repository's top folder with ``python3 model/gen_unit_transform.py 1`` (the argument is the seed) and run the testbench with ``make unit-syntax_transform``. Its file list is ``tests/unit/syntax_transform.f``, and ``+cases=DIR`` points it at another set of cases. The bench prints its progress every eight MBs, the longest syntax and transform steps, and ``PASS`` or ``FAIL`` with a nonzero exit.

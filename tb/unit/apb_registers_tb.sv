@@ -202,7 +202,7 @@ module apb_registers_tb;
     end
   end
 
-  // Picture sizes that software has written; a picture may start with no other size
+  // Picture sizes that software has written, the only sizes a picture may start with
   int programmed_width = -1;
   int programmed_height = -1;
   int pictures_started = 0;

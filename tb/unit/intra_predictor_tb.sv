@@ -83,7 +83,7 @@ module intra_predictor_tb;
     return vectors[base + index][7:0];
   endfunction
 
-  // Load one MB's record and context, garbage where a neighbor is missing
+  // Load one MB's record and context, random where a neighbor is missing
   task automatic load_context(int mb);
     int w;
     base = 1 + mb * WORDS_PER_MB;

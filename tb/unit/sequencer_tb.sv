@@ -12,7 +12,7 @@ module sequencer_tb;
 
   always #(CORE_PERIOD / 2.0) clk = ~clk;
 
-  // Core side of the sequencer; the bench plays the APB half of both handshakes
+  // Core side of the sequencer, with the bench as the APB half of both handshakes
   logic        cfg_req = 1'b0;
   logic [6:0]  cfg_width_mbs = 7'd0;
   logic [5:0]  cfg_height_mbs = 6'd0;
