@@ -41,7 +41,7 @@ scan_in            in     16        scan chain inputs
 scan_out           out    16        scan chain outputs
 =================  =====  ========  ===========================================================
 
-Every stream and APB input is captured in a register before any logic, and every stream and APB output comes from a register. ``syn_tready`` and ``ref_tready`` therefore come from registers, and each input has a two-entry skid buffer behind its port register.
+Every stream input is captured in a register before any logic, and every stream and APB output comes from a register. ``syn_tready`` and ``ref_tready`` therefore come from registers, and each input has a two-entry skid buffer behind its port register. Two inputs pass one gate before their register, because the protocol needs their value in the same cycle. ``pix_tready`` enables the pixel port register, since a registered copy would send a beat twice whenever the receiver stays ready. The APB address and write inputs are decoded in the setup phase into the registers of ``apb_prdata`` and ``apb_pslverr``, so that every access completes without a wait state. Both paths are short against their budgets (4.5 ns and 10 ns inside).
 
 Picture geometry
 ----------------
@@ -144,7 +144,7 @@ address  register              access  reset       fields
 
 ``apb_pslverr`` is high in the access phase of an access to an unmapped address, of a write to a read-only register, and of a write to PICTURE_SIZE or CONTROL while BUSY is 1. Such a write changes nothing. A read of an unmapped address returns 0.
 
-A write of 1 to START while BUSY is 0 sets BUSY and hands PICTURE_SIZE to the core. The core checks the size. If it is out of range the core raises SIZE_ERROR and BUSY falls, and no stream port accepts data. Otherwise the core accepts the picture's W x H MBs, and once the last tile's last beat has left it reports MB_COUNT and SYNTAX_ERROR_MB, raises PICTURE_DONE (and SYNTAX_ERROR or REFERENCE_ERROR if a fault was seen), and BUSY falls. Status reaches the registers a few APB cycles after the event. ``irq`` is the OR of the INTERRUPT_STATUS bits that INTERRUPT_ENABLE enables, from a register.
+A write of 1 to START while BUSY is 0 sets BUSY and hands PICTURE_SIZE to the core. The core checks the size. If it is out of range the core raises SIZE_ERROR and BUSY falls, and no stream port accepts data. Otherwise the core accepts the picture's W x H MBs, and once the last tile's last beat has left it reports MB_COUNT and SYNTAX_ERROR_MB, raises PICTURE_DONE (and SYNTAX_ERROR or REFERENCE_ERROR if a fault was seen), and BUSY falls. Status reaches the registers 6 or 7 APB cycles after the event, and ``irq`` follows one cycle later. SYNTAX_ERROR_MB reads 0 after a picture without a syntax fault. ``irq`` is the OR of the INTERRUPT_STATUS bits that INTERRUPT_ENABLE enables, from a register.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
@@ -163,7 +163,7 @@ reset                  outcome
 =====================  ===================================================================================================
 ``rst_n`` alone        The core stops at once. The stream ports accept and send nothing until the core has left reset and a new picture is started: ``syn_tready``, ``ref_tready`` and ``pix_tvalid`` are 0. The APB registers keep their values, except that BUSY falls, CORE_IN_RESET is 1 while the core is in reset, and CORE_RESET is raised. A start or status transfer in flight is abandoned on both sides, and a START written while CORE_IN_RESET is 1 is ignored. The upstream units must restart their streams from the first MB of a picture.
 ``apb_presetn`` alone  The registers return to their reset values and ``irq`` to 0, and ``apb_pready`` is 0 while the reset is low. A picture in progress in the core runs to its end, and its status is discarded. The core takes no new picture until START is written again.
-both                   Both domains return to their reset values.
+both                   Both domains return to their reset values. CORE_RESET is not raised when the two resets overlap, and CORE_IN_RESET reads 0 for 2 APB cycles after the APB reset ends.
 =====================  ===================================================================================================
 
 After a reset ends, you can make an APB access in the first cycle after the release has taken effect, and it is served normally.
