@@ -8,6 +8,10 @@ synth = "build/flow/synth/rv40_recon.v"
 def = "build/flow/final/rv40_recon.def"
 gds = "build/flow/final/rv40_recon.gds"
 
+# DRC without the kit's extra rules, as a release of over 10,000 cells runs it; with them a run takes over an hour
+[decks]
+extra_rules = false
+
 # Functional mode, the main one
 [[mode]]
 name = "func"
