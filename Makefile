@@ -29,13 +29,19 @@ ORFS_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 ORFS_LOGS := $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD)/orfs \
-  PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(BUILD) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
+  PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(BUILD) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+  CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' POST_DETAIL_ROUTE_TCL=$(ROUTE_REPAIR_HOOK)
 
 # Stage inputs, by content
 SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/clock_trunk.tcl \
+  flow/cts_repair.tcl tools/tools.mk
+GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl
+ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl
+FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/stage_summary.tcl
 
 # Hash the content of a stage's inputs, and touch the stamp only when it changes
 define hash_inputs
@@ -50,8 +56,8 @@ timed = start=$$(date +%s); $(2) || exit 1; \
   echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(TIMES)
 
 .PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan \
-  picture timing crossings clean-flow tool-versions FORCE
-all: place
+  picture timing crossings clean-flow tool-versions FORCE cts grt route final final-picture signoff
+all: final
 
 # Synthesis
 synth: $(STAMPS)/synth.done
@@ -92,6 +98,63 @@ $(STAMPS)/place.done: $(STAMPS)/global_place.done
 	@$(call timed,resize,$(ORFS) do-3_4_place_resized)
 	@$(call timed,detail_place,$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc)
 	touch $@
+
+# Clock tree: trunk to the centre, trees under it, repair on the tree
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	@$(call timed,cts,$(ORFS) do-4_1_cts do-4_cts)
+	grep -h '^clock:\|^scan:\|^cts:' $(ORFS_LOGS)/4_1_cts.log
+	touch $@
+
+# Global route, two rounds of repair, antenna diodes
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.hash: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,$(GRT_INPUTS))
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash
+	@$(call timed,global_route,$(ORFS) do-5_1_grt)
+	grep -h '^summary:\|^grt:\|GRT-9010' $(ORFS_LOGS)/5_1_grt.log
+	touch $@
+
+# Detailed route and fill
+route: $(STAMPS)/route.done
+$(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	@$(call timed,detail_route,$(ORFS) do-5_2_route)
+	grep -h 'DRT-0199\|^route:' $(ORFS_LOGS)/5_2_route.log | tail -3
+	@$(call timed,fill,$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# Final database, DEF, netlist and GDS for sign-off
+FINAL := $(BUILD)/final
+final: $(STAMPS)/final.done
+$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(FINAL_INPUTS))
+$(STAMPS)/final.done: $(STAMPS)/final.hash
+	@$(call timed,final_report,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	@$(call timed,gds,$(ORFS) do-gds)
+	mkdir -p $(FINAL)
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL)/$(DESIGN).odb
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+	grep -h '^summary:' $(ORFS_LOGS)/6_report.log
+	touch $@
+
+# Routed layout picture
+final-picture: $(STAMPS)/final.done
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(FINAL)/$(DESIGN).def IMAGE=$(FINAL)/$(DESIGN).png \
+	  LEFS="$(TECH_LEF) $(SYNTH_LEFS)" openroad -exit flow/picture.tcl
+
+# Whole sign-off from a clean build
+SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_full
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory final final-picture
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); \
+	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # Placed DEF for the early sign-off check
 placed-def: $(BUILD)/$(DESIGN)_placed.def
@@ -156,3 +219,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Project checks and simulations
+include $(PROJECT_DIR)/scripts/checks.mk
+include $(PROJECT_DIR)/tools/sim.mk

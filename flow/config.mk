@@ -31,9 +31,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# 418 rows of 3.78 um and 4935 sites of 0.48 um give a 2368.80 x 1580.04 um core, 3:2 wide.
-export DIE_AREA = 0 0 2388.96 1602.72
-export CORE_AREA = 10.08 11.34 2378.88 1591.38
+# The outline comes from the first routed pass: 1.449 mm2 of cells and 1.132 mm2 of macros at 53% need 4.870 mm2,
+# and 477 rows of 3.78 um by 5630 sites of 0.48 um give a 2702.40 x 1803.06 um core, 3:2 wide.
+export DIE_AREA = 0 0 2722.56 1825.74
+export CORE_AREA = 10.08 11.34 2712.48 1814.40
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
@@ -54,13 +55,35 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # Clock tree
-# The tree step skips its own repair, and the hook repairs after reading the constraints again on the tree.
+# The trunk hook buffers the way from the clock port to the die centre and gives the SRAMs a tap of their own there.
+# The tree step skips its own repair, so that the repair hook reads the constraints again on the tree.
+# CTS_ARGS replaces the cluster settings, so the fanout limit of 8 is repeated there.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.1
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/rv40_recon_shift.sdc
+
+# Timing repair
+# The SRAM inputs keep 0.1 ns of hold in hand and the flip-flops 0.03 ns.
+export HOLD_SLACK_MARGIN = 0.03
+export SRAM_HOLD_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Repair on extracted wires
+# The margins cover the spread between the extraction here and that of sign-off (12% of capacitance late, 12% less
+# early), which moved the worst deblocking path by 0.4 to 0.6 ns and the worst hold by about 0.03 ns.
+export ROUTED_SETUP_MARGIN = 0.6
+export ROUTED_HOLD_MARGIN = 0.08
+
+# Final views
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/stage_summary.tcl
 
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1

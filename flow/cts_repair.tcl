@@ -1,14 +1,185 @@
 # rv40_recon timing repair after the clock tree
 
+# Summarize the arrival of the core clock at its sinks
+proc ::clock_summary {stage} {
+  set sram {}
+  set register {}
+  set apb {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    if {[lsearch -exact [get_property $pin clocks] [get_clocks apb_clk]] >= 0} {
+      lappend apb $arrival
+    } elseif {[string match */A_CLK [get_full_name $pin]]} {
+      lappend sram $arrival
+    } else {
+      lappend register $arrival
+    }
+  }
+  set all [concat $sram $register]
+  set mean_register [expr {[tcl::mathop::+ {*}$register] / [llength $register]}]
+  set mean_sram [expr {[tcl::mathop::+ {*}$sram] / [llength $sram]}]
+  puts [format "clock: %s core_clk insertion %.3f to %.3f ns, skew %.3f ns over %d sinks" $stage \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [llength $all]]
+  puts [format "clock: %s registers %.3f to %.3f ns (mean %.3f), SRAMs %.3f to %.3f ns (mean %.3f)" $stage \
+    [tcl::mathfunc::min {*}$register] [tcl::mathfunc::max {*}$register] $mean_register \
+    [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram] $mean_sram]
+  puts [format "clock: %s apb_clk insertion %.3f to %.3f ns over %d sinks" $stage \
+    [tcl::mathfunc::min {*}$apb] [tcl::mathfunc::max {*}$apb] [llength $apb]]
+}
+
+# Count the buffers and inverters of the scan enable tree
+proc ::scan_enable_summary {} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  set cells 0
+  set levels 0
+  set widest 0
+  set sinks 0
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach net $queue {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} { set output [$inst findITerm Y] }
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && $output ne "NULL"} {
+          incr cells
+          lappend next [$output getNet]
+        } else {
+          incr sinks
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    if {[llength $next] > 0} { incr levels }
+    set queue $next
+  }
+  puts "scan: scan_en tree of $cells buffers and inverters in $levels levels to $sinks pins, fanout at most $widest"
+}
+
+# Delay the SRAM tap until the whole tree meets its skew aim
+# The SRAM tree is far shallower than the register tree, so buffers go in at its root, which keeps the SRAMs
+# ahead of the registers by what the skew aim allows.
+proc ::delay_sram_tap {aim} {
+  set block [ord::get_db_block]
+  set tap ""
+  foreach inst [$block getInsts] {
+    if {[string match clock_sram_tap* [$inst getName]]} { set tap $inst }
+  }
+  lassign [$tap getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  for {set added 0} {$added < 8} {incr added} {
+    set sram {}
+    set register {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
+      if {[lsearch -exact [get_property $pin clocks] [get_clocks core_clk]] < 0} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string match */A_CLK [get_full_name $pin]]} { lappend sram $arrival } else { lappend register $arrival }
+    }
+    set skew [expr {[tcl::mathfunc::max {*}$register] - [tcl::mathfunc::min {*}$sram]}]
+    if {$skew <= $aim} break
+    set net [[$tap findITerm X] getNet]
+    unset_dont_touch [get_cells [$tap getName]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4.0 * $added}]] \
+      -buffer_name clock_sram_delay -net_name clock_sram_delay]
+    set_dont_touch $buffer
+    set_dont_touch [get_cells [$tap getName]]
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %d buffers at the SRAM tap, skew %.3f ns against an aim of %.3f ns" $added $skew $aim]
+}
+
+# Give the sinks across an SRAM strip a leaf of their own
+# A leaf cluster can take in registers on both sides of a strip, and its wire then runs round the strip's end
+# with a slow edge. Those registers get a buffer beyond the strip, fed from the leaf's own driver net, so that
+# they stay on the level of their neighbours.
+proc ::split_leaves_across_strips {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend strips [$inst getBBox] }
+  }
+  set split 0
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set across {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      foreach box $strips {
+        if {[$box yMin] > min($y, $leaf_y) && [$box yMax] < max($y, $leaf_y) &&
+            [$box xMin] < min($x, $leaf_x) && [$box xMax] > max($x, $leaf_x)} {
+          lappend across "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          break
+        }
+      }
+    }
+    if {[llength $across] == 0} continue
+    set location [list [expr {$sum_x / [llength $across] / $dbu}] [expr {$sum_y / [llength $across] / $dbu}]]
+    set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $across] \
+      -location $location -buffer_name clock_strip_leaf -net_name clock_strip_leaf]
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    $input disconnect
+    $input connect [[$leaf findITerm A] getNet]
+    incr split
+  }
+  estimate_parasitics -placement
+  puts "clock: $split leaf nets reached across an SRAM strip, and their far registers got a leaf of their own"
+}
+
 # Read the constraints again on the built tree
 # The port budgets then count from the tree's mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-
-# Repair setup and hold, then legalize
 estimate_parasitics -placement
+report_clock_latency
+clock_summary built
+split_leaves_across_strips
+delay_sram_tap 0.45
+clock_summary balanced
+scan_enable_summary
+puts [format "cts: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns before repair" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Hold more margin at the SRAM inputs
+# The SRAMs need up to 1.38 ns of hold at the slow corner, so their inputs get a larger margin than the flow's own,
+# carried as extra hold uncertainty at their clock pins while the repair runs.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] $sram_clock_pins
+
+# Repair setup and hold in the functional mode
 repair_timing_helper
+puts [format "cts: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns after functional repair" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Repair hold in scan shift
+# The functional constraints hold scan_en low, which hides the paths from each flip-flop to the next one's scan input.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "cts: shift hold wns %.3f ns before repair" [sta::worst_slack -min]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+puts [format "cts: shift hold wns %.3f ns after repair" [sta::worst_slack -min]]
+
+# Return to the functional constraints and legalize
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] $sram_clock_pins
 detailed_placement
 estimate_parasitics -placement
-puts [format "cts: setup wns %.3f ns, hold wns %.3f ns after repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+clock_summary repaired
+puts [format "cts: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns after repair" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

@@ -3,10 +3,14 @@
 include = "signoff/rv40_recon.limits.toml"
 design = "design.json"
 
+# The flow's build folder; a trial layout elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/rv40_recon.v"
-def = "build/flow/final/rv40_recon.def"
-gds = "build/flow/final/rv40_recon.gds"
+synth = "$flow/synth/rv40_recon.v"
+def = "$flow/final/rv40_recon.def"
+gds = "$flow/final/rv40_recon.gds"
 
 # DRC without the kit's extra rules, as a release of over 10,000 cells runs it; with them a run takes over an hour
 [decks]
