@@ -6,7 +6,7 @@ This page is for you if you place ``rv40_recon`` in the chip. The block is one f
 Outline and pins
 ----------------
 
-The die is 2388.96 by 1602.72 um, with the core about 10 um inside it. The outline is a rectangle of 3:2 and is fixed at RTL freeze. Signal pins are on Metal2 (north and south edges) and Metal3 (west and east edges), in bus order within each group.
+The die is 2722.56 by 1825.74 um, with the core (2702.40 by 1803.06 um) about 10 um inside it. The outline is a rectangle of 3:2, sized from the first routed pass, and is fixed at RTL freeze. Signal pins are on Metal2 (north and south edges) and Metal3 (west and east edges), in bus order within each group.
 
 ==========================================  ======  =============================================================
 group                                       edge    position
