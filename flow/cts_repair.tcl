@@ -113,7 +113,12 @@ proc ::split_leaves_across_strips {} {
     set across {}
     set sum_x 0.0
     set sum_y 0.0
-    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    set leaf_output [$leaf findITerm X]
+    set leaf_input [$leaf findITerm A]
+    if {$leaf_output == "NULL" || $leaf_input == "NULL"} continue
+    set leaf_net [$leaf_output getNet]
+    if {$leaf_net == "NULL"} continue
+    foreach iterm [$leaf_net getITerms] {
       if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
       lassign [[$iterm getInst] getLocation] x y
       foreach box $strips {
@@ -130,9 +135,13 @@ proc ::split_leaves_across_strips {} {
     set location [list [expr {$sum_x / [llength $across] / $dbu}] [expr {$sum_y / [llength $across] / $dbu}]]
     set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $across] \
       -location $location -buffer_name clock_strip_leaf -net_name clock_strip_leaf]
-    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    if {$buffer_inst == "NULL"} {
+      utl::error FLW 931 "clock: the leaf buffer inserted beside [$leaf getName] was not found"
+    }
+    set input [$buffer_inst findITerm A]
     $input disconnect
-    $input connect [[$leaf findITerm A] getNet]
+    $input connect [$leaf_input getNet]
     incr split
   }
   estimate_parasitics -placement

@@ -26,3 +26,33 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - not routed
      - 2,270,113 (synthesis)
      - :doc:`first_synthesis`
+   * - first_full_pass
+     - 408324c
+     - GDS, whole sign-off
+     - -1.510
+     - -50.2
+     - -0.017
+     - 0 (about 7,700 edges over the adjusted capacity)
+     - 0
+     - 1,449,098 cells, 68.96%
+     - :doc:`first_full_pass`
+   * - first_full_pass, second run
+     - 408324c and the routed repair
+     - GDS, whole sign-off (slack and electrical passed)
+     - pass
+     - 0
+     - pass
+     - as the first run
+     - see table at landing
+     - about 1.46 mm2
+     - :doc:`first_full_pass`
+   * - outline_53
+     - c1c7244
+     - detailed placement on the new outline
+     - +0.559
+     - 0
+     - -0.669 (no tree)
+     - not routed
+     - not routed
+     - 51.2% placed
+     - :doc:`first_full_pass`
