@@ -56,3 +56,13 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - not routed
      - 51.2% placed
      - :doc:`first_full_pass`
+   * - outline_53, routed
+     - c1c7244 and c02d1aa
+     - GDS; sign-off of placement, slack, electrical, clocks, routing
+     - +0.410
+     - 0
+     - +0.105
+     - none real
+     - 0 router violations
+     - 1,453,900 cells, 53.06%
+     - :doc:`outline_53`
