@@ -41,6 +41,7 @@ CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/config.m
   flow/cts_repair.tcl tools/tools.mk
 GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl
 ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl
+ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl
 FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/stage_summary.tcl
 
 # Hash the content of a stage's inputs, and touch the stamp only when it changes
@@ -56,7 +57,7 @@ timed = start=$$(date +%s); $(2) || exit 1; \
   echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(TIMES)
 
 .PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan \
-  picture timing crossings clean-flow tool-versions FORCE cts grt route final final-picture signoff
+  picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff
 all: final
 
 # Synthesis
@@ -127,10 +128,20 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	@$(call timed,fill,$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
+# Limit ECO on the routed database; the run's pipe hides the exit status, so the last line is checked
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(ECO_INPUTS))
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	@$(call timed,eco,$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_limits.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	grep -h '^eco:' $(ORFS_LOGS)/5_4_eco.log
+	grep -q '^eco: after' $(ORFS_LOGS)/5_4_eco.log
+	touch $@
+
 # Final database, DEF, netlist and GDS for sign-off
 FINAL := $(BUILD)/final
 final: $(STAMPS)/final.done
-$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
+$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
 	$(call hash_inputs,$(FINAL_INPUTS))
 $(STAMPS)/final.done: $(STAMPS)/final.hash
 	@$(call timed,final_report,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
