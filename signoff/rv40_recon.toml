@@ -1,6 +1,6 @@
 # RV40 reconstruction block, base revision
 
-include = "signoff/rv40_recon.limits.toml"
+include = ["signoff/rv40_recon.limits.toml", "signoff/rv40_recon.power.toml"]
 design = "design.json"
 
 # The flow's build folder; a trial layout elsewhere is judged with -D flow=FOLDER
