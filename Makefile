@@ -57,7 +57,7 @@ timed = start=$$(date +%s); $(2) || exit 1; \
   echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(TIMES)
 
 .PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan \
-  picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff
+  picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff feed-points
 all: final
 
 # Synthesis
@@ -161,11 +161,16 @@ final-picture: $(STAMPS)/final.done
 
 # Whole sign-off from a clean build
 SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_full
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory final final-picture
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); \
+	$(MAKE) --no-print-directory final final-picture views
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# Supply feed points for the IR analysis, generated from the routed DEF
+feed-points: $(STAMPS)/final.done
+	cd $(PROJECT_DIR) && python3 scripts/feed_points.py $(FINAL)/$(DESIGN).def signoff/$(DESIGN).power.toml
 
 # Placed DEF for the early sign-off check
 placed-def: $(BUILD)/$(DESIGN)_placed.def
@@ -234,3 +239,4 @@ FORCE:
 # Project checks and simulations
 include $(PROJECT_DIR)/scripts/checks.mk
 include $(PROJECT_DIR)/tools/sim.mk
+include $(PROJECT_DIR)/tools/views.mk

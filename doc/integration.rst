@@ -31,6 +31,8 @@ Power
 
 The block's supply pins are its TopMetal1 straps (VDD and VSS, 2.2 um wide at a 75.6 um pitch), which the chip feeds from TopMetal2 where its straps cross them. The block's static IR-drop limit of 2% of the supply is its own share. Because drops at the block and chip levels add, the chip's own grid down to TopMetal1 must be budgeted on top of it, and the block's analysis takes its feed points at the crossings of the chip's TopMetal2 straps with its TopMetal1 straps.
 
+The block's analysis assumes that the chip's TopMetal2 straps run east-west, one VDD and one VSS strap every 151.2 um (twice the block's strap pitch). The VDD straps lie 75.6 um plus a multiple of 151.2 um above the block's lower edge, and each VSS strap lies 75.6 um above a VDD strap. That gives 432 feed points for each net (36 straps by 12 rows). If your grid is coarser, the block's drop rises, so tell the block team your pitch. The points are generated from the routed DEF by ``scripts/feed_points.py`` into ``signoff/rv40_recon.power.toml``.
+
 Clocks and resets
 -----------------
 
@@ -41,7 +43,35 @@ Scan
 
 There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones. The chain lengths of the present layout are listed with the scan-shift check (:doc:`signoff_checks`). In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
 
-Views
------
+Hand-off views
+--------------
 
-The hand-off has, for each revision, the GDS, the LEF abstract, Liberty views at the slow, typical and fast corners, the routed netlist, SPEF at the three corners, the SDC of both modes and the pin order. ``make views`` writes them into ``build/views/``.
+Every view is written from the routed database of the revision. ``make views`` builds the layout first if it is out of date, and then writes the files below into ``build/views/``. A step runs again only when the content of its inputs has changed. Each timing model and its SPEF come from a session of their own, with only that corner's libraries loaded, because a session with several corners gives the fast model the slow corner's clock-to-output delays.
+
+==================================  ====================================================  ==========================================================
+file                                content                                               how it is made
+==================================  ====================================================  ==========================================================
+``rv40_recon.gds``                  the layout, with the cells and SRAMs merged in        copied from the final step of the flow
+``rv40_recon.lef``                  the abstract: outline, pins and obstructions          written from the routed database
+``rv40_recon_<corner>.lib``         timing model of the block, one cell ``rv40_recon``    written from the functional constraints and the corner's SPEF
+``rv40_recon_<corner>.spef``        parasitics of every routed net                        extracted with the PDK's rules, capacitance scaled to the corner
+``rv40_recon.v``                    routed netlist, without fill cells                    written from the routed database
+``rv40_recon_pg.v``                 the same netlist with its supply connections          written from the routed database
+``rv40_recon_func.sdc``             functional constraints                                copied from ``constraints/``
+``rv40_recon_shift.sdc``            scan shift constraints                                copied from ``constraints/``
+``rv40_recon_pins.txt``             pin order: port, edge, layer, x and y in um           read from the pins of the routed database
+==================================  ====================================================  ==========================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Each model is timed with the standard cells of its corner and with the SRAMs' views of the same corner, where the fast SRAM view is characterized at -55 C.
+
+The PDK's extraction rules are nominal only. The SPEF of the slow corner therefore has 12% more capacitance than the extraction, and that of the fast corner 12% less, the spread of the PDK's other rule sets, which sign-off applies in the same way. The scale stands in the ``*C_UNIT`` line of each file, and resistance stays nominal at every corner.
+
+The timing models are written from ``constraints/rv40_recon_views.sdc``, which reads the functional constraints without their ``set_driving_cell`` line, so that your own driver of the clock and data ports is not counted twice. The models contain the 5% on-chip-variation derates of those constraints. Note that the exceptions between the core and APB clocks are given with ``-to`` and are not carried into the models, which can make a model tighter than the block's own timing.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline. Its signal pins are on Metal2 and Metal3 at the edges, and ``VDD`` and ``VSS`` are the TopMetal1 straps. TopMetal2 is free for you.
+
+The pin table lists the signal ports bit by bit, one line each, with the pin centre measured from the lower left corner of the die. The edges follow in the order west, north, east and south, and each edge runs from its lower coordinate up. Supply ports are left out, since they are the straps.
+
+Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which sets the port budgets from the mean clock arrival at the registers. Your flow must provide it, or you can replace those lines by your own reference for the budgets.
+
+For the ECO revision, give ``VIEWS_DB`` its routed database, ``BUILD`` a folder of its own, and ``FUNC_SDC`` and ``SHIFT_SDC`` its constraints. The views of both revisions are then written in the same way.
