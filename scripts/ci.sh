@@ -25,8 +25,8 @@ run_check() {
 # Model: RV40 edge order against the block's pass order
 run_check deblock_order python3 model/check_deblock_order.py
 
-# Sign-off: lock, design, bench and mutants
-run_check signoff_function signoff run signoff/rv40_recon.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_function
+# Sign-off: lock, design, bench, mutants and coverage
+run_check signoff_function signoff run signoff/rv40_recon.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/signoff_function
 
 # Flow through placement, with the constraint, macro and supply gate on the global placement
 run_check flow_place make place
