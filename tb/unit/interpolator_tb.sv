@@ -5,7 +5,7 @@
 module interpolator_tb
   import rv40_pkg::*;
 #(
-  parameter int INTERP_LANES = 6
+  parameter int INTERP_LANES = 4
 );
 
   localparam int MAX_BEATS = 16384;
