@@ -46,7 +46,7 @@ There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the 
 Hand-off views
 --------------
 
-Every view is written from the routed database of the revision. ``make views`` builds the layout first if it is out of date, and then writes the files below into ``build/views/``. A step runs again only when the content of its inputs has changed. Each timing model and its SPEF come from a session of their own, with only that corner's libraries loaded, because a session with several corners gives the fast model the slow corner's clock-to-output delays.
+Every view is written from the routed database of the revision. ``make views`` builds the layout first if it is out of date, and then writes the files below into ``build/flow/views/``. A step runs again only when the content of its inputs has changed. Each timing model and its SPEF come from a session of their own, with only that corner's libraries loaded, because a session with several corners gives the fast model the slow corner's clock-to-output delays.
 
 ==================================  ====================================================  ==========================================================
 file                                content                                               how it is made

@@ -15,6 +15,8 @@ make target                 scripts                            target checked
                                                                corners
 ``check-floorplan-final``   ``scripts/check_floorplan.tcl``    outline, utilization and pin sides of the
                             with ``STAGE=final``               routed layout
+``xcheck``                  ``tb/xcheck_tb.sv``                no control output is unknown after reset, in
+                                                               a four-state simulation of the RTL
 ==========================  =================================  ==============================================
 
 Flat timing across a hierarchy does not apply, because the design is one flat level.
@@ -63,24 +65,25 @@ The slew is read at every pin of the tree, the pins of buffers and gates and the
 Outline and utilization
 -----------------------
 
-The floorplan check of continuous integration (``make check-floorplan``) also runs on the routed layout with ``STAGE=final``. It then reads the final DEF, and it requires a rectangular die, a core of 3:2 within 0.01 of the ratio, and a utilization of 53% within one point. Utilization counts the standard cells without fill and decap cells, plus the macros, over the core area. On earlier stages the utilization must stay at or below 53%. The pin sides (syntax west between the coefficient banks, reference bus in the west third of the north edge, pixels east between the line buffers, ``clk`` and ``rst_n`` at the middle of the south edge, and APB, ``irq``, test and scan pins south) are checked at every stage.
+The floorplan check of continuous integration (``make check-floorplan``) also runs on the routed layout with ``STAGE=final``. It then reads the final DEF, and it requires a rectangular die, a core of 3:2 within 0.01 of the ratio, the outline fixed at RTL freeze (a core of 2702.40 by 1803.06 um in a die of 2722.56 by 1825.74 um, within 0.005 um), and a utilization of 53% within one point. The outline is checked at every stage. Utilization counts the standard cells without fill and decap cells, plus the macros, over the core area. On earlier stages the utilization must stay at or below 53%. The pin sides (syntax west between the coefficient banks, reference bus in the west third of the north edge, pixels east between the line buffers, ``clk`` and ``rst_n`` at the middle of the south edge, and APB, ``irq``, test and scan pins south) are checked at every stage.
 
 Results on the current layout
 -----------------------------
 
-The final DEF does not exist yet. These figures come from the routed database before the final stage, with parasitics extracted by the flow's nominal rules and used at all three corners, so the clock figures are estimates until the sign-off parasitics replace them.
+These figures come from the whole run ``signoff_base`` (runs/signoff_base.rst), on the final DEF with the parasitics that the sign-off command extracted for each corner.
 
 ===============  ==================================================  ===========================================
 check            input                                               result
 ===============  ==================================================  ===========================================
 scan shift       routed netlist, 15 chains of 835 or 836             PASS
                  flip-flops and one of 133
-clock tree       routed DEF, both modes                              FAIL at slow: skew 0.704 ns, insertion
-                                                                     delay 2.832 ns. PASS at typical (0.495 ns,
-                                                                     1.863 ns) and fast (0.387 ns, 1.315 ns)
-clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.444 ns at slow
-outline          routed DEF, ``STAGE=final``                         FAIL: utilization 68.9%, every other
-                                                                     item passes
+clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.863 ns and skew
+                                                                     0.476 ns at slow, 1.855 and 0.349 ns at
+                                                                     typical, 1.296 and 0.275 ns at fast
+clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.400 ns at slow
+outline          final DEF, ``STAGE=final``                          PASS: frozen outline, 3:2, utilization
+                                                                     53.1%
+four-state       RTL after reset                                     PASS
 ===============  ==================================================  ===========================================
 
-At the slow corner the registers alone spread from 2.168 to 2.832 ns, and the SRAM clock pins lie from 2.128 to 2.240 ns, so the tree misses the skew limit even without the SRAMs.
+At the slow corner the registers spread from 2.478 to 2.863 ns, and the SRAM clock pins lie from 2.387 to 2.581 ns.

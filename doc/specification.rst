@@ -192,7 +192,18 @@ The inside figure, less 200 ps of uncertainty and the port register's setup or c
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
 
-The macros cover 1.132 mm2: ten 256x64 macros of 784.48 by 118.78 um, two 256x32 of 416.64 by 118.78 um and two 64x64 of 784.48 by 64.36 um. The plan assumed about 0.85 mm2 of standard cells after the clock tree and repair, which at 53% and 3:2 would give a core of about 2.37 by 1.58 mm. The first routed pass (run record first_full_pass) has 1.449 mm2 of standard cells without fill, because the RTL is about twice the size estimate. At 53% the cells and macros need 4.870 mm2, and the outline is therefore a core of 2702.40 by 1803.06 um (5630 sites of 0.48 um by 477 rows of 3.78 um), 3:2 within 0.1%, inside a die of 2722.56 by 1825.74 um. It is fixed at RTL freeze.
+The macros cover 1.132 mm2: ten 256x64 macros of 784.48 by 118.78 um, two 256x32 of 416.64 by 118.78 um and two 64x64 of 784.48 by 64.36 um. The plan assumed about 0.85 mm2 of standard cells after the clock tree and repair, which at 53% and 3:2 would give a core of about 2.37 by 1.58 mm. The first routed pass (run record first_full_pass) has 1.449 mm2 of standard cells without fill, because the RTL is about twice the size estimate. At 53% the cells and macros need 4.870 mm2, and the outline is therefore a core of 2702.40 by 1803.06 um (5630 sites of 0.48 um by 477 rows of 3.78 um), 3:2 within 0.1%, inside a die of 2722.56 by 1825.74 um.
+
+The RTL is frozen at commit 15048b3, and the outline is fixed with it:
+
+=====  ==========  ==========  ==========
+part   width       height      area
+=====  ==========  ==========  ==========
+die    2722.56 um  1825.74 um  4.9707 mm2
+core   2702.40 um  1803.06 um  4.8726 mm2
+=====  ==========  ==========  ==========
+
+The floorplan check holds every stage of the layout to these figures.
 
 A channel between two facing 256x64 strips holds the registers of both pin edges (about 280 with their scan muxes), the hold delay cells of both (about 150) and their clock buffers, about 21,000 to 24,000 um2. At a 10 um halo on the pin edges a 100 um channel gives about 62,000 um2 of rows over the 784 um strip length, which leaves room at the density of the rest of the core. Because Metal5 is horizontal and TopMetal1 carries the grid, no signal crosses a strip from north to south, so every strip has a vertical channel of at least 50 um at each end that is not flush with the core edge.
 

@@ -66,3 +66,13 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0 router violations
      - 1,453,900 cells, 53.06%
      - :doc:`outline_53`
+   * - signoff_base
+     - 102c695 and 23ef784
+     - GDS, whole sign-off and own checks: SIGNOFF PASS
+     - +0.410
+     - 0
+     - +0.105
+     - none real
+     - 0
+     - 1,453,879 cells, 53.06%
+     - :doc:`signoff_base`

@@ -1,0 +1,15 @@
+name,figure,value
+rv40_recon,bench_mb_cycles,684
+rv40_recon,cell_area_um2,1.45388e+06
+rv40_recon,core_area_um2,4.87259e+06
+rv40_recon,die_area_um2,4.97069e+06
+rv40_recon,excepted_endpoints,2322
+rv40_recon,exceptions,20
+rv40_recon,hold_slack_ns,0.105395
+rv40_recon,max_delays_ns,67.5
+rv40_recon,period_ns,7.5
+rv40_recon,power_mw,57.064
+rv40_recon,setup_slack_ns,0.4096
+rv40_recon,synth_cells,63523
+rv40_recon,timed_endpoints,55344
+rv40_recon,wire_length_um,6.08943e+06
