@@ -57,7 +57,7 @@ timed = start=$$(date +%s); $(2) || exit 1; \
   echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(TIMES)
 
 .PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan \
-  picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff feed-points
+  picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff feed-points eco-revision eco-equivalence eco-picture eco-views
 all: final
 
 # Synthesis
@@ -154,6 +154,51 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 	grep -h '^summary:' $(ORFS_LOGS)/6_report.log
 	touch $@
 
+# ECO revision on the routed base: reference bus on the east third of the north edge, tighter budgets
+ECO_BUILD := $(BUILD)/eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_RESULTS := $(ECO_BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+ECO_LOGS := $(ECO_BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_SDC := constraints/rv40_recon_eco_func.sdc
+ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO_BUILD)/orfs \
+  PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(ECO_BUILD) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+  ECO_SDC=$(PROJECT_DIR)/$(ECO_SDC)
+ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/eco_revision.tcl \
+  $(ECO_SDC)
+
+eco-revision: $(ECO_STAMPS)/final.done
+$(ECO_STAMPS)/eco.hash: $(STAMPS)/eco.done FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call hash_inputs,$(ECO_INPUTS))
+$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
+	rm -rf $(ECO_BUILD)/orfs && mkdir -p $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	@$(call timed,eco_revision,$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_revision.tcl RUN_LOG_NAME_STEM=5_5_eco_revision)
+	grep -h '^eco:' $(ECO_LOGS)/5_5_eco_revision.log | grep -v '^eco: resized'
+	grep -q '^eco: after' $(ECO_LOGS)/5_5_eco_revision.log
+	touch $@
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/eco.done
+	@$(call timed,eco_final_report,$(ORFS_ECO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	@$(call timed,eco_gds,$(ORFS_ECO) do-gds)
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/$(DESIGN).odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(DESIGN).gds
+	grep -h '^summary:' $(ECO_LOGS)/6_report.log
+	touch $@
+
+# ECO revision: proof against the frozen RTL, picture and hand-off views
+eco-equivalence: $(ECO_STAMPS)/final.done
+	$(call run_equivalence,$(ECO_BUILD)/equivalence,$(ECO_FINAL)/$(DESIGN).v,$(BUILD)/synth/stages,$$(cat $(BUILD)/synth/rtl.f))
+eco-picture: $(ECO_STAMPS)/final.done
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL)/$(DESIGN).def IMAGE=$(ECO_FINAL)/$(DESIGN).png \
+	  LEFS="$(TECH_LEF) $(SYNTH_LEFS)" openroad -exit flow/picture.tcl
+eco-views: $(ECO_STAMPS)/final.done
+	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD)/handoff VIEWS_DB=$(ECO_FINAL)/$(DESIGN).odb FUNC_SDC=$(ECO_SDC)
+
 # Routed layout picture
 final-picture: $(STAMPS)/final.done
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(FINAL)/$(DESIGN).def IMAGE=$(FINAL)/$(DESIGN).png \
@@ -162,11 +207,16 @@ final-picture: $(STAMPS)/final.done
 # Whole sign-off from a clean build
 SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_full
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_eco
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory final final-picture views
-	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
-	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory final final-picture views eco-revision eco-picture eco-views
+	cd $(PROJECT_DIR) && status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks eco-equivalence || status=1; \
+	  exit $$status
 
 # Supply feed points for the IR analysis, generated from the routed DEF
 feed-points: $(STAMPS)/final.done

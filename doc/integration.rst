@@ -74,4 +74,4 @@ The pin table lists the signal ports bit by bit, one line each, with the pin cen
 
 Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which sets the port budgets from the mean clock arrival at the registers. Your flow must provide it, or you can replace those lines by your own reference for the budgets.
 
-For the ECO revision, give ``VIEWS_DB`` its routed database, ``BUILD`` a folder of its own, and ``FUNC_SDC`` and ``SHIFT_SDC`` its constraints. The views of both revisions are then written in the same way.
+For the ECO revision, ``make eco-views`` writes the same files from the ECO's routed database into ``build/flow/eco/handoff/views/``, with the ECO's functional constraints (``constraints/rv40_recon_eco_func.sdc``) in place of the base's.

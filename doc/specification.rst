@@ -207,6 +207,22 @@ The floorplan check holds every stage of the layout to these figures.
 
 A channel between two facing 256x64 strips holds the registers of both pin edges (about 280 with their scan muxes), the hold delay cells of both (about 150) and their clock buffers, about 21,000 to 24,000 um2. At a 10 um halo on the pin edges a 100 um channel gives about 62,000 um2 of rows over the 784 um strip length, which leaves room at the density of the rest of the core. Because Metal5 is horizontal and TopMetal1 carries the grid, no signal crosses a strip from north to south, so every strip has a vertical channel of at least 50 um at each end that is not flush with the core edge.
 
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision moves the reference bus to the east third of the north edge and tightens the reference budget to 55% and the pixel budget to 50% outside (``constraints/rv40_recon_eco_func.sdc``). The RTL, the base's scripts and the base's database stay as they are, and the ECO is the script ``flow/eco_revision.tcl``, which ``make eco-revision`` runs on a copy of the routed base database in ``build/flow/eco/``. No RTL or test change is needed, because the function is unchanged.
+
+The script works in this order:
+
+#. It reads the base database with the ECO constraints and extracts it as the sign-off does, with 12% more capacitance at the slow corner and 12% less at the fast one.
+#. It holds every clock net and every placed cell of the base, so that the repairs can only add buffers. The clock tree, the macros and the port registers therefore keep their cells and places, and the port latencies stay the base's.
+#. It moves each ``ref_*`` pin east by 1814.88 um, the multiple of the Metal2 track pitch nearest to two thirds of the die's width, so the bus keeps its layer, pin size and order.
+#. It repairs slew, capacitance and hold with the margins of the base, legalizes the new cells alone, and routes the moved pins' nets and every net on a new cell.
+#. On the extracted result it repairs the limits again, buffers every path that keeps less than 0.1 ns of setup, repairs hold and routes again.
+#. It counts the cells added, resized and moved against the base and reports the interface slacks, then fills the rows again.
+
+The sign-off configuration ``signoff/rv40_recon_eco.toml`` has the same limits and settings as the base, with the tighter port entries, and its ``[frozen]`` table holds logic, clock tree, placement, outline and pin order to the base's routed DEF. ``make eco-own-checks`` runs the project's checks on the ECO layout and compares its clock tree with the base's: insertion delay and skew must stay within their limits and within 0.1 ns of the base in both modes at every corner. ``make eco-equivalence`` proves the ECO's routed netlist equal to the frozen RTL.
+
 Units
 -----
 

@@ -176,6 +176,8 @@ proc edge_of {box} {
   return inside
 }
 set third [expr {[$die xMin] + [$die dx] / 3}]
+set east_third [expr {[$die xMax] - [$die dx] / 3}]
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set syntax_low [[[dict get $macros u_coef_bank1] getBBox] yMax]
 set syntax_high [[[dict get $macros u_coef_bank0] getBBox] yMin]
@@ -194,7 +196,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   switch -glob -- $name {
     syn_* { set ok [expr {$edge eq "west" && $y > $syntax_low && $y < $syntax_high}] }
-    ref_* { set ok [expr {$edge eq "north" && $x < $third}] }
+    ref_* { set ok [expr {$edge eq "north" && ($revision eq "eco" ? $x > $east_third : $x < $third)}] }
     pix_* { set ok [expr {$edge eq "east" && $y > $pixel_low && $y < $pixel_high}] }
     clk - rst_n { set ok [expr {$edge eq "south" && abs($x - $middle) < 100 * $dbu}] }
     default { set ok [expr {$edge eq "south"}] }

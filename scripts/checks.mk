@@ -1,11 +1,12 @@
 # Project checks: CI, the own sign-off checks and the hand-off of their results
 
 OWN_CHECKS := $(PROJECT_DIR)/build/own_checks
+REVISION ?= base
 SCAN_NETLIST ?= $(FINAL)/$(DESIGN).v
 FINAL_DEF ?= $(FINAL)/$(DESIGN).def
 FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
-.PHONY: ci own-checks scan-shift clock-tree check-floorplan-final
+.PHONY: ci own-checks scan-shift clock-tree check-floorplan-final eco-own-checks
 ci:
 	cd $(PROJECT_DIR) && scripts/ci.sh
 
@@ -27,6 +28,15 @@ clock-tree:
 # Outline, utilization and pin sides of the routed layout
 check-floorplan-final:
 	mkdir -p $(OWN_CHECKS)
-	cd $(PROJECT_DIR) && DEF=$(FINAL_DEF) LEFS="$(TECH_LEF) $(SYNTH_LEFS)" CONFIG=flow/config.mk STAGE=final \
+	cd $(PROJECT_DIR) && DEF=$(FINAL_DEF) LEFS="$(TECH_LEF) $(SYNTH_LEFS)" CONFIG=flow/config.mk STAGE=final REVISION=$(REVISION) \
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(OWN_CHECKS)/check_floorplan_final.log
 	@tail -1 $(OWN_CHECKS)/check_floorplan_final.log | grep -qx 'check: PASS'
+
+# The ECO revision's own checks, and its clock tree against the base's
+ECO_OWN_CHECKS := $(PROJECT_DIR)/build/own_checks_eco
+eco-own-checks:
+	$(MAKE) --no-print-directory scan-shift clock-tree check-floorplan-final OWN_CHECKS=$(ECO_OWN_CHECKS) REVISION=eco \
+	  SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL)/$(DESIGN).def FINAL_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
+	cd $(PROJECT_DIR) && python3 scripts/compare_clock_trees.py $(OWN_CHECKS)/clock_tree.log \
+	  $(ECO_OWN_CHECKS)/clock_tree.log | tee $(ECO_OWN_CHECKS)/clock_compare.log
+	@tail -1 $(ECO_OWN_CHECKS)/clock_compare.log | grep -q '^clock compare: PASS'

@@ -1,0 +1,109 @@
+# rv40_recon functional mode, ECO revision
+
+# Core clock
+set core_period 7.5
+create_clock -name core_clk -period $core_period [get_ports clk]
+
+# APB clock, asynchronous to the core
+set apb_period 20.0
+create_clock -name apb_clk -period $apb_period [get_ports apb_pclk]
+
+# Hold the test controls inactive
+# Functional operation keeps test_mode and scan_en low, which selects the reset synchronizers and the functional D inputs.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Clock margins
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# Syntax stream, 40% outside
+set syntax_inputs [get_ports {syn_tdata[*] syn_tvalid syn_tlast}]
+set syntax_outputs [get_ports syn_tready]
+set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $syntax_inputs
+set_input_delay {*}$core_outside -min 0.0 $syntax_inputs
+set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $syntax_outputs
+set_output_delay {*}$core_outside -min 0.0 $syntax_outputs
+
+# Reference stream, 55% outside
+# The chip moves the fetch engine, so the bus enters on the east third of the north edge with a longer route outside.
+set reference_inputs [get_ports {ref_tdata[*] ref_tvalid ref_tlast}]
+set reference_outputs [get_ports ref_tready]
+set_input_delay {*}$core_outside -max [expr {0.55 * $core_period}] $reference_inputs
+set_input_delay {*}$core_outside -min 0.0 $reference_inputs
+set_output_delay {*}$core_outside -max [expr {0.55 * $core_period}] $reference_outputs
+set_output_delay {*}$core_outside -min 0.0 $reference_outputs
+
+# Pixel stream, 50% outside
+set pixel_inputs [get_ports pix_tready]
+set pixel_outputs [get_ports {pix_tdata[*] pix_tvalid pix_tlast pix_tuser}]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $pixel_inputs
+set_input_delay {*}$core_outside -min 0.0 $pixel_inputs
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $pixel_outputs
+set_output_delay {*}$core_outside -min 0.0 $pixel_outputs
+
+# APB3 and interrupt, 50% of the APB period outside
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_inputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# Test controls, half a core period outside
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $test_inputs
+set_input_delay {*}$core_outside -min 0.0 $test_inputs
+
+# Core scan chains 0 to 14, half a core period outside
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+
+# APB scan chain 15, half an APB period outside
+set apb_scan_inputs [get_ports {scan_in[15]}]
+set apb_scan_outputs [get_ports {scan_out[15]}]
+set_input_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_scan_inputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_scan_inputs
+set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_scan_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_scan_outputs
+
+# Asynchronous resets, half a period of their own clock outside
+# Both resets are asserted asynchronously and released through a two-stage synchronizer, or straight to the
+# flip-flops while test_mode bypasses it, so each is bounded to one period of its own clock with no hold check.
+set core_reset [get_ports rst_n]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_reset
+set_input_delay {*}$core_outside -min 0.0 $core_reset
+set_max_delay $core_period -ignore_clock_latency -from $core_reset
+set_false_path -hold -from $core_reset
+set apb_reset [get_ports apb_presetn]
+set_input_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_reset
+set_input_delay {*}$apb_outside -min 0.0 $apb_reset
+set_max_delay $apb_period -ignore_clock_latency -from $apb_reset
+set_false_path -hold -from $apb_reset
+
+# Crossings between the clocks
+# The configuration and status words cross in a request and acknowledge handshake, and every request and acknowledge
+# passes a two-stage synchronizer, so each crossing is bounded to one core period and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
