@@ -17,6 +17,11 @@ make target                 scripts                            target checked
                             with ``STAGE=final``               routed layout
 ``xcheck``                  ``tb/xcheck_tb.sv``                no control output is unknown after reset, in
                                                                a four-state simulation of the RTL
+``eco-own-checks``          the three scripts above with       the ECO layout's scan shift, clock tree and
+                            ``REVISION=eco``, and              floorplan (reference pins on the east third of
+                            ``compare_clock_trees.py``         the north edge), and its insertion delay and
+                                                               skew within 0.1 ns of the base's in both modes
+                                                               at every corner
 ==========================  =================================  ==============================================
 
 Flat timing across a hierarchy does not apply, because the design is one flat level.
