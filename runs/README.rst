@@ -76,3 +76,13 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - 1,453,879 cells, 53.06%
      - :doc:`signoff_base`
+   * - eco_revision
+     - ca5d961
+     - both revisions to GDS, whole sign-off of each and own checks: SIGNOFF PASS twice
+     - +0.136 (ECO budgets)
+     - 0
+     - +0.105
+     - none real
+     - 0
+     - 1,454,960 cells, 53.09%
+     - :doc:`eco_revision`
