@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work started, by re
      - Moving the reference input registers toward the ECO's east-third pins lengthens their frozen leaf clock nets by 400 to 600 um, which moves those sinks by 0.1 to 0.2 ns and can break the 100 ps match with the base.
      - medium
      - The ECO moves pins and adds data buffers only. The port registers stay where the base placed them, in the middle of the north band, and the base run reports the port paths against the ECO budgets and pin positions.
-     - The base run's report of port paths against the ECO budgets, and the ECO's clock-tree comparison against the base.
+     - The base run's report of port paths against the ECO budgets, and the ECO's clock-tree comparison against the base (run eco_revision: the ECO moved no cell, and insertion delay and skew moved by at most 1 ps).
    * - R7
      - An APB reset in the cycle in which the core captures the configuration hands it a mixed value (a width of 0, so a row never ends). A core reset during a status capture mixes the MB count.
      - medium
