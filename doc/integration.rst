@@ -72,6 +72,6 @@ The LEF obstructs Metal1 to TopMetal1 over the whole outline. Its signal pins ar
 
 The pin table lists the signal ports bit by bit, one line each, with the pin centre measured from the lower left corner of the die. The edges follow in the order west, north, east and south, and each edge runs from its lower coordinate up. Supply ports are left out, since they are the straps.
 
-Both SDC files source the sign-off command's SDC procedures in ``/opt/signoff/sdc.tcl``, which sets the port budgets from the mean clock arrival at the registers. Your flow must provide it, or you can replace those lines by your own reference for the budgets.
+Both SDC files source the sign-off command's SDC procedures in ``/opt/signoff/sdc.tcl``, which set the port budgets from the mean clock arrival at the registers. Your flow must provide it, or you can replace those lines by your own reference for the budgets.
 
 For the ECO revision, ``make eco-views`` writes the same files from the ECO's routed database into ``build/flow/eco/handoff/views/``, with the ECO's functional constraints (``constraints/rv40_recon_eco_func.sdc``) in place of the base's.
