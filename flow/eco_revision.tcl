@@ -33,6 +33,7 @@ proc eco_report {label} {
   puts [format "eco: %s, worst capacitance %.1f%% and worst slew %.1f%% of their limits" $label \
     [expr {100.0 * $cap}] [expr {100.0 * $slew}]]
 }
+
 # Extract as sign-off does
 # The kit's rules are nominal, and sign-off takes 12% more capacitance at the slow corner and 12% less at the
 # fast one, so each corner reads its own scaled copy of the extraction.
@@ -125,9 +126,8 @@ estimate_parasitics -placement
 eco_report "new pins, placement estimate"
 
 # Buffer the long pin nets and repair hold
-# Only buffers can be added while the cells are held. Setup is left to a
-# second round on extracted wires, because a repair on the estimates of the new nets reworks thousands of
-# cells whose extracted timing is met.
+# Only buffers can be added while the cells are held. Setup is left to a second round on extracted wires,
+# because a repair on the estimates of the new nets reworks thousands of cells whose extracted timing is met.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down
 
