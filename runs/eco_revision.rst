@@ -87,4 +87,16 @@ The clock-tree comparison (``make eco-own-checks``):
 
 The ECO's routed netlist was proved equal to the frozen RTL (``make eco-equivalence``, verdict EQUIVALENT). The ECO layout's scan shift through all 16 chains and its floorplan check (reference pins on the east third of the north edge, the frozen outline, 53.1%) passed. The base's whole run gave the same figures as run ``signoff_base``.
 
+Release runs
+------------
+
+Each configuration was then run once more with the release bars on the same layouts (``signoff run signoff/rv40_recon.toml --release`` and the same for ``signoff/rv40_recon_eco.toml``, each with its own ``--out``). The record check compared the figures with ``runs/signoff.csv`` and passed.
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rv40_recon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rv40_recon_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Not checked: as in the base, DRC ran without the kit's extra and density rules, and the rtl check rests on random cycles for some deblocking-filter points.
