@@ -69,7 +69,12 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 
-# Sustained worst-case workload at 6 interpolator lanes
+# Sustained worst-case workload: 800 cycles an MB, the figure for 6 interpolator lanes, held at every width
 [[goal]]
 figure = "bench_mb_cycles"
 max = 800
+
+# Outline fixed at RTL freeze: 3:2, 53% utilization, a 2722.56 x 1825.74 um die
+[[goal]]
+figure = "die_area_um2"
+max = 4970700

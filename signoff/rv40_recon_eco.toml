@@ -1,6 +1,6 @@
 # RV40 reconstruction block, ECO revision
 
-include = ["signoff/rv40_recon.limits.toml", "signoff/rv40_recon.power.toml", "signoff/rv40_recon.common.toml"]
+include = ["signoff/rv40_recon_eco.limits.toml", "signoff/rv40_recon.limits.toml", "signoff/rv40_recon.power.toml", "signoff/rv40_recon.common.toml"]
 name = "rv40_recon_eco"
 
 # The base flow's build folder, which holds the ECO's own folder
@@ -28,17 +28,3 @@ sdc = ["constraints/rv40_recon_eco_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rv40_recon_shift.sdc"]
-
-# Reference stream, 55% outside
-[[timing.port]]
-name = ["ref_*"]
-modes = ["func"]
-input_pct = [0, 55]
-output_pct = [0, 55]
-
-# Pixel stream, 50% outside
-[[timing.port]]
-name = ["pix_*"]
-modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
