@@ -175,7 +175,25 @@ mutants, control       19 of 20    14 of 20
 
 No input reaches the four points that coverage leaves open. The interpolator turns a chroma position of (3, 3) into (2, 2) before the chroma filter, so the filter's (3, 3) bias is never selected. The syntax input replaces 4x4 modes 9 to 15 by DC before the intra predictor reads them, the interpolator's state register holds only its five named states, and the sequencer cannot reach its size check with the discard flag set, because an APB reset during the confirmation returns it to idle.
 
-Two mutants survive, and neither changes an output. The lost reset of the first stage of the sequencer's APB reset synchronizer only lets ``apb_in_reset`` rise one cycle earlier after a core reset, while the sequencer is idle and its synchronized request is still 0, so the discard flag that it sets is cleared by the next configuration anyway. The reconstruction stage's ``context_ready`` set in the first cycle of a step instead of the sixth is never used early, because the inverse transform hands over its first residual block of a step no earlier than 24 cycles into it, after the eight reads of its slot and the transform pipeline. Two checks outside the repository back this. A k-induction proof of depth 4 (sby with z3) found the sequencer's outputs and record-load enable equal with and without the lost reset, from any inputs, and it failed as it should on a variant whose capture leaves the discard flag set. A bounded proof on the inverse transform showed that ``res_valid`` never rises earlier than 25 cycles after ``step_start``, and that 26 fails. The second argument also needs the held residual to be empty at every ``step_start``, which was only seen in simulation: it held in every cycle of all 12 runs. A trace of every output in all 12 runs, from zeros, ones and three random starts, was the same with either mutant on as without. No port test can therefore catch them.
+Two mutants survive, and neither changes an output. The lost reset of the first stage of the sequencer's APB reset synchronizer only lets ``apb_in_reset`` rise one cycle earlier after a core reset, while the sequencer is idle and its synchronized request is still 0, so the discard flag that it sets is cleared by the next configuration anyway. The reconstruction stage's ``context_ready`` set in the first cycle of a step instead of the sixth is never used early. The inverse transform hands over its first residual block of a step no earlier than 25 cycles after ``step_start``, after the eight reads of its slot and the transform pipeline, and the residual that the reconstruction stage holds is empty at every ``step_start``. That second condition is an assertion in the reconstruction stage, which every bench run checks. It held in all 12 runs, and a copy with the condition inverted failed at the first step of run ``apb`` and in the unit testbench. A trace of every output in all 12 runs, from zeros, ones and three random starts, was the same with either mutant on as without. No port test can therefore catch them.
+
+The proofs behind both arguments are in ``formal/``. You run them outside CI from the project's root::
+
+    make proofs
+
+Each proof runs in sby with the z3 solver (engine ``smtbmc z3``) and writes into ``build/formal/``. The target fails unless every proof gives the result in the table below, and a proof that cannot run or stays undecided fails it too. Each row's target runs that proof alone. The sequencer proof compares the sequencer with a copy whose synchronizer has lost the reset, both made from the RTL at run time and started from one arbitrary state. Its control makes the same comparison on a sequencer whose capture leaves the discard flag set, and must find a difference at the outputs. The latency proofs start the inverse transform from any state. The proofs read the RTL without its concurrent assertions, and the clock-gate cell passes the clock, so a gated register loads in every cycle. The sequencer proof therefore compares the record-load enable as well as the outputs. The times in the table are wall-clock seconds with three proofs at a time (``make -j 3 proofs``).
+
+=======================  ===========================================================  ===================  =========================================
+target                   property                                                     method               result
+=======================  ===========================================================  ===================  =========================================
+proof-sequencer          outputs and record-load enable equal with and without the    k-induction,         PASS (3 s)
+                         lost reset, under any inputs                                 depth 4
+proof-sequencer-control  the same, with a capture that leaves the discard flag set    k-induction,         FAIL as required, ``status_req`` differs
+                                                                                      depth 16             in the ninth cycle (77 s)
+proof-latency-25         ``res_valid`` low for 24 cycles after ``step_start``         bounded, 32 cycles   PASS (33 s)
+proof-latency-26         ``res_valid`` low for 25 cycles after ``step_start``         bounded, 32 cycles   FAIL as required, ``res_valid`` is high
+                                                                                                           25 cycles after ``step_start`` (10 s)
+=======================  ===========================================================  ===================  =========================================
 
 The bench does not check that a write of one to an INTERRUPT_STATUS bit in the cycle in which the core sets it leaves the bit set, because that cycle cannot be seen from the ports.
 

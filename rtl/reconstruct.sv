@@ -607,6 +607,11 @@ module reconstruct
   assert property (@(posedge clk) disable iff (!rst_n)
     read_valid_c |-> residual_full && residual_block == read_block_c)
     else $error("residual block out of order");
+
+  // Check that every step starts with the residual empty, since a held block belongs to the previous MB
+  assert property (@(posedge clk) disable iff (!rst_n)
+    step_start |-> !residual_full)
+    else $error("residual held at the start of a step");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
