@@ -1,7 +1,7 @@
 Specification of rv40_recon
 ===========================
 
-``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with about 32,000 standard cells and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
+``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with 59,911 standard cells after synthesis against an estimate of about 32,000 (see Cell count) and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
 
 Macroblock pipeline
 -------------------
@@ -165,6 +165,95 @@ In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 
 Sizes and margins
 -----------------
+
+Cell count
+~~~~~~~~~~
+
+The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen at commit 15048b3 gives 59,911, the figure that run signoff_base records. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields, so the elaborated RTL has 13,460 register bits against the 12,664 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 56
+
+   * - instance
+     - logic
+     - flip-flops
+     - cells
+     - what the flip-flops hold
+   * - ``u_deblocking_filter``
+     - 18,719
+     - 4,183
+     - 22,902
+     - Block rows A, B and C (3 x 4 blocks x 16 pixels x 8 bits, 1,536) and the left MB's columns (4 luma, 2 Cb and 2 Cr blocks, 1,024), so that every edge of a pass is filtered from registers. Read data of the eight macros it reads (512), the edge filter's four lines of 8 pixels, segment parameters and pipeline (816), write and beat words (128), records and control (167).
+   * - ``u_intra_predictor``
+     - 9,142
+     - 775
+     - 9,917
+     - The above row of the current block row (16 pixels, 128) and the edges, corner, mode and DC of the block in the one-cycle loop (159), so that a block's pixels reach the next block within 3 cycles. The reconstructed block on its way out (134), the next block's plane prediction (128), the 16x16 plane and DC sums (220), control (6).
+   * - ``u_interpolator``
+     - 6,787
+     - 2,654
+     - 9,441
+     - Forward prediction of one quadrant for the bi-predictive average (8 luma rows x 64 bits and 8 chroma rows x 32 bits with their slot tags, 792). The six newest filtered rows for the vertical pass (6 x 8 pixels x 9 bits, 432). Two register stages of each of the 4 horizontal and 4 vertical six-tap lanes (472). Window rows, phase results and the predicted row (381), chroma path (135), MB buffer write (142), store read data (128), read tags (80), pointers and control (92).
+   * - ``u_inverse_transform``
+     - 7,329
+     - 1,793
+     - 9,122
+     - Output buffer of four residual blocks (4 x 16 x 9 bits, 576), so that the pipeline never stops. The first-pass array (4 x 4 x 22 bits, 352), written as rows by one block and read as columns by the next. The luma DC results of an intra 16x16 MB (16 x 16 bits, 256). Bank read data, products and butterfly stages (474), the MB's four scales (48), slots and tags (87).
+   * - ``u_reconstruct``
+     - 2,146
+     - 1,741
+     - 3,887
+     - The MB's intra context, which is its left columns (256) and its above row with the above-left and above-right pixels (376), and the right columns kept for the next MB (256). Read data of four macros (256), macro address, data and mask (220), one residual block (144), the intra block being written and the inter sum row (160), control (73).
+   * - ``u_syntax_input``
+     - 878
+     - 453
+     - 1,331
+     - Port register and two-entry skid buffer (196), the MB header being decoded (163), coefficient bank write (41), beat count and control (53).
+   * - ``u_reference_input``
+     - 451
+     - 343
+     - 794
+     - Port register and two-entry skid buffer (197), reference store write (84), the four-entry list of MB ends (47), write pointer and control (15).
+   * - ``u_mb_sequencer``
+     - 547
+     - 384
+     - 931
+     - The fields of the reconstruction record (176) and the deblocking record (32) that the units read, status for the APB side (59), positions, counts and step state (113), synchronizers (4).
+   * - ``u_pixel_output``
+     - 484
+     - 203
+     - 687
+     - Two-entry beat queue (2 x 66 bits, 132), port register (67), pointers (4).
+   * - ``u_apb_registers``
+     - 271
+     - 131
+     - 402
+     - Read data (32), configuration (13), captured status, error MB and interrupt bits (66), synchronizers (6), handshake state (14).
+   * - ``u_core_reset``, ``u_apb_reset``
+     - 0
+     - 4
+     - 4
+     - Two synchronizer stages each.
+   * - 14 SRAM wrappers
+     - 339
+     - 0
+     - 339
+     - None. The logic is the port select of the shared macros, which synthesis placed under the wrapper names.
+   * - top level
+     - 154
+     - 0
+     - 154
+     - None. Logic that synthesis moved across unit boundaries.
+   * - total
+     - 47,247
+     - 12,664
+     - 59,911
+     - Against the estimate of about 32,000.
+
+The estimate gives no split by unit, so only its total can be compared. The four datapath units take 51,382 cells, which is 1.6 times the whole estimate, and the deblocking filter alone takes 22,902. The filter keeps the pixels of every edge that a pass filters in 2,560 bits of block registers, each with the selects that bring a segment's blocks to fixed places, and it has two filter lanes. A filter with one register row and one lane, and its pixels in the spare words of the MB and line buffers, came near 11,000 cells in unit syntheses, but it needs a control that overlaps the memory traffic with filtering, which the frozen RTL does not have (run record first_synthesis).
+
+The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout has 81,484 cells without fill.
 
 SRAM read and write paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
