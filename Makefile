@@ -36,7 +36,8 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
 SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/port_registers.tcl flow/global_place_post.tcl \
+  flow/scan_stitch.tcl flow/enable_trees.tcl flow/place_repair.tcl
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/clock_trunk.tcl \
   flow/cts_repair.tcl tools/tools.mk
 GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl
@@ -57,7 +58,9 @@ timed = start=$$(date +%s); $(2) || exit 1; \
   echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(TIMES)
 
 .PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan \
-  picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff feed-points eco-revision eco-equivalence eco-picture eco-views
+  picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff feed-points eco-revision eco-equivalence eco-picture eco-views \
+  unit-picture congestion-map
+.DEFAULT_GOAL := all
 all: final
 
 # Synthesis
@@ -204,13 +207,28 @@ final-picture: $(STAMPS)/final.done
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(FINAL)/$(DESIGN).def IMAGE=$(FINAL)/$(DESIGN).png \
 	  LEFS="$(TECH_LEF) $(SYNTH_LEFS)" openroad -exit flow/picture.tcl
 
+# Standard cells by unit, on the final DEF unless UNIT_DEF names another
+UNIT_DEF ?= $(FINAL)/$(DESIGN).def
+$(FINAL)/$(DESIGN).def: $(STAMPS)/final.done
+unit-picture: $(UNIT_DEF)
+	cd $(PROJECT_DIR) && python3 flow/unit_picture.py --def $< --netlist $(BUILD)/synth/$(DESIGN).v \
+	  $(addprefix --lef ,$(TECH_LEF) $(SYNTH_LEFS)) --title "$(DESIGN) cells by unit ($(notdir $<))" \
+	  $(BUILD)/$(basename $(notdir $<))_units.png
+
+# Usage against capacity of each gcell after global routing and its repairs
+congestion-map: $(STAMPS)/grt.done
+	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/5_1_grt.odb CONGESTION=$(BUILD)/$(DESIGN)_congestion.csv \
+	  $(LAYOUT_RUN) flow/congestion_map.tcl
+	cd $(PROJECT_DIR) && python3 flow/congestion_map.py $(BUILD)/$(DESIGN)_congestion.csv \
+	  $(BUILD)/$(DESIGN)_congestion.png --title "$(DESIGN) global route congestion after repair (5_1_grt.odb)"
+
 # Whole sign-off from a clean build
 SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_full
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_eco
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory final final-picture views eco-revision eco-picture eco-views
+	$(MAKE) --no-print-directory final final-picture unit-picture congestion-map views eco-revision eco-picture eco-views
 	cd $(PROJECT_DIR) && status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
@@ -290,3 +308,4 @@ FORCE:
 include $(PROJECT_DIR)/scripts/checks.mk
 include $(PROJECT_DIR)/tools/sim.mk
 include $(PROJECT_DIR)/tools/views.mk
+include $(PROJECT_DIR)/formal/formal.mk

@@ -27,6 +27,9 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Kit fanout limit, which the repairs then hold on clock nets as well
+set_max_fanout 8 [current_design]
+
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

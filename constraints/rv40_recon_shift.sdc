@@ -8,10 +8,10 @@ create_clock -name core_clk -period $core_period [get_ports clk]
 set apb_period 40.0
 create_clock -name apb_clk -period $apb_period [get_ports apb_pclk]
 
-# Hold the test controls active
-# Shift mode bypasses the reset synchronizers and selects the scan inputs of every flip-flop.
+# Hold test mode active
+# Test mode bypasses the reset synchronizers. scan_en stays free, so that its tree and the change between shift and
+# capture at every scan input select and clock-gate test enable are timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Clock margins
 set_clock_uncertainty -setup 0.2 [all_clocks]
@@ -26,6 +26,9 @@ set_timing_derate -late 1.05 -net_delay
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+
+# Kit fanout limit, which the repairs then hold on clock nets as well
+set_max_fanout 8 [current_design]
 
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -64,10 +67,19 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# Test controls, half a core period outside
-set test_inputs [get_ports {test_mode scan_en}]
+# Test mode, half a core period outside
+set test_inputs [get_ports test_mode]
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
+
+# Scan enable, half a period outside, from the tester against both clocks
+# It reaches the APB chain as well as the core chains, so it is launched by each clock and the paths to the other
+# clock's registers fall under the crossing bounds below.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $scan_enable
+set_input_delay {*}$core_outside -min 0.0 $scan_enable
+set_input_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] -add_delay $scan_enable
+set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_enable
 
 # Core scan chains 0 to 14, half a core period outside
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]

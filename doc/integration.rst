@@ -41,7 +41,7 @@ Clocks and resets
 Scan
 ----
 
-There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones. The chain lengths of the present layout are listed with the scan-shift check (:doc:`signoff_checks`). In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
+There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones. The chain lengths of the present layout are listed with the scan-shift check (:doc:`signoff_checks`). In shift mode ``test_mode`` is 1, ``scan_en`` is 1 while the chains shift, and both clocks run at 25 MHz. The shift constraints time ``scan_en`` from its pin, half a period outside.
 
 Hand-off views
 --------------

@@ -171,4 +171,4 @@ After a reset ends, you can make an APB access in the first cycle after the rele
 Test ports
 ----------
 
-In functional operation ``test_mode`` and ``scan_en`` are 0. In scan shift both are 1, both clocks run at 25 MHz from the tester, and each chain ``k`` shifts from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock flip-flops. In the RTL the scan outputs are 0, and the chains are stitched during layout. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` reach the flip-flops directly.
+In functional operation ``test_mode`` and ``scan_en`` are 0. In scan shift ``test_mode`` is 1 and ``scan_en`` is 1 while the chains shift and 0 for a capture cycle, both clocks run at 25 MHz from the tester, and each chain ``k`` shifts from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock flip-flops. In the RTL the scan outputs are 0, and the chains are stitched during layout. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` reach the flip-flops directly.

@@ -47,11 +47,13 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 
 # Placement
-# Timing-driven placement stays off, as scan on this kit needs, and setup is repaired once after it.
+# The port registers are fixed beside their pins through global placement. After it the scan chains are stitched
+# and the scan enable and reset trees are built.
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # Clock tree

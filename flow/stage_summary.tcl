@@ -11,3 +11,8 @@ foreach summary_corner $::env(CORNERS) {
 }
 puts [format "summary: setup tns %.2f ns, hold tns %.2f ns, %d cells without fill" \
   [sta::total_negative_slack -max] [sta::total_negative_slack -min] $summary_cells]
+
+# Count what is left over the electrical limits, the kit's fanout of 8 on clock nets too
+puts [format "summary: %d slew, %d capacitance and %d fanout violations left, fanout limit %.0f" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count] \
+  [sta::max_fanout_check_limit]]

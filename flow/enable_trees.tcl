@@ -1,0 +1,210 @@
+# rv40_recon buffer trees of the scan enable and the resets
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::largest_fanout 8
+
+# Collect the macro outlines with their halo
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {10 * $dbu}]
+  lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+# Net that fans out to the sinks, past buffers in series
+proc fanout_net {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} { return $net }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $net }
+    set net [[$inst findITerm X] getNet]
+  }
+}
+
+# Halve a set of points along its wider side until no group holds more than size
+proc split_groups {points size} {
+  if {[llength $points] <= $size} { return [list $points] }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+}
+
+# Move a point out of any macro, with its halo, to the nearest side
+proc clear_of_macros {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves {}
+    if {$x0 > [$core xMin]} { lappend moves [list [expr {$x - $x0}] $x0 $y] }
+    if {$x1 < [$core xMax]} { lappend moves [list [expr {$x1 - $x}] $x1 $y] }
+    if {$y0 > [$core yMin]} { lappend moves [list [expr {$y - $y0}] $x $y0] }
+    if {$y1 < [$core yMax]} { lappend moves [list [expr {$y1 - $y}] $x $y1] }
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  list $x $y
+}
+
+# Build a tree of buffers under a driver net, level by level from the sinks
+# Each level groups the nodes below it by location into groups of at most eight, with a buffer at each group's
+# centre, and the root sits at the driver, so that every branch has the same number of levels. The tree is held
+# from the repairs: with scan_en constant in the functional constraints, they rebuilt it for area as a chain of
+# small buffers 33 levels deep.
+proc build_tree {net prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Take out buffers and inverter pairs that placement put on the net before
+  set sinks {}
+  set stale {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry branch inverted
+    foreach iterm [$branch getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend stale $inst
+        lappend queue [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend stale $inst
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      } elseif {$inverted} {
+        utl::error FLW 952 "tree: [$inst getName] takes $prefix inverted"
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach inst $stale {
+    set output [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+
+  set nodes {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend nodes [list $iterm $x $y]
+  }
+  if {[llength $nodes] <= $::largest_fanout} {
+    puts "tree: $prefix has [llength $nodes] sinks and needs no tree"
+    return
+  }
+  set sink_count [llength $nodes]
+  set level 0
+  while {[llength $nodes] > 1} {
+    incr level
+    set master [$db findMaster [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 3) - 1}]]]
+    set next {}
+    set index 0
+    foreach group [split_groups $nodes $::largest_fanout] {
+      set sum_x 0
+      set sum_y 0
+      foreach node $group {
+        incr sum_x [lindex $node 1]
+        incr sum_y [lindex $node 2]
+      }
+      lassign [clear_of_macros [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] x y
+      set name ${prefix}_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block $name]
+      [$buffer findITerm X] connect $branch
+      foreach node $group {
+        set iterm [lindex $node 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    set nodes $next
+    if {[llength $nodes] <= $::largest_fanout} break
+  }
+
+  # Root at the driver, or inside the pin where the port drives the net itself
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    set core [$block getCoreArea]
+    set pin [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 10 * [$block getDbUnitsPerMicron])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 10 * [$block getDbUnitsPerMicron])}]
+  }
+  set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] ${prefix}_root]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block ${prefix}_root]
+  [$root findITerm X] connect $trunk
+  foreach node $nodes {
+    set iterm [lindex $node 0]
+    $iterm disconnect
+    $iterm connect $trunk
+  }
+  [$root findITerm A] connect $net
+
+  # Hold the tree from the repairs
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+  }
+  puts "tree: $prefix, [expr {$level + 1}] levels of buffers to $sink_count sinks, [llength $stale] earlier buffers taken out"
+}
+
+# Net that a reset synchronizer's output select drives, found from its second stage
+proc reset_net {unit} {
+  set best ""
+  set most 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $unit.second_stage* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      foreach iterm [[$load getInst] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [fanout_net [$iterm getNet]]
+        if {[llength [$net getITerms]] > $most} {
+          set most [llength [$net getITerms]]
+          set best $net
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 951 "tree: no reset net after $unit"
+  }
+  return $best
+}
+
+# Scan enable from its pin, and each reset from its synchronizer
+build_tree [fanout_net [[$block findBTerm scan_en] getNet]] scan_enable_tree
+build_tree [reset_net u_core_reset] core_reset_tree
+build_tree [reset_net u_apb_reset] apb_reset_tree
+global_connect

@@ -1,0 +1,10 @@
+# rv40_recon steps after global placement
+
+# Release the port registers for legalization and sizing
+foreach inst $::port_registers {
+  $inst setPlacementStatus PLACED
+}
+
+# Stitch the scan chains, then build the enable and reset trees
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+source $::env(PROJECT_DIR)/flow/enable_trees.tcl
