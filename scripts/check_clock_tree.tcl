@@ -171,6 +171,73 @@ puts [format "clock tree: %s: registers from %.3f to %.3f ns, SRAM clock pins fr
   [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals] \
   [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
 
+# Clock arrival at the port registers of each interface
+# A port register is a flip-flop whose data pin is reached from the interface's inputs, or one that drives its
+# outputs. Data pins are told apart from the asynchronous resets by their setup check.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+proc port_register_clock {cell} {
+  if {![get_property $cell is_sequential] || [get_property $cell is_clock_gate] || [get_property $cell is_macro]} {
+    return ""
+  }
+  set clock_pins [get_pins -of_objects $cell -filter is_register_clock]
+  if {[llength $clock_pins] != 1} { return "" }
+  return [get_full_name [lindex $clock_pins 0]]
+}
+proc has_setup_check {pin} {
+  foreach edge [get_timing_edges -to $pin] {
+    if {[$edge role] eq "setup"} { return 1 }
+  }
+  return 0
+}
+foreach {interface patterns} {syntax {syn_*} reference {ref_*} pixels {pix_*} apb {apb_* irq} scan {scan_in* scan_out*}} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+  }
+
+  # Collect the registers behind the inputs and ahead of the outputs
+  set port_clock_pins [dict create]
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      if {[get_property $pin direction] ne "input" || ![has_setup_check $pin]} continue
+      set clock_pin [port_register_clock [get_cells -of_objects $pin]]
+      if {$clock_pin ne ""} { dict set port_clock_pins $clock_pin 1 }
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+      if {[get_property $pin direction] ne "input" || ![get_property $pin is_register_clock]} continue
+      set clock_pin [port_register_clock [get_cells -of_objects $pin]]
+      if {$clock_pin ne ""} { dict set port_clock_pins $clock_pin 1 }
+    }
+  }
+  if {![dict size $port_clock_pins]} {
+    check 0 "port registers of $interface: none found from [llength $inputs] inputs and [llength $outputs] outputs"
+    continue
+  }
+
+  # Take each arrival midway between early and late, as for the tree
+  set times {}
+  foreach name [dict keys $port_clock_pins] {
+    set pin [sta::find_pin $name]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      fail_run "$label: no clock arrival at port register $name ('$early', '$late')"
+    }
+    lappend times [expr {($early + $late) / 2.0}]
+  }
+  puts [format "clock tree: %s port registers %s: %d, mean %.3f ns, earliest %.3f ns, latest %.3f ns" $label $interface \
+    [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
 # Clock-path slew limit of the constraints, or else the kit's Liberty limits
 set clock_limit ""
 set constraints [open $sdc]

@@ -6,11 +6,11 @@ SCAN_NETLIST ?= $(FINAL)/$(DESIGN).v
 FINAL_DEF ?= $(FINAL)/$(DESIGN).def
 FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
-.PHONY: ci own-checks scan-shift clock-tree check-floorplan-final eco-own-checks
+.PHONY: ci own-checks scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees
 ci:
 	cd $(PROJECT_DIR) && scripts/ci.sh
 
-own-checks: scan-shift clock-tree check-floorplan-final xcheck
+own-checks: scan-shift clock-tree check-floorplan-final xcheck interfaces enable-trees
 
 # Scan shift through every chain of the stitched netlist
 scan-shift:
@@ -32,10 +32,26 @@ check-floorplan-final:
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(OWN_CHECKS)/check_floorplan_final.log
 	@tail -1 $(OWN_CHECKS)/check_floorplan_final.log | grep -qx 'check: PASS'
 
+# Worst setup and hold slack of each interface, against the base and the ECO budgets
+interfaces:
+	mkdir -p $(OWN_CHECKS)
+	cd $(PROJECT_DIR) && DEF=$(FINAL_DEF) SPEF_DIR=$(FINAL_SPEF_DIR) SDC_DIR=constraints \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(LAYOUT_RUN) scripts/report_interfaces.tcl 2>&1 \
+	  | tee $(OWN_CHECKS)/interfaces.log
+	@tail -1 $(OWN_CHECKS)/interfaces.log | grep -qx 'interfaces: PASS'
+
+# Depth, fanout, arrival, slew and slack of the scan enable and reset trees
+enable-trees:
+	mkdir -p $(OWN_CHECKS)
+	cd $(PROJECT_DIR) && DEF=$(FINAL_DEF) SPEF_DIR=$(FINAL_SPEF_DIR) SDC_DIR=constraints \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(LAYOUT_RUN) scripts/report_enable_trees.tcl 2>&1 \
+	  | tee $(OWN_CHECKS)/enable_trees.log
+	@tail -1 $(OWN_CHECKS)/enable_trees.log | grep -qx 'enable trees: PASS'
+
 # The ECO revision's own checks, and its clock tree against the base's
 ECO_OWN_CHECKS := $(PROJECT_DIR)/build/own_checks_eco
 eco-own-checks:
-	$(MAKE) --no-print-directory scan-shift clock-tree check-floorplan-final OWN_CHECKS=$(ECO_OWN_CHECKS) REVISION=eco \
+	$(MAKE) --no-print-directory scan-shift clock-tree check-floorplan-final interfaces enable-trees OWN_CHECKS=$(ECO_OWN_CHECKS) REVISION=eco \
 	  SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL)/$(DESIGN).def FINAL_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
 	cd $(PROJECT_DIR) && python3 scripts/compare_clock_trees.py $(OWN_CHECKS)/clock_tree.log \
 	  $(ECO_OWN_CHECKS)/clock_tree.log | tee $(ECO_OWN_CHECKS)/clock_compare.log
