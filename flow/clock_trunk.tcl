@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell sg13g2_buf_16
-set trunk_step 200.0
+set trunk_step 400.0
 
 # Find the core clock port and the die centre
 set core_port [lindex [get_property [get_clocks core_clk] sources] 0]

@@ -29,7 +29,7 @@ proc ::clock_summary {stage} {
     [tcl::mathfunc::min {*}$apb] [tcl::mathfunc::max {*}$apb] [llength $apb]]
 }
 
-# Count the buffers and inverters of the scan enable tree
+# Count the buffers, inverters and delay cells of the scan enable tree
 proc ::scan_enable_summary {} {
   set block [ord::get_db_block]
   set queue [list [[$block findBTerm scan_en] getNet]]
@@ -47,7 +47,7 @@ proc ::scan_enable_summary {} {
         set inst [$iterm getInst]
         set output [$inst findITerm X]
         if {$output eq "NULL"} { set output [$inst findITerm Y] }
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && $output ne "NULL"} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd3)_} [[$inst getMaster] getName]] && $output ne "NULL"} {
           incr cells
           lappend next [$output getNet]
         } else {

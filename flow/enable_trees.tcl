@@ -56,12 +56,21 @@ proc clear_of_macros {x y} {
   list $x $y
 }
 
+# Whether an inverter drives only inverters, so that the pair can be taken out
+proc inverter_pair {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
 # Build a tree of buffers under a driver net, level by level from the sinks
 # Each level groups the nodes below it by location into groups of at most eight, with a buffer at each group's
 # centre, and the root sits at the driver, so that every branch has the same number of levels. The tree is held
 # from the repairs: with scan_en constant in the functional constraints, they rebuilt it for area as a chain of
 # small buffers 33 levels deep.
-proc build_tree {net prefix} {
+proc build_tree {net prefix {delay_cells 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -79,7 +88,7 @@ proc build_tree {net prefix} {
       if {[string match sg13g2_buf_* $master]} {
         lappend stale $inst
         lappend queue [list [[$inst findITerm X] getNet] $inverted]
-      } elseif {[string match sg13g2_inv_* $master]} {
+      } elseif {[string match sg13g2_inv_* $master] && ($inverted || [inverter_pair $inst])} {
         lappend stale $inst
         lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
       } elseif {$inverted} {
@@ -134,7 +143,7 @@ proc build_tree {net prefix} {
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm X] connect $branch
       foreach node $group {
         set iterm [lindex $node 0]
@@ -160,14 +169,25 @@ proc build_tree {net prefix} {
   set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] ${prefix}_root]
   $root setLocation $x $y
   $root setPlacementStatus PLACED
-  set trunk [odb::dbNet_create $block ${prefix}_root]
+  set trunk [odb::dbNet_create $block ${prefix}_root_out]
   [$root findITerm X] connect $trunk
   foreach node $nodes {
     set iterm [lindex $node 0]
     $iterm disconnect
     $iterm connect $trunk
   }
-  [$root findITerm A] connect $net
+  # Delay the root by a chain of delay cells where the tree must arrive after the latest clock
+  set feed $net
+  for {set index 1} {$index <= $delay_cells} {incr index} {
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] ${prefix}_delay_$index]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block ${prefix}_delay_${index}_out]
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $delayed
+    set feed $delayed
+  }
+  [$root findITerm A] connect $feed
 
   # Hold the tree from the repairs
   foreach inst [$block getInsts] {
@@ -204,7 +224,10 @@ proc reset_net {unit} {
 }
 
 # Scan enable from its pin, and each reset from its synchronizer
-build_tree [fanout_net [[$block findBTerm scan_en] getNet]] scan_enable_tree
+# The scan enable tree takes about 0.7 ns at the slow corner, and gated clock branches reach their flip-flops up to
+# 1.1 ns after the mean arrival that the shift constraints count from, with no hold margin outside the pin. Two
+# delay cells at its root (about 1.3 ns at slow and 0.6 ns at fast) give the change to capture its hold.
+build_tree [fanout_net [[$block findBTerm scan_en] getNet]] scan_enable_tree 2
 build_tree [reset_net u_core_reset] core_reset_tree
 build_tree [reset_net u_apb_reset] apb_reset_tree
 global_connect

@@ -135,16 +135,31 @@ foreach {interface patterns} {
     set window [list [expr {$x0 - $overhang}] [expr {$y1 - $depth}] [expr {$x1 + $overhang}] $y1]
   }
 
-  # Clear the soft blockages in front of the pins
+  # Cut the window out of the soft blockages in front of the pins
   # The macro step keeps the placer out of every channel between strips, the pixel window too, which left the
-  # pixel registers and their output buffers over 1 mm from their pins.
+  # pixel registers and their output buffers over 1 mm from their pins. The rest of each channel stays blocked,
+  # since logic drawn into the whole pixel window spread the deblocking filter and its gated clock branches.
   set cleared 0
+  lassign $window wx0 wy0 wx1 wy1
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft] && [overlaps $window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
-      odb::dbBlockage_destroy $blockage
-      incr cleared
+    set bx0 [$box xMin]
+    set by0 [$box yMin]
+    set bx1 [$box xMax]
+    set by1 [$box yMax]
+    if {![$blockage isSoft] || ![overlaps $window [list $bx0 $by0 $bx1 $by1]]} continue
+    odb::dbBlockage_destroy $blockage
+    foreach piece [list \
+      [list $bx0 $by0 [expr {min($bx1, $wx0)}] $by1] \
+      [list [expr {max($bx0, $wx1)}] $by0 $bx1 $by1] \
+      [list [expr {max($bx0, $wx0)}] $by0 [expr {min($bx1, $wx1)}] [expr {min($by1, $wy0)}]] \
+      [list [expr {max($bx0, $wx0)}] [expr {max($by0, $wy1)}] [expr {min($bx1, $wx1)}] $by1]] {
+      lassign $piece x0 y0 x1 y1
+      if {$x1 > $x0 && $y1 > $y0} {
+        [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+      }
     }
+    incr cleared
   }
 
   # Free slots of the widest register in the rows of the window
@@ -197,6 +212,6 @@ foreach {interface patterns} {
     set farthest [expr {max($farthest, $best_distance / double($dbu))}]
     incr placed
   }
-  puts [format "ports: %s, %d registers beside their pins, the farthest %.1f um away, %d soft blockages cleared" \
+  puts [format "ports: %s, %d registers beside their pins, the farthest %.1f um away, %d soft blockages cut back" \
     $interface $placed $farthest $cleared]
 }

@@ -42,17 +42,36 @@ proc serpentine {insts band} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# Move a synchronizer first stage away from the ends of a chain
-proc keep_ends_off_synchronizers {chain} {
+# Whether a flip-flop must not end a chain: a synchronizer's first stage, or one behind a clock gate
+# A gated branch reaches its flip-flops up to 0.55 ns after the mean arrival, over the skew that the scan ports'
+# registers are held to, so each chain begins and ends on a free-running clock.
+proc unfit_end {inst} {
+  if {[string match *first_stage* [$inst getName]]} { return 1 }
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} { return 1 }
+    if {![string match sg13g2_buf_* $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Move unfit flip-flops away from the ends of a chain
+proc keep_ends_fit {chain} {
   set length [llength $chain]
   if {$length < 3} { return $chain }
   foreach end [list 0 [expr {$length - 1}]] step {1 -1} {
     set other [expr {$end + $step}]
-    while {$other > 0 && $other < $length - 1 &&
-           [string match *first_stage* [[lindex $chain $other] getName]]} {
+    while {$other > 0 && $other < $length - 1 && [unfit_end [lindex $chain $other]]} {
       incr other $step
     }
-    if {[string match *first_stage* [[lindex $chain $end] getName]]} {
+    if {[unfit_end [lindex $chain $end]]} {
       set held [lindex $chain $end]
       lset chain $end [lindex $chain $other]
       lset chain $other $held
@@ -144,7 +163,7 @@ lappend chains [serpentine [dict get $domains apb_pclk] [expr {int($band_height 
 # Stitch each chain from scan_in to scan_out
 set index 0
 foreach chain $chains {
-  set chain [keep_ends_off_synchronizers $chain]
+  set chain [keep_ends_fit $chain]
   set previous [scan_input "scan_in\[$index\]"]
   foreach inst $chain {
     [$inst findITerm SCD] connect $previous
