@@ -122,6 +122,24 @@ foreach bterm [$block getBTerms] {
   incr moved_pins
 }
 puts [format "eco: %d reference pins moved east by %.2f um" $moved_pins [expr {double($shift) / $dbu}]]
+
+# Buffer each moved output at its driver
+# The held driver beside the old pin cannot grow, and the repairs left its 1.8 mm net over the capacitance limit.
+foreach net $pin_nets {
+  set bterm [lindex [$net getBTerms] 0]
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [get_cells [[$iterm getInst] getName]]
+    lassign [[$iterm getInst] getLocation] x y
+    unset_dont_touch $driver
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_output -net_name eco_output
+    set_dont_touch $driver
+    puts "eco: [$bterm getName] buffered at its driver [[$iterm getInst] getName]"
+  }
+}
 estimate_parasitics -placement
 eco_report "new pins, placement estimate"
 
@@ -141,9 +159,6 @@ proc eco_place_and_route {block before nets} {
     }
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
   check_placement
 
   set touched [dict create]
@@ -173,6 +188,11 @@ proc eco_place_and_route {block before nets} {
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0 \
       -output_drc $::env(REPORTS_DIR)/5_5_eco_revision_drc.rpt
     incr antenna_rounds
+  }
+
+  # Release the locks only after the antenna repair, whose diodes otherwise push base cells aside
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
 }
 eco_place_and_route $block $base_cells $pin_nets
