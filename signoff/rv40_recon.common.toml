@@ -65,6 +65,13 @@ to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
 modes = ["func"]
 reason = "the APB reset is asserted asynchronously and released by the APB reset synchronizer"
 
+# Both resets in scan shift, where test_mode bypasses the synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in scan shift test_mode bypasses both reset synchronizers, and the tester drives each reset straight to the flip-flops and holds it inactive while the chains shift and capture"
+
 # Each domain's reset seen by the other domain
 [[crossing]]
 scheme = "reset"
