@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
+The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1, and a review of the signed-off layouts added cases C1 to C3. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,18 @@ The plan was reviewed against the requirements before design work started, by re
      - high
      - The strong top-edge segment of an MB's last block column (luma and chroma) is held back until the next pass has run the above-right MB's deferred edges, and is filtered before that pass's own left edge. The reference model filters in RV40's own order.
      - The model's order check, which fails without the hold-back and passes with it, and bench run ``intra`` on pictures of 2x2 MBs and larger.
+   * - C1
+     - A later review of the routed layouts: the pixel output registers sat 1.2 mm from their pins, because the macro step's soft blockage covered the pixel window, and kept 3 ps at the ECO's 50% budget.
+     - medium
+     - The port registers of every interface are fixed beside their pins through global placement, and only the window in front of the pins is cut out of the channel blockages.
+     - Run ``closure`` (pixel outputs at 50%: +1.872 ns on the ECO script's extraction) and ``make interfaces``.
+   * - C2
+     - The same review: ``scan_en`` was held constant in both modes, so its tree, 26 to 33 levels deep after the repairs, and the change from shift to capture were timed nowhere.
+     - medium
+     - The shift constraints time ``scan_en`` from its pin. It and both reset trees are planned trees of at most eight loads a buffer, held from the repairs, with two delay cells at the enable's root for hold.
+     - Run ``closure`` (shift hold and slack pass in the partial sign-off) and ``make enable-trees``.
+   * - C3
+     - The same review: the ECO revision's 55% and 50% budgets came after the locked entries, where the first matching entry binds, so an ECO SDC at the base budgets would have passed.
+     - medium
+     - The ECO budgets stand in a limits file of their own, included ahead of the locked one.
+     - Run ``closure``: a probe with the base SDC under the ECO limits fails the sdc check at 4.125 and 3.75 ns.

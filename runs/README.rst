@@ -86,3 +86,13 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - 1,454,960 cells, 53.09%
      - :doc:`eco_revision`
+   * - closure
+     - 0724153
+     - both revisions to GDS in the working build; partial sign-off (slack, electrical, crossings pass)
+     - see record
+     - 0
+     - see record
+     - 6,454 tracks over the adjusted capacity at global route, all with free tracks
+     - 0 (router)
+     - 83,091 cells
+     - :doc:`closure`
