@@ -1,7 +1,7 @@
 Closure of the review findings
 ==============================
 
-These runs took the signed-off layouts of run ``eco_revision`` (commit ca5d961) and fixed, at their cause, what a review of the constraints, flow scripts, sign-off configuration and pictures had found. Each change was rebuilt in the working build folder from placement on (``make final eco-revision``) and judged with partial sign-off runs (``signoff run --only``) and the project's own reports. The last layout, from commit 0724153, passed slack, electrical and crossings of the sign-off command. No whole ``make signoff`` from a clean build folder has run on these scripts yet, so neither revision is signed off at this commit, and the release of both revisions has not been made.
+These runs took the signed-off layouts of run ``eco_revision`` (commit ca5d961) and fixed, at their cause, what a review of the constraints, flow scripts, sign-off configuration and pictures had found. Each change was rebuilt in the working build folder from placement on (``make final eco-revision``) and judged with partial sign-off runs (``signoff run --only``) and the project's own reports. The last layout, from commit 0724153, passed slack, electrical, clocks and crossings of the sign-off command, and fails the project's clock-tree check on skew (0.685 ns against 0.6). No whole ``make signoff`` from a clean build folder has run on these scripts yet, so neither revision is signed off at this commit, and the release of both revisions has not been made.
 
 .. image:: closure/placed_units.png
    :width: 700
@@ -59,6 +59,16 @@ Partial run on the build of commit 0724153 (``signoff run signoff/rv40_recon.tom
     PASS  crossings    11 of 11 items passed
     PASS  electrical   19 of 19 items passed
     PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: setup_slack_ns=0.23046 hold_slack_ns=0.061657
+
+The project's clock-tree check on the same layout and parasitics fails the skew target at the slow corner, in both modes::
+
+    clock tree: func slow pass insertion delay 2.713 ns at u_deblocking_filter.u_edge_filter.u_lines_low.q[114]/CLK, limit 3.0 ns
+    clock tree: func slow FAIL skew 0.685 ns (2.028 ns at u_coef_bank0.u_macro/A_CLK to 2.713 ns), limit 0.6 ns
+    clock tree: func slow: registers from 2.122 to 2.713 ns, SRAM clock pins from 2.028 to 2.252 ns
+
+The shorter trunk (repeaters 400 um apart) took the latest sink from 3.165 to 2.713 ns, but the SRAM tap's delay, sized on placement estimates, now leaves the SRAMs 0.09 ns ahead of the earliest register, and the registers alone spread by 0.59 ns. This miss is open (``clock_tree`` in ``signoff/pending``). The interface report did not run on this layout: its check that the parasitics fit the layout stopped at one net without parasitics, the output of the clock leaf ``clkbuf_leaf_17_clock_core26995``, which was not looked into.
 
 Before and after
 ----------------
@@ -68,10 +78,12 @@ Before and after
 =====================================================  ===================  ===================
 figure                                                 before               after
 =====================================================  ===================  ===================
-pixel output setup slack at the ECO budget, base       -0.049 ns (report)   see below
+setup slack, sign-off, base revision                   +0.410 ns            +0.230 ns
+hold slack, sign-off, base revision                    +0.105 ns            +0.062 ns
+core clock skew at slow (own check, limit 0.6 ns)      0.476 ns             0.685 ns (fails)
+core clock latest sink at slow (limit 3.0 ns)          2.863 ns             2.713 ns
 pixel output slack at 50%, ECO script's extraction     +0.003 ns            +1.872 ns
 scan_en tree depth, buffers                            26 levels, 2,301     5 levels and 2 delay cells
-scan_en worst slew at a sink, slow                     1.705 ns             see below
 core reset tree depth                                  26 levels            4 levels
 APB reset tree depth                                   20 levels            3 levels
 ECO cells added, moved                                 144, 0               91, 0
