@@ -1,0 +1,87 @@
+# rv40_recon clock gates split by location
+
+# Flat synthesis gives each enable one clock gate, and global placement spreads some gated banks over a millimetre
+# (the deblocking filter's pixel rows, 128 registers over 500 x 1000 um). The tree builder then runs that distance
+# below the gate, where it balances gated against free branches only coarsely, and the routed wires in the filter's
+# crowded channels came out up to 0.35 ns slower than its estimate. Each gate whose registers are many or far apart
+# is copied, one copy for each group of nearby registers, with the same clock, enable and test enable, so that the
+# distance is run by the free tree above the gates.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# A group holds at most this many registers, and spans at most this far in either direction (um)
+set ::gate_group_size 32
+set ::gate_group_span 250.0
+
+# Halve a group of clock pins along its wider side until it is small and close enough
+proc gate_groups {pins} {
+  set xs [lmap pin $pins { lindex $pin 1 }]
+  set ys [lmap pin $pins { lindex $pin 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($width, $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $pins] <= $::gate_group_size && ($span <= $::gate_group_span || [llength $pins] <= 8)} {
+    return [list $pins]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]]] [gate_groups [lrange $sorted $half end]]
+}
+
+# Find the clock gates by their gated-clock output
+set gates {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend gates $inst }
+}
+
+set copies 0
+set split 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend pins [list $iterm $x $y]
+  }
+  if {[llength $pins] == 0} continue
+  set groups [gate_groups $pins]
+
+  # The gate keeps the first group, and each other group gets a copy of its own
+  set index 0
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $group {
+      set sum_x [expr {$sum_x + [lindex $pin 1]}]
+      set sum_y [expr {$sum_y + [lindex $pin 2]}]
+    }
+    set x [expr {round($sum_x / [llength $group])}]
+    set y [expr {round($sum_y / [llength $group])}]
+    if {$index == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+      if {$inst eq "NULL"} { utl::error FLW 961 "clock gates: a copy of [$gate getName] could not be made" }
+      foreach pin {CLK GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_split$index"]
+      if {$net eq "NULL"} { utl::error FLW 962 "clock gates: the net of a copy of [$gate getName] could not be made" }
+      [$inst findITerm GCLK] connect $net
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  if {$index > 1} { incr split }
+}
+puts "clock gates: $split of [llength $gates] gates split by location into $copies copies, groups of at most $::gate_group_size registers within $::gate_group_span um"
