@@ -97,8 +97,10 @@ proc ::delay_sram_tap {aim} {
 
 # Give the sinks across an SRAM strip a leaf of their own
 # A leaf cluster can take in registers on both sides of a strip, and its wire then runs round the strip's end
-# with a slow edge. Those registers get a buffer beyond the strip, fed from the leaf's own driver net, so that
-# they stay on the level of their neighbours.
+# with a slow edge. The sinks beyond the strips get a buffer of their own, fed from the leaf's own driver net, so
+# that they stay on the level of their neighbours. Sinks above the leaf and sinks below it are two groups with a
+# buffer each: one buffer at the centre of both sides lands back in the leaf's own channel, and its wire then
+# crosses the strips to both sides.
 proc ::split_leaves_across_strips {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -107,45 +109,67 @@ proc ::split_leaves_across_strips {} {
     if {[[$inst getMaster] isBlock]} { lappend strips [$inst getBBox] }
   }
   set split 0
+  set buffers 0
+  set removed 0
   foreach leaf [$block getInsts] {
     if {![string match clkbuf_leaf_* [$leaf getName]]} continue
     lassign [$leaf getLocation] leaf_x leaf_y
-    set across {}
-    set sum_x 0.0
-    set sum_y 0.0
     set leaf_output [$leaf findITerm X]
     set leaf_input [$leaf findITerm A]
     if {$leaf_output == "NULL" || $leaf_input == "NULL"} continue
     set leaf_net [$leaf_output getNet]
     if {$leaf_net == "NULL"} continue
+    set sides [dict create]
     foreach iterm [$leaf_net getITerms] {
       if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
       lassign [[$iterm getInst] getLocation] x y
       foreach box $strips {
         if {[$box yMin] > min($y, $leaf_y) && [$box yMax] < max($y, $leaf_y) &&
             [$box xMin] < min($x, $leaf_x) && [$box xMax] > max($x, $leaf_x)} {
-          lappend across "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
+          dict lappend sides [expr {$y > $leaf_y ? "above" : "below"}] [list $iterm $x $y]
           break
         }
       }
     }
-    if {[llength $across] == 0} continue
-    set location [list [expr {$sum_x / [llength $across] / $dbu}] [expr {$sum_y / [llength $across] / $dbu}]]
-    set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $across] \
-      -location $location -buffer_name clock_strip_leaf -net_name clock_strip_leaf]
-    set buffer_inst [$block findInst [get_full_name $buffer]]
-    if {$buffer_inst == "NULL"} {
-      utl::error FLW 931 "clock: the leaf buffer inserted beside [$leaf getName] was not found"
+    if {[dict size $sides] == 0} continue
+    dict for {side group} $sides {
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach entry $group {
+        lassign $entry iterm x y
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $pins] \
+        -location $location -buffer_name clock_strip_leaf -net_name clock_strip_leaf]
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      if {$buffer_inst == "NULL"} {
+        utl::error FLW 931 "clock: the leaf buffer inserted beside [$leaf getName] was not found"
+      }
+      set input [$buffer_inst findITerm A]
+      $input disconnect
+      $input connect [$leaf_input getNet]
+      incr buffers
     }
-    set input [$buffer_inst findITerm A]
-    $input disconnect
-    $input connect [$leaf_input getNet]
     incr split
+
+    # A leaf whose sinks all lay beyond the strips drives nothing now, and goes
+    set loads 0
+    foreach iterm [$leaf_net getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+      incr removed
+    }
   }
   estimate_parasitics -placement
-  puts "clock: $split leaf nets reached across an SRAM strip, and their far registers got a leaf of their own"
+  puts "clock: $split leaf nets reached across an SRAM strip, and their far sinks got $buffers leaf buffers of their own;\
+    $removed leaves left without sinks were removed"
 }
 
 # Read the constraints again on the built tree
