@@ -1,12 +1,5 @@
 # rv40_recon clock gates split by location
 
-# Flat synthesis gives each enable one clock gate, and global placement spreads some gated banks over a millimetre
-# (the deblocking filter's pixel rows, 128 registers over 500 x 1000 um). The tree builder then runs that distance
-# below the gate, where it balances gated against free branches only coarsely, and the routed wires in the filter's
-# crowded channels came out up to 0.35 ns slower than its estimate. Each gate whose registers are many or far apart
-# is copied, one copy for each group of nearby registers, with the same clock, enable and test enable, so that the
-# distance is run by the free tree above the gates.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -36,6 +29,10 @@ foreach inst [$block getInsts] {
   if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend gates $inst }
 }
 
+# Copy each gate for its groups of nearby registers
+# Synthesis gives each enable one gate, and a gated bank can spread over a millimetre, where the routed branches
+# below the gate came out up to 0.35 ns slower than the tree's estimate. Each such gate gets a copy for each group
+# of nearby registers, so that the free tree above the gates runs the distance.
 set copies 0
 set split 0
 foreach gate $gates {

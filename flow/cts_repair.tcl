@@ -95,12 +95,10 @@ proc ::delay_sram_tap {aim} {
   puts [format "clock: %d buffers at the SRAM tap, skew %.3f ns against an aim of %.3f ns" $added $skew $aim]
 }
 
-# Give the sinks across an SRAM strip a leaf of their own
+# Give the sinks across an SRAM strip leaf buffers of their own
 # A leaf cluster can take in registers on both sides of a strip, and its wire then runs round the strip's end
-# with a slow edge. The sinks beyond the strips get a buffer of their own, fed from the leaf's own driver net, so
-# that they stay on the level of their neighbours. Sinks above the leaf and sinks below it are two groups with a
-# buffer each: one buffer at the centre of both sides lands back in the leaf's own channel, and its wire then
-# crosses the strips to both sides.
+# with a slow edge. The sinks above and below the leaf each get a buffer on their own side, fed from the leaf's
+# driver net, so that they stay on the level of their neighbours.
 proc ::split_leaves_across_strips {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
