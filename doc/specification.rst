@@ -140,6 +140,8 @@ Every clock has 200 ps of setup and 50 ps of hold uncertainty in every mode, and
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released by the wrapper ``reset_synchronizer`` (two flip-flops) in their own domains. With ``test_mode`` at 1 the wrapper passes the port straight through, so that the tester controls every flip-flop's reset. What each reset does alone and its minimum length are stated in the interface document. The minimum length of 8 periods of the slower clock covers the reset synchronizer of the other domain (2 cycles), the peer-reset synchronizer (2 cycles) and the abort of a handshake in flight (2 more), with margin.
 
+The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 32 registers, or with more than 8 that lie more than 250 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. After the tree is built, registers that a leaf reaches across an SRAM strip get a leaf buffer of their own on their side of the strip, and the SRAM tap gets delay buffers until the SRAMs lead the latest register by at most 0.45 ns on the placement estimates (``flow/cts_repair.tcl``).
+
 Clock-domain crossings
 ----------------------
 
@@ -154,7 +156,7 @@ core reset          core to APB  synchronized level, aborts the APB side of both
 APB reset           APB to core  synchronized level, aborts the core side of both handshakes
 ==================  ===========  =====================================================================
 
-The configuration is written only while the core is idle, and START is refused while BUSY is 1, so the held values cannot change under a handshake. A value that the receiver captured while the sender's side was in reset is discarded. The core checks the picture size (1 to 80 by 1 to 45 MBs) before it starts, so a mixed value can at worst raise SIZE_ERROR. The timing constraints bound each crossing's data and request paths with a maximum delay of one period of the receiving clock, with no hold check.
+The configuration is written only while the core is idle, and START is refused while BUSY is 1, so the held values cannot change under a handshake. A value that the receiver captured while the sender's side was in reset is discarded. The core checks the picture size (1 to 80 by 1 to 45 MBs) before it starts, so a mixed value can at worst raise SIZE_ERROR. The timing constraints bound each crossing's data and request paths in both directions with a maximum delay of one core period (7.5 ns), the shorter of the two, with no hold check.
 
 Test
 ----

@@ -43,7 +43,7 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - pass
      - as the first run
-     - see table at landing
+     - not recorded
      - about 1.46 mm2
      - :doc:`first_full_pass`
    * - outline_53
@@ -88,10 +88,10 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - :doc:`eco_revision`
    * - closure
      - 0724153
-     - both revisions to GDS in the working build; partial sign-off (slack, electrical, crossings pass)
-     - see record
+     - both revisions to GDS in the working build; partial sign-off (slack, electrical, clocks and crossings pass), own clock-tree check fails on skew
+     - +0.230
      - 0
-     - see record
+     - +0.062
      - 6,454 tracks over the adjusted capacity at global route, all with free tracks
      - 0 (router)
      - 83,091 cells

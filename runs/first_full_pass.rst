@@ -55,4 +55,4 @@ Causes and fixes
 Second run
 ----------
 
-The same layout flow with the repair on extracted wires and the leaf split, on the plan's outline, passed slack (39 of 39) and electrical (19 of 19) in a second whole sign-off run started at 01:58 UTC. The rest of that run is in the table of runs.
+The same layout flow with the repair on extracted wires and the leaf split, on the plan's outline, passed slack (39 of 39) and electrical (19 of 19) in a second whole sign-off run started at 01:58 UTC. The other checks of that run were not recorded.

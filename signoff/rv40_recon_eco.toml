@@ -13,7 +13,7 @@ synth = "$flow/synth/rv40_recon.v"
 def = "$flow/eco/final/rv40_recon.def"
 gds = "$flow/eco/final/rv40_recon.gds"
 
-# The routed base is the start; only data buffers, diodes and sizes within a cell's footprint may differ
+# Hold the ECO to the routed base, which it changes only by added buffers and diodes
 [frozen]
 start = "$flow/final/rv40_recon.def"
 keep = ["logic", "clock_tree", "placement", "outline", "pin_order"]
