@@ -1,7 +1,7 @@
 # Simulations of the rv40_recon benches
 
 SIMULATOR ?= poppy
-SIM_BUILD := $(PROJECT_DIR)/build/sim
+SIM_BUILD ?= $(PROJECT_DIR)/build/sim
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -18,13 +18,50 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	  > $(SIM_BUILD)/unit_$*.log 2>&1 || { tail -20 $(SIM_BUILD)/unit_$*.log; echo "unit $*: FAIL"; exit 1; }
 	@tail -3 $(SIM_BUILD)/unit_$*.log; echo "unit $*: PASS"
 
-# Four-state check that no control output is unknown after reset
-XCHECK_FILES = +define+FUNCTIONAL $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+# Design with the kit's SRAM and cell models
+DESIGN_FILES = +define+FUNCTIONAL $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach m,256x32 256x64 64x64,$(SRAM_MODELS)/RM_IHPSG13_1P_$(m)_c2_bm_bist.v) \
   $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
-  $(shell python3 -c "import json;print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))") tb/xcheck_tb.sv
+  $(shell python3 -c "import json;print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+
+# Four-state check that no control output is unknown after reset
+XCHECK_FILES = $(DESIGN_FILES) tb/xcheck_tb.sv
 xcheck:
 	@mkdir -p $(SIM_BUILD)
 	cd $(PROJECT_DIR) && $(SIMULATOR) sim $(XCHECK_FILES) --top xcheck_tb --seed 1 > $(SIM_BUILD)/xcheck.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/xcheck.log; echo "xcheck: FAIL"; exit 1; }
 	@tail -3 $(SIM_BUILD)/xcheck.log; echo "xcheck: PASS"
+
+# Top-level bench in the four-state simulator, one process for each run of design.json
+read_design = $(shell python3 -c "import json;design=json.load(open('$(PROJECT_DIR)/design.json'));print($(1))")
+BENCH_TESTS := $(call read_design,' '.join(word[6:] for entry in design['bench']['plusargs'] for word in entry.split() if word.startswith('+test=')))
+BENCH_TOP = $(call read_design,design['bench']['top'])
+BENCH_FILES = $(DESIGN_FILES) $(call read_design,' '.join(design['bench']['files']))
+BENCH_PERIOD_NS = $(call read_design,design['clocks'][0]['period_ns'])
+BENCH_TIMEOUT ?= 40m
+BENCH_PLUSARGS ?=
+
+# Take a run's whole plusargs entry, or +test=NAME alone for a test that design.json does not list
+bench_args = $(call read_design,([entry for entry in design['bench']['plusargs'] if '+test=$(1)' in entry.split()] + ['+test=$(1)'])[0])
+
+.PHONY: bench-four-state $(addprefix bench-four-state-,$(BENCH_TESTS))
+bench-four-state:
+	$(if $(strip $(BENCH_TESTS)),,$(error no bench runs read from design.json))
+	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile -k $(addprefix bench-four-state-,$(BENCH_TESTS)) \
+	  BENCH_TOP='$(BENCH_TOP)' BENCH_FILES='$(BENCH_FILES)' BENCH_PERIOD_NS='$(BENCH_PERIOD_NS)' \
+	  || { echo "bench-four-state: FAIL"; exit 1; }
+	@echo "bench-four-state: $(words $(BENCH_TESTS)) runs PASS"
+
+# Pass only a clean exit whose last verdict is BENCH PASS, because a failed check stops with $finish and exit 0
+$(addprefix bench-four-state-,$(BENCH_TESTS)): bench-four-state-%:
+	@mkdir -p $(SIM_BUILD)
+	@log=$(SIM_BUILD)/bench_$*.log; start=$$(date +%s%N); \
+	  cd $(PROJECT_DIR) && timeout $(BENCH_TIMEOUT) $(SIMULATOR) sim $(BENCH_FILES) --top $(BENCH_TOP) --seed 1 \
+	  --threads 1 --build-threads 1 $(call bench_args,$*) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	    grep '^FIGURE' $$log; echo "bench $*: PASS in $$seconds s"; \
+	  else \
+	    tail -20 $$log; echo "bench $*: FAIL in $$seconds s, exit $$status, $${verdict:-no verdict}"; exit 1; \
+	  fi
