@@ -231,9 +231,9 @@ signoff:
 	$(MAKE) --no-print-directory final final-picture unit-picture congestion-map views eco-revision eco-picture eco-views
 	cd $(PROJECT_DIR) && status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory eco-own-checks eco-equivalence || status=1; \
+	  $(MAKE) --no-print-directory -k eco-own-checks eco-equivalence || status=1; \
 	  exit $$status
 
 # Supply feed points for the IR analysis, generated from the routed DEF
