@@ -135,26 +135,26 @@ where ``N`` is the core cycles from the last beat of tile ``(W, 0)`` (the right 
 Results
 -------
 
-Every run passes on the RTL in Verilator and in the four-state simulator, with seed 1, in about 8 seconds for all twelve in Verilator. The times are wall-clock seconds of the run alone, and the Verilator build takes about 90 seconds on 4 threads.
+Every run passes on the RTL in Verilator, in the sign-off command's bench check (run release_1_0), and in the four-state simulator (``make bench-four-state``, which runs each test in a process of its own and prints one PASS or FAIL line for each). The times below are the four-state simulator's, compile included, one test at a time on a loaded machine, on the RTL of commit b0a44bd.
 
-==============  =========  ========  ========================================================
-run             Verilator  4-state   notes
-==============  =========  ========  ========================================================
-intra           0.3        1.0
-inter           0.2        0.8
-bidir           0.3        1.2
-wide            0.9        2.1
-stall           0.2        0.7
-apb             0.1        0.5
-malformed       0.2        0.8
-size_error      0.1        0.3
-reset_core      1.6        3.0       status sweep: abandoned in 12 steps, taken in 18
-reset_apb       2.2        4.1       START sweep: the core took the picture from step 6
-reset_both      1.7        3.2
-workload        0.2        0.9       ``FIGURE mb_cycles 684``
-==============  =========  ========  ========================================================
+==============  ========  ========================================================
+run             4-state   notes
+==============  ========  ========================================================
+intra           2.4
+inter           1.4
+bidir           3.2
+wide            4.6
+stall           2.0
+apb             0.8
+malformed       2.0
+size_error      0.6
+reset_core      5.9       status sweep: abandoned in 12 steps, taken in 18
+reset_apb       8.9       START sweep: the core took the picture from step 7 (step 6 in Verilator)
+reset_both      6.6
+workload        1.8       ``FIGURE mb_cycles 684``
+==============  ========  ========================================================
 
-The reset, ``apb`` and ``malformed`` runs also pass from random register values, in Verilator (``+verilator+rand+reset+2`` with seeds 2 to 5) and in the four-state simulator (random initial values of the two-state variables of ``rv40_recon``). Each check of the bench was seen to fail once: a flipped expected pixel in an 80x2 picture (in MB column 70) and a wrong SYNTAX_ERROR_MB in the case files, a design that accepts writes of PICTURE_SIZE while BUSY (run ``apb``), one whose ``pix_tuser`` follows tlast (every run), one that predicts 4x4 modes 9 to 15 as vertical instead of DC (run ``malformed``), one that takes a write whose ``apb_psel`` is low (run ``apb``), one that takes mb_type 6 and 7 as legal types (run ``malformed``), and one whose reset synchronizers ignore ``test_mode`` (run ``reset_both``). ``xcheck_tb`` passes on the RTL and fails when the pixel output's beat count loses its reset.
+The reset, ``apb`` and ``malformed`` runs were also run from random register values in Verilator (``+verilator+rand+reset+2`` with seeds 2 to 5) when the bench was written, and passed. No make target repeats that, and ``make bench-four-state`` starts from the simulator's own initial values. The sign-off command's gatesim check runs every test on the routed netlist from random start states in each sign-off run. Each check of the bench was seen to fail once: a flipped expected pixel in an 80x2 picture (in MB column 70) and a wrong SYNTAX_ERROR_MB in the case files, a design that accepts writes of PICTURE_SIZE while BUSY (run ``apb``), one whose ``pix_tuser`` follows tlast (every run), one that predicts 4x4 modes 9 to 15 as vertical instead of DC (run ``malformed``), one that takes a write whose ``apb_psel`` is low (run ``apb``), one that takes mb_type 6 and 7 as legal types (run ``malformed``), and one whose reset synchronizers ignore ``test_mode`` (run ``reset_both``). ``xcheck_tb`` passes on the RTL and fails when the pixel output's beat count loses its reset.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +239,7 @@ Run every test in turn::
       build/bench/obj/Vrv40_recon_tb +test=$test | tail -2
     done
 
-Add ``+verilator+rand+reset+2 +verilator+seed+N`` to start from random register values. The four-state simulator runs the bench from the same file list, and ``tools/`` holds its command.
+Add ``+verilator+rand+reset+2 +verilator+seed+N`` to start from random register values. ``make bench-four-state`` runs every test in the four-state simulator from the same files, one process for each test (``-j 4`` runs four at once), with each test's log in ``build/sim/bench_NAME.log``.
 
 Unit testbenches
 ~~~~~~~~~~~~~~~~
