@@ -63,9 +63,22 @@ proc ::scan_enable_summary {} {
 }
 
 # Delay the SRAM tap until the whole tree meets its skew aim
-# The SRAM tree is far shallower than the register tree, so buffers go in at its root, which keeps the SRAMs
-# ahead of the registers by what the skew aim allows.
-proc ::delay_sram_tap {aim} {
+# The SRAM tree is far shallower than the register tree, so buffers go in at its root. Coarse buffers go in until
+# the SRAMs lead the latest register by no more than the aim, then fast ones until their mean arrival is the lag
+# after the earliest register's. On the routed layout the SRAMs came out about 0.08 ns further ahead of the
+# registers than these estimates show, which widened the skew over all sinks past the registers' own spread.
+proc ::sram_arrivals {} {
+  set sram {}
+  set register {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
+    if {[lsearch -exact [get_property $pin clocks] [get_clocks core_clk]] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match */A_CLK [get_full_name $pin]]} { lappend sram $arrival } else { lappend register $arrival }
+  }
+  list [tcl::mathfunc::min {*}$sram] [expr {[tcl::mathop::+ {*}$sram] / [llength $sram]}] \
+    [tcl::mathfunc::min {*}$register] [tcl::mathfunc::max {*}$register]
+}
+proc ::delay_sram_tap {aim lag} {
   set block [ord::get_db_block]
   set tap ""
   foreach inst [$block getInsts] {
@@ -73,26 +86,26 @@ proc ::delay_sram_tap {aim} {
   }
   lassign [$tap getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
-  for {set added 0} {$added < 8} {incr added} {
-    set sram {}
-    set register {}
-    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
-      if {[lsearch -exact [get_property $pin clocks] [get_clocks core_clk]] < 0} continue
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string match */A_CLK [get_full_name $pin]]} { lappend sram $arrival } else { lappend register $arrival }
+  set added 0
+  foreach {cell step} {sg13g2_buf_4 coarse sg13g2_buf_16 fine} {
+    while {$added < 8} {
+      lassign [sram_arrivals] sram_min sram_mean register_min register_max
+      if {$step eq "coarse" && $register_max - $sram_min <= $aim} break
+      if {$step eq "fine" && $sram_mean - $register_min >= $lag} break
+      set net [[$tap findITerm X] getNet]
+      unset_dont_touch [get_cells [$tap getName]]
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4.0 * $added}]] \
+        -buffer_name clock_sram_delay -net_name clock_sram_delay]
+      set_dont_touch $buffer
+      set_dont_touch [get_cells [$tap getName]]
+      estimate_parasitics -placement
+      incr added
     }
-    set skew [expr {[tcl::mathfunc::max {*}$register] - [tcl::mathfunc::min {*}$sram]}]
-    if {$skew <= $aim} break
-    set net [[$tap findITerm X] getNet]
-    unset_dont_touch [get_cells [$tap getName]]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4.0 * $added}]] \
-      -buffer_name clock_sram_delay -net_name clock_sram_delay]
-    set_dont_touch $buffer
-    set_dont_touch [get_cells [$tap getName]]
-    estimate_parasitics -placement
   }
-  puts [format "clock: %d buffers at the SRAM tap, skew %.3f ns against an aim of %.3f ns" $added $skew $aim]
+  lassign [sram_arrivals] sram_min sram_mean register_min register_max
+  puts [format "clock: %d buffers at the SRAM tap, SRAMs from %.3f ns (mean %.3f), registers from %.3f to %.3f ns" \
+    $added $sram_min $sram_mean $register_min $register_max]
 }
 
 # Give the sinks across an SRAM strip leaf buffers of their own
@@ -179,7 +192,7 @@ estimate_parasitics -placement
 report_clock_latency
 clock_summary built
 split_leaves_across_strips
-delay_sram_tap 0.45
+delay_sram_tap 0.45 0.05
 clock_summary balanced
 scan_enable_summary
 puts [format "cts: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns before repair" \
