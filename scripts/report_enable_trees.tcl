@@ -157,7 +157,7 @@ proc reset_mux {synchronizer} {
   return [$block findInst [lindex $muxes 0]]
 }
 
-# Walk a tree from its root net through every buffer and inverter
+# Walk a tree from its root net through every buffer, inverter and delay cell
 proc walk_tree {root} {
   set buffers 0
   set depth 0
@@ -176,7 +176,7 @@ proc walk_tree {root} {
       # Leave out antenna diodes, which load the net but are no sinks
       if {[$master getType] eq "CORE_ANTENNACELL"} continue
       incr loads
-      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [$master getName]]} {
         incr buffers
         set output [$inst findITerm X]
         if {$output eq "NULL"} { set output [$inst findITerm Y] }
@@ -205,6 +205,8 @@ proc report_worst {tree check pins arguments} {
   set delay [dict get {recovery max setup max removal min hold min} $check]
   set ends [find_timing_paths {*}$arguments -to $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
+    # The shift constraints time scan_en from its pin, so an untimed enable means the walk stopped short
+    if {$tree eq "scan_en"} { fail_run "$::label: scan_en $check untimed at [llength $pins] pins" }
     puts "tree: $tree $::label $check untimed at [llength $pins] pins"
     return
   }
