@@ -51,8 +51,11 @@ enable-trees:
 # The ECO revision's own checks, and its clock tree against the base's
 ECO_OWN_CHECKS := $(PROJECT_DIR)/build/own_checks_eco
 eco-own-checks:
-	$(MAKE) --no-print-directory scan-shift clock-tree check-floorplan-final interfaces enable-trees OWN_CHECKS=$(ECO_OWN_CHECKS) REVISION=eco \
-	  SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL)/$(DESIGN).def FINAL_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
-	cd $(PROJECT_DIR) && python3 scripts/compare_clock_trees.py $(OWN_CHECKS)/clock_tree.log \
-	  $(ECO_OWN_CHECKS)/clock_tree.log | tee $(ECO_OWN_CHECKS)/clock_compare.log
-	@tail -1 $(ECO_OWN_CHECKS)/clock_compare.log | grep -q '^clock compare: PASS'
+	@status=0; \
+	  $(MAKE) --no-print-directory -k scan-shift clock-tree check-floorplan-final interfaces enable-trees OWN_CHECKS=$(ECO_OWN_CHECKS) \
+	  REVISION=eco SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL)/$(DESIGN).def \
+	  FINAL_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
+	  cd $(PROJECT_DIR) && python3 scripts/compare_clock_trees.py $(OWN_CHECKS)/clock_tree.log \
+	  $(ECO_OWN_CHECKS)/clock_tree.log | tee $(ECO_OWN_CHECKS)/clock_compare.log; \
+	  tail -1 $(ECO_OWN_CHECKS)/clock_compare.log | grep -q '^clock compare: PASS' || status=1; \
+	  exit $$status
