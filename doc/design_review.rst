@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1, and a review of the signed-off layouts added cases C1 to C3. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
+The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1, a review of the signed-off layouts added cases C1 to C3, and the layouts that fixed them added case C4. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +40,8 @@ The plan was reviewed against the requirements before design work started, by re
    * - R6
      - Moving the reference input registers toward the ECO's east-third pins lengthens their frozen leaf clock nets by 400 to 600 um, which moves those sinks by 0.1 to 0.2 ns and can break the 100 ps match with the base.
      - medium
-     - The ECO moves pins and adds data buffers only. The port registers stay where the base placed them, in the middle of the north band, and the base run reports the port paths against the ECO budgets and pin positions.
-     - The base run's report of port paths against the ECO budgets, and the ECO's clock-tree comparison against the base (run eco_revision: the ECO moved no cell, and insertion delay and skew moved by at most 1 ps).
+     - The ECO moves pins and adds data buffers only. The port registers stay where the base placed them, beside the base's pins in the west third of the north edge, and the ECO buffers their 1.8 mm nets to the new pins. The interface report gives the port paths against both budgets.
+     - The ECO's clock-tree comparison against the base, which also compares the arrival at each interface's port registers (run ``closure_signoff``: the ECO moved no cell), and ``make interfaces`` on both layouts.
    * - R7
      - An APB reset in the cycle in which the core captures the configuration hands it a mixed value (a width of 0, so a row never ends). A core reset during a status capture mixes the MB count.
      - medium
@@ -73,17 +73,22 @@ The plan was reviewed against the requirements before design work started, by re
      - The strong top-edge segment of an MB's last block column (luma and chroma) is held back until the next pass has run the above-right MB's deferred edges, and is filtered before that pass's own left edge. The reference model filters in RV40's own order.
      - The model's order check, which fails without the hold-back and passes with it, and bench run ``intra`` on pictures of 2x2 MBs and larger.
    * - C1
-     - A later review of the routed layouts: the pixel output registers sat 1.2 mm from their pins, because the macro step's soft blockage covered the pixel window, and kept 3 ps at the ECO's 50% budget.
+     - In the routed layouts of run ``eco_revision`` the pixel output registers sat 1.2 mm from their pins, because the macro step's soft blockage covered the pixel window, and kept 3 ps at the ECO's 50% budget.
      - medium
      - The port registers of every interface are fixed beside their pins through global placement, and only the window in front of the pins is cut out of the channel blockages.
-     - Run ``closure`` (pixel outputs at 50%: +1.872 ns on the ECO script's extraction) and ``make interfaces``.
+     - Run ``closure`` (pixel outputs at 50%: +1.872 ns on the ECO script's extraction), and ``make interfaces`` in run ``closure_signoff`` (pixel outputs at 50% on the ECO layout: +2.515 ns).
    * - C2
-     - The same review: ``scan_en`` was held constant in both modes, so its tree, 26 to 33 levels deep after the repairs, and the change from shift to capture were timed nowhere.
+     - In the same layouts ``scan_en`` was held constant in both modes, so its tree, 26 to 33 levels deep after the repairs, and the change from shift to capture were timed nowhere.
      - medium
      - The shift constraints time ``scan_en`` from its pin. It and both reset trees are planned trees of at most eight loads a buffer, held from the repairs, with two delay cells at the enable's root for hold.
      - Run ``closure`` (shift hold and slack pass in the partial sign-off) and ``make enable-trees``.
    * - C3
-     - The same review: the ECO revision's 55% and 50% budgets came after the locked entries, where the first matching entry binds, so an ECO SDC at the base budgets would have passed.
+     - In the same configuration the ECO revision's 55% and 50% budgets came after the locked entries, where the first matching entry binds, so an ECO SDC at the base budgets would have passed.
      - medium
      - The ECO budgets stand in a limits file of their own, included ahead of the locked one.
      - Run ``closure``: a probe with the base SDC under the ECO limits fails the sdc check at 4.125 and 3.75 ns.
+   * - C4
+     - With the port registers beside their pins, the core clock's skew at the slow corner rose to 0.685 ns against 0.6. Synthesis gives each enable one clock gate, and the deblocking filter's gated banks spread over up to 500 by 1000 um, so up to 2.5 mm of the tree ran below a gate, in the filter's crowded channels, where the routed wires read up to 0.35 ns slower than the estimates that the tree was balanced on.
+     - high
+     - Each gate with more than 32 registers, or more than 8 that lie over 250 um apart, is copied for each group of nearby registers after global placement. A leaf's sinks beyond a strip get one buffer on each side of it, and the SRAM tap is delayed until the SRAMs' mean arrival is level with the earliest register's.
+     - Run ``closure_signoff``: the clock-tree check at every corner in both modes (skew 0.491 ns at the slow corner), and the sign-off command's clocks check.

@@ -1,77 +1,412 @@
 Integration notes
 =================
 
-This page is for you if you place ``rv40_recon`` in the chip. The block is one flat hard macro with its own clock trees, power grid and scan chains. Its ports, stream formats and registers are in :doc:`interface`, and its timing budgets are derived in :doc:`specification`.
+``rv40_recon`` is the RV40 reconstruction unit of the video decoder, and the chip carries one instance of it. It takes parsed macroblocks from the entropy unit on the syntax stream and reference windows from the fetch engine on the reference stream, and it returns deblocked 4:2:0 pictures on the pixel stream. Software starts each picture over APB3. You receive it as one flat hard macro in IHP SG13G2 that contains its clock trees, power grid and scan chains, built for a 133 MHz core clock and a 50 MHz APB clock. Its ports, stream formats and registers are in :doc:`interface`, and its timing budgets are derived in :doc:`specification`.
+
+Revisions
+---------
+
+The block is delivered in two revisions, and the chip takes one of them. The base revision keeps the reference pins in the west third of the north edge. The ECO revision serves a chip that moves the fetch engine. It puts the reference pins on the east third of the north edge and tightens the budgets of the reference and pixel streams. It was made by a script on the routed base, which added buffers, delay cells, inverters and antenna diodes and left the clock tree, the macros and the placed cells of the base where they were. Both revisions have the same outline, function and clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - base revision
+     - ECO revision
+   * - reference pins
+     - north edge, west third
+     - north edge, east third
+   * - reference budget outside
+     - 45% of the core period
+     - 55% of the core period
+   * - pixel budget outside
+     - 40% of the core period
+     - 50% of the core period
+   * - functional constraints
+     - ``constraints/rv40_recon_func.sdc``
+     - ``constraints/rv40_recon_eco_func.sdc``
+   * - routed layout
+     - ``build/flow/final/``
+     - ``build/flow/eco/final/``
+   * - sign-off configuration
+     - ``signoff/rv40_recon.toml``
+     - ``signoff/rv40_recon_eco.toml``
+   * - hand-off views
+     - ``make views``, into ``build/flow/views/``
+     - ``make eco-views``, into ``build/flow/eco/handoff/views/``
 
 Outline and pins
 ----------------
 
-The die is 2722.56 by 1825.74 um, with the core (2702.40 by 1803.06 um) about 10 um inside it. The outline is a rectangle of 3:2, sized from the first routed pass, and is fixed at RTL freeze. Signal pins are on Metal2 (north and south edges) and Metal3 (west and east edges), in bus order within each group.
+The die is 2722.56 by 1825.74 um, with the core (2702.40 by 1803.06 um) about 10 um inside it. The outline is a rectangle of 3:2 and is fixed at RTL freeze, so both revisions have the same one.
 
-==========================================  ======  =============================================================
-group                                       edge    position
-==========================================  ======  =============================================================
-``syn_*``                                   west    200 um window centred between the two coefficient banks
-``ref_*``                                   north   300 um window centred at one sixth of the width (west third)
-``pix_*``                                   east    window between the second and third line-buffer pairs, at mid-height
-``clk``, ``rst_n``                          south   10 um window at the middle
-``apb_*``, ``irq``                          south   20 to 260 um west of the middle
-``test_mode``, ``scan_en``, ``scan_*``      south   20 to 160 um east of the middle
-==========================================  ======  =============================================================
+Signal pins lie at the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. Each pin is 0.2 um wide and reaches 0.72 um into the die. The floorplan script (``flow/pins.tcl``) gives each group a window along its edge, found from the macros beside it or from the die's width, and the pin placer sets the group in bus order at a pitch of two routing tracks inside that window. The table gives the spans as they stand in the routed layouts of both revisions in run ``closure_signoff``. A span runs from the first pin's centre to the last pin's centre, in um from the lower-left corner of the die, measured along x on the north and south edges and along y on the west and east edges. The pins of a group are listed from the lower end of the span, which is the south end of a west or east edge and the west end of a north or south edge, so bit 0 of each bus lies at that end.
 
-The ECO revision moves the ``ref_*`` window to the east third of the north edge, with the same order.
+.. list-table::
+   :header-rows: 1
+   :widths: 11 37 7 8 7 15 15
 
-Layers
-------
+   * - group
+     - pins, from the lower end
+     - edge
+     - layer
+     - pitch (um)
+     - base span (um)
+     - ECO span (um)
+   * - syntax
+     - ``syn_tvalid``, ``syn_tlast``, ``syn_tready``, ``syn_tdata[0]`` to ``[63]`` (67 pins)
+     - west
+     - Metal3
+     - 0.84
+     - 1330.14 to 1385.58
+     - 1330.14 to 1385.58
+   * - reference
+     - ``ref_tvalid``, ``ref_tlast``, ``ref_tready``, ``ref_tdata[0]`` to ``[63]`` (67 pins)
+     - north
+     - Metal2
+     - 0.96
+     - 540.00 to 603.36
+     - 2354.88 to 2418.24
+   * - pixels
+     - ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``, ``pix_tready``, ``pix_tdata[0]`` to ``[63]`` (68 pins)
+     - east
+     - Metal3
+     - 0.84
+     - 948.78 to 1005.06
+     - 948.78 to 1005.06
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - south
+     - Metal2
+     - 0.96
+     - 1356.96 to 1357.92
+     - 1356.96 to 1357.92
+   * - APB
+     - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``irq``, ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]`` (84 pins)
+     - south
+     - Metal2
+     - 0.96
+     - 1131.36 to 1211.04
+     - 1131.36 to 1211.04
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]`` (34 pins)
+     - south
+     - Metal2
+     - 0.96
+     - 1489.44 to 1521.12
+     - 1489.44 to 1521.12
 
-Signals use Metal1 to Metal5 and the grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip over the whole block.
+The ECO script (``flow/eco_revision.tcl``) moves each ``ref_*`` pin east by 1814.88 um, which is the multiple of the Metal2 track pitch (0.48 um) nearest to two thirds of the die's width. The reference bus therefore keeps its layer, pin size, pitch and order, and all other pins stay where the base has them.
 
-Power
------
-
-The block's supply pins are its TopMetal1 straps (VDD and VSS, 2.2 um wide at a 75.6 um pitch), which the chip feeds from TopMetal2 where its straps cross them. The block's static IR-drop limit of 2% of the supply is its own share. Because drops at the block and chip levels add, the chip's own grid down to TopMetal1 must be budgeted on top of it, and the block's analysis takes its feed points at the crossings of the chip's TopMetal2 straps with its TopMetal1 straps.
-
-The block's analysis assumes that the chip's TopMetal2 straps run east-west, one VDD and one VSS strap every 151.2 um (twice the block's strap pitch). The VDD straps lie 75.6 um plus a multiple of 151.2 um above the block's lower edge, and each VSS strap lies 75.6 um above a VDD strap. That gives 432 feed points for each net (36 straps by 12 rows). If your grid is coarser, the block's drop rises, so tell the block team your pitch. The points are generated from the routed DEF by ``scripts/feed_points.py`` into ``signoff/rv40_recon.power.toml``.
+The full table, one line for each bit, is the pin file of the hand-off views (``rv40_recon_pins.txt``, see Hand-off views). It gives each signal port with its edge, layer and pin centre in um from the lower-left corner of the die. The edges follow in the order west, north, east and south, and each edge runs from its lower coordinate up. The supply ports are left out, since they are the straps.
 
 Clocks and resets
 -----------------
 
-``clk`` and ``apb_pclk`` enter at the south edge. The core clock tree's insertion delay is at most 3.0 ns. The chip balances the neighbors' trees to the block's measured insertion delay, from which the port budgets count. ``rst_n`` and ``apb_presetn`` may be asserted asynchronously and must be held for at least 8 periods of the slower clock.
+``clk`` and ``apb_pclk`` enter at the south edge, ``clk`` at the middle beside ``rst_n`` and ``apb_pclk`` at the west end of the APB group. Each drives a buffered tree inside the block, and the two clocks are asynchronous to each other. The trees were timed with an ``sg13g2_buf_2`` driving each clock pin. The core tree is held to an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns over all of its sinks, the clock pins of the 14 SRAMs included. The ECO revision kept the base's tree, and its insertion delay and skew must stay within 0.1 ns of the base's at every corner.
 
-Scan
-----
+The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``closure_signoff`` (commit 9d1861c). The shift mode uses the same trees, and the clock-tree check reports it as well.
 
-There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones. The chain lengths of the present layout are listed with the scan-shift check (:doc:`signoff_checks`). In shift mode ``test_mode`` is 1, ``scan_en`` is 1 while the chains shift, and both clocks run at 25 MHz. The shift constraints time ``scan_en`` from its pin, half a period outside.
+.. list-table:: Core clock tree (``clk``), functional mode
+   :header-rows: 1
+   :widths: 22 34 15 15 14
+
+   * - corner
+     - quantity
+     - base (ns)
+     - ECO (ns)
+     - limit (ns)
+   * - slow (1.08 V, 125 C)
+     - mean arrival at the registers
+     - 2.321
+     - 2.321
+     -
+   * -
+     - latest sink
+     - 2.652
+     - 2.652
+     - 3.0
+   * -
+     - skew over all sinks
+     - 0.491
+     - 0.491
+     - 0.6
+   * - typical (1.20 V, 25 C)
+     - mean arrival at the registers
+     - 1.488
+     - 1.488
+     -
+   * -
+     - latest sink
+     - 1.717
+     - 1.717
+     - 3.0
+   * -
+     - skew over all sinks
+     - 0.354
+     - 0.354
+     - 0.6
+   * - fast (1.32 V, -40 C)
+     - mean arrival at the registers
+     - 1.015
+     - 1.015
+     -
+   * -
+     - latest sink
+     - 1.205
+     - 1.205
+     - 3.0
+   * -
+     - skew over all sinks
+     - 0.302
+     - 0.302
+     - 0.6
+
+.. list-table:: APB clock tree (``apb_pclk``), functional mode
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - corner
+     - quantity
+     - base (ns)
+     - ECO (ns)
+   * - slow (1.08 V, 125 C)
+     - mean arrival at the registers
+     - 0.522
+     - 0.522
+   * -
+     - earliest at the APB port registers
+     - 0.517
+     - 0.517
+   * -
+     - latest at the APB port registers
+     - 0.528
+     - 0.528
+   * - typical (1.20 V, 25 C)
+     - mean arrival at the registers
+     - 0.332
+     - 0.332
+   * -
+     - earliest at the APB port registers
+     - 0.327
+     - 0.327
+   * -
+     - latest at the APB port registers
+     - 0.338
+     - 0.338
+   * - fast (1.32 V, -40 C)
+     - mean arrival at the registers
+     - 0.222
+     - 0.222
+   * -
+     - earliest at the APB port registers
+     - 0.217
+     - 0.217
+   * -
+     - latest at the APB port registers
+     - 0.228
+     - 0.228
+
+Each arrival is the rising edge's arrival at a clock pin, taken midway between its early and late value, so the on-chip-variation derates cancel. The figures come from two places:
+
+- The mean arrival is the sign-off command's mean over the clock's registers, SRAMs left out, which is the arrival that the port budgets count from. Its report gives it as ``clock_arrival_core_clk_func_<corner>_ns`` and ``clock_arrival_apb_clk_func_<corner>_ns`` (``report.json`` in the output folder of each revision's sign-off run, which ``make signoff`` puts in ``build/signoff_full/`` and ``build/signoff_eco/``).
+- The latest sink and the skew come from the clock-tree check (``make clock-tree`` for the base, ``make eco-own-checks`` for the ECO revision), whose logs are ``build/own_checks/clock_tree.log`` and ``build/own_checks_eco/clock_tree.log``. Its sinks are the registers and the SRAM clock pins taken together.
+
+The same logs give the arrival at the port registers of each interface, in one line for each interface, mode and corner (``port registers syntax``, ``reference``, ``pixels``, ``apb`` and ``scan``, with their count, mean, earliest and latest arrival). The APB rows of the table above are the ``apb`` lines. The check measures the APB tree at its port registers only, and the sign-off command's clocks check holds the port registers of each interface near their clock's mean arrival. ``build/own_checks_eco/clock_compare.log`` sets the ECO revision's figures beside the base's.
+
+``rst_n`` and ``apb_presetn`` are active low, and each may be asserted and released at any time. Each must be held low for at least 8 periods of the slower clock, which is 160 ns in functional operation and 320 ns with both clocks at 25 MHz. Each release passes a two-stage synchronizer in its own clock domain, so that clock must run for the release to take effect. What each reset does alone and together is given in :doc:`interface`.
+
+Port budgets
+------------
+
+Every stream input is captured in a register before any logic, except ``pix_tready`` and the APB address and write inputs (see :doc:`interface`, Ports), and each stream and APB output leaves from a register. The constraints give the chip a share of each clock period outside the block, and the block keeps to the rest, less 200 ps of setup uncertainty. For an input, the outside share runs from the launching clock edge to the pin. For an output, it runs from the pin to the capturing register, its setup included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 18 18 10
+
+   * - interface
+     - ports
+     - outside, base
+     - outside, ECO
+     - clock
+   * - syntax
+     - ``syn_*``
+     - 40% (3.00 ns)
+     - 40% (3.00 ns)
+     - core
+   * - reference
+     - ``ref_*``
+     - 45% (3.375 ns)
+     - 55% (4.125 ns)
+     - core
+   * - pixels
+     - ``pix_*``
+     - 40% (3.00 ns)
+     - 50% (3.75 ns)
+     - core
+   * - APB and interrupt
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - 50% (10.0 ns)
+     - 50% (10.0 ns)
+     - APB
+   * - core reset
+     - ``rst_n``
+     - 50% (3.75 ns)
+     - 50% (3.75 ns)
+     - core
+   * - APB reset
+     - ``apb_presetn``
+     - 50% (10.0 ns)
+     - 50% (10.0 ns)
+     - APB
+   * - test controls
+     - ``test_mode``, ``scan_en``
+     - 50% (3.75 ns)
+     - 50% (3.75 ns)
+     - core
+   * - core scan chains
+     - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+     - 50% (3.75 ns)
+     - 50% (3.75 ns)
+     - core
+   * - APB scan chain
+     - ``scan_in[15]``, ``scan_out[15]``
+     - 50% (10.0 ns)
+     - 50% (10.0 ns)
+     - APB
+
+The budgets count from the mean clock arrival at the block's registers at each corner, not from the clock pin. The constraints take it from the sign-off command's SDC procedures in ``/opt/signoff/sdc.tcl``, which name as reference pin the register whose arrival lies nearest the mean at every corner. Your flow must provide that file, or you can replace those lines with your own reference for the budgets. The minimum delays are 0 ns, so hold at the boundary assumes that your neighbours' clocks arrive at the block's mean arrival. A skew between the two comes off the hold margin of the paths that cross the boundary.
+
+The constraints drive each input, the clock pins included, from an ``sg13g2_buf_2`` and load each output with 20 fF, in both modes. Your drivers must be at least that strong and your loads no larger, or the budgets above no longer hold at the pins.
+
+Each reset is bounded to one period of its clock from its pin, with half of it outside, and has no hold check, because its release passes a synchronizer. The crossings between the two clocks are bounded inside the block in the same way and need nothing from you. In the functional mode ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so the block's timing holds only with both tied low.
+
+In scan shift both clocks run at 40 ns from the tester. The stream ports keep the base's shares of that period in both revisions, since the shift constraints are shared. The APB ports and both resets keep 50%, and ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` get 50% (20 ns). The sign-off limits ask for at least 40% outside on every port in shift.
+
+Power and layers
+----------------
+
+Signals inside the block use Metal1 to Metal5. The block's grid uses the Metal1 rails of the cell rows, Metal5 stripes over the SRAMs and TopMetal1 straps over the whole block. TopMetal2 over the whole outline belongs to the chip, and the block has no shape on it.
+
+The block's supply pins are its TopMetal1 straps, VDD and VSS, which run north to south over the full height of the die. They are 2.2 um wide, with 36 straps for each net at a pitch of 75.6 um. The VSS straps are centred 23.68 um plus a multiple of 75.6 um from the die's west edge, and the VDD straps 61.48 um plus a multiple of 75.6 um. The chip feeds them from its TopMetal2 straps, through vias where the straps of the same net cross.
+
+The block's IR analysis assumes that the chip's TopMetal2 straps run east to west, one VDD and one VSS strap every 151.2 um, which is twice the block's strap pitch. The VDD straps lie 75.6 um plus a multiple of 151.2 um above the die's lower edge, and each VSS strap lies 75.6 um above a VDD strap. That gives 12 straps of each net over the block and 432 feed points for each net (36 straps by 12 rows). The analysis places an ideal supply at each feed point. ``scripts/feed_points.py`` writes the points from the routed DEF into ``signoff/rv40_recon.power.toml`` (``make feed-points``), and both revisions use the same points. If your straps are wider apart, the block's drop rises, and the analysis must be run again with your pitch.
+
+The static IR-drop limit of 2% of the supply on each net is the block's share. Because the drops at the block and chip levels add, your grid down to the TopMetal2 vias must be budgeted on top of it.
+
+Power on the workload
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - base
+     - ECO
+   * - power on the bench workload (mW)
+     - 62.3
+     - 62.4
+   * - static IR drop, worse of VDD and VSS (% of the supply)
+     - 0.089
+     - 0.089
+
+The figures come from run ``closure_signoff`` (commit 9d1861c). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. The IR drop is computed at that power.
+
+The figure leaves out the following:
+
+- Glitches, which the check does not count.
+- Leakage at the slow corner. The figure holds leakage at 25 C, and leakage at 125 C is much higher.
+- The chip's clock sources, its drivers of the block's inputs and clock pins, and its wires beyond the pins, which are the chip's power.
+- Scan shift and test mode, which the workload does not run.
+- Lighter pictures. The workload is the worst case, so decoding ordinary streams takes less.
+
+Scan and test
+-------------
+
+The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``closure_signoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - revision
+     - chains 0 to 14 (flip-flops each)
+     - chain 15 (flip-flops)
+   * - base
+     - 835 or 836
+     - 133
+   * - ECO
+     - 835 or 836
+     - 133
+
+In shift mode ``test_mode`` is 1, and both clocks run at 25 MHz from the tester. ``scan_en`` is 1 while the chains shift and 0 for a capture cycle. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` reach the flip-flops directly, and the tester holds both high while the chains shift and capture. Every clock gate takes ``scan_en`` on its test enable, so all flip-flops are clocked during shift.
+
+The shift constraints time ``scan_en`` as an input from its pin, half a period (20 ns) outside, against both clocks, so the change between shift and capture has setup and hold checks at each scan select and clock gate. ``scan_en`` drives a planned buffer tree with its root at the south pin, built after global placement. Each level groups the pins below it by location into groups of at most eight, with a buffer at each group's centre, so every branch has the same depth. Two delay cells ahead of the root hold the change back for the hold check at capture. ``make enable-trees`` reports the tree's depth, latest arrival and slew on the routed layout.
+
+The scan-shift check (``make scan-shift``, and ``make eco-own-checks`` for the ECO revision) prints one line for each chain (``scan shift: chain K on CLOCK, N flip-flops``) and writes the lengths to ``chain_lengths.f`` in ``build/own_checks/scan_shift/`` or ``build/own_checks_eco/scan_shift/``. It proves only that each chain shifts. The block comes with no test patterns.
 
 Hand-off views
 --------------
 
-Every view is written from the routed database of the revision. ``make views`` builds the layout first if it is out of date, and then writes the files below into ``build/flow/views/``. A step runs again only when the content of its inputs has changed. Each timing model and its SPEF come from a session of their own, with only that corner's libraries loaded, because a session with several corners gives the fast model the slow corner's clock-to-output delays.
+Every view is written from the routed database of its revision. ``make views`` builds the base's layout first if it is out of date and then writes the files below into ``build/flow/views/``. ``make eco-views`` builds the ECO revision and writes the same files from its database into ``build/flow/eco/handoff/views/``. A step runs again only when the content of its inputs has changed.
 
-==================================  ====================================================  ==========================================================
-file                                content                                               how it is made
-==================================  ====================================================  ==========================================================
-``rv40_recon.gds``                  the layout, with the cells and SRAMs merged in        copied from the final step of the flow
-``rv40_recon.lef``                  the abstract: outline, pins and obstructions          written from the routed database
-``rv40_recon_<corner>.lib``         timing model of the block, one cell ``rv40_recon``    written from the functional constraints and the corner's SPEF
-``rv40_recon_<corner>.spef``        parasitics of every routed net                        extracted with the PDK's rules, capacitance scaled to the corner
-``rv40_recon.v``                    routed netlist, without fill cells                    written from the routed database
-``rv40_recon_pg.v``                 the same netlist with its supply connections          written from the routed database
-``rv40_recon_func.sdc``             functional constraints                                copied from ``constraints/``
-``rv40_recon_shift.sdc``            scan shift constraints                                copied from ``constraints/``
-``rv40_recon_pins.txt``             pin order: port, edge, layer, x and y in um           read from the pins of the routed database
-==================================  ====================================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
 
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Each model is timed with the standard cells of its corner and with the SRAMs' views of the same corner, where the fast SRAM view is characterized at -55 C.
+   * - file
+     - content
+     - how it is made
+     - judged by
+   * - ``rv40_recon.gds``
+     - the layout, with the cells and SRAMs merged in
+     - copied from the final step of the flow
+     - the sign-off command's DRC and LVS checks, which read the GDS that this file copies. DRC runs without the kit's extra rules and density rules
+   * - ``rv40_recon.lef``
+     - the abstract, with outline, pins and obstructions
+     - written from the routed database
+     - no check
+   * - ``rv40_recon_<corner>.lib``
+     - timing model of the block, one cell ``rv40_recon``
+     - written from the functional constraints and the corner's SPEF, one session a corner
+     - no check
+   * - ``rv40_recon_<corner>.spef``
+     - parasitics of every routed net
+     - extracted with the PDK's rules, capacitance scaled to the corner
+     - no check. The sign-off command extracts the parasitics afresh
+   * - ``rv40_recon.v``
+     - routed netlist, without fill cells
+     - written from the routed database
+     - no check of the file. The sign-off command's logic, simulation and LVS checks judge the netlist of the same database, which they read as DEF
+   * - ``rv40_recon_pg.v``
+     - the same netlist with its supply connections
+     - written from the routed database
+     - as ``rv40_recon.v``
+   * - ``rv40_recon_func.sdc``
+     - functional constraints
+     - copied from ``constraints/``
+     - the sign-off command's timing checks, which read the file that this one copies
+   * - ``rv40_recon_shift.sdc``
+     - scan shift constraints
+     - copied from ``constraints/``
+     - the sign-off command's timing checks, which read the file that this one copies
+   * - ``rv40_recon_pins.txt``
+     - pin order, with port, edge, layer, x and y in um
+     - read from the pins of the routed database
+     - no check of the file. The floorplan check judges the pin edges and layers of the same database, and in the ECO revision the sign-off command's frozen check holds the pin order to the base's
+
+The sign-off command itself reads the synthesized netlist, the routed DEF and the GDS of each revision (``signoff/rv40_recon.toml`` and ``signoff/rv40_recon_eco.toml``). The LEF abstract, the Liberty models and the SPEF files are not signed off, and no check compares them with the layout or with the block's timing. Before you rely on a model at the chip level, compare its arcs at the ports with the block's signed-off timing.
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Each model is timed with the standard cells of its corner and with the SRAMs' views of the same corner, where the fast SRAM view is characterized at -55 C. Each timing model and its SPEF come from a session of their own, with only that corner's libraries loaded, because a session with several corners gives the fast model the slow corner's clock-to-output delays.
 
 The PDK's extraction rules are nominal only. The SPEF of the slow corner therefore has 12% more capacitance than the extraction, and that of the fast corner 12% less, the spread of the PDK's other rule sets, which sign-off applies in the same way. The scale stands in the ``*C_UNIT`` line of each file, and resistance stays nominal at every corner.
 
-The timing models are written from ``constraints/rv40_recon_views.sdc``, which reads the functional constraints without their ``set_driving_cell`` line, so that your own driver of the clock and data ports is not counted twice. The models contain the 5% on-chip-variation derates of those constraints. Note that the exceptions between the core and APB clocks are given with ``-to`` and are not carried into the models, which can make a model tighter than the block's own timing.
+The timing models are written from ``constraints/rv40_recon_views.sdc``, which reads the functional constraints without their ``set_driving_cell`` line, so that your driver of the clock and data ports is not counted twice. The models contain the 5% on-chip-variation derates of those constraints. Note that the exceptions between the core and APB clocks are given with ``-to`` and are not carried into the models, which can make a model tighter than the block's timing.
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline. Its signal pins are on Metal2 and Metal3 at the edges, and ``VDD`` and ``VSS`` are the TopMetal1 straps. TopMetal2 is free for you.
 
-The pin table lists the signal ports bit by bit, one line each, with the pin centre measured from the lower left corner of the die. The edges follow in the order west, north, east and south, and each edge runs from its lower coordinate up. Supply ports are left out, since they are the straps.
-
-Both SDC files source the sign-off command's SDC procedures in ``/opt/signoff/sdc.tcl``, which set the port budgets from the mean clock arrival at the registers. Your flow must provide it, or you can replace those lines by your own reference for the budgets.
-
-For the ECO revision, ``make eco-views`` writes the same files from the ECO's routed database into ``build/flow/eco/handoff/views/``, with the ECO's functional constraints (``constraints/rv40_recon_eco_func.sdc``) in place of the base's.
+In the ECO revision's views, ``rv40_recon_func.sdc`` is a copy of the ECO's functional constraints (``constraints/rv40_recon_eco_func.sdc``), and the timing models are written from them. The shift constraints are the same file in both revisions. Both SDC files source ``/opt/signoff/sdc.tcl`` (see Port budgets).

@@ -3,26 +3,35 @@ Sign-off checks of the project
 
 The sign-off command judges the routed block on its own terms. A few targets of the specification lie outside what it measures, and the project's own scripts cover them. Each script prints its progress as it runs, ends with a line that says PASS or FAIL, and exits with a non-zero status on failure. A missing input file, report section or tool, or a line that a script cannot read, is a failure. You run each one from the project's root through its make target, and ``make signoff`` runs them after the command.
 
-==========================  =================================  ==============================================
-make target                 scripts                            target checked
-==========================  =================================  ==============================================
-``scan-shift``              ``tools/scan_shift.sh``,           every scan chain shifts a pattern from
-                            ``scripts/scan_chains.py``,        ``scan_in[k]`` to ``scan_out[k]`` after exactly
-                            ``scripts/cell_models.py``,        its length, with no bit lost or inverted
+==========================  =====================================  ==============================================
+make target                 scripts                                target checked
+==========================  =====================================  ==============================================
+``scan-shift``              ``tools/scan_shift.sh``,               every scan chain shifts a pattern from
+                            ``scripts/scan_chains.py``,            ``scan_in[k]`` to ``scan_out[k]`` after exactly
+                            ``scripts/cell_models.py``,            its length, with no bit lost or inverted
                             ``tb/scan_shift_tb.sv``
-``clock-tree``              ``scripts/check_clock_tree.tcl``   insertion delay, skew and clock-path slew of
-                                                               the core clock tree, in both modes at three
-                                                               corners
-``check-floorplan-final``   ``scripts/check_floorplan.tcl``    outline, utilization and pin sides of the
-                            with ``STAGE=final``               routed layout
-``xcheck``                  ``tb/xcheck_tb.sv``                no control output is unknown after reset, in
-                                                               a four-state simulation of the RTL
-``eco-own-checks``          the three scripts above with       the ECO layout's scan shift, clock tree and
-                            ``REVISION=eco``, and              floorplan (reference pins on the east third of
-                            ``compare_clock_trees.py``         the north edge), and its insertion delay and
-                                                               skew within 0.1 ns of the base's in both modes
-                                                               at every corner
-==========================  =================================  ==============================================
+``clock-tree``              ``scripts/check_clock_tree.tcl``       insertion delay, skew and clock-path slew of
+                                                                   the core clock tree, in both modes at three
+                                                                   corners
+``check-floorplan-final``   ``scripts/check_floorplan.tcl``        outline, utilization and pin sides of the
+                            with ``STAGE=final``                   routed layout
+``xcheck``                  ``tb/xcheck_tb.sv``                    no control output is unknown after reset, in
+                                                                   a four-state simulation of the RTL
+``interfaces``              ``scripts/report_interfaces.tcl``      worst setup and hold slack of each interface's
+                                                                   inputs and outputs against the base and the ECO
+                                                                   budgets at the slow and fast corners. A report
+                                                                   that fails only when a session cannot run or
+                                                                   the parasitics do not fit the layout
+``enable-trees``            ``scripts/report_enable_trees.tcl``    depth, fanout, latest arrival and slew of the
+                                                                   ``scan_en`` and reset trees, with the resets'
+                                                                   recovery and removal slack in both modes. A
+                                                                   report that fails only when a figure is missing
+``eco-own-checks``          the scan-shift, clock-tree,            the same five on the ECO layout (reference pins
+                            floorplan, interface and               on the east third of the north edge), and its
+                            enable-tree scripts with               insertion delay, skew and port-register
+                            ``REVISION=eco``, and                  arrivals within 0.1 ns of the base's in both
+                            ``compare_clock_trees.py``             modes at every corner
+==========================  =====================================  ==============================================
 
 Flat timing across a hierarchy does not apply, because the design is one flat level.
 
@@ -75,20 +84,24 @@ The floorplan check of continuous integration (``make check-floorplan``) also ru
 Results on the current layout
 -----------------------------
 
-These figures come from the whole run ``signoff_base`` (runs/signoff_base.rst), on the final DEF with the parasitics that the sign-off command extracted for each corner.
+These figures come from run ``closure_signoff`` (commit 9d1861c), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
 
 ===============  ==================================================  ===========================================
 check            input                                               result
 ===============  ==================================================  ===========================================
 scan shift       routed netlist, 15 chains of 835 or 836             PASS
                  flip-flops and one of 133
-clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.863 ns and skew
-                                                                     0.476 ns at slow, 1.855 and 0.349 ns at
-                                                                     typical, 1.296 and 0.275 ns at fast
-clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.400 ns at slow
-outline          final DEF, ``STAGE=final``                          PASS: frozen outline, 3:2, utilization
-                                                                     53.1%
+clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.652 ns and skew
+                                                                     0.491 ns at slow, 1.717 and 0.354 ns at
+                                                                     typical, 1.205 and 0.302 ns at fast
+clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.394 ns at slow
+outline          final DEF, ``STAGE=final``                          FAIL: frozen outline and 3:2 pass,
+                                                                     utilization 54.1% against 53% within
+                                                                     one point
 four-state       RTL after reset                                     PASS
+interfaces       final DEF, both budgets, slow and fast              PASS (report)
+enable trees     final DEF, both modes, slow and fast                PASS (report), after the fix of its walk
+                                                                     through delay cells
 ===============  ==================================================  ===========================================
 
-At the slow corner the registers spread from 2.478 to 2.863 ns, and the SRAM clock pins lie from 2.387 to 2.581 ns.
+At the slow corner the registers spread from 2.162 to 2.652 ns, and the SRAM clock pins lie from 2.182 to 2.251 ns.

@@ -165,7 +165,7 @@ The design has full scan with 16 chains. Chains 0 to 14 hold the core-clock flip
 
 In the ``shift`` mode ``test_mode`` is 1 and both clocks run at 25 MHz from the tester. ``scan_en`` is timed there as an input, half a period outside, against both clocks, so that the change between shift and capture at every scan input select and every clock gate's test enable has setup and hold checks. The functional mode holds both at 0.
 
-``scan_en`` and the two synchronized resets each drive a planned buffer tree that the flow builds after global placement. Each level groups the pins below it by location into groups of at most eight, with a buffer at the group's centre, so every branch has the same depth. The ``scan_en`` tree has its root at the south pin and the reset trees at their synchronizers. The repairs leave the trees as built, because the functional constraints hold ``scan_en`` constant and the repairs otherwise rebuilt its distribution for area, as a chain of small buffers 33 levels deep. The depth, latest arrival and slew of each tree are reported on the routed layout (``make enable-trees``).
+``scan_en`` and the two synchronized resets each drive a planned buffer tree that the flow builds after global placement. Each level groups the pins below it by location into groups of at most eight, with a buffer at the group's centre, so every branch has the same depth. The ``scan_en`` tree has its root at the south pin and the reset trees at their synchronizers. The repairs leave the trees as built, because the functional constraints hold ``scan_en`` constant and the repairs otherwise rebuilt its distribution for area, as a chain of small buffers 33 levels deep (run ``closure``). The depth, latest arrival and slew of each tree are reported on the routed layout (``make enable-trees``).
 
 Sizes and margins
 -----------------
@@ -257,12 +257,12 @@ The requirements estimate about 32,000 cells plus the macros. The synthesis of t
 
 The estimate gives no split by unit, so only its total can be compared. The four datapath units take 51,382 cells, which is 1.6 times the whole estimate, and the deblocking filter alone takes 22,902. The filter keeps the pixels of every edge that a pass filters in 2,560 bits of block registers, each with the selects that bring a segment's blocks to fixed places, and it has two filter lanes. A filter with one register row and one lane, and its pixels in the spare words of the MB and line buffers, came near 11,000 cells in unit syntheses, but it needs a control that overlaps the memory traffic with filtering, which the frozen RTL does not have (run record first_synthesis).
 
-The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout has 81,484 cells without fill.
+The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``closure_signoff`` has 83,090 cells without fill.
 
 SRAM read and write paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's slow-corner Liberty gives the macros' clock-to-data delay as up to 5.46 ns at the largest load and slew of its tables, and about 5.2 ns at the loads that a register beside the pins presents. With 200 ps of uncertainty and about 0.1 ns of register setup, a read leaves under 2 ns of the 7.5 ns period, which is less than the wire and cell delay of any useful logic, so read data goes straight into a register beside the macro. The SRAM clock pins are hung on earlier taps of the tree than the registers, which adds that lead to the read path and must stay within the 0.6 ns skew limit.
+The kit's slow-corner Liberty gives the macros' clock-to-data delay as up to 5.46 ns at the largest load and slew of its tables, and about 5.2 ns at the loads that a register beside the pins presents. With 200 ps of uncertainty and about 0.1 ns of register setup, a read leaves under 2 ns of the 7.5 ns period, which is less than the wire and cell delay of any useful logic, so read data goes straight into a register beside the macro. The SRAM clock pins are hung on a tap of their own, delayed so that they arrive with the earliest registers and ahead of the registers' mean (run ``closure_signoff``: 2.182 to 2.251 ns against a mean of 2.321 ns at the slow corner). That lead adds to the read path, and it must stay within the 0.6 ns skew limit.
 
 The same Liberty asks for a hold time of up to 1.38 ns on the address and 1.22 ns on the data and mask inputs. A clock lead of the SRAMs of at most 0.6 ns cannot cover that, so hold repair puts delay cells on those inputs. They sit in the channels beside the pin edges, which is one reason for the channel height below.
 
@@ -316,7 +316,7 @@ The script works in this order:
 
 The sign-off configuration ``signoff/rv40_recon_eco.toml`` has the same limits and settings as the base, with the tighter port entries, and its ``[frozen]`` table holds logic, clock tree, placement, outline and pin order to the base's routed DEF. ``make eco-own-checks`` runs the project's checks on the ECO layout and compares its clock tree with the base's: insertion delay and skew must stay within their limits and within 0.1 ns of the base in both modes at every corner. ``make eco-equivalence`` proves the ECO's routed netlist equal to the frozen RTL.
 
-In run ``eco_revision`` the script added 65 buffers, delay cells and inverters and 79 antenna diodes (0.18% of the base's 81,484 cells), resized and moved none, and rerouted 221 nets. The ECO revision then met setup by 0.136 ns at the ECO budgets, and its insertion delay and skew moved by at most 1 ps from the base's.
+In run ``closure_signoff`` the script added 109 cells (buffers, delay cells and antenna diodes, 0.13% of the base's 83,104 cells in its own count), resized and moved none, and rerouted 165 nets. The ECO revision then met setup by 0.165 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals moved by at most 1 ps from the base's.
 
 Units
 -----

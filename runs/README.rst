@@ -96,3 +96,13 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0 (router)
      - 83,091 cells
      - :doc:`closure`
+   * - closure_signoff
+     - 9d1861c
+     - both revisions from a clean checkout to GDS, whole sign-off of each and own checks: every sign-off check but record passes, the own floorplan check fails on utilization
+     - +0.322 (base), +0.165 (ECO budgets)
+     - 0
+     - +0.086
+     - 7,515 tracks over the adjusted capacity at global route, all with free tracks
+     - 0
+     - 1,505,455 cells, 54.1%
+     - :doc:`closure_signoff`

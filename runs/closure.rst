@@ -1,22 +1,12 @@
 Closure of the review findings
 ==============================
 
-These runs took the signed-off layouts of run ``eco_revision`` (commit ca5d961) and fixed, at their cause, what a review of the constraints, flow scripts, sign-off configuration and pictures had found. Each change was rebuilt in the working build folder from placement on (``make final eco-revision``) and judged with partial sign-off runs (``signoff run --only``) and the project's own reports. The last layout, from commit 0724153, passed slack, electrical, clocks and crossings of the sign-off command, and fails the project's clock-tree check on skew (0.685 ns against 0.6). No whole ``make signoff`` from a clean build folder has run on these scripts yet, so neither revision is signed off at this commit, and the release of both revisions has not been made.
-
-.. image:: closure/placed_units.png
-   :width: 700
-
-The placement of commit 0724153 by unit. The port registers of each interface sit beside their pins, and the pixel output registers are in the window between line banks 3 and 4 on the east edge.
-
-.. image:: closure/congestion.png
-   :width: 700
-
-Global routing of the same layout after its repairs. The fullest region is the east half of the deblocking filter, between the above-row buffers and the line banks, mostly on Metal2. The router reports 3,529 gcell edges over the adjusted capacity by 6,454 tracks, all with free tracks, and detailed routing ended with no violation.
+These runs took the signed-off layouts of run ``eco_revision`` (commit ca5d961) and fixed, at their cause, what a review of the constraints, flow scripts, sign-off configuration and pictures had found. Each change was rebuilt in the working build folder from the stage it changed (``make final eco-revision``) and judged with partial sign-off runs (``signoff run --only``) and the project's own reports. The first layout of these fixes, at commit 0724153, missed the core clock's skew (0.685 ns against 0.6), which led to the clock-tree changes below. The last layout, at commit 9d1861c, was rebuilt from a clean checkout and signed off whole in run ``closure_signoff``, where every check of the sign-off command passed except ``record`` and the project's floorplan check misses the utilization (54.1%). The pictures of that layout are in its record.
 
 Findings and what changed
 -------------------------
 
-**Outline in the limits.** The locked limits now hold the die area as a goal (at most 4,970,700 um2). The copy is in ``signoff/rv40_recon.limits.toml``. The goals check was not run in this session.
+**Outline in the limits.** The locked limits now hold the die area as a goal (at most 4,970,700 um2). The copy is in ``signoff/rv40_recon.limits.toml``. The goals check passed in both revisions in run ``closure_signoff``.
 
 **ECO budgets.** The 55% and 50% entries of the ECO configuration came after the included locked entries, and the first matching entry binds, so they bound nothing. They now stand in ``signoff/rv40_recon_eco.limits.toml``, included first. A probe configuration that reads the base SDC (45% and 40%) under the ECO limits failed the sdc check as it should::
 
@@ -32,6 +22,14 @@ So ``ref_*`` is held to 4.125 ns (55% of 7.5 ns) and ``pix_*`` to 3.75 ns (50%).
 
 **scan_en.** Both modes held ``scan_en`` constant, and with the net constant the repairs rebuilt its distribution for area as a chain of small buffers 26 to 33 levels deep (1.705 ns of slew at one clock gate's test enable, 9.2 ns from pin to last sink). The shift constraints now time ``scan_en`` from its pin, half a period outside, against both clocks. ``flow/enable_trees.tcl`` builds it as a planned tree of at most eight loads a buffer from the south pin, and the two reset trees from their synchronizers, and holds all three from the repairs. The first sign-off of the timed enable missed hold at 1,121 scan inputs by up to 0.249 ns, because gated branches clock their flip-flops up to 1.1 ns after the mean arrival that the budget counts from, so two delay cells now sit at the tree's root.
 
+**Core clock skew.** On the layout of commit 0724153 the project's clock-tree check read 0.685 ns of skew at the slow corner, with the registers spread from 2.122 to 2.713 ns. A map of each leaf's arrival, the tree's placement estimate against the sign-off's parasitics, put the error in the gated branches of the deblocking filter. Free leaves in the same columns arrived within about 0.1 ns of the estimate, and gated ones up to 0.35 ns after it. Synthesis gives each enable one clock gate, and the filter's gated banks of 128 registers spread over up to 500 by 1000 um, so up to 2.5 mm of the tree ran below a gate, through the filter's crowded channels, with 0.20 to 0.23 fF/um of extracted wire against the 0.145 of the estimate. Three changes followed:
+
+- ``flow/clock_gate_split.tcl`` copies each gate with more than 32 registers, or more than 8 that lie over 250 um apart, once for each group of nearby registers after global placement (88 of 98 gates, 503 copies). The distance is then run by the free tree above the gates. The equivalence check proves the copies as enables.
+- The strip split had put one buffer for a leaf's sinks above and below it back in the leaf's own channel, with 2.4 mm of wire round two strips to the pixel output registers. On the global-route estimate that wire clocked them late enough that hold repair put 1.26 ns of delay cells on ``pix_tready``, and the ECO then missed the 50% pixel budget by 0.092 ns. Each side now gets a buffer of its own, and the four leaves left without sinks, whose outputs had no wires and stopped the interface report, are removed.
+- The sign-off's extraction of commit 99e2019 read 0.602 ns, with the SRAMs 0.1 ns ahead of the earliest register, because the routed SRAM tree came out further ahead than the estimates showed. Fast buffers at the SRAM tap now bring the SRAMs' mean arrival 0.05 ns after the earliest register's on the estimates.
+
+In run ``closure_signoff`` the skew is 0.491 ns at the slow corner, with the registers from 2.162 to 2.652 ns and the SRAM clock pins inside that range. The project's own extraction read about 0.1 ns less than the sign-off's on the same layout (0.504 against 0.602 ns), so only the sign-off's parasitics judge the tree. A trial that built the clock nets on Metal3 to Metal5 instead of Metal2 to Metal5 moved the placement and read 0.798 ns on the project's extraction, and was dropped.
+
 **Timing-driven placement.** Turned on in a scratch copy of the flow (commit 13cdc9b's scripts), it ran without a failure. The stated reason for keeping it off named none, and was wrong.
 
 ==========================  ============  ============
@@ -45,55 +43,41 @@ routed, extracted repair    +0.640 ns     +0.608 ns
 
 The routed result did not improve, and with it on, placement already buffers ``scan_en`` and the resets with inverter pairs, which the tree script would have to take apart. It stays off, with this record as the reason.
 
-**Fanout.** No fanout violation is left at any stage on this machine. The repair's "Found 873 fanout violations" at placement counts what it found and then repaired, not what is left, and the stage summaries now count what is left (``summary: 0 slew, 0 capacitance and 0 fanout violations left, fanout limit 8``). The limit is Liberty's default of 8, which the SDCs now also state with ``set_max_fanout 8``, so the repairs and the sign-off hold the same limit, clock nets included. The 70 of the earlier note could not be traced to a report of this run.
+**Fanout.** No fanout violation is left at any stage. The repair's "Found 873 fanout violations" at placement counts what it found and then repaired, not what is left, and the stage summaries now count what is left (``summary: 0 slew, 0 capacitance and 0 fanout violations left, fanout limit 8``). The limit is Liberty's default of 8, which the SDCs now also state with ``set_max_fanout 8``, so the repairs and the sign-off hold the same limit, clock nets included. A count of 70 that an earlier note gave could not be traced to any report.
 
-**Proofs.** ``make proofs`` runs the sequencer k-induction proof with its control and the two latency bounds on z3 (``doc/verification.rst``). The held residual is asserted empty at each step start in every bench run.
+**Proofs.** ``make proofs`` runs the sequencer k-induction proof with its control and the two latency bounds on z3 (see Verification, Coverage and mutants). The held residual is asserted empty at each step start in every bench run.
 
-**Planned size.** ``doc/specification.rst`` derives the 59,911 cells by unit, with what each unit's registers hold.
-
-Sign-off items of the last layout
----------------------------------
-
-Partial run on the build of commit 0724153 (``signoff run signoff/rv40_recon.toml --only slack,clocks,electrical,crossings``)::
-
-    PASS  crossings    11 of 11 items passed
-    PASS  electrical   19 of 19 items passed
-    PASS  slack        39 of 39 items passed
-    PASS  clocks       16 of 16 items passed
-    figures: setup_slack_ns=0.23046 hold_slack_ns=0.061657
-
-The project's clock-tree check on the same layout and parasitics fails the skew target at the slow corner, in both modes::
-
-    clock tree: func slow pass insertion delay 2.713 ns at u_deblocking_filter.u_edge_filter.u_lines_low.q[114]/CLK, limit 3.0 ns
-    clock tree: func slow FAIL skew 0.685 ns (2.028 ns at u_coef_bank0.u_macro/A_CLK to 2.713 ns), limit 0.6 ns
-    clock tree: func slow: registers from 2.122 to 2.713 ns, SRAM clock pins from 2.028 to 2.252 ns
-
-The shorter trunk (repeaters 400 um apart) took the latest sink from 3.165 to 2.713 ns, but the SRAM tap's delay, sized on placement estimates, now leaves the SRAMs 0.09 ns ahead of the earliest register, and the registers alone spread by 0.59 ns. This miss is open (``clock_tree`` in ``signoff/pending``). The interface report did not run on this layout: its check that the parasitics fit the layout stopped at one net without parasitics, the output of the clock leaf ``clkbuf_leaf_17_clock_core26995``, which was not looked into.
+**Planned size.** The specification (Sizes and margins) derives the 59,911 cells by unit, with what each unit's registers hold.
 
 Before and after
 ----------------
 
-"Before" is run ``eco_revision``, or for the interface and tree figures the project's reports on a rebuild of commit 13cdc9b. "After" is the build of commit 0724153. The interface figures of the reports read up to 0.13 ns below the sign-off's on outputs, because the register that the budget procedure picks as the mean differs between sessions.
+"Before" is run ``eco_revision``, or for the interface and tree figures the project's reports on a rebuild of commit 13cdc9b. "After" is run ``closure_signoff`` (commit 9d1861c). The flow figures are from the layout flow's own logs.
 
-=====================================================  ===================  ===================
+=====================================================  ===================  =========================
 figure                                                 before               after
-=====================================================  ===================  ===================
-setup slack, sign-off, base revision                   +0.410 ns            +0.230 ns
-hold slack, sign-off, base revision                    +0.105 ns            +0.062 ns
-core clock skew at slow (own check, limit 0.6 ns)      0.476 ns             0.685 ns (fails)
-core clock latest sink at slow (limit 3.0 ns)          2.863 ns             2.713 ns
-pixel output slack at 50%, ECO script's extraction     +0.003 ns            +1.872 ns
-scan_en tree depth, buffers                            26 levels, 2,301     5 levels and 2 delay cells
-core reset tree depth                                  26 levels            4 levels
-APB reset tree depth                                   20 levels            3 levels
-ECO cells added, moved                                 144, 0               91, 0
-flow setup slack after routing, slow                   +0.640 ns            +0.643 ns
-global route overflow (tracks over adjusted capacity)  8,914                6,454
-=====================================================  ===================  ===================
+=====================================================  ===================  =========================
+setup slack, sign-off, base revision                   +0.410 ns            +0.322 ns
+setup slack, sign-off, ECO revision                    +0.136 ns            +0.165 ns
+hold slack, sign-off, base revision                    +0.105 ns            +0.086 ns
+core clock skew at slow (own check, limit 0.6 ns)      0.476 ns             0.491 ns
+core clock latest sink at slow (limit 3.0 ns)          2.863 ns             2.652 ns
+pixel output slack at 50%, ECO layout                  +0.003 ns (ECO log)  +2.515 ns (report)
+pixel input slack at 50%, ECO layout                   not reported         +0.178 ns (report)
+scan_en tree depth, buffers                            26 levels, 2,301     5 levels and 2 delay
+                                                                            cells, 2,343 in all
+core reset tree depth                                  26 levels            5 levels
+APB reset tree depth                                   20 levels            4 levels
+ECO cells added, moved                                 144, 0               109, 0
+cell area, base revision                               1.4539 mm2           1.5055 mm2
+utilization (own check, 53% within one point)          53.06%               54.1% (fails)
+global route overflow (tracks over adjusted capacity)  8,914                7,515
+=====================================================  ===================  =========================
+
+The tree depths count levels of buffers below the root, the scan enable's two delay cells included in the "after" total. The closure layout of commit 0724153 had 4 and 3 levels for the resets. The gate copies changed which flip-flops sit where, and the reset trees are rebuilt on each placement.
 
 What was not run
 ----------------
 
-- No whole ``make signoff`` from a clean build folder on these scripts, so no SIGNOFF PASS for either revision at this commit. The goals, routing, DRC, LVS, IR, power, gatesim, equiv and rtl checks did not run on these layouts, nor did the scan-shift simulation, the four-state check or the ECO's equivalence proof.
-- The ECO revision's sign-off items were run only on an intermediate layout (frozen 5 of 5, slack 39 of 39, clocks 16 of 16).
-- The hand-off views were not rebuilt.
+- The release runs of both revisions (see run ``closure_signoff``).
+- The ECO revision's sign-off items of the intermediate layouts. Only run ``closure_signoff`` judged the final ECO layout whole.
