@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # A group holds at most this many registers, and spans at most this far in either direction (um)
-set ::gate_group_size 32
-set ::gate_group_span 250.0
+set ::gate_group_size 64
+set ::gate_group_span 350.0
 
 # Halve a group of clock pins along its wider side until it is small and close enough
 proc gate_groups {pins} {
