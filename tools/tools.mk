@@ -31,7 +31,9 @@ define run_equivalence
 	cd $(PROJECT_DIR) && $(SYNTHESIS_TOOL) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(1)/in/reference.v --findings $(1)/reference.findings $(4) \
 	  > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
-	python3 $(PROJECT_DIR)/tools/remove_port.py $(2) scan_out $(1)/in/netlist.v
+	python3 $(PROJECT_DIR)/tools/remove_port.py $(2) scan_out $(1)/in/scan_removed.v
+	python3 $(PROJECT_DIR)/tools/merge_gate_copies.py $(1)/in/scan_removed.v $(1)/in/netlist.v
+	rm $(1)/in/scan_removed.v
 	cp -r $(3) $(1)/in/stages
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
