@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work started, by re
      - Moving the reference input registers toward the ECO's east-third pins lengthens their frozen leaf clock nets by 400 to 600 um, which moves those sinks by 0.1 to 0.2 ns and can break the 100 ps match with the base.
      - medium
      - The ECO moves pins and adds data buffers only. The port registers stay where the base placed them, beside the base's pins in the west third of the north edge, and the ECO buffers their 1.8 mm nets to the new pins. The interface report gives the port paths against both budgets.
-     - The ECO's clock-tree comparison against the base, which also compares the arrival at each interface's port registers (run ``closure_signoff``: the ECO moved no cell), and ``make interfaces`` on both layouts.
+     - The ECO's clock-tree comparison against the base, which also compares the arrival at each interface's port registers (run ``closure_final``: the ECO moved no cell), and ``make interfaces`` on both layouts.
    * - R7
      - An APB reset in the cycle in which the core captures the configuration hands it a mixed value (a width of 0, so a row never ends). A core reset during a status capture mixes the MB count.
      - medium
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work started, by re
      - In the routed layouts of run ``eco_revision`` the pixel output registers sat 1.2 mm from their pins, because the macro step's soft blockage covered the pixel window, and kept 3 ps at the ECO's 50% budget.
      - medium
      - The port registers of every interface are fixed beside their pins through global placement, and only the window in front of the pins is cut out of the channel blockages.
-     - Run ``closure`` (pixel outputs at 50%: +1.872 ns on the ECO script's extraction), and ``make interfaces`` in run ``closure_signoff`` (pixel outputs at 50% on the ECO layout: +2.515 ns).
+     - Run ``closure`` (pixel outputs at 50%: +1.872 ns on the ECO script's extraction), and ``make interfaces`` in run ``closure_final`` (pixel outputs at 50% on the ECO layout: +2.637 ns).
    * - C2
      - In the same layouts ``scan_en`` was held constant in both modes, so its tree, 26 to 33 levels deep after the repairs, and the change from shift to capture were timed nowhere.
      - medium
@@ -90,5 +90,5 @@ The plan was reviewed against the requirements before design work started, by re
    * - C4
      - With the port registers beside their pins, the core clock's skew at the slow corner rose to 0.685 ns against 0.6. Synthesis gives each enable one clock gate, and the deblocking filter's gated banks spread over up to 500 by 1000 um, so up to 2.5 mm of the tree ran below a gate, in the filter's crowded channels, where the routed wires read up to 0.35 ns slower than the estimates that the tree was balanced on.
      - high
-     - Each gate with more than 32 registers, or more than 8 that lie over 250 um apart, is copied for each group of nearby registers after global placement. A leaf's sinks beyond a strip get one buffer on each side of it, and the SRAM tap is delayed until the SRAMs' mean arrival is level with the earliest register's.
-     - Run ``closure_signoff``: the clock-tree check at every corner in both modes (skew 0.491 ns at the slow corner), and the sign-off command's clocks check.
+     - Each gate with more than 64 registers, or more than 8 that lie over 350 um apart, is copied for each group of nearby registers after global placement. A leaf's sinks beyond a strip get one buffer on each side of it, and the SRAM tap is delayed until the SRAMs' mean arrival is level with the earliest register's.
+     - Run ``closure_final``: the clock-tree check at every corner in both modes (skew 0.412 ns at the slow corner), and the sign-off command's clocks check.

@@ -42,7 +42,7 @@ Outline and pins
 
 The die is 2722.56 by 1825.74 um, with the core (2702.40 by 1803.06 um) about 10 um inside it. The outline is a rectangle of 3:2 and is fixed at RTL freeze, so both revisions have the same one.
 
-Signal pins lie at the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. Each pin is 0.2 um wide and reaches 0.72 um into the die. The floorplan script (``flow/pins.tcl``) gives each group a window along its edge, found from the macros beside it or from the die's width, and the pin placer sets the group in bus order at a pitch of two routing tracks inside that window. The table gives the spans as they stand in the routed layouts of both revisions in run ``closure_signoff``. A span runs from the first pin's centre to the last pin's centre, in um from the lower-left corner of the die, measured along x on the north and south edges and along y on the west and east edges. The pins of a group are listed from the lower end of the span, which is the south end of a west or east edge and the west end of a north or south edge, so bit 0 of each bus lies at that end.
+Signal pins lie at the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. Each pin is 0.2 um wide and reaches 0.72 um into the die. The floorplan script (``flow/pins.tcl``) gives each group a window along its edge, found from the macros beside it or from the die's width, and the pin placer sets the group in bus order at a pitch of two routing tracks inside that window. The table gives the spans as they stand in the routed layouts of both revisions in run ``closure_final``. A span runs from the first pin's centre to the last pin's centre, in um from the lower-left corner of the die, measured along x on the north and south edges and along y on the west and east edges. The pins of a group are listed from the lower end of the span, which is the south end of a west or east edge and the west end of a north or south edge, so bit 0 of each bus lies at that end.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ Clocks and resets
 
 ``clk`` and ``apb_pclk`` enter at the south edge, ``clk`` at the middle beside ``rst_n`` and ``apb_pclk`` at the west end of the APB group. Each drives a buffered tree inside the block, and the two clocks are asynchronous to each other. The trees were timed with an ``sg13g2_buf_2`` driving each clock pin. The core tree is held to an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns over all of its sinks, the clock pins of the 14 SRAMs included. The ECO revision kept the base's tree, and its insertion delay and skew must stay within 0.1 ns of the base's at every corner.
 
-The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``closure_signoff`` (commit 9d1861c). The shift mode uses the same trees, and the clock-tree check reports it as well.
+The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``closure_final`` (commit eace6ca). The shift mode uses the same trees, and the clock-tree check reports it as well.
 
 .. list-table:: Core clock tree (``clk``), functional mode
    :header-rows: 1
@@ -120,48 +120,48 @@ The chip balances its neighbours' trees to the block's mean clock arrival at eac
      - limit (ns)
    * - slow (1.08 V, 125 C)
      - mean arrival at the registers
-     - 2.321
-     - 2.321
+     - 2.273
+     - 2.273
      -
    * -
      - latest sink
-     - 2.652
-     - 2.652
+     - 2.510
+     - 2.507
      - 3.0
    * -
      - skew over all sinks
-     - 0.491
-     - 0.491
+     - 0.412
+     - 0.408
      - 0.6
    * - typical (1.20 V, 25 C)
      - mean arrival at the registers
-     - 1.488
-     - 1.488
+     - 1.479
+     - 1.479
      -
    * -
      - latest sink
-     - 1.717
-     - 1.717
+     - 1.641
+     - 1.639
      - 3.0
    * -
      - skew over all sinks
-     - 0.354
-     - 0.354
+     - 0.318
+     - 0.316
      - 0.6
    * - fast (1.32 V, -40 C)
      - mean arrival at the registers
-     - 1.015
-     - 1.015
+     - 1.031
+     - 1.031
      -
    * -
      - latest sink
-     - 1.205
-     - 1.205
+     - 1.156
+     - 1.156
      - 3.0
    * -
      - skew over all sinks
-     - 0.302
-     - 0.302
+     - 0.271
+     - 0.271
      - 0.6
 
 .. list-table:: APB clock tree (``apb_pclk``), functional mode
@@ -174,40 +174,40 @@ The chip balances its neighbours' trees to the block's mean clock arrival at eac
      - ECO (ns)
    * - slow (1.08 V, 125 C)
      - mean arrival at the registers
-     - 0.522
-     - 0.522
+     - 0.428
+     - 0.428
    * -
      - earliest at the APB port registers
-     - 0.517
-     - 0.517
+     - 0.423
+     - 0.423
    * -
      - latest at the APB port registers
-     - 0.528
-     - 0.528
+     - 0.432
+     - 0.432
    * - typical (1.20 V, 25 C)
      - mean arrival at the registers
-     - 0.332
-     - 0.332
+     - 0.277
+     - 0.277
    * -
      - earliest at the APB port registers
-     - 0.327
-     - 0.327
+     - 0.274
+     - 0.274
    * -
      - latest at the APB port registers
-     - 0.338
-     - 0.338
+     - 0.279
+     - 0.279
    * - fast (1.32 V, -40 C)
      - mean arrival at the registers
-     - 0.222
-     - 0.222
+     - 0.188
+     - 0.188
    * -
      - earliest at the APB port registers
-     - 0.217
-     - 0.217
+     - 0.186
+     - 0.186
    * -
      - latest at the APB port registers
-     - 0.228
-     - 0.228
+     - 0.190
+     - 0.190
 
 Each arrival is the rising edge's arrival at a clock pin, taken midway between its early and late value, so the on-chip-variation derates cancel. The figures come from two places:
 
@@ -308,13 +308,13 @@ Power on the workload
      - base
      - ECO
    * - power on the bench workload (mW)
-     - 62.3
-     - 62.4
+     - 60.7
+     - 60.7
    * - static IR drop, worse of VDD and VSS (% of the supply)
-     - 0.089
-     - 0.089
+     - 0.068
+     - 0.068
 
-The figures come from run ``closure_signoff`` (commit 9d1861c). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. The IR drop is computed at that power.
+The figures come from run ``closure_final`` (commit eace6ca). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. The IR drop is computed at that power.
 
 The figure leaves out the following:
 
@@ -327,7 +327,7 @@ The figure leaves out the following:
 Scan and test
 -------------
 
-The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``closure_signoff``:
+The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``closure_final``:
 
 .. list-table::
    :header-rows: 1

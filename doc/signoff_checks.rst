@@ -84,24 +84,22 @@ The floorplan check of continuous integration (``make check-floorplan``) also ru
 Results on the current layout
 -----------------------------
 
-These figures come from run ``closure_signoff`` (commit 9d1861c), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
+These figures come from run ``closure_final`` (commit eace6ca), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
 
 ===============  ==================================================  ===========================================
 check            input                                               result
 ===============  ==================================================  ===========================================
 scan shift       routed netlist, 15 chains of 835 or 836             PASS
                  flip-flops and one of 133
-clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.652 ns and skew
-                                                                     0.491 ns at slow, 1.717 and 0.354 ns at
-                                                                     typical, 1.205 and 0.302 ns at fast
-clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.394 ns at slow
-outline          final DEF, ``STAGE=final``                          FAIL: frozen outline and 3:2 pass,
-                                                                     utilization 54.1% against 53% within
-                                                                     one point
+clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.510 ns and skew
+                                                                     0.412 ns at slow, 1.641 and 0.318 ns at
+                                                                     typical, 1.156 and 0.271 ns at fast
+clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.300 ns at slow
+outline          final DEF, ``STAGE=final``                          PASS: frozen outline, 3:2, utilization
+                                                                     53.7%
 four-state       RTL after reset                                     PASS
 interfaces       final DEF, both budgets, slow and fast              PASS (report)
-enable trees     final DEF, both modes, slow and fast                PASS (report), after the fix of its walk
-                                                                     through delay cells
+enable trees     final DEF, both modes, slow and fast                PASS (report)
 ===============  ==================================================  ===========================================
 
-At the slow corner the registers spread from 2.162 to 2.652 ns, and the SRAM clock pins lie from 2.182 to 2.251 ns.
+At the slow corner the registers spread from 2.115 to 2.510 ns, and the SRAM clock pins lie from 2.099 to 2.297 ns.

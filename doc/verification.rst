@@ -135,7 +135,7 @@ where ``N`` is the core cycles from the last beat of tile ``(W, 0)`` (the right 
 Results
 -------
 
-Every run passes on the RTL in Verilator, in the sign-off command's bench check (run ``closure_signoff``), and in the four-state simulator (``make bench-four-state``, which runs each test in a process of its own and prints one PASS or FAIL line for each). The times below are the four-state simulator's, compile included, one test at a time on a loaded machine, on the RTL of commit b0a44bd.
+Every run passes on the RTL in Verilator, in the sign-off command's bench check (run ``closure_final``), and in the four-state simulator (``make bench-four-state``, which runs each test in a process of its own and prints one PASS or FAIL line for each). The times below are the four-state simulator's, compile included, one test at a time on a loaded machine, on the RTL of commit b0a44bd.
 
 ==============  ========  ========================================================
 run             4-state   notes

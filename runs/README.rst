@@ -106,3 +106,13 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - 1,505,455 cells, 54.1%
      - :doc:`closure_signoff`
+   * - closure_final
+     - eace6ca
+     - both revisions from a clean checkout to GDS, whole sign-off of each and own checks: every sign-off check but record passes, every own check passes
+     - +0.254 (base and ECO budgets)
+     - 0
+     - +0.108
+     - 5,117 tracks over the adjusted capacity at global route, all with free tracks
+     - 0
+     - 1,483,150 cells, 53.7%
+     - :doc:`closure_final`

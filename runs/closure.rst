@@ -1,7 +1,7 @@
 Closure of the review findings
 ==============================
 
-These runs took the signed-off layouts of run ``eco_revision`` (commit ca5d961) and fixed, at their cause, what a review of the constraints, flow scripts, sign-off configuration and pictures had found. Each change was rebuilt in the working build folder from the stage it changed (``make final eco-revision``) and judged with partial sign-off runs (``signoff run --only``) and the project's own reports. The first layout of these fixes, at commit 0724153, missed the core clock's skew (0.685 ns against 0.6), which led to the clock-tree changes below. The last layout, at commit 9d1861c, was rebuilt from a clean checkout and signed off whole in run ``closure_signoff``, where every check of the sign-off command passed except ``record`` and the project's floorplan check misses the utilization (54.1%). The pictures of that layout are in its record.
+These runs took the signed-off layouts of run ``eco_revision`` (commit ca5d961) and fixed, at their cause, what a review of the constraints, flow scripts, sign-off configuration and pictures had found. Each change was rebuilt in the working build folder from the stage it changed (``make final eco-revision``) and judged with partial sign-off runs (``signoff run --only``) and the project's own reports. The first layout of these fixes, at commit 0724153, missed the core clock's skew (0.685 ns against 0.6), which led to the clock-tree changes below. Commit 9d1861c was rebuilt from a clean checkout and signed off whole in run ``closure_signoff``, where every check of the sign-off command passed except ``record`` and the project's floorplan check missed the utilization (54.1%). Coarser clock gate copies (commit eace6ca) closed that in run ``closure_final``, where every check of the sign-off command passed except ``record`` and every own check passed. The pictures of each layout are in its record.
 
 Findings and what changed
 -------------------------
@@ -24,11 +24,11 @@ So ``ref_*`` is held to 4.125 ns (55% of 7.5 ns) and ``pix_*`` to 3.75 ns (50%).
 
 **Core clock skew.** On the layout of commit 0724153 the project's clock-tree check read 0.685 ns of skew at the slow corner, with the registers spread from 2.122 to 2.713 ns. A map of each leaf's arrival, the tree's placement estimate against the sign-off's parasitics, put the error in the gated branches of the deblocking filter. Free leaves in the same columns arrived within about 0.1 ns of the estimate, and gated ones up to 0.35 ns after it. Synthesis gives each enable one clock gate, and the filter's gated banks of 128 registers spread over up to 500 by 1000 um, so up to 2.5 mm of the tree ran below a gate, through the filter's crowded channels, with 0.20 to 0.23 fF/um of extracted wire against the 0.145 of the estimate. Three changes followed:
 
-- ``flow/clock_gate_split.tcl`` copies each gate with more than 32 registers, or more than 8 that lie over 250 um apart, once for each group of nearby registers after global placement (88 of 98 gates, 503 copies). The distance is then run by the free tree above the gates. The equivalence check proves the copies as enables.
+- ``flow/clock_gate_split.tcl`` copies each gate with more than 32 registers, or more than 8 that lie over 250 um apart, once for each group of nearby registers after global placement (88 of 98 gates, 503 copies). After run ``closure_signoff`` the groups grew to 64 registers within 350 um (68 gates, 295 copies), for the utilization. The distance is then run by the free tree above the gates. The sign-off command's equivalence check proves the copies as enables. The project's own proof merges them back after a structural check (see the tools' README).
 - The strip split had put one buffer for a leaf's sinks above and below it back in the leaf's own channel, with 2.4 mm of wire round two strips to the pixel output registers. On the global-route estimate that wire clocked them late enough that hold repair put 1.26 ns of delay cells on ``pix_tready``, and the ECO then missed the 50% pixel budget by 0.092 ns. Each side now gets a buffer of its own, and the four leaves left without sinks, whose outputs had no wires and stopped the interface report, are removed.
 - The sign-off's extraction of commit 99e2019 read 0.602 ns, with the SRAMs 0.1 ns ahead of the earliest register, because the routed SRAM tree came out further ahead than the estimates showed. Fast buffers at the SRAM tap now bring the SRAMs' mean arrival 0.05 ns after the earliest register's on the estimates.
 
-In run ``closure_signoff`` the skew is 0.491 ns at the slow corner, with the registers from 2.162 to 2.652 ns and the SRAM clock pins inside that range. The project's own extraction read about 0.1 ns less than the sign-off's on the same layout (0.504 against 0.602 ns), so only the sign-off's parasitics judge the tree. A trial that built the clock nets on Metal3 to Metal5 instead of Metal2 to Metal5 moved the placement and read 0.798 ns on the project's extraction, and was dropped.
+In run ``closure_signoff`` the skew was 0.491 ns at the slow corner, and in run ``closure_final`` 0.412 ns, with the registers from 2.115 to 2.510 ns and the SRAM clock pins from 2.099 to 2.297 ns. The project's own extraction read about 0.1 ns less than the sign-off's on the same layout (0.504 against 0.602 ns), so only the sign-off's parasitics judge the tree. A trial that built the clock nets on Metal3 to Metal5 instead of Metal2 to Metal5 moved the placement and read 0.798 ns on the project's extraction, and was dropped.
 
 **Timing-driven placement.** Turned on in a scratch copy of the flow (commit 13cdc9b's scripts), it ran without a failure. The stated reason for keeping it off named none, and was wrong.
 
@@ -52,26 +52,26 @@ The routed result did not improve, and with it on, placement already buffers ``s
 Before and after
 ----------------
 
-"Before" is run ``eco_revision``, or for the interface and tree figures the project's reports on a rebuild of commit 13cdc9b. "After" is run ``closure_signoff`` (commit 9d1861c). The flow figures are from the layout flow's own logs.
+"Before" is run ``eco_revision``, or for the interface and tree figures the project's reports on a rebuild of commit 13cdc9b. "After" is run ``closure_final`` (commit eace6ca). The flow figures are from the layout flow's own logs.
 
 =====================================================  ===================  =========================
 figure                                                 before               after
 =====================================================  ===================  =========================
-setup slack, sign-off, base revision                   +0.410 ns            +0.322 ns
-setup slack, sign-off, ECO revision                    +0.136 ns            +0.165 ns
-hold slack, sign-off, base revision                    +0.105 ns            +0.086 ns
-core clock skew at slow (own check, limit 0.6 ns)      0.476 ns             0.491 ns
-core clock latest sink at slow (limit 3.0 ns)          2.863 ns             2.652 ns
-pixel output slack at 50%, ECO layout                  +0.003 ns (ECO log)  +2.515 ns (report)
-pixel input slack at 50%, ECO layout                   not reported         +0.178 ns (report)
+setup slack, sign-off, base revision                   +0.410 ns            +0.254 ns
+setup slack, sign-off, ECO revision                    +0.136 ns            +0.254 ns
+hold slack, sign-off, base revision                    +0.105 ns            +0.108 ns
+core clock skew at slow (own check, limit 0.6 ns)      0.476 ns             0.412 ns
+core clock latest sink at slow (limit 3.0 ns)          2.863 ns             2.510 ns
+pixel output slack at 50%, ECO layout                  +0.003 ns (ECO log)  +2.637 ns (report)
+pixel input slack at 50%, ECO layout                   not reported         +0.528 ns (report)
 scan_en tree depth, buffers                            26 levels, 2,301     5 levels and 2 delay
                                                                             cells, 2,343 in all
 core reset tree depth                                  26 levels            5 levels
 APB reset tree depth                                   20 levels            4 levels
-ECO cells added, moved                                 144, 0               109, 0
-cell area, base revision                               1.4539 mm2           1.5055 mm2
-utilization (own check, 53% within one point)          53.06%               54.1% (fails)
-global route overflow (tracks over adjusted capacity)  8,914                7,515
+ECO cells added, moved                                 144, 0               90, 0
+cell area, base revision                               1.4539 mm2           1.4832 mm2
+utilization (own check, 53% within one point)          53.06%               53.7%
+global route overflow (tracks over adjusted capacity)  8,914                5,117
 =====================================================  ===================  =========================
 
 The tree depths count levels of buffers below the root, the scan enable's two delay cells included in the "after" total. The closure layout of commit 0724153 had 4 and 3 levels for the resets. The gate copies changed which flip-flops sit where, and the reset trees are rebuilt on each placement.
@@ -79,5 +79,5 @@ The tree depths count levels of buffers below the root, the scan enable's two de
 What was not run
 ----------------
 
-- The release runs of both revisions (see run ``closure_signoff``).
+- The release runs of both revisions.
 - The ECO revision's sign-off items of the intermediate layouts. Only run ``closure_signoff`` judged the final ECO layout whole.
