@@ -16,6 +16,10 @@ run_synthesis = cd $(PROJECT_DIR) && \
   $(SYNTHESIS_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
   grep -E 'FLOW-04[06]|ERROR' $(1)/synth.log; true
 
+# Overflow and violation lines of the layout tool's route logs
+GRT_OVERFLOW_MESSAGE := GRT-9010
+DRT_VIOLATION_MESSAGE := DRT-0199
+
 # Clock tree options and the routed repair hook of the layout tool
 CTS_TOOL_ARGS := -max_skew 0.5
 ROUTE_REPAIR_HOOK := $(PROJECT_DIR)/tools/route_repair.tcl
