@@ -42,7 +42,7 @@ CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/config.m
   flow/cts_repair.tcl tools/tools.mk
 GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl
 ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl
-ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl
+LIMIT_ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl
 FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/stage_summary.tcl
 
 # Hash the content of a stage's inputs, and touch the stamp only when it changes
@@ -118,7 +118,7 @@ $(STAMPS)/grt.hash: $(STAMPS)/cts.done FORCE
 	$(call hash_inputs,$(GRT_INPUTS))
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash
 	@$(call timed,global_route,$(ORFS) do-5_1_grt)
-	grep -h '^summary:\|^grt:\|GRT-9010' $(ORFS_LOGS)/5_1_grt.log
+	grep -h '^summary:\|^grt:\|$(GRT_OVERFLOW_MESSAGE)' $(ORFS_LOGS)/5_1_grt.log
 	touch $@
 
 # Detailed route and fill
@@ -127,14 +127,14 @@ $(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS))
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	@$(call timed,detail_route,$(ORFS) do-5_2_route)
-	grep -h 'DRT-0199\|^route:' $(ORFS_LOGS)/5_2_route.log | tail -3
+	grep -h '$(DRT_VIOLATION_MESSAGE)\|^route:' $(ORFS_LOGS)/5_2_route.log | tail -3
 	@$(call timed,fill,$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
 # Limit ECO on the routed database; the run's pipe hides the exit status, so the last line is checked
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,$(ECO_INPUTS))
+	$(call hash_inputs,$(LIMIT_ECO_INPUTS))
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	@$(call timed,eco,$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_limits.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	grep -h '^eco:' $(ORFS_LOGS)/5_4_eco.log
