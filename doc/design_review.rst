@@ -31,12 +31,12 @@ The plan was reviewed against the requirements before design work started, by re
      - Metal5 is horizontal and TopMetal1 carries the grid, so no signal crosses a strip from north to south. With 784 um strips in an 800 um column about 64 vertical tracks remain for more than 200 nets.
      - medium
      - Every strip has a vertical channel of at least 50 um at both ends that are not flush with the core edge, sized from a count of the crossing nets.
-     - The floorplan's crossing count in its run record, and global routing of the first full pass with no overflow at the strip ends.
+     - The crossing count in run ``first_synthesis`` (at most 249 nets for each end channel, against 798 tracks), and the sign-off command's routing check with no violation in run ``closure_final``. Overflow at the strip ends was not counted separately.
    * - R5
      - A 40 um channel between facing 256x64 strips must hold about 280 registers, 150 hold cells, clock buffers and ties (21,000 to 24,000 um2 in 31,400 um2), and has no legal row at the stock 40 um halo.
      - medium
      - Channels between facing strips are about 100 um, with a halo of at most 10 um on pin edges.
-     - The placed design's density in each channel, and the floorplan check in CI (halos, keep-outs, orientation).
+     - The floorplan check (halos, keep-outs, orientation) in CI and in run ``closure_final``. The placed density of each channel is not recorded.
    * - R6
      - Moving the reference input registers toward the ECO's east-third pins lengthens their frozen leaf clock nets by 400 to 600 um, which moves those sinks by 0.1 to 0.2 ns and can break the 100 ps match with the base.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work started, by re
      - An APB reset in the cycle in which the core captures the configuration hands it a mixed value (a width of 0, so a row never ends). A core reset during a status capture mixes the MB count.
      - medium
      - The configuration is written only while the core is idle. A reset on either side aborts a handshake in flight on both sides, and a value captured while the other side was in reset is discarded. The core checks the size (1 to 80 by 1 to 45 MBs) and raises SIZE_ERROR instead of starting.
-     - Bench reset runs: each reset alone and both together, asserted in each cycle of both handshakes at the minimum length, with an access in the first cycle after each reset, and from random start states in the four-state simulator; run ``size_error``.
+     - Bench reset runs: each reset alone and both together, asserted in each cycle of both handshakes at the minimum length, with an access in the first cycle after each reset, and from random start states in the sign-off command's gatesim check (run ``closure_final``), and run ``size_error``.
    * - R8
      - Cells added after synthesis (ties, SRAM hold cells, clock buffers) come to about 4,700, so the routed count runs about 15% above the synthesized one. One tie cell for each tied macro pin alone is up to 2,700 cells.
      - medium
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work started, by re
      - Scan outputs are tied low in the RTL but driven by the last flip-flop of a chain after stitching, so equivalence fails on them, and in the functional mode they are unconstrained endpoints.
      - medium
      - The scan ports are listed as inserted ports, the equivalence reference leaves the scan outputs out, and the constraints give the scan ports delays in both modes.
-     - Equivalence of the stitched netlist with the RTL in CI, and the early constraint check in both modes.
+     - The sign-off command's rtl check (the routed netlist against the RTL) and sdc check in both modes, in run ``closure_final``.
    * - R10
      - The plan listed a chroma DC transform, which RV40 does not have. It would change every coded chroma block.
      - low
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work started, by re
      - In the routed layouts of run ``eco_revision`` the pixel output registers sat 1.2 mm from their pins, because the macro step's soft blockage covered the pixel window, and kept 3 ps at the ECO's 50% budget.
      - medium
      - The port registers of every interface are fixed beside their pins through global placement, and only the window in front of the pins is cut out of the channel blockages.
-     - Run ``closure`` (pixel outputs at 50%: +1.872 ns on the ECO script's extraction), and ``make interfaces`` in run ``closure_final`` (pixel outputs at 50% on the ECO layout: +2.637 ns).
+     - ``make interfaces`` in run ``closure_final`` (pixel outputs at 50% on the ECO layout: +2.637 ns).
    * - C2
      - In the same layouts ``scan_en`` was held constant in both modes, so its tree, 26 to 33 levels deep after the repairs, and the change from shift to capture were timed nowhere.
      - medium
@@ -90,5 +90,5 @@ The plan was reviewed against the requirements before design work started, by re
    * - C4
      - With the port registers beside their pins, the core clock's skew at the slow corner rose to 0.685 ns against 0.6. Synthesis gives each enable one clock gate, and the deblocking filter's gated banks spread over up to 500 by 1000 um, so up to 2.5 mm of the tree ran below a gate, in the filter's crowded channels, where the routed wires read up to 0.35 ns slower than the estimates that the tree was balanced on.
      - high
-     - Each gate with more than 64 registers, or more than 8 that lie over 350 um apart, is copied for each group of nearby registers after global placement. A leaf's sinks beyond a strip get one buffer on each side of it, and the SRAM tap is delayed until the SRAMs' mean arrival is level with the earliest register's.
+     - Each gate with more than 64 registers, or more than 8 that lie over 350 um apart, is copied for each group of nearby registers after global placement. A leaf's sinks beyond a strip get one buffer on each side of it, and the SRAM tap is delayed until the SRAMs lead the latest register by at most 0.45 ns and their mean arrival is 0.05 ns after the earliest register's.
      - Run ``closure_final``: the clock-tree check at every corner in both modes (skew 0.412 ns at the slow corner), and the sign-off command's clocks check.

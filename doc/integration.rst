@@ -278,7 +278,7 @@ Every stream input is captured in a register before any logic, except ``pix_trea
      - 50% (10.0 ns)
      - APB
 
-The budgets count from the mean clock arrival at the block's registers at each corner, not from the clock pin. The constraints take it from the sign-off command's SDC procedures in ``/opt/signoff/sdc.tcl``, which name as reference pin the register whose arrival lies nearest the mean at every corner. Your flow must provide that file, or you can replace those lines with your own reference for the budgets. The minimum delays are 0 ns, so hold at the boundary assumes that your neighbours' clocks arrive at the block's mean arrival. A skew between the two comes off the hold margin of the paths that cross the boundary.
+The budgets count from the mean clock arrival at the block's registers at each corner, not from the clock pin. The constraints take it from the sign-off command's SDC procedures in ``/opt/signoff/sdc.tcl``, which name as reference pin the register whose arrival lies nearest the mean at every corner. Your flow must provide that file, or you can replace those three lines by setting ``core_outside`` to ``-clock core_clk -reference_pin PIN`` and ``apb_outside`` in the same way, where PIN is the clock pin of a register whose arrival lies near the block's mean arrival in the table of clock arrivals above. The minimum delays are 0 ns, so hold at the boundary assumes that your neighbours' clocks arrive at the block's mean arrival. A skew between the two comes off the hold margin of the paths that cross the boundary.
 
 The constraints drive each input, the clock pins included, from an ``sg13g2_buf_2`` and load each output with 20 fF, in both modes. Your drivers must be at least that strong and your loads no larger, or the budgets above no longer hold at the pins.
 
@@ -314,12 +314,12 @@ Power on the workload
      - 0.068
      - 0.068
 
-The figures come from run ``closure_final`` (commit eace6ca). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. The IR drop is computed at that power.
+The figures come from run ``closure_final`` (commit eace6ca). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. The IR drop is the sign-off command's static analysis at that power, with ideal supplies at the 432 feed points of the configuration's power sources on the TopMetal1 straps. The flow's own drop analysis in the final report of the same build reads 1.22% on VDD and 1.60% on VSS, at the slow corner with its default activity (127 mW) and its own feed points. The two analyses were not reconciled. Both lie under the 2% limit.
 
 The figure leaves out the following:
 
 - Glitches, which the check does not count.
-- Leakage at the slow corner. The figure holds leakage at 25 C, and leakage at 125 C is much higher.
+- Leakage at the slow corner. The figure holds 0.02 mW of leakage at 25 C. At 125 C the leakage is 0.10 mW (see the record of run ``release_1_0``), still small beside the dynamic power.
 - The chip's clock sources, its drivers of the block's inputs and clock pins, and its wires beyond the pins, which are the chip's power.
 - Scan shift and test mode, which the workload does not run.
 - Lighter pictures. The workload is the worst case, so decoding ordinary streams takes less.
@@ -408,5 +408,9 @@ The PDK's extraction rules are nominal only. The SPEF of the slow corner therefo
 The timing models are written from ``constraints/rv40_recon_views.sdc``, which reads the functional constraints without their ``set_driving_cell`` line, so that your driver of the clock and data ports is not counted twice. The models contain the 5% on-chip-variation derates of those constraints. Note that the exceptions between the core and APB clocks are given with ``-to`` and are not carried into the models, which can make a model tighter than the block's timing.
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline. Its signal pins are on Metal2 and Metal3 at the edges, and ``VDD`` and ``VSS`` are the TopMetal1 straps. TopMetal2 is free for you.
+
+Each of the 183 connected signal inputs of the LEF carries the gate area behind it (``ANTENNAGATEAREA``, 0.11 to 1.93 um2, the two clock pins the largest), and each of the 120 outputs its driver's diffusion area (``ANTENNADIFFAREA``), with the partial metal areas of the block's own wires. The block's antenna check covers only the wires inside the outline. Only ``scan_in[5]``, ``scan_in[8]`` and ``scan_in[11]`` have a diode inside, which the block's own wires needed. Check the nets that enter the block against these values in your router, and add a diode outside the block where a net is too long. The 19 unread inputs (``apb_pwdata[7]`` and ``apb_pwdata[14]`` to ``apb_pwdata[31]``) connect to nothing inside and carry no gate area.
+
+The GDS contains filler cells but no metal or active fill, and the block's density was not checked. Fill the block's area in your fill step, or mark its outline for your density check.
 
 In the ECO revision's views, ``rv40_recon_func.sdc`` is a copy of the ECO's functional constraints (``constraints/rv40_recon_eco_func.sdc``), and the timing models are written from them. The shift constraints are the same file in both revisions. Both SDC files source ``/opt/signoff/sdc.tcl`` (see Port budgets).

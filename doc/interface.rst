@@ -41,7 +41,7 @@ scan_in            in     16        scan chain inputs
 scan_out           out    16        scan chain outputs
 =================  =====  ========  ===========================================================
 
-Every stream input is captured in a register before any logic, and every stream and APB output comes from a register. ``syn_tready`` and ``ref_tready`` therefore come from registers, and each input has a two-entry skid buffer behind its port register. Two kinds of input pass logic before their register, because the protocol needs their value in the same cycle. ``pix_tready`` selects the next beat into the pixel port registers, since a registered copy would send a beat twice whenever the receiver stays ready. The APB address and write inputs are decoded in the setup phase into the registers of ``apb_prdata`` and ``apb_pslverr``, so that every access completes without a wait state. The APB path has 10 ns inside. The ``pix_tready`` path has 4.5 ns inside in the base revision and 3.75 ns in the ECO revision, where it is the tightest path of the block's ports.
+Every stream input is captured in a register before any logic, and every stream and APB output comes from a register. ``syn_tready`` and ``ref_tready`` therefore come from registers, and each input has a two-entry skid buffer behind its port register. Two kinds of input pass logic before their register, because the protocol needs their value in the same cycle. ``pix_tready`` selects the next beat into the pixel port registers, since a registered copy would send a beat twice whenever the receiver stays ready. The APB address and write inputs are decoded in the setup phase into the registers of ``apb_prdata`` and ``apb_pslverr``, so that every access completes without a wait state. The APB path has 10 ns inside. The ``pix_tready`` path has 4.5 ns inside in the base revision and 3.75 ns in the ECO revision, the least of the inputs that pass logic before their register. The reference inputs have less time inside in the ECO revision (3.375 ns), but each of them goes straight into its port register.
 
 Picture geometry
 ----------------

@@ -140,7 +140,7 @@ Every clock has 200 ps of setup and 50 ps of hold uncertainty in every mode, and
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released by the wrapper ``reset_synchronizer`` (two flip-flops) in their own domains. With ``test_mode`` at 1 the wrapper passes the port straight through, so that the tester controls every flip-flop's reset. What each reset does alone and its minimum length are stated in the interface document. The minimum length of 8 periods of the slower clock covers the reset synchronizer of the other domain (2 cycles), the peer-reset synchronizer (2 cycles) and the abort of a handshake in flight (2 more), with margin.
 
-The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with more than 8 that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. After the tree is built, registers that a leaf reaches across an SRAM strip get a leaf buffer of their own on their side of the strip, and the SRAM tap gets delay buffers until the SRAMs lead the latest register by at most 0.45 ns on the placement estimates (``flow/cts_repair.tcl``).
+The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with more than 8 that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. After the tree is built, registers that a leaf reaches across an SRAM strip get a leaf buffer of their own on their side of the strip, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``).
 
 Clock-domain crossings
 ----------------------
@@ -165,7 +165,7 @@ The design has full scan with 16 chains. Chains 0 to 14 hold the core-clock flip
 
 In the ``shift`` mode ``test_mode`` is 1 and both clocks run at 25 MHz from the tester. ``scan_en`` is timed there as an input, half a period outside, against both clocks, so that the change between shift and capture at every scan input select and every clock gate's test enable has setup and hold checks. The functional mode holds both at 0.
 
-``scan_en`` and the two synchronized resets each drive a planned buffer tree that the flow builds after global placement. Each level groups the pins below it by location into groups of at most eight, with a buffer at the group's centre, so every branch has the same depth. The ``scan_en`` tree has its root at the south pin and the reset trees at their synchronizers. The repairs leave the trees as built, because the functional constraints hold ``scan_en`` constant and the repairs otherwise rebuilt its distribution for area, as a chain of small buffers 33 levels deep (run ``closure``). The depth, latest arrival and slew of each tree are reported on the routed layout (``make enable-trees``).
+``scan_en`` and the two synchronized resets each drive a planned buffer tree that the flow builds after global placement. Each level groups the pins below it by location into groups of at most eight, with a buffer at the group's centre, so every branch has the same depth. The ``scan_en`` tree has its root at the south pin and the reset trees at their synchronizers. The repairs leave the trees as built, because the functional constraints hold ``scan_en`` constant and the repairs otherwise rebuilt its distribution for area, as a chain of small buffers 26 to 33 levels deep (run ``closure``). The depth, latest arrival and slew of each tree are reported on the routed layout (``make enable-trees``).
 
 Sizes and margins
 -----------------
@@ -257,7 +257,7 @@ The requirements estimate about 32,000 cells plus the macros. The synthesis of t
 
 The estimate gives no split by unit, so only its total can be compared. The four datapath units take 51,382 cells, which is 1.6 times the whole estimate, and the deblocking filter alone takes 22,902. The filter keeps the pixels of every edge that a pass filters in 2,560 bits of block registers, each with the selects that bring a segment's blocks to fixed places, and it has two filter lanes. A filter with one register row and one lane, and its pixels in the spare words of the MB and line buffers, came near 11,000 cells in unit syntheses, but it needs a control that overlaps the memory traffic with filtering, which the frozen RTL does not have (run record first_synthesis).
 
-The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``closure_final`` has 82,335 cells without fill.
+The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``closure_final`` has 82,335 placed cells without fill and SRAMs, by the sign-off command's count.
 
 SRAM read and write paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +269,7 @@ The same Liberty asks for a hold time of up to 1.38 ns on the address and 1.22 n
 Port budgets
 ~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the block's registers, because the chip balances the neighbors' trees to this block's insertion delay. Every stream and APB input enters a register at the port, and every output leaves from one.
+Port budgets count from the mean clock arrival at the block's registers, because the chip balances the neighbors' trees to this block's insertion delay. Every stream and APB input enters a register at the port, except ``pix_tready`` and the APB address and write inputs (see the interface document, Ports), and every output leaves from a register.
 
 ===========  ==========  ===============  ==================  ===============================
 interface    budget      outside (base)   inside (base)       inside, ECO revision
@@ -316,7 +316,7 @@ The script works in this order:
 
 The sign-off configuration ``signoff/rv40_recon_eco.toml`` has the same limits and settings as the base, with the tighter port entries, and its ``[frozen]`` table holds logic, clock tree, placement, outline and pin order to the base's routed DEF. ``make eco-own-checks`` runs the project's checks on the ECO layout and compares its clock tree with the base's: insertion delay and skew must stay within their limits and within 0.1 ns of the base in both modes at every corner. ``make eco-equivalence`` proves the ECO's routed netlist equal to the frozen RTL.
 
-In run ``closure_final`` the script added 90 cells (buffers, delay cells and antenna diodes, 0.11% of the base's 82,349 cells in its own count), resized and moved none, and rerouted 170 nets. The ECO revision then met setup by 0.254 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's (latest sink 2.507 against 2.510 ns at the slow corner).
+In run ``closure_final`` the script added 90 cells (buffers, delay cells and antenna diodes, 0.11% of the base's 82,349 instances without fill, the 14 SRAMs included), resized and moved none, and rerouted 170 nets. The ECO revision then met setup by 0.254 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's (latest sink 2.507 against 2.510 ns at the slow corner).
 
 Units
 -----

@@ -154,7 +154,7 @@ reset_both      6.6
 workload        1.8       ``FIGURE mb_cycles 684``
 ==============  ========  ========================================================
 
-The reset, ``apb`` and ``malformed`` runs were also run from random register values in Verilator (``+verilator+rand+reset+2`` with seeds 2 to 5) when the bench was written, and passed. No make target repeats that, and ``make bench-four-state`` starts from the simulator's own initial values. The sign-off command's gatesim check runs every test on the routed netlist from random start states in each sign-off run. Each check of the bench was seen to fail once: a flipped expected pixel in an 80x2 picture (in MB column 70) and a wrong SYNTAX_ERROR_MB in the case files, a design that accepts writes of PICTURE_SIZE while BUSY (run ``apb``), one whose ``pix_tuser`` follows tlast (every run), one that predicts 4x4 modes 9 to 15 as vertical instead of DC (run ``malformed``), one that takes a write whose ``apb_psel`` is low (run ``apb``), one that takes mb_type 6 and 7 as legal types (run ``malformed``), and one whose reset synchronizers ignore ``test_mode`` (run ``reset_both``). ``xcheck_tb`` passes on the RTL and fails when the pixel output's beat count loses its reset.
+The reset, ``apb`` and ``malformed`` runs were also run from random register values in Verilator (``+verilator+rand+reset+2`` with seeds 2 to 5) when the bench was written, and passed. That run is not kept as a run record. No make target repeats that, and ``make bench-four-state`` starts from the simulator's own initial values. The sign-off command's gatesim check runs every test on the routed netlist from random start states in each sign-off run. Each check of the bench was seen to fail once: a flipped expected pixel in an 80x2 picture (in MB column 70) and a wrong SYNTAX_ERROR_MB in the case files, a design that accepts writes of PICTURE_SIZE while BUSY (run ``apb``), one whose ``pix_tuser`` follows tlast (every run), one that predicts 4x4 modes 9 to 15 as vertical instead of DC (run ``malformed``), one that takes a write whose ``apb_psel`` is low (run ``apb``), one that takes mb_type 6 and 7 as legal types (run ``malformed``), and one whose reset synchronizers ignore ``test_mode`` (run ``reset_both``). ``xcheck_tb`` passes on the RTL and fails when the pixel output's beat count loses its reset.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +175,7 @@ mutants, control       19 of 20    14 of 20
 
 No input reaches the four points that coverage leaves open. The interpolator turns a chroma position of (3, 3) into (2, 2) before the chroma filter, so the filter's (3, 3) bias is never selected. The syntax input replaces 4x4 modes 9 to 15 by DC before the intra predictor reads them, the interpolator's state register holds only its five named states, and the sequencer cannot reach its size check with the discard flag set, because an APB reset during the confirmation returns it to idle.
 
-Two mutants survive, and neither changes an output. The lost reset of the first stage of the sequencer's APB reset synchronizer only lets ``apb_in_reset`` rise one cycle earlier after a core reset, while the sequencer is idle and its synchronized request is still 0, so the discard flag that it sets is cleared by the next configuration anyway. The reconstruction stage's ``context_ready`` set in the first cycle of a step instead of the sixth is never used early. The inverse transform hands over its first residual block of a step no earlier than 25 cycles after ``step_start``, after the eight reads of its slot and the transform pipeline, and the residual that the reconstruction stage holds is empty at every ``step_start``. That second condition is an assertion in the reconstruction stage, which every bench run checks. It held in all 12 runs, and a copy with the condition inverted failed at the first step of run ``apb`` and in the unit testbench. A trace of every output in all 12 runs, from zeros, ones and three random starts, was the same with either mutant on as without. No port test can therefore catch them.
+Two mutants survive, and neither changes an output. The lost reset of the first stage of the sequencer's APB reset synchronizer only lets ``apb_in_reset`` rise one cycle earlier after a core reset, while the sequencer is idle and its synchronized request is still 0, so the discard flag that it sets is cleared by the next configuration anyway. The reconstruction stage's ``context_ready`` set in the first cycle of a step instead of the sixth is never used early. The inverse transform hands over its first residual block of a step no earlier than 25 cycles after ``step_start``, after the eight reads of its slot and the transform pipeline, and the residual that the reconstruction stage holds is empty at every ``step_start``. That second condition is an assertion in the reconstruction stage, which every bench run checks. It held in all 12 runs, and a copy with the condition inverted failed at the first step of run ``apb`` and in the unit testbench. A trace of every output in all 12 runs, from zeros, ones and three random starts, was the same with either mutant on as without (a run not kept as a record). No port test can therefore catch them.
 
 The proofs behind both arguments are in ``formal/``. You run them outside CI from the project's root::
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off that decided something. Figures are at the slow corner in the functional mode unless a column says otherwise. The record of each run is in this folder under the run's name.
+Each row is one run of the flow or of the sign-off that decided something. Figures are at the slow corner in the functional mode unless a column says otherwise, and hold is the worst over the corners. The record of each run is in this folder under the run's name.
 
 .. list-table::
    :header-rows: 1

@@ -71,7 +71,8 @@ APB reset tree depth                                   20 levels            4 le
 ECO cells added, moved                                 144, 0               90, 0
 cell area, base revision                               1.4539 mm2           1.4832 mm2
 utilization (own check, 53% within one point)          53.06%               53.7%
-global route overflow (tracks over adjusted capacity)  8,914                5,117
+global route overflow (tracks over adjusted capacity)  8,914 (not in its       5,117
+                                                       record)
 =====================================================  ===================  =========================
 
 The tree depths count levels of buffers below the root, the scan enable's two delay cells included in the "after" total. The closure layout of commit 0724153 had 4 and 3 levels for the resets. The gate copies changed which flip-flops sit where, and the reset trees are rebuilt on each placement.
@@ -80,4 +81,4 @@ What was not run
 ----------------
 
 - The release runs of both revisions.
-- The ECO revision's sign-off items of the intermediate layouts. Only run ``closure_signoff`` judged the final ECO layout whole.
+- The ECO revision's sign-off items of the intermediate layouts. Runs ``closure_signoff`` and ``closure_final`` judged their ECO layouts whole.

@@ -1,7 +1,7 @@
 Whole sign-off with coarser clock gate copies
 =============================================
 
-Run ``closure_signoff`` (commit 9d1861c) missed the floorplan check's utilization at 54.1%, and the clock gate copies held 15,500 um2 of the cells. Commit eace6ca copies a gate for groups of up to 64 registers within 350 um instead of 32 within 250 um (68 of 98 gates, 295 copies instead of 503). Both revisions were rebuilt from a clean checkout of commit eace6ca with an empty build folder (``make signoff``, 8 threads, started 19:10 UTC), which took about 100 minutes with both sign-off runs and the project's own checks. Every check of the sign-off command passed in both revisions except ``record``, whose figures were those of run ``closure_signoff``, and every own check passed. The ECO's equivalence proof in that recipe still used the job without the gate merge of commit 1f84960 and was stopped. The same proof with the merge ran by hand on this run's ECO netlist, the job otherwise unchanged, and gave EQUIVALENT in about 2 minutes (295 copies of 68 gates merged).
+Run ``closure_signoff`` (commit 9d1861c) missed the floorplan check's utilization at 54.1%, and the clock gate copies held 15,500 um2 of the cells. Commit eace6ca copies a gate for groups of up to 64 registers within 350 um instead of 32 within 250 um (68 of 98 gates, 295 copies instead of 503). Both revisions were rebuilt from a clean checkout of commit eace6ca with an empty build folder (``make signoff``, 8 threads, started 19:10 UTC), which took about 100 minutes with both sign-off runs and the project's own checks. Every check of the sign-off command passed in both revisions except ``record``, whose figures were those of run ``closure_signoff``, and every own check passed. The ECO's equivalence proof in that recipe still ran without the gate merge of commit 1f84960 and was stopped. The same proof with the merge, its settings otherwise unchanged, was then run outside the recipe on this run's ECO netlist and proved the netlist equal to the RTL in about 2 minutes (295 copies of 68 gates merged).
 
 .. image:: closure_final/routed_base.png
    :width: 600
@@ -51,7 +51,7 @@ floorplan, STAGE=final            PASS, utilization 53.7%        PASS, utilizati
 four-state after reset            PASS                           not run (same RTL)
 interfaces                        PASS (report)                  PASS (report)
 enable trees                      PASS (report)                  PASS (report)
-ECO equivalence with the RTL      none                           PASS, EQUIVALENT (by hand)
+ECO equivalence with the RTL      none                           PASS, outside the recipe 
 ================================  =============================  =============================
 
 The clock-tree check at the slow corner::
@@ -112,4 +112,4 @@ Not run or not checked
 
 - DRC ran without the kit's extra rules and density rules, as in every run of this project.
 - The four-state check ran on the RTL only, once, since both revisions share it.
-- The ECO equivalence of ``make signoff`` was stopped, and the proof with the gate merge was run by hand on the same netlist (above).
+- The ECO equivalence of ``make signoff`` was stopped, and the proof with the gate merge was run outside the recipe on the same netlist (above).

@@ -78,7 +78,7 @@ The floorplan check::
 
     check: FAIL utilization 54.1% (cells 1.505 mm2, macros 1.132 mm2), 53% within 1 point
 
-In ``make signoff`` the floorplan failure stopped the ECO's recipe before its clock-tree comparison, which was then run by hand on the same logs (``scripts/compare_clock_trees.py``) and passed. The recipe now runs the comparison whatever the other checks give (commit 13e1f67).
+In ``make signoff`` the floorplan failure stopped the ECO's recipe before its clock-tree comparison, which was then run outside the recipe on the same logs (``scripts/compare_clock_trees.py``) and passed. The recipe now runs the comparison whatever the other checks give (commit 13e1f67).
 
 The enable-tree report passed on this run but showed the ``scan_en`` tree with depth 0 and one sink, untimed. Its walk stopped at the two delay cells at the root. Commit 208d09d follows delay cells and fails when ``scan_en`` is untimed, and the old walk then fails. Run on this layout, the fixed report gives::
 

@@ -85,7 +85,7 @@ The clock-tree comparison (``make eco-own-checks``):
     func   fast     skew          0.275    0.275   +0.000  pass
     clock compare: PASS, every insertion delay and skew within its limit and 0.1 ns of the base
 
-The ECO's routed netlist was proved equal to the frozen RTL (``make eco-equivalence``, verdict EQUIVALENT). The ECO layout's scan shift through all 16 chains and its floorplan check (reference pins on the east third of the north edge, the frozen outline, 53.1%) passed. The base's whole run gave the same figures as run ``signoff_base``.
+The ECO's routed netlist was proved equal to the frozen RTL (``make eco-equivalence``). The ECO layout's scan shift through all 16 chains and its floorplan check (reference pins on the east third of the north edge, the frozen outline, 53.1%) passed. The base's whole run gave the same figures as run ``signoff_base``.
 
 Release runs
 ------------
