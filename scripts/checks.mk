@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(FINAL)/$(DESIGN).v
 FINAL_DEF ?= $(FINAL)/$(DESIGN).def
 FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
-.PHONY: ci own-checks scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees
+.PHONY: ci own-checks scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees leakage
 ci:
 	cd $(PROJECT_DIR) && scripts/ci.sh
 
@@ -47,6 +47,18 @@ enable-trees:
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(LAYOUT_RUN) scripts/report_enable_trees.tcl 2>&1 \
 	  | tee $(OWN_CHECKS)/enable_trees.log
 	@tail -1 $(OWN_CHECKS)/enable_trees.log | grep -qx 'enable trees: PASS'
+
+# Leakage of the routed layout at each corner, a report without a limit
+LEAKAGE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+leakage:
+	mkdir -p $(OWN_CHECKS)
+	@for corner in $(LEAKAGE_CORNERS); do \
+	  cd $(PROJECT_DIR) && CORNER=$$corner DB=$(FINAL)/$(DESIGN).odb SDC=$(FUNC_SDC) \
+	    $(LAYOUT_RUN) scripts/report_leakage.tcl > $(OWN_CHECKS)/leakage_$$corner.log 2>&1 || exit 1; \
+	  grep -q '^Total ' $(OWN_CHECKS)/leakage_$$corner.log || { tail -5 $(OWN_CHECKS)/leakage_$$corner.log; exit 1; }; \
+	  awk -v corner=$$corner '$$1 == "Total" { printf "leakage: %s %.4f mW\n", corner, $$4 * 1000 }' \
+	    $(OWN_CHECKS)/leakage_$$corner.log; \
+	done
 
 # The ECO revision's own checks, and its clock tree against the base's
 ECO_OWN_CHECKS := $(PROJECT_DIR)/build/own_checks_eco
