@@ -6,7 +6,8 @@ SCAN_NETLIST ?= $(FINAL)/$(DESIGN).v
 FINAL_DEF ?= $(FINAL)/$(DESIGN).def
 FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
-.PHONY: ci own-checks scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees leakage
+.PHONY: ci own-checks scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees leakage \
+  antenna-strict antenna-strict-bad
 ci:
 	cd $(PROJECT_DIR) && scripts/ci.sh
 
@@ -59,6 +60,64 @@ leakage:
 	  awk -v corner=$$corner '$$1 == "Total" { printf "leakage: %s %.4f mW\n", corner, $$4 * 1000 }' \
 	    $(OWN_CHECKS)/leakage_$$corner.log; \
 	done
+
+# Antenna ratios with each diode counted only from the metal layer that joins it
+ANTENNA_GDS ?= $(FINAL)/$(DESIGN).gds
+ANTENNA_TOP ?= $(DESIGN)
+ANTENNA_THREADS ?= $(THREADS)
+ANTENNA_TIMEOUT ?= 6h
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_OUT = $(abspath $(OWN_CHECKS)/antenna_strict)
+antenna-strict:
+	mkdir -p $(ANTENNA_OUT)
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/antenna_strict.log
+	@test -f $(ANTENNA_GDS) || { echo 'antenna strict: FAIL, no GDS $(ANTENNA_GDS)'; exit 1; }
+
+# Derive the strict deck from the kit's own
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/antenna_strict.drc
+
+# Stop if an edit no longer matches, because the result would silently be the kit's weaker deck
+	@grep -qF "put('has_diode', 0)" $(ANTENNA_OUT)/antenna_strict.drc \
+	  && grep -qF '{ "d" => diode, var =>' $(ANTENNA_OUT)/antenna_strict.drc \
+	  && grep -qF 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_OUT)/antenna_strict.drc \
+	  && grep -qF "script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_OUT)/antenna_strict.drc \
+	  || { echo 'antenna strict: FAIL, the kit deck no longer takes the edits'; exit 1; }
+
+# Run the deck, which exits 0 even when it cannot write its report
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_OUT)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=$(ANTENNA_TOP) -rd report=$(ANTENNA_OUT)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  > $(ANTENNA_OUT)/antenna_strict.log 2>&1 \
+	  || { tail -5 $(ANTENNA_OUT)/antenna_strict.log; echo 'antenna strict: FAIL, klayout stopped'; exit 1; }
+	@! grep -m 5 '^ERROR' $(ANTENNA_OUT)/antenna_strict.log || { echo 'antenna strict: FAIL, klayout error'; exit 1; }
+
+# Count the markers. A cumulative metal ratio up to 220 against the rule's 200 may stand, as the
+# sign-off command's notes allow, so such a marker is listed but does not fail.
+	cd $(PROJECT_DIR) && python3 scripts/count_markers.py $(ANTENNA_OUT)/antenna.lyrdb --name 'antenna strict' \
+	  --expect Ant.b_Metal1 --expect Ant.b_TopMetal2 --metal-allowance 220 | tee $(ANTENNA_OUT)/antenna_strict.txt
+	@tail -1 $(ANTENNA_OUT)/antenna_strict.txt | grep -q '^antenna strict: PASS, 0 markers'
+
+# Strict antenna check on generated layouts, of which only the short and marginal wires pass
+ANTENNA_CASES = $(abspath $(OWN_CHECKS)/antenna_cases)
+antenna-strict-bad:
+	cd $(PROJECT_DIR) && python3 tests/cases/antenna_bad_gds.py $(ANTENNA_CASES)
+	@status=0; \
+	for layout in long late_diode short marginal missing; do \
+	  case $$layout in \
+	    short) expect='PASS, 0 markers$$' ;; \
+	    marginal) expect='PASS, 0 markers, [1-9][0-9]* within' ;; \
+	    missing) expect='FAIL, no GDS' ;; \
+	    *) expect='FAIL, [1-9][0-9]* markers' ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_CASES)/antenna_$$layout.gds ANTENNA_TOP=antenna_gate \
+	    ANTENNA_THREADS=$(ANTENNA_THREADS) OWN_CHECKS=$(ANTENNA_CASES)/$$layout > $(ANTENNA_CASES)/$$layout.log 2>&1; \
+	  code=$$?; \
+	  result=$$(grep '^antenna strict: ' $(ANTENNA_CASES)/$$layout.log | tail -1); \
+	  echo "antenna strict bad: $$layout exit $$code, $$result"; \
+	  echo "$$result" | grep -q "^antenna strict: $$expect" || status=1; \
+	  case "$$expect" in PASS*) [ $$code = 0 ] || status=1 ;; *) [ $$code != 0 ] || status=1 ;; esac; \
+	done; \
+	if [ $$status = 0 ]; then echo 'antenna strict bad: PASS'; else echo 'antenna strict bad: FAIL'; exit 1; fi
 
 # The ECO revision's own checks, and its clock tree against the base's
 ECO_OWN_CHECKS := $(PROJECT_DIR)/build/own_checks_eco
