@@ -6,7 +6,7 @@ Integration notes
 Revisions
 ---------
 
-The block is delivered in two revisions, and the chip takes one of them. The base revision keeps the reference pins in the west third of the north edge. The ECO revision serves a chip that moves the fetch engine. It puts the reference pins on the east third of the north edge and tightens the budgets of the reference and pixel streams. It was made by a script on the routed base, which added buffers, delay cells, inverters and antenna diodes and left the clock tree, the macros and the placed cells of the base where they were. Both revisions have the same outline, function and clock tree.
+The block is delivered in two revisions, and the chip takes one of them. The base revision keeps the reference pins in the west third of the north edge. The ECO revision serves a chip that moves the fetch engine. It puts the reference pins on the east third of the north edge and tightens the budgets of the reference and pixel streams. It was made by a script on the routed base, which added 33 buffers, 13 delay cells and 44 antenna diodes and left the clock tree, the macros and the placed cells of the base where they were. Both revisions have the same outline, function and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Outline and pins
 
 The die is 2722.56 by 1825.74 um, with the core (2702.40 by 1803.06 um) about 10 um inside it. The outline is a rectangle of 3:2 and is fixed at RTL freeze, so both revisions have the same one.
 
-Signal pins lie at the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. Each pin is 0.2 um wide and reaches 0.72 um into the die. The floorplan script (``flow/pins.tcl``) gives each group a window along its edge, found from the macros beside it or from the die's width, and the pin placer sets the group in bus order at a pitch of two routing tracks inside that window. The table gives the spans as they stand in the routed layouts of both revisions in run ``closure_final``. A span runs from the first pin's centre to the last pin's centre, in um from the lower-left corner of the die, measured along x on the north and south edges and along y on the west and east edges. The pins of a group are listed from the lower end of the span, which is the south end of a west or east edge and the west end of a north or south edge, so bit 0 of each bus lies at that end.
+Signal pins lie at the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. Each pin is 0.2 um wide and reaches 0.72 um into the die. The floorplan script (``flow/pins.tcl``) gives each group a window along its edge, found from the macros beside it or from the die's width, and the pin placer sets the group in bus order at a pitch of two routing tracks inside that window. The table gives the spans as they stand in the routed layouts of both revisions of release 1.0 (run ``release_1_0``). A span runs from the first pin's centre to the last pin's centre, in um from the lower-left corner of the die, measured along x on the north and south edges and along y on the west and east edges. The pins of a group are listed from the lower end of the span, which is the south end of a west or east edge and the west end of a north or south edge, so bit 0 of each bus lies at that end.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ Clocks and resets
 
 ``clk`` and ``apb_pclk`` enter at the south edge, ``clk`` at the middle beside ``rst_n`` and ``apb_pclk`` at the west end of the APB group. Each drives a buffered tree inside the block, and the two clocks are asynchronous to each other. The trees were timed with an ``sg13g2_buf_2`` driving each clock pin. The core tree is held to an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns over all of its sinks, the clock pins of the 14 SRAMs included. The ECO revision kept the base's tree, and its insertion delay and skew must stay within 0.1 ns of the base's at every corner.
 
-The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``closure_final`` (commit eace6ca). The shift mode uses the same trees, and the clock-tree check reports it as well.
+The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``release_1_0`` (commit 30de78e), whose layouts are those of run ``closure_final``. The shift mode uses the same trees, and the clock-tree check reports it as well.
 
 .. list-table:: Core clock tree (``clk``), functional mode
    :header-rows: 1
@@ -314,7 +314,7 @@ Power on the workload
      - 0.068
      - 0.068
 
-The figures come from run ``closure_final`` (commit eace6ca). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. The IR drop is the sign-off command's static analysis at that power, with ideal supplies at the 432 feed points of the configuration's power sources on the TopMetal1 straps. The flow's own drop analysis in the final report of the same build reads 1.22% on VDD and 1.60% on VSS, at the slow corner with its default activity (127 mW) and its own feed points. The two analyses were not reconciled. Both lie under the 2% limit.
+The figures come from run ``release_1_0`` (commit 30de78e). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. The IR drop is the sign-off command's static analysis at that power, with ideal supplies at the 432 feed points of the configuration's power sources on the TopMetal1 straps. The flow's own drop analysis in the final report of the same build reads 1.22% on VDD and 1.60% on VSS, at the slow corner with its default activity (127 mW) and its own feed points. The two analyses were not reconciled. Both lie under the 2% limit.
 
 The figure leaves out the following:
 
@@ -327,7 +327,7 @@ The figure leaves out the following:
 Scan and test
 -------------
 
-The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``closure_final``:
+The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``release_1_0``:
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ Every view is written from the routed database of its revision. ``make views`` b
    * - ``rv40_recon.gds``
      - the layout, with the cells and SRAMs merged in
      - copied from the final step of the flow
-     - the sign-off command's DRC and LVS checks, which read the GDS that this file copies. DRC runs without the kit's extra rules and density rules
+     - the sign-off command's DRC and LVS checks, which read the GDS that this file copies. DRC runs without the kit's extra rules and density rules. The strict antenna deck (``make antenna-strict``) found no marker in either revision (run ``release_1_0``)
    * - ``rv40_recon.lef``
      - the abstract, with outline, pins and obstructions
      - written from the routed database

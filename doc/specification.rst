@@ -316,7 +316,7 @@ The script works in this order:
 
 The sign-off configuration ``signoff/rv40_recon_eco.toml`` has the same limits and settings as the base, with the tighter port entries, and its ``[frozen]`` table holds logic, clock tree, placement, outline and pin order to the base's routed DEF. ``make eco-own-checks`` runs the project's checks on the ECO layout and compares its clock tree with the base's: insertion delay and skew must stay within their limits and within 0.1 ns of the base in both modes at every corner. ``make eco-equivalence`` proves the ECO's routed netlist equal to the frozen RTL.
 
-In run ``closure_final`` the script added 90 cells (buffers, delay cells and antenna diodes, 0.11% of the base's 82,349 instances without fill, the 14 SRAMs included), resized and moved none, and rerouted 170 nets. The ECO revision then met setup by 0.254 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's (latest sink 2.507 against 2.510 ns at the slow corner).
+In run ``closure_final`` the script added 90 cells (33 buffers, 13 delay cells and 44 antenna diodes, 0.11% of the base's 82,349 instances without fill, the 14 SRAMs included), resized and moved none, and rerouted 170 nets. The ECO revision then met setup by 0.254 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's (latest sink 2.507 against 2.510 ns at the slow corner).
 
 Units
 -----

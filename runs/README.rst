@@ -116,3 +116,13 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - 1,483,150 cells, 53.7%
      - :doc:`closure_final`
+   * - release_1_0
+     - 30de78e
+     - release 1.0: ``make signoff`` from a clean checkout, then ``signoff run --release`` on both configurations, SIGNOFF PASS in every run, every own check passes
+     - +0.254 (base and ECO budgets)
+     - 0
+     - +0.108
+     - 5,117 tracks over the adjusted capacity at global route, all with free tracks
+     - 0
+     - 1,483,150 cells, 53.7%
+     - :doc:`release_1_0`
