@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1, a review of the signed-off layouts added cases C1 to C3, and the layouts that fixed them added case C4. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
+The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1, a review of the signed-off layouts added cases C1 to C3, and the layouts that fixed them added case C4. The area recovery of the deblocking filter was reviewed the same way and added cases R12 and R13. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,13 @@ The plan was reviewed against the requirements before design work started, by re
      - high
      - Each gate with more than 64 registers, or more than 8 that lie over 350 um apart, is copied for each group of nearby registers after global placement. A leaf's sinks beyond a strip get one buffer on each side of it, and the SRAM tap is delayed until the SRAMs lead the latest register by at most 0.45 ns and their mean arrival is 0.05 ns after the earliest register's.
      - Run ``closure_final``: the clock-tree check at every corner in both modes (skew 0.412 ns at the slow corner), and the sign-off command's clocks check.
+   * - R12
+     - With one line a cycle through a lane of about nine stages, up to three segments are in flight. An inter MB at x = 0 with only blocks 11 and 12 coded filters the bottom segment of block (1, 3), then the independent bottom segment of (2, 0), then the bottom segment of (2, 3), which reads row 9. A check against the previous segment alone lets the third start on a window read made before the first wrote row 9 back (pixel (16y+10, 12) leaves as 105 instead of 104 at qp 20).
+     - high
+     - A segment starts only when the write buffer of its parity is free, so at most two segments are between their first line and their last write. The new one is checked against the other, lines that the lane returns are written into every open slot that holds them, and a slot's reads wait for write buffers that returned lines before the slot opened.
+     - ``model/check_lane.py`` on the review's case and 60 random coded-block patterns (it fails without the hazard check or the read wait), unit case ``w2h2_between`` and every other unit case, and the 12 top-level runs.
+   * - R13
+     - The line-bank wrappers tied the bit mask high, so every write was a whole word. In a deferred iteration the left segment of block (3, 0) and the bottom segment of (3, 1) are independent but write different pixels of word 2x of banks 0 to 3, and the later whole-word write would carry the old copy of the first one's pixels.
+     - high
+     - The line banks take a bit mask from a register, and each write-back writes only the pixels that its segment can change.
+     - Unit case ``w3h3_deferred`` (every deferred corner with both segments filtered) and the top-level P and B picture runs; with the mask forced high the unit bench fails.

@@ -1,7 +1,7 @@
 Deblocking filter
 =================
 
-``deblocking_filter`` applies the RV40 loop filter to each MB once the reconstruction stage has written it to an MB buffer, and hands the pixels that no later filtering changes to ``pixel_output`` as one 48-beat tile a pass. It works on the MB in the buffer ``dbk_mb_buffer``, on the bottom four rows and the records of the MB row above in the line buffers, and on the right columns of its left neighbor, which it keeps in registers. The arithmetic, the choice of edges and the order in which edges are filtered are those of FFmpeg's RV40 decoder (its loop filter and the RV40 loop-filter functions of its DSP code), so the output is bit-exact with that decoder for the MB types that this block accepts. The reference model is ``model/deblock.py``.
+``deblocking_filter`` applies the RV40 loop filter to each MB once the reconstruction stage has written it to an MB buffer, and hands the pixels that no later filtering changes to ``pixel_output`` as one 48-beat tile a pass. It works on the MB in the buffer ``dbk_mb_buffer``, on the bottom four rows and the records of the MB row above in the line buffers, and on the right columns of its left neighbor, which it keeps in spare line-buffer words (see the deblocking filter structure document). The arithmetic, the choice of edges and the order in which edges are filtered are those of FFmpeg's RV40 decoder (its loop filter and the RV40 loop-filter functions of its DSP code), so the output is bit-exact with that decoder for the MB types that this block accepts. The reference model is ``model/deblock.py``.
 
 The one intended difference is the edge strength. FFmpeg also filters an edge between two 8x8 quadrants whose motion vectors differ by more than three quarter pixels. This block takes the strength from the MB types and the coded-block bits only, so the motion-vector term is left out, and the model follows the block.
 
@@ -166,6 +166,8 @@ held back     the held-back top segment of MB ``(x-1, y)``, if ``x > 0`` and ``y
 own           the iterations of MB ``(x, y)`` except the last, in RV40's order, without the top segment that it holds back
 ============  ====================================================================================================
 
+Within a pass the block interleaves these steps, and the planes, as the pass schedule of the deblocking filter structure document gives. That schedule moves only segments that share no pixel past each other, so every two segments that do keep the order of this table.
+
 A right flush pass ``(W, y)`` and the corner pass filter nothing. A bottom flush pass ``(x, H)`` runs only the deferred step for MB ``(x, H-1)``, whose bottom segments are not filtered because no MB lies below. The held-back step of a pass takes the parameters of MB ``(x-1, y)`` and the record of ``(x-1, y-1)`` as its above.
 
 This order performs exactly RV40's segments in a different sequence, and every two segments that share a pixel (one writes a pixel that the other reads or writes) keep RV40's relative order, so the result is bit-exact for any pixels and records. The pairs that change order and do share pixels are these, and the held-back step restores each of them:
@@ -201,12 +203,12 @@ The pixels of a tile come from four places, and the table shows what the filter 
 tile area                                        where pass ``(x, y)`` takes it from
 ===============================================  ==========================================================================
 rows ``16y-4`` to ``16y-1``, cols ``16x`` on     line buffers, MB ``(x, y-1)`` rows 12 to 15, filtered in this pass
-rows ``16y-4`` to ``16y-1``, cols ``16x-4`` on   registers, MB ``(x-1, y-1)`` rows 12 to 15 columns 12 to 15, kept from pass ``(x-1, y)``
+rows ``16y-4`` to ``16y-1``, cols ``16x-4`` on   left columns, MB ``(x-1, y-1)`` rows 12 to 15 columns 12 to 15, kept from pass ``(x-1, y)``
 rows ``16y`` to ``16y+11``, cols ``16x`` on      MB buffer of ``(x, y)``
-rows ``16y`` to ``16y+11``, cols ``16x-4`` on    registers, MB ``(x-1, y)`` rows 0 to 11 columns 12 to 15, kept from pass ``(x-1, y)``
+rows ``16y`` to ``16y+11``, cols ``16x-4`` on    left columns, MB ``(x-1, y)`` rows 0 to 11 columns 12 to 15, kept from pass ``(x-1, y)``
 ===============================================  ==========================================================================
 
-For chroma, read rows ``8y-4``, ``8y`` and ``8y+3`` for ``16y-4``, ``16y`` and ``16y+11``, columns ``8x-4`` and ``8x`` for ``16x-4`` and ``16x``, and MB rows 4 to 7, MB rows 0 to 3 and MB columns 4 to 7 for rows 12 to 15, rows 0 to 11 and columns 12 to 15. The corner of MB ``(x-1, y-1)`` must come from registers for two reasons. Pass ``(x-1, y)`` has overwritten its line-buffer words with MB ``(x-1, y)``'s rows, and the deferred step of that pass has changed it since it was stored. The line-buffer copy of MB ``(x, y-1)`` is exact, because nothing changes an MB's rows 12 to 15 between the end of its own pass and the deferred step of the pass below it. At the end of pass ``(x, y)`` the registers take rows ``16y-4`` to ``16y+11`` of columns ``16x+12`` to ``16x+15`` (and rows ``8y-4`` to ``8y+3`` of columns ``8x+4`` to ``8x+7`` of each chroma plane) for the next pass, 16 rows of four luma pixels and 8 rows of four pixels a chroma plane. Every segment of a pass lies within luma rows ``16y-4`` to ``16y+15`` and columns ``16x-4`` to ``16x+15`` (chroma ``8y-4`` to ``8y+7`` and ``8x-4`` to ``8x+7``).
+For chroma, read rows ``8y-4``, ``8y`` and ``8y+3`` for ``16y-4``, ``16y`` and ``16y+11``, columns ``8x-4`` and ``8x`` for ``16x-4`` and ``16x``, and MB rows 4 to 7, MB rows 0 to 3 and MB columns 4 to 7 for rows 12 to 15, rows 0 to 11 and columns 12 to 15. The corner of MB ``(x-1, y-1)`` must come from the left columns for two reasons. Pass ``(x-1, y)`` has overwritten its line-buffer words with MB ``(x-1, y)``'s rows, and the deferred step of that pass has changed it since it was stored. The line-buffer copy of MB ``(x, y-1)`` is exact, because nothing changes an MB's rows 12 to 15 between the end of its own pass and the deferred step of the pass below it. In its tile phase pass ``(x, y)`` writes the left columns of rows ``16y-4`` to ``16y+11`` of columns ``16x+12`` to ``16x+15`` (and rows ``8y-4`` to ``8y+3`` of columns ``8x+4`` to ``8x+7`` of each chroma plane) for the next pass, 16 rows of four luma pixels and 8 rows of four pixels a chroma plane, into the set of left-column words that the next pass reads. Every segment of a pass lies within luma rows ``16y-4`` to ``16y+15`` and columns ``16x-4`` to ``16x+15`` (chroma ``8y-4`` to ``8y+7`` and ``8x-4`` to ``8x+7``).
 
 Line buffers and records
 ------------------------
@@ -245,4 +247,4 @@ Run the order check and the unit vectors from the repository's top folder::
     python3 model/check_deblock_order.py
     python3 model/gen_unit_deblock.py
 
-The check has two parts. The first lists, for every picture size up to 5x4 MBs and for 8x6, 1x8 and 8x1, every segment that any records could filter, each in its widest mode, and confirms that every two of them that share a written pixel run in the same relative order in both orders. Because the pass order does not depend on the records, this holds for any pixels and records at those sizes. The second compares the two orders bit for bit on random pictures and MB mixes (stacked MBs with differing QPs in every pairing of types, intra pictures from 2x2 MBs, and pictures one MB wide or high), and compares every tile at the end of its pass with the same tile of the final picture. It also runs ``block_model_tiles``, in which each pass sees only its window filled from the MB buffer, the line buffers and the left registers, and compares its beats with those of the final picture. ``--without-hold-back`` runs both parts on the deferral alone, which fails. The unit vectors of ``deblocking_filter`` are in ``tests/cases/unit_deblock/``, whose README gives the file format, and ``make unit-deblocking_filter`` runs the unit testbench ``tb/unit/deblocking_filter_tb.sv`` on them.
+The check has two parts. The first lists, for every picture size up to 5x4 MBs and for 8x6, 1x8 and 8x1, every segment that any records could filter, each in its widest mode, and confirms that every two of them that share a written pixel run in the same relative order in both orders. Because the pass order does not depend on the records, this holds for any pixels and records at those sizes. The second compares the two orders bit for bit on random pictures and MB mixes (stacked MBs with differing QPs in every pairing of types, intra pictures from 2x2 MBs, and pictures one MB wide or high), and compares every tile at the end of its pass with the same tile of the final picture. It also runs ``block_model_tiles``, in which each pass sees only its window filled from the MB buffer, the line buffers and the left columns, and compares its beats with those of the final picture. ``--without-hold-back`` runs both parts on the deferral alone, which fails. ``model/check_lane.py`` runs the block's own pass schedule through a cycle model of its window slots, lane and hazard rules (``model/deblock_lane.py``) and compares the pictures with RV40's order (see the deblocking filter structure document). The unit vectors of ``deblocking_filter`` are in ``tests/cases/unit_deblock/``, whose README gives the file format, and ``make unit-deblocking_filter`` runs the unit testbench ``tb/unit/deblocking_filter_tb.sv`` on them.

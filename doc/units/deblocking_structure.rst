@@ -1,110 +1,133 @@
 Deblocking filter structure
 ===========================
 
-``deblocking_filter`` runs one pass a step in the order that the deblocking filter document gives, on block registers that hold three 4x4 block rows of the plane being filtered. The edge filter takes one segment at a time, so every segment sees the pixels that the segment before it wrote.
+``deblocking_filter`` runs one pass a step, in the order that the deblocking filter document gives, on pixels that stay in memory. The MB buffer of the pass holds the MB's own pixels, the line banks hold the bottom rows of the MB row above and the left neighbor's right columns, and every segment is read from memory, filtered and written back in place. The filter holds only the pixels of the segments in flight: two window slots of one segment each (512 bits together), one edge-filter lane, and two write buffers of the lines that the lane returns. This structure replaced the block registers of release 1.0, which held three block rows and the left columns of a plane in 2,560 bits of registers (see Cell count in the specification).
 
-Registers
----------
+A pass has five phases:
 
-The filter keeps its pixels in 4x4 blocks of 128 bits. Row registers hold four blocks side by side. For luma the four blocks are block columns 0 to 3. For chroma blocks 0 and 1 are Cb and blocks 2 and 3 are Cr, so both planes are filtered in one walk over the row.
+========  =====================================================================================================
+phase     work
+========  =====================================================================================================
+record    read the record word of the MB above (one line-bank read), when the pass has a deferred iteration
+filter    walk the 62 steps of the pass schedule, and filter every step whose segment is enabled
+tile      read the 48 beats of the pass's tile from memory, and write the left columns for the next pass
+store     normal passes: copy the MB's rows 12 to 15 (luma) and 4 to 7 (chroma) to the line banks, write its record
+finish    wait until the pixel output has taken the last beat, raise ``dbk_done``
+========  =====================================================================================================
 
-==============  ======  ===========================================================================
-register        blocks  content
-==============  ======  ===========================================================================
-row A           4       the block row above the current one (MB row ``y-1`` in the own iterations)
-row C           4       the current block row
-row B           4       the block row below, and the landing place of every word read
-left luma       4       columns 12 to 15 of the left MB, block rows -1 (the MB above left) to 2
-left Cb, Cr     2 each  columns 4 to 7 of the left MB, block rows -1 and 0
-==============  ======  ===========================================================================
+Memory map
+----------
 
-The left luma registers form a queue. Its head is block row -1 at the start of a pass. Each time a block row of the tile has been sent, the head is dropped and block column 3 of the row that was sent is appended, so at the end of the pass the queue holds the new left columns. Block row 3 of the left MB is never kept, because no pass needs it: the next pass leaves block row 3 to its deferred iteration in MB row ``y+1``, which takes the MB above left from the line buffers.
+The MB buffer keeps the layout of the specification's MB buffer map, and the filter writes its filtered pixels back into it with the buffer's bit mask. The line banks keep release 1.0's map of the rows and records of the MB row above. The left neighbor's right columns now stand in spare line-bank words, one pixel row a word, with the four pixels in bytes 4 to 7 (the byte positions of columns 12 to 15 of a luma word and 4 to 7 of a chroma word) and bytes 0 to 3 unused.
 
-Rows A, B and C rotate left by one block after every block column of an iteration. The segment of block column ``i`` therefore always finds its blocks at fixed places: the current block in block 0 of row C, its left neighbor in block 3 of row C or in the left registers, the block below in block 0 of row B and the block above in block 0 of row A. After four rotations the rows are back in order.
+====================  ======================  =====================  ===============================================
+content               bank                    address                rows of the pass
+====================  ======================  =====================  ===============================================
+luma rows 12 to 15    0 to 3, by row          ``2x`` and ``2x+1``    -4 to -1 (the MB above), two words a row
+Cb rows 4 to 7        0 to 3, by row          ``160+x``              -4 to -1
+Cr rows 4 and 5       4                       ``x``, ``80+x``        -4, -3
+Cr rows 6 and 7       5                       ``x``, ``80+x``        -2, -1
+records               4 (x < 40), 5           ``160+x``, ``120+x``   the MB above
+left columns          ``4 + n % 2``           ``200 + 16s + n/2``    word ``n`` of set ``s``, below
+====================  ======================  =====================  ===============================================
 
-Edge filter
------------
+Left-column word ``n`` holds luma row ``r`` at ``n = r+4`` (0 to 15), Cb row ``r`` at ``n = r+20`` (16 to 23) and Cr row ``r`` at ``n = r+28`` (24 to 31), where ``r`` is the row of the pass.
 
-``deblock_edge_filter`` takes the two blocks of a segment as four lines of eight pixels, transposed for a horizontal edge, and returns them filtered nine cycles later. The table lists what each cycle computes. Lines 0 and 1 go through two lanes one cycle ahead of lines 2 and 3.
+The left columns cover luma rows -4 to 11 and chroma rows -4 to 3 of the pass, which are every row that a segment or a tile beat of the next pass takes from the left MB. Rows -4 to -1 of them are the corner of MB ``(x-1, y-1)``. Pass ``(x, y)`` reads set ``x % 2`` and writes the next pass's columns into the other set during its tile phase, so the two never meet. At 80 MBs a row the banks hold 1,360 words of rows and records and 64 words of left columns, 1,424 of their 1,536 words. The held-back top segment of MB ``(x-1, y)`` lies in rows -4 to 3 of the left columns, so it needs no words of its own.
 
-=====  ============================================================================
-cycle  work
-=====  ============================================================================
-0      capture the lines and the parameters
-1      sums over the four lines, base of the strong ``p0`` and ``q0`` sums
-2      decision (``fp``, ``fq``, strong or weak, ``lims`` and the weak limits)
-2, 3   alpha and beta tests, strong ``p0`` and ``q0`` sums
-3, 4   weak step and delta, strong ``p0`` and ``q0`` limited
-4, 5   weak side steps, strong ``p1`` and ``q1`` sums
-5, 6   weak ``p0``, ``q0`` and side corrections, strong ``p1`` and ``q1`` limited
-6, 7   strong ``p2`` and ``q2`` sums, final choice of every pixel into the lines
-8      filtered lines returned
-=====  ============================================================================
+Window slots
+------------
 
-The alpha test ``(alpha*|t|) >> 7 <= m`` is made as ``|t| < T[m]`` with the limits of ``deblock_qp_table``, where ``T[m]`` is ``(m+1)*128/alpha`` rounded up and capped at 256. Each lane has one weighted-sum unit a side, which computes ``p0``, ``p1`` and ``p2`` of the strong filter in turn. The unit adds every term but the limited value of the cycle before into a base register one cycle early, so the cycle of a sum only adds 26 times that value (``p0`` for the ``p1`` sum, ``p1`` for the ``p2`` sum). The final values of each half are written back over its lines, and the filter returns the line registers, so the row registers never load a pixel straight from the filter's arithmetic.
+Each slot holds the four lines of one segment, eight pixels a line, in the order in which the lane takes them (``p3`` to ``q3``), together with its segment's parameters from the step decoder. Slots are opened in turn, one for each enabled step, and a slot is filled by reads of every memory word that its segment reads:
 
-``deblock_step_decoder`` chooses the segment of each step from the pass geometry and the records of the MBs involved, and gives its mode, clip limits, dither base and the parameters of its current MB's ``qp``.
+- A vertical edge's lines are rows of memory. Each row brings the half-word of the p block and the half-word of the q block, one word where both blocks share it (q block in an odd block column), and the halves land along the line.
+- A horizontal edge's lines are columns of memory, so its memory rows land across the lines: the half-word of the segment's block column in row ``n`` gives pixel ``n`` of each of the four lines. This is the window's transposed write, and the lane then reads every segment by lines. A normal-mode horizontal segment reads rows ``p2`` to ``q2`` only, six words.
 
-Schedule of a pass
-------------------
+Reads of one slot go out in order, one a cycle. Where both slots wait for the same word, one read serves both. The lane reads the slot twice: the four lines in four cycles for the decision, and again four cycles later for the arithmetic. The slot is free after the second read of its last line, eight cycles after its segment started.
 
-A pass runs the actions below in order. An action whose condition is false takes one cycle.
+During the tile phase the slots hold tile groups instead: two luma rows (four beats) or four chroma rows (four beats) of the tile, each beat one line of the slot, so that the beats leave in order while the next group is read.
 
-======  =============================================================================================================================  ======================================
-action  work                                                                                                                           condition
-======  =============================================================================================================================  ======================================
-0       read luma rows 12 to 15 and the record of slot ``x`` into row B                                                                MB above exists
-1       copy row B to row C
-2       read luma block row 0 of the MB buffer into row B                                                                              normal pass
-3       luma deferred iteration of MB ``(x, y-1)``                                                                                     MB above exists
-4       luma held-back segment of MB ``(x-1, y)``                                                                                      normal pass, ``x > 0``, ``y > 0``
-5       copy row C to row A and row B to row C
-6       read luma block row 1                                                                                                          normal pass
-7       luma iteration 0 of MB ``(x, y)``                                                                                              normal pass
-8, 9    send luma rows -4 to 3 of the tile from rows A and C
-10-13   copy, read block row 2, iteration 1, send rows 4 to 7                                                                          normal pass for the read and iteration
-14-17   copy, read block row 3, iteration 2, send rows 8 to 11                                                                         normal pass for the read and iteration
-18      write luma block row 3 (row B) to slot ``x``                                                                                   normal pass
-19-26   the same for chroma: rows 4 to 7 of slot ``x``, block row 0, deferred iteration, held-back segments, block row 1, iteration 0  as for luma
-27, 28  send Cb and Cr rows -4 to 3
-29      take the new chroma left columns from rows A and C
-30, 31  write chroma block row 1 and the record word of MB ``(x, y)``                                                                  normal pass
-32      wait until ``pixel_output`` has taken the last beat, raise ``dbk_done``
-======  =============================================================================================================================  ======================================
+Lane
+----
 
-An iteration walks four block columns of four steps (bottom, left in the normal mode, top, left in the strong mode) and a rotation. A step whose segment is not filtered takes one cycle and a filtered one takes nine. Tile positions outside the picture are sent as 0.
+``deblock_edge_filter`` takes one line a cycle. The first pass over a segment's four lines sums ``p1-p0``, ``q1-q0``, ``p1-p2`` and ``q1-q2`` and decides the segment on its fourth line. The second pass runs each line through four stages: the alpha and beta tests, the weak step and the three strong sums, then the weak delta and the strong ``p0`` and ``q0``, then the weak ``p0``, ``q0`` and side steps and the strong ``p1`` and ``q1``, then the strong ``p2`` and ``q2`` and the choice of every pixel. Line ``k`` of a segment whose first pass starts in cycle ``t0`` is read a second time in cycle ``t0+4+k`` and returns in cycle ``t0+9+k``. Two segments can be in the lane at once, and the decision and parameters of each are kept by the parity of its slot.
+
+Returned lines
+--------------
+
+A returned line goes to the write buffer of its segment's parity, four lines of ``p2`` to ``q2``, and into every open slot that holds one of its two blocks. A slot of the same orientation takes it along its line ``k``, a slot of the other orientation across its lines at position ``k``. Only the pixels that the segment can change are written (``p1`` to ``q1``, and ``p2`` and ``q2`` for a luma segment in the strong mode), and each pixel written so is marked, so that a read which lands later, with the word as memory held it before the write-back, leaves it alone. This is how the next window takes the lines that the lane returns wherever they overlap it.
+
+Write-back
+----------
+
+A write buffer writes back only the pixels that its segment can change, each as a masked write:
+
+- a horizontal segment writes one half-row for each changed row (four, or six for a luma segment in the strong mode), once its fourth line has returned;
+- a vertical segment writes each row as soon as its line has returned, the p block's half-word and the q block's half-word, or one word with both halves where the two blocks share it.
+
+The line banks take their bit mask from a register (``line_wmask``), loaded with the write data (``line_wdata``), which all six banks share. Two segments in flight can change different pixels of one word, as the left segment of block ``(3, 0)`` and the bottom segment of block ``(3, 1)`` of a deferred iteration do in word ``2x`` of banks 0 to 3, and each writes only its own pixels (design review R13). A buffer is free once its last write is done.
+
+Hazards
+-------
+
+A segment starts only when the write buffer of its parity is free. So at most two segments are between their first line and their last write, and every earlier segment has written back all its pixels before the new one starts. The new segment is then checked against the other one, the segment still in the lane or in its write buffer. If that one writes a pixel that the new one reads, the new one waits:
+
+- where both run along the same rows (vertical edges of one block row) or the same columns (horizontal edges of one block column), line ``k`` of the new segment needs only line ``k`` of the older one, so it starts 10 cycles after the older one started (its line 0 is patched by then);
+- otherwise it starts 13 cycles after the older one started, when all four lines are patched.
+
+A slot's fill reads must also not take a word before a write that will not patch the slot. When a slot opens, it notes each write buffer that has already returned lines, and each read whose pixels lie in such a buffer's write region waits until that buffer is free. Lines returned later patch the slot. The tile reads start only after every write buffer is free. Together these rules check a new segment against every segment in the lane and every write-back outstanding (design review R12). ``model/check_lane.py`` runs the model of these rules, and fails with the hazard check removed or with reads that do not wait.
+
+Pass schedule
+-------------
+
+The step decoder walks 62 steps, and a step whose segment is not enabled costs one cycle of the slot opener, which runs ahead of the lane. The order keeps RV40's order for every two segments that share a pixel:
+
+- Within an iteration the bottom segments come first, then the left and top segments in RV40's order. The bottom segment of block ``(j, i)`` touches columns ``4i`` to ``4i+3`` and the left and top segments of the other block columns stay at least one column away.
+- The bottom segments of iteration ``j+1`` alternate with the left and top segments of iteration ``j``, which touch rows ``4j+3`` and above while the bottom segments touch ``4j+5`` and below. The deferred iteration's left segments and the held-back segment alternate with the own iteration 0's bottom segments in the same way.
+- The last luma iteration's left segments alternate with the first chroma steps, and the Cb and Cr steps alternate, since different planes share no pixel.
+
+===========  ====================================================================================================
+steps        segments
+===========  ====================================================================================================
+0 to 3       luma bottom segments of the deferred iteration
+4 to 12      deferred left segments alternating with iteration 0's bottom segments, then the held-back segment
+13 to 25     iteration 0's left (normal), top and left (strong) segments alternating with iteration 1's bottom segments
+26 to 33     iteration 1's left segments alternating with iteration 2's bottom segments
+34 to 61     iteration 2's left segments alternating with the first Cb and Cr steps, then the rest of Cb and Cr alternating
+===========  ====================================================================================================
+
+Memory schedule
+---------------
+
+Every access is decided one cycle ahead in two channels: the MB buffer, and the six line banks together, which take one read or one write a cycle between them. Writes go first (a landed word copied to a line bank, then the write buffers, the older one first), then the slots' reads, the older slot first. So no cycle ever needs two accesses to one macro, and the line banks never see two in one cycle. The unit testbench counted the accesses of the longest pass (below):
+
+======  ======================================  ======================================  ======================================
+phase   MB buffer                               line banks 0 to 3                       line banks 4 and 5
+======  ======================================  ======================================  ======================================
+filter  204 reads, 160 writes in 583 cycles     52 reads, 44 writes                     72 reads, 58 writes
+tile    32 reads                                12 reads                                36 reads, 32 writes (left columns)
+store   16 reads                                12 writes                               5 writes
+======  ======================================  ======================================  ======================================
 
 Cycles
 ------
 
-The longest pass is a normal pass on an inter MB with every block coded, below an inter MB and right of an intra MB. It filters 51 segments: 33 luma and 9 in each chroma plane.
+The stage has 760 cycles for a pass. The longest pass of the unit testbench is pass ``(1, 1)`` of the two-by-two intra picture: an intra MB below and right of intra MBs, whose own pass filters 51 segments (33 luma, 9 in each chroma plane), every luma iteration with its top or strong left segments and the held-back segment. Its phases measure as follows (``make unit-deblocking_filter``, with ``pix_tready`` always high):
 
-==================================================  ======
-part                                                cycles
-==================================================  ======
-51 filtered segments, 9 cycles each                 459
-48 steps without a segment                          48
-24 rotations                                        24
-six reads of 8 or 9 words, 4 cycles each to drain   97
-three writes of 8, 8 and 1 words                    20
-48 tile beats                                       48
-copies, chroma update, start and end                7
-**total, measured by the testbench**                **703**
-==================================================  ======
+==================================================================================  ======
+part                                                                                cycles
+==================================================================================  ======
+record read                                                                         4
+deferred left segments, iteration 0's bottom segments, held-back segment (9)        116
+iteration 0's left and top segments with iteration 1's bottom segments (12)         143
+iteration 1's left segments with iteration 2's bottom segments (8)                  91
+iteration 2's left segments, then Cb and Cr alternating (22)                        233
+tile: 12 groups, 80 reads, 48 beats                                                 100
+store: 16 copies and the record                                                     21
+finish                                                                              1
+**total**                                                                           **709**
+==================================================================================  ======
 
-The measured figure, from ``step_start`` to ``dbk_done`` with ``pix_tready`` always high, is printed by the unit testbench (``make unit-deblocking_filter``) as ``FIGURE dbk_pass_cycles``. It leaves 57 cycles of the stage's 760. Back-pressure on the pixel stream lengthens a pass only while a tile beat waits.
+Each row runs from the first segment of its group to the first of the next, so the first row includes the slots' first fills. The deferred iteration's bottom segments are not filtered in this pass, because the MB is intra.
 
-Memory traffic
---------------
-
-Every read address and data bit passes through a register, and every read data bit is captured in a register straight from the macro (both MB buffers and all six line banks). One word moves a cycle.
-
-==================  =======================  ===========================
-memory              reads a normal pass      writes a normal pass
-==================  =======================  ===========================
-MB buffer           48 (the whole MB)        none
-line banks 0 to 3   8 luma, 4 Cb             8 luma, 4 Cb
-line banks 4, 5     1 record, 4 Cr           1 record, 4 Cr
-==================  =======================  ===========================
-
-The filter never writes the MB buffer, because every filtered pixel leaves through the tile, the left registers or the line buffers. The write data of all six line banks is one 64-bit register, since only one bank is written in a cycle. A pass reads slot ``x`` before it writes it, and the luma and chroma words of a slot lie at different addresses, so the luma write of action 18 cannot meet the chroma read of action 19.
+The filter phase (583 cycles) is paced by the slots. Each slot is held for its fill (one read a cycle and four cycles to land), its segment's two passes (eight cycles), so consecutive segments start about 10 cycles apart, and a dependent segment of the other orientation 13 cycles after the one before it. ``FIGURE dbk_pass_cycles`` is the largest pass over all 13 unit pictures, the directed ones with every block coded below and beside intra and inter MBs included, so 709 is a measured worst case, not a bound. The cycle model of ``model/deblock_lane.py`` gives up to 525 cycles for the filter phase on random pictures, because it fills a slot with up to one read a cycle on each channel instead of one read a cycle in order.
