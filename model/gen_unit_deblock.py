@@ -24,6 +24,51 @@ CASES = (
     ('w3h2_inter', 3, 2, [2, 3, 4, 5], range(8, 32)),
     ('w4h3_mixed', 4, 3, [0, 1, 2, 3, 4, 5], range(0, 32)),
     ('w41h3_mixed', 41, 3, [0, 1, 2, 3, 4, 5], range(8, 32)),
+    ('w80h2_mixed', 80, 2, [0, 1, 2, 3, 4, 5], range(12, 32)),
+)
+
+FULL = 0xFFFFFF
+
+
+def between_records(W, H):
+    """Dependent segments with independent or unfiltered ones between them.
+
+    MB (0, 1) is the failing case of the design review: an inter MB at x = 0 with only blocks 11 and 12 coded,
+    so that the bottom segments of blocks (1, 3) and (2, 3) are filtered with the unfiltered or independent
+    bottom segment of block (2, 0) between them. MB (1, 1) codes every other block.
+    """
+    return [{'mb_type': 2, 'qp': 20, 'cbp': FULL}, {'mb_type': 0, 'qp': 24, 'cbp': 0},
+            {'mb_type': 2, 'qp': 20, 'cbp': (1 << 11) | (1 << 12)}, {'mb_type': 3, 'qp': 26, 'cbp': 0xA5A5A5}]
+
+
+def deferred_records(W, H):
+    """Inter MBs with every block coded, so that both segments of each deferred corner are filtered."""
+    return [{'mb_type': 2 + (n % 3), 'qp': 22 + (n % 9), 'cbp': FULL} for n in range(W * H)]
+
+
+def worst_inter_records(W, H):
+    """The pass of MB (1, 1): every block coded, below an inter MB and right of an intra MB (51 segments)."""
+    records = [{'mb_type': 2, 'qp': 24, 'cbp': FULL} for _ in range(W * H)]
+    records[0] = {'mb_type': 0, 'qp': 24, 'cbp': 0}
+    records[W] = {'mb_type': 1, 'qp': 24, 'cbp': 0}
+    return records
+
+
+def worst_intra_records(W, H):
+    """The pass of MB (1, 1): every block coded, below an intra MB and beside a skip MB, with top segments."""
+    records = [{'mb_type': 2, 'qp': 24, 'cbp': FULL} for _ in range(W * H)]
+    records[0] = {'mb_type': 0, 'qp': 24, 'cbp': 0}
+    records[1] = {'mb_type': 0, 'qp': 24, 'cbp': 0}
+    records[W] = {'mb_type': 5, 'qp': 24, 'cbp': 0}
+    return records
+
+
+# name, W, H, record builder
+DIRECTED = (
+    ('w2h2_between', 2, 2, between_records),
+    ('w3h3_deferred', 3, 3, deferred_records),
+    ('w3h3_worst_inter', 3, 3, worst_inter_records),
+    ('w3h3_worst_intra', 3, 3, worst_intra_records),
 )
 
 
@@ -39,10 +84,13 @@ def mb_buffer_words(picture, x, y):
     return words
 
 
-def write_case(folder, seed, name, W, H, types, qps):
+def write_case(folder, seed, name, W, H, types=None, qps=None, builder=None):
     rng = random.Random('%d %s' % (seed, name))
     picture = random_picture(rng, W, H)
-    records = [random_record(rng, types, list(qps)) for _ in range(W * H)]
+    if builder is not None:
+        records = builder(W, H)
+    else:
+        records = [random_record(rng, types, list(qps)) for _ in range(W * H)]
     final = deblock.deblock_picture(picture, records, W, H)
     lines = [HEADER % seed, 'picture %d %d\n' % (W, H)]
 
@@ -75,6 +123,10 @@ def main():
     names = []
     for name, W, H, types, qps in CASES:
         passes = write_case(args.out, args.seed, name, W, H, types, qps)
+        names.append(name + '.txt')
+        print('%s: %dx%d MBs, %d passes' % (name, W, H, passes))
+    for name, W, H, builder in DIRECTED:
+        passes = write_case(args.out, args.seed, name, W, H, builder=builder)
         names.append(name + '.txt')
         print('%s: %dx%d MBs, %d passes' % (name, W, H, passes))
     with open(os.path.join(args.out, 'index.txt'), 'w') as handle:

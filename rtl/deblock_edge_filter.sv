@@ -1,26 +1,37 @@
-// Four-line RV40 edge filter
+// One-line RV40 edge filter lane
 
 module deblock_edge_filter
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
-  // Segment, lines of p3 to q3 at positions 0 to 7
-  input  logic                 start,
-  input  logic [3:0][7:0][7:0] window,
-  input  logic [3:0][8:0]      alpha_limit,
-  input  logic [4:0]           beta,
-  input  logic [6:0]           beta2,
-  input  logic [3:0]           lim_p,
-  input  logic [3:0]           lim_q,
-  input  logic [3:0]           dither,
-  input  logic                 chroma,
-  input  logic                 strong_mode,
+  // Parameters of the two segments that can be in the lane, by tag
+  input  logic [1:0][3:0][8:0] alpha_limit,
+  input  logic [1:0][4:0]      beta,
+  input  logic [1:0][6:0]      beta2,
+  input  logic [1:0][3:0]      lim_p,
+  input  logic [1:0][3:0]      lim_q,
+  input  logic [1:0][3:0]      dither,
+  input  logic [1:0]           chroma,
+  input  logic [1:0]           strong_mode,
 
-  // Filtered lines, valid while done is high
-  output logic                 done,
-  output logic [3:0][7:0][7:0] result
+  // First pass of a segment's lines, for its decision
+  input  logic                 sum_valid,
+  input  logic                 sum_tag,
+  input  logic [1:0]           sum_index,
+  input  logic [7:0][7:0]      sum_line,
+
+  // Second pass of the same lines, four cycles later, for the arithmetic
+  input  logic                 line_valid,
+  input  logic                 line_tag,
+  input  logic [1:0]           line_index,
+  input  logic [7:0][7:0]      line,
+
+  // Filtered line, p2 to q2 at positions 1 to 6
+  output logic                 result_valid,
+  output logic                 result_tag,
+  output logic [1:0]           result_index,
+  output logic [7:0][7:0]      result
 );
 
   // Dither tables of the strong filter
@@ -71,236 +82,6 @@ module deblock_edge_filter
     return value;
   endfunction
 
-  // Capture the segment, then take each filtered half back
-  // Lines 0 and 1 are overwritten in stage 5 and lines 2 and 3 in stage 6,
-  // each after the last read of its unfiltered pixels.
-  logic [3:0][7:0][7:0] lines;
-  logic [3:0][8:0]      limit_alpha;
-  logic [4:0]           limit_beta;
-  logic [6:0]           limit_beta2;
-  logic [3:0]           limit_p;
-  logic [3:0]           limit_q;
-  logic [3:0]           dither_base;
-  logic                 is_chroma;
-  logic                 is_strong_mode;
-  logic [7:0]           stage_valid;
-  logic [1:0][7:0][7:0] half_result;
-
-  deblock_gated_register #(.WIDTH(128)) u_lines_low (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (start || stage_valid[5]),
-    .d       (stage_valid[5] ? half_result : window[1:0]),
-    .q       (lines[1:0])
-  );
-
-  deblock_gated_register #(.WIDTH(128)) u_lines_high (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (start || stage_valid[6]),
-    .d       (stage_valid[6] ? half_result : window[3:2]),
-    .q       (lines[3:2])
-  );
-
-  deblock_gated_register #(.WIDTH(62)) u_parameters (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (start),
-    .d       ({alpha_limit, beta, beta2, lim_p, lim_q, dither, chroma, strong_mode}),
-    .q       ({limit_alpha, limit_beta, limit_beta2, limit_p, limit_q, dither_base, is_chroma, is_strong_mode})
-  );
-
-  // Track the segment through its eight cycles
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= {stage_valid[6:0], start};
-    end
-  end
-
-  assign done = stage_valid[7];
-
-  // Cycle 1: sums over the lines
-  logic signed [11:0]      sum_p1p0;
-  logic signed [11:0]      sum_q1q0;
-  logic signed [11:0]      sum_p1p2;
-  logic signed [11:0]      sum_q1q2;
-  logic [3:0][3:0]         alpha_pass;
-  logic [3:0]              step_nonzero;
-  logic [3:0]              beta_pass_p;
-  logic [3:0]              beta_pass_q;
-
-  always_ff @(posedge clk) begin
-    logic signed [11:0] total_p1p0;
-    logic signed [11:0] total_q1q0;
-    logic signed [11:0] total_p1p2;
-    logic signed [11:0] total_q1q2;
-    total_p1p0 = '0;
-    total_q1q0 = '0;
-    total_p1p2 = '0;
-    total_q1q2 = '0;
-    for (int k = 0; k < 4; k++) begin
-      total_p1p0 = total_p1p0 + widen(lines[k][2]) - widen(lines[k][3]);
-      total_q1q0 = total_q1q0 + widen(lines[k][5]) - widen(lines[k][4]);
-      total_p1p2 = total_p1p2 + widen(lines[k][2]) - widen(lines[k][1]);
-      total_q1q2 = total_q1q2 + widen(lines[k][5]) - widen(lines[k][6]);
-    end
-    sum_p1p0 <= total_p1p0;
-    sum_q1q0 <= total_q1q0;
-    sum_p1p2 <= total_p1p2;
-    sum_q1q2 <= total_q1q2;
-  end
-
-  // Cycle 2: segment decision
-  logic       filter_p;
-  logic       filter_q;
-  logic       use_strong;
-  logic [3:0] lims;
-  logic [3:0] clip_zero;
-  logic [3:0] clip_p;
-  logic [3:0] clip_q;
-
-  always_ff @(posedge clk) begin
-    logic signed [11:0] bound;
-    logic signed [11:0] bound2;
-    logic               pass_p;
-    logic               pass_q;
-    logic               pass_p2;
-    logic               pass_q2;
-    logic [3:0]         limit_all;
-    bound = $signed({5'd0, limit_beta, 2'd0});
-    bound2 = $signed({5'd0, limit_beta2});
-    pass_p = (sum_p1p0 < bound) && (sum_p1p0 > -bound);
-    pass_q = (sum_q1q0 < bound) && (sum_q1q0 > -bound);
-    pass_p2 = (sum_p1p2 < bound2) && (sum_p1p2 > -bound2);
-    pass_q2 = (sum_q1q2 < bound2) && (sum_q1q2 > -bound2);
-    limit_all = 4'(pass_p) + 4'(pass_q) + 4'((5'(limit_p) + 5'(limit_q)) >> 1) + 4'd1;
-    filter_p <= pass_p;
-    filter_q <= pass_q;
-    use_strong <= is_strong_mode && pass_p && pass_q && pass_p2 && pass_q2;
-    lims <= limit_all;
-    clip_zero <= (pass_p && pass_q) ? limit_all : {1'b0, limit_all[3:1]};
-    clip_p <= (pass_p && pass_q) ? limit_p : {1'b0, limit_p[3:1]};
-    clip_q <= (pass_p && pass_q) ? limit_q : {1'b0, limit_q[3:1]};
-  end
-
-  // Lines 0 and 1 go through the two lanes from cycle 2 and lines 2 and 3
-  // one cycle behind. Only one segment is in flight, so stages 2, 4 and 6
-  // share one pick of the half, and stage 5 takes the other.
-  logic [1:0][7:0][7:0] half_lines [2:6];
-  logic [1:0][3:0]      half_alpha_pass;
-  logic [1:0]           half_step_nonzero;
-  logic [1:0]           half_beta_pass_p;
-  logic [1:0]           half_beta_pass_q;
-
-  always_comb begin
-    half_lines[2] = (stage_valid[2] || stage_valid[4] || stage_valid[6]) ? lines[3:2] : lines[1:0];
-    half_lines[3] = half_lines[2];
-    half_lines[4] = half_lines[2];
-    half_lines[5] = (stage_valid[3] || stage_valid[5]) ? lines[3:2] : lines[1:0];
-    half_lines[6] = half_lines[2];
-    half_alpha_pass = stage_valid[6] ? alpha_pass[3:2] : alpha_pass[1:0];
-    half_step_nonzero = stage_valid[6] ? step_nonzero[3:2] : step_nonzero[1:0];
-    half_beta_pass_p = stage_valid[6] ? beta_pass_p[3:2] : beta_pass_p[1:0];
-    half_beta_pass_q = stage_valid[6] ? beta_pass_q[3:2] : beta_pass_q[1:0];
-  end
-
-  // Cycles 2 and 3: alpha and beta tests of a half
-  // A half's tests land just before its strong limit in cycles 3 and 4 needs them.
-  always_ff @(posedge clk) begin
-    logic signed [11:0] difference;
-    logic [8:0]         magnitude;
-    logic [1:0]         line;
-    for (int lane = 0; lane < 2; lane++) begin
-      line = {stage_valid[2], 1'(lane)};
-      if (stage_valid[1] || stage_valid[2]) begin
-        difference = widen(half_lines[2][lane][4]) - widen(half_lines[2][lane][3]);
-        magnitude = difference < 0 ? 9'(-difference) : 9'(difference);
-        for (int m = 0; m < 4; m++) begin
-          alpha_pass[line][m] <= magnitude < limit_alpha[m];
-        end
-        step_nonzero[line] <= half_lines[2][lane][4] != half_lines[2][lane][3];
-
-        difference = widen(half_lines[2][lane][2]) - widen(half_lines[2][lane][1]);
-        magnitude = difference < 0 ? 9'(-difference) : 9'(difference);
-        beta_pass_p[line] <= magnitude <= {4'd0, limit_beta};
-        difference = widen(half_lines[2][lane][5]) - widen(half_lines[2][lane][6]);
-        magnitude = difference < 0 ? 9'(-difference) : 9'(difference);
-        beta_pass_q[line] <= magnitude <= {4'd0, limit_beta};
-      end
-    end
-  end
-
-  // Strong filter sums, one unit a side and lane for p0, p1 and p2 in turn
-  // Each is (25*a + 26*(b + c + d) + 25*e + bias) >> 7. All terms but 26 times
-  // the limited value of the cycle before are summed one cycle early, so that
-  // the operand selects sit ahead of the base registers.
-  // The true total stays below 2**15, so 15 bits of it are exact.
-  function automatic logic [14:0] weighted_base(input logic [4:0][7:0] operands, input logic [6:0] bias);
-    logic [10:0] total;
-    logic [14:0] weighted;
-    total = 11'(operands[4]) + 11'(operands[3]) + 11'(operands[2]) + 11'(operands[1]) + 11'(operands[0]);
-    weighted = {total, 4'd0} + {1'b0, total, 3'd0} + {3'd0, total, 1'b0}
-             - 15'(operands[4]) - 15'(operands[0]) + 15'(bias);
-    return weighted;
-  endfunction
-
-  logic [1:0][14:0]     base_p;
-  logic [1:0][14:0]     base_q;
-  logic [1:0][1:0][7:0] strong_p0;
-  logic [1:0][1:0][7:0] strong_q0;
-  logic [1:0][1:0][7:0] strong_p1;
-  logic [1:0][1:0][7:0] strong_q1;
-
-  always_ff @(posedge clk) begin
-    logic            next_half;
-    logic [3:0]      line;
-    logic [7:0][7:0] pixels;
-    logic [4:0][7:0] operands_p;
-    logic [4:0][7:0] operands_q;
-    logic [6:0]      bias_p;
-    logic [6:0]      bias_q;
-    next_half = stage_valid[1] || stage_valid[3] || stage_valid[5];
-    for (int lane = 0; lane < 2; lane++) begin
-      line = {2'd0, next_half, 1'(lane)};
-      pixels = lines[line];
-      bias_p = dither_left(dither_base + line);
-      bias_q = dither_right(dither_base + line);
-      if (stage_valid[0] || stage_valid[1]) begin
-        operands_p = {pixels[1], pixels[2], pixels[3], pixels[4], pixels[5]};
-        operands_q = {pixels[2], pixels[3], pixels[4], pixels[5], pixels[6]};
-      end else if (stage_valid[2] || stage_valid[3]) begin
-        operands_p = {pixels[0], pixels[1], pixels[2], 8'd0, pixels[4]};
-        operands_q = {pixels[3], pixels[5], pixels[6], 8'd0, pixels[7]};
-      end else begin
-        operands_p = {strong_p0[next_half][lane], pixels[0], pixels[1], 8'd0, pixels[1]};
-        operands_q = {strong_q0[next_half][lane], pixels[7], pixels[6], 8'd0, pixels[6]};
-        bias_p = 7'd64;
-        bias_q = 7'd64;
-      end
-      base_p[lane] <= weighted_base(operands_p, bias_p);
-      base_q[lane] <= weighted_base(operands_q, bias_q);
-    end
-  end
-
-  // Pick the half and the limited value of the next sum
-  logic sum_half;
-  logic sum_takes_zero;
-  logic sum_takes_one;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_half <= 1'b0;
-      sum_takes_zero <= 1'b0;
-      sum_takes_one <= 1'b0;
-    end else begin
-      sum_half <= stage_valid[1] || stage_valid[3] || stage_valid[5];
-      sum_takes_zero <= stage_valid[2] || stage_valid[3];
-      sum_takes_one <= stage_valid[4] || stage_valid[5];
-    end
-  end
-
   function automatic logic [7:0] clip_near(input logic [7:0] value, input logic [7:0] centre,
                                            input logic [3:0] limit);
     logic signed [11:0] low;
@@ -316,144 +97,313 @@ module deblock_edge_filter
     return value;
   endfunction
 
-  // Strong values by half: p0 and q0 limited in cycles 3 and 4, p1 and q1 in 5 and 6
-  logic [1:0][7:0]      sum_p;
-  logic [1:0][7:0]      sum_q;
-  logic [1:0][7:0]      sum_p_held;
-  logic [1:0][7:0]      sum_q_held;
-  logic [1:0][7:0]      limited_p;
-  logic [1:0][7:0]      limited_q;
-  logic                 limit_half;
-  logic [1:0][7:0][7:0] limit_lines;
+  function automatic logic [11:0] magnitude(input logic [7:0] a, input logic [7:0] b);
+    logic signed [11:0] difference;
+    difference = widen(a) - widen(b);
+    return difference < 0 ? 12'(-difference) : 12'(difference);
+  endfunction
+
+  // Sums over the four lines of the first pass
+  logic               sum_stage_valid;
+  logic               sum_stage_tag;
+  logic [1:0]         sum_stage_index;
+  logic [7:0][7:0]    sum_stage_line;
+  logic signed [11:0] total_p1p0;
+  logic signed [11:0] total_q1q0;
+  logic signed [11:0] total_p1p2;
+  logic signed [11:0] total_q1q2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_stage_valid <= 1'b0;
+    end else begin
+      sum_stage_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      sum_stage_tag <= sum_tag;
+      sum_stage_index <= sum_index;
+      sum_stage_line <= sum_line;
+    end
+  end
+
+  logic signed [11:0] next_p1p0;
+  logic signed [11:0] next_q1q0;
+  logic signed [11:0] next_p1p2;
+  logic signed [11:0] next_q1q2;
 
   always_comb begin
-    logic [7:0] extra_p;
-    logic [7:0] extra_q;
-    limit_half = stage_valid[3] || stage_valid[5];
-    limit_lines = limit_half ? lines[3:2] : lines[1:0];
-    for (int lane = 0; lane < 2; lane++) begin
-      extra_p = 8'd0;
-      extra_q = 8'd0;
-      if (sum_takes_zero) begin
-        extra_p = strong_p0[sum_half][lane];
-        extra_q = strong_q0[sum_half][lane];
-      end else if (sum_takes_one) begin
-        extra_p = strong_p1[sum_half][lane];
-        extra_q = strong_q1[sum_half][lane];
-      end
-      sum_p[lane] = 8'((base_p[lane] + 15'(extra_p) * 15'd26) >> 7);
-      sum_q[lane] = 8'((base_q[lane] + 15'(extra_q) * 15'd26) >> 7);
-      if (!alpha_pass[{limit_half, 1'(lane)}][0]) begin
-        limited_p[lane] = clip_near(sum_p_held[lane],
-                                    (stage_valid[2] || stage_valid[3]) ? limit_lines[lane][3] : limit_lines[lane][2], lims);
-        limited_q[lane] = clip_near(sum_q_held[lane],
-                                    (stage_valid[2] || stage_valid[3]) ? limit_lines[lane][4] : limit_lines[lane][5], lims);
-      end else begin
-        limited_p[lane] = sum_p_held[lane];
-        limited_q[lane] = sum_q_held[lane];
-      end
+    logic signed [11:0] carry_p1p0;
+    logic signed [11:0] carry_q1q0;
+    logic signed [11:0] carry_p1p2;
+    logic signed [11:0] carry_q1q2;
+    carry_p1p0 = sum_stage_index == 2'd0 ? 12'sd0 : total_p1p0;
+    carry_q1q0 = sum_stage_index == 2'd0 ? 12'sd0 : total_q1q0;
+    carry_p1p2 = sum_stage_index == 2'd0 ? 12'sd0 : total_p1p2;
+    carry_q1q2 = sum_stage_index == 2'd0 ? 12'sd0 : total_q1q2;
+    next_p1p0 = carry_p1p0 + widen(sum_stage_line[2]) - widen(sum_stage_line[3]);
+    next_q1q0 = carry_q1q0 + widen(sum_stage_line[5]) - widen(sum_stage_line[4]);
+    next_p1p2 = carry_p1p2 + widen(sum_stage_line[2]) - widen(sum_stage_line[1]);
+    next_q1q2 = carry_q1q2 + widen(sum_stage_line[5]) - widen(sum_stage_line[6]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_stage_valid) begin
+      total_p1p0 <= next_p1p0;
+      total_q1q0 <= next_q1q0;
+      total_p1p2 <= next_p1p2;
+      total_q1q2 <= next_q1q2;
+    end
+  end
+
+  // Segment decision after the fourth line, kept by tag
+  logic [1:0]      filter_p;
+  logic [1:0]      filter_q;
+  logic [1:0]      use_strong;
+  logic [1:0][3:0] lims;
+  logic [1:0][3:0] clip_zero;
+  logic [1:0][3:0] clip_p;
+  logic [1:0][3:0] clip_q;
+
+  always_ff @(posedge clk) begin
+    logic signed [11:0] bound;
+    logic signed [11:0] bound2;
+    logic               pass_p;
+    logic               pass_q;
+    logic               pass_p2;
+    logic               pass_q2;
+    logic [3:0]         limit_all;
+    logic               tag;
+    tag = sum_stage_tag;
+    bound = $signed({5'd0, beta[tag], 2'd0});
+    bound2 = $signed({5'd0, beta2[tag]});
+    pass_p = (next_p1p0 < bound) && (next_p1p0 > -bound);
+    pass_q = (next_q1q0 < bound) && (next_q1q0 > -bound);
+    pass_p2 = (next_p1p2 < bound2) && (next_p1p2 > -bound2);
+    pass_q2 = (next_q1q2 < bound2) && (next_q1q2 > -bound2);
+    limit_all = 4'(pass_p) + 4'(pass_q) + 4'((5'(lim_p[tag]) + 5'(lim_q[tag])) >> 1) + 4'd1;
+    if (sum_stage_valid && sum_stage_index == 2'd3) begin
+      filter_p[tag] <= pass_p;
+      filter_q[tag] <= pass_q;
+      use_strong[tag] <= strong_mode[tag] && pass_p && pass_q && pass_p2 && pass_q2;
+      lims[tag] <= limit_all;
+      clip_zero[tag] <= (pass_p && pass_q) ? limit_all : {1'b0, limit_all[3:1]};
+      clip_p[tag] <= (pass_p && pass_q) ? lim_p[tag] : {1'b0, lim_p[tag][3:1]};
+      clip_q[tag] <= (pass_p && pass_q) ? lim_q[tag] : {1'b0, lim_q[tag][3:1]};
+    end
+  end
+
+  // Stage valid, tag and line index of the second pass
+  logic [4:0]      stage_valid;
+  logic [4:0]      stage_tag;
+  logic [4:0][1:0] stage_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:0], line_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_p_held <= sum_p;
-    sum_q_held <= sum_q;
+    stage_tag <= {stage_tag[3:0], line_tag};
+    stage_index <= {stage_index[3:0], line_index};
   end
 
-  for (genvar half = 0; half < 2; half++) begin : g_strong
-    deblock_gated_register #(.WIDTH(32)) u_zero (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (stage_valid[2 + half]),
-      .d       ({limited_p, limited_q}),
-      .q       ({strong_p0[half], strong_q0[half]})
-    );
-
-    deblock_gated_register #(.WIDTH(32)) u_one (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (stage_valid[4 + half]),
-      .d       ({limited_p, limited_q}),
-      .q       ({strong_p1[half], strong_q1[half]})
-    );
-  end
-
-  // Cycles 3 and 4: weak delta
-  logic signed [11:0] delta [2];
+  // Stage 0: the line
+  logic [7:0][7:0] line_0;
 
   always_ff @(posedge clk) begin
+    if (line_valid) begin
+      line_0 <= line;
+    end
+  end
+
+  // Stage 1: tests, weak step and the strong sums
+  logic [5:0][7:0]    pixels_1;
+  logic [3:0]         alpha_pass_1;
+  logic               nonzero_1;
+  logic               beta_pass_p_1;
+  logic               beta_pass_q_1;
+  logic signed [11:0] weak_step_1;
+  logic signed [11:0] side_base_p_1;
+  logic signed [11:0] side_base_q_1;
+  logic [14:0]        sum0_p_1;
+  logic [14:0]        sum0_q_1;
+  logic [14:0]        base1_p_1;
+  logic [14:0]        base1_q_1;
+  logic [14:0]        base2_p_1;
+  logic [14:0]        base2_q_1;
+
+  always_ff @(posedge clk) begin
+    logic               tag;
+    logic [7:0]         p3;
+    logic [7:0]         p2;
+    logic [7:0]         p1;
+    logic [7:0]         p0;
+    logic [7:0]         q0;
+    logic [7:0]         q1;
+    logic [7:0]         q2;
+    logic [7:0]         q3;
+    logic [11:0]        step_magnitude;
     logic signed [11:0] step;
-    for (int lane = 0; lane < 2; lane++) begin
-      step = 4 * (widen(half_lines[5][lane][4]) - widen(half_lines[5][lane][3])) + 12'sd4;
-      if (filter_p && filter_q) begin
-        step = step + widen(half_lines[5][lane][2]) - widen(half_lines[5][lane][5]);
+    logic [3:0]         dither_index;
+    tag = stage_tag[0];
+    {q3, q2, q1, q0, p0, p1, p2, p3} = line_0;
+    dither_index = dither[tag] + {2'd0, stage_index[0]};
+    step_magnitude = magnitude(q0, p0);
+    if (stage_valid[0]) begin
+      pixels_1 <= line_0[6:1];
+      for (int m = 0; m < 4; m++) begin
+        alpha_pass_1[m] <= step_magnitude < {3'd0, alpha_limit[tag][m]};
       end
-      delta[lane] <= clip_symmetric(step >>> 3, clip_zero);
+      nonzero_1 <= q0 != p0;
+      beta_pass_p_1 <= magnitude(p1, p2) <= {7'd0, beta[tag]};
+      beta_pass_q_1 <= magnitude(q1, q2) <= {7'd0, beta[tag]};
+      step = 4 * (widen(q0) - widen(p0)) + 12'sd4;
+      if (filter_p[tag] && filter_q[tag]) begin
+        step = step + widen(p1) - widen(q1);
+      end
+      weak_step_1 <= step;
+      side_base_p_1 <= 2 * widen(p1) - widen(p0) - widen(p2);
+      side_base_q_1 <= 2 * widen(q1) - widen(q0) - widen(q2);
+      sum0_p_1 <= 15'd25 * 15'(p2) + 15'd26 * (15'(p1) + 15'(p0) + 15'(q0)) + 15'd25 * 15'(q1)
+                + 15'(dither_left(dither_index));
+      sum0_q_1 <= 15'd25 * 15'(p1) + 15'd26 * (15'(p0) + 15'(q0) + 15'(q1)) + 15'd25 * 15'(q2)
+                + 15'(dither_right(dither_index));
+      base1_p_1 <= 15'd25 * 15'(p3) + 15'd26 * (15'(p2) + 15'(p1)) + 15'd25 * 15'(q0)
+                 + 15'(dither_left(dither_index));
+      base1_q_1 <= 15'd25 * 15'(p0) + 15'd26 * (15'(q1) + 15'(q2)) + 15'd25 * 15'(q3)
+                 + 15'(dither_right(dither_index));
+      base2_p_1 <= 15'd51 * 15'(p2) + 15'd26 * 15'(p3) + 15'd64;
+      base2_q_1 <= 15'd51 * 15'(q2) + 15'd26 * 15'(q3) + 15'd64;
     end
   end
 
-  // Cycles 4 and 5: weak side steps
-  logic signed [11:0] side_step_p [2];
-  logic signed [11:0] side_step_q [2];
-  logic signed [11:0] delta_late [2];
+  // Stage 2: weak delta, strong p0 and q0
+  logic [5:0][7:0]    pixels_2;
+  logic [3:0]         alpha_pass_2;
+  logic               nonzero_2;
+  logic               beta_pass_p_2;
+  logic               beta_pass_q_2;
+  logic signed [11:0] delta_2;
+  logic signed [11:0] side_base_p_2;
+  logic signed [11:0] side_base_q_2;
+  logic [7:0]         strong_p0_2;
+  logic [7:0]         strong_q0_2;
+  logic [14:0]        base1_p_2;
+  logic [14:0]        base1_q_2;
+  logic [14:0]        base2_p_2;
+  logic [14:0]        base2_q_2;
 
   always_ff @(posedge clk) begin
-    logic signed [11:0] step;
-    for (int lane = 0; lane < 2; lane++) begin
-      step = 2 * widen(half_lines[4][lane][2]) - widen(half_lines[4][lane][3]) - widen(half_lines[4][lane][1]) - delta[lane];
-      side_step_p[lane] <= step >>> 1;
-      step = 2 * widen(half_lines[4][lane][5]) - widen(half_lines[4][lane][4]) - widen(half_lines[4][lane][6]) + delta[lane];
-      side_step_q[lane] <= step >>> 1;
-      delta_late[lane] <= delta[lane];
+    logic       tag;
+    logic [7:0] sum_p;
+    logic [7:0] sum_q;
+    tag = stage_tag[1];
+    sum_p = 8'(sum0_p_1 >> 7);
+    sum_q = 8'(sum0_q_1 >> 7);
+    if (stage_valid[1]) begin
+      pixels_2 <= pixels_1;
+      alpha_pass_2 <= alpha_pass_1;
+      nonzero_2 <= nonzero_1;
+      beta_pass_p_2 <= beta_pass_p_1;
+      beta_pass_q_2 <= beta_pass_q_1;
+      delta_2 <= clip_symmetric(weak_step_1 >>> 3, clip_zero[tag]);
+      side_base_p_2 <= side_base_p_1;
+      side_base_q_2 <= side_base_q_1;
+      strong_p0_2 <= alpha_pass_1[0] ? sum_p : clip_near(sum_p, pixels_1[2], lims[tag]);
+      strong_q0_2 <= alpha_pass_1[0] ? sum_q : clip_near(sum_q, pixels_1[3], lims[tag]);
+      base1_p_2 <= base1_p_1;
+      base1_q_2 <= base1_q_1;
+      base2_p_2 <= base2_p_1;
+      base2_q_2 <= base2_q_1;
     end
   end
 
-  // Cycles 5 and 6: weak p0 and q0 and the side corrections
-  logic [1:0][7:0]    weak_p0;
-  logic [1:0][7:0]    weak_q0;
-  logic signed [11:0] side_p [2];
-  logic signed [11:0] side_q [2];
+  // Stage 3: weak p0, q0 and side corrections, strong p1 and q1
+  logic [5:0][7:0] pixels_3;
+  logic [3:0]      alpha_pass_3;
+  logic            nonzero_3;
+  logic            beta_pass_p_3;
+  logic            beta_pass_q_3;
+  logic [7:0]      weak_p0_3;
+  logic [7:0]      weak_q0_3;
+  logic signed [11:0] side_p_3;
+  logic signed [11:0] side_q_3;
+  logic [7:0]      strong_p0_3;
+  logic [7:0]      strong_q0_3;
+  logic [7:0]      strong_p1_3;
+  logic [7:0]      strong_q1_3;
+  logic [14:0]     base2_p_3;
+  logic [14:0]     base2_q_3;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      weak_p0[lane] <= clip255(widen(half_lines[5][lane][3]) + delta_late[lane]);
-      weak_q0[lane] <= clip255(widen(half_lines[5][lane][4]) - delta_late[lane]);
-      side_p[lane] <= clip_symmetric(side_step_p[lane], clip_p);
-      side_q[lane] <= clip_symmetric(side_step_q[lane], clip_q);
+    logic       tag;
+    logic [7:0] sum_p;
+    logic [7:0] sum_q;
+    tag = stage_tag[2];
+    sum_p = 8'((base1_p_2 + 15'd26 * 15'(strong_p0_2)) >> 7);
+    sum_q = 8'((base1_q_2 + 15'd26 * 15'(strong_q0_2)) >> 7);
+    if (stage_valid[2]) begin
+      pixels_3 <= pixels_2;
+      alpha_pass_3 <= alpha_pass_2;
+      nonzero_3 <= nonzero_2;
+      beta_pass_p_3 <= beta_pass_p_2;
+      beta_pass_q_3 <= beta_pass_q_2;
+      weak_p0_3 <= clip255(widen(pixels_2[2]) + delta_2);
+      weak_q0_3 <= clip255(widen(pixels_2[3]) - delta_2);
+      side_p_3 <= clip_symmetric((side_base_p_2 - delta_2) >>> 1, clip_p[tag]);
+      side_q_3 <= clip_symmetric((side_base_q_2 + delta_2) >>> 1, clip_q[tag]);
+      strong_p0_3 <= strong_p0_2;
+      strong_q0_3 <= strong_q0_2;
+      strong_p1_3 <= alpha_pass_2[0] ? sum_p : clip_near(sum_p, pixels_2[1], lims[tag]);
+      strong_q1_3 <= alpha_pass_2[0] ? sum_q : clip_near(sum_q, pixels_2[4], lims[tag]);
+      base2_p_3 <= base2_p_2 + 15'd25 * 15'(strong_p0_2);
+      base2_q_3 <= base2_q_2 + 15'd25 * 15'(strong_q0_2);
     end
   end
 
-  // Cycles 6 and 7: final values of a half
-  always_comb begin
-    logic weak_line;
-    logic strong_line;
-    half_result = half_lines[6];
-    for (int lane = 0; lane < 2; lane++) begin
-      weak_line = (filter_p || filter_q) && !use_strong && half_step_nonzero[lane]
-                && ((filter_p && filter_q) ? half_alpha_pass[lane][2] : half_alpha_pass[lane][3]);
-      strong_line = use_strong && half_step_nonzero[lane] && half_alpha_pass[lane][1];
-      if (strong_line) begin
-        half_result[lane][2] = strong_p1[sum_half][lane];
-        half_result[lane][3] = strong_p0[sum_half][lane];
-        half_result[lane][4] = strong_q0[sum_half][lane];
-        half_result[lane][5] = strong_q1[sum_half][lane];
-        if (!is_chroma) begin
-          half_result[lane][1] = sum_p[lane];
-          half_result[lane][6] = sum_q[lane];
-        end
-      end else if (weak_line) begin
-        half_result[lane][3] = weak_p0[lane];
-        half_result[lane][4] = weak_q0[lane];
-        if (filter_p && half_beta_pass_p[lane]) begin
-          half_result[lane][2] = clip255(widen(half_lines[6][lane][2]) - side_p[lane]);
-        end
-        if (filter_q && half_beta_pass_q[lane]) begin
-          half_result[lane][5] = clip255(widen(half_lines[6][lane][5]) - side_q[lane]);
-        end
+  // Stage 4: strong p2 and q2, final choice of every pixel
+  always_ff @(posedge clk) begin
+    logic            tag;
+    logic            weak_line;
+    logic            strong_line;
+    logic [7:0][7:0] values;
+    tag = stage_tag[3];
+    values = {8'd0, pixels_3, 8'd0};
+    weak_line = (filter_p[tag] || filter_q[tag]) && !use_strong[tag] && nonzero_3
+             && ((filter_p[tag] && filter_q[tag]) ? alpha_pass_3[2] : alpha_pass_3[3]);
+    strong_line = use_strong[tag] && nonzero_3 && alpha_pass_3[1];
+    if (strong_line) begin
+      values[2] = strong_p1_3;
+      values[3] = strong_p0_3;
+      values[4] = strong_q0_3;
+      values[5] = strong_q1_3;
+      if (!chroma[tag]) begin
+        values[1] = 8'((base2_p_3 + 15'd26 * 15'(strong_p1_3)) >> 7);
+        values[6] = 8'((base2_q_3 + 15'd26 * 15'(strong_q1_3)) >> 7);
+      end
+    end else if (weak_line) begin
+      values[3] = weak_p0_3;
+      values[4] = weak_q0_3;
+      if (filter_p[tag] && beta_pass_p_3) begin
+        values[2] = clip255(widen(pixels_3[1]) - side_p_3);
+      end
+      if (filter_q[tag] && beta_pass_q_3) begin
+        values[5] = clip255(widen(pixels_3[4]) - side_q_3);
       end
     end
+    if (stage_valid[3]) begin
+      result <= values;
+    end
   end
 
-  assign result = lines;
+  assign result_valid = stage_valid[4];
+  assign result_tag = stage_tag[4];
+  assign result_index = stage_index[4];
 
 endmodule

@@ -2,110 +2,166 @@
 
 module deblock_step_decoder
 (
-  // Step position
-  input  logic [2:0]      phase,
-  input  logic [1:0]      column,
-  input  logic [1:0]      step,
+  // Step of the pass schedule
+  input  logic [5:0]       step,
 
   // Pass geometry
-  input  logic            left_exists,
-  input  logic            above_exists,
-  input  logic            below_exists,
-  input  logic            hold_own,
-  input  logic            held_pending,
-  input  logic            small_picture,
+  input  logic             deferred_active,
+  input  logic             left_exists,
+  input  logic             above_exists,
+  input  logic             below_exists,
+  input  logic             hold_own,
+  input  logic             held_pending,
+  input  logic             normal_pass,
+  input  logic             small_picture,
 
   // Own MB
-  input  logic            own_strong,
-  input  logic [4:0]      own_qp,
-  input  logic [23:0]     own_coded,
+  input  logic             own_strong,
+  input  logic [4:0]       own_qp,
+  input  logic [23:0]      own_coded,
 
   // Left MB, from the previous pass
-  input  logic            left_strong,
-  input  logic [4:0]      left_qp,
-  input  logic [23:0]     left_coded,
+  input  logic             left_strong,
+  input  logic [4:0]       left_qp,
+  input  logic [23:0]      left_coded,
 
   // MB above and its left neighbor, as line-buffer record words
-  input  logic [15:0]     above_record,
-  input  logic [15:0]     above_left_record,
+  input  logic [15:0]      above_record,
+  input  logic [15:0]      above_left_record,
 
   // Segment
-  output logic            enable,
-  output logic [3:0]      p_source,
-  output logic [2:0]      q_source,
-  output logic            vertical,
-  output logic            strong_mode,
-  output logic            chroma,
-  output logic [3:0]      lim_p,
-  output logic [3:0]      lim_q,
-  output logic [3:0]      dither,
-  output logic [3:0][8:0] alpha_limit,
-  output logic [4:0]      beta,
-  output logic [6:0]      beta2
+  output logic             enable,
+  output logic [1:0]       plane,
+  output logic             vertical,
+  output logic             strong_mode,
+  output logic signed [2:0] block_row,
+  output logic signed [2:0] block_column,
+  output logic [3:0]       lim_p,
+  output logic [3:0]       lim_q,
+  output logic [3:0]       dither,
+  output logic [3:0][8:0]  alpha_limit,
+  output logic [4:0]       beta,
+  output logic [6:0]       beta2
 );
 
-  // Phases of a pass
-  localparam logic [2:0] PHASE_LUMA_DEFERRED   = 3'd0;
-  localparam logic [2:0] PHASE_LUMA_HELD       = 3'd1;
-  localparam logic [2:0] PHASE_LUMA_OWN0       = 3'd2;
-  localparam logic [2:0] PHASE_LUMA_OWN1       = 3'd3;
-  localparam logic [2:0] PHASE_LUMA_OWN2       = 3'd4;
-  localparam logic [2:0] PHASE_CHROMA_DEFERRED = 3'd5;
-  localparam logic [2:0] PHASE_CHROMA_HELD     = 3'd6;
+  // Step kinds
+  localparam logic [2:0] KIND_BOTTOM      = 3'd0;
+  localparam logic [2:0] KIND_LEFT        = 3'd1;
+  localparam logic [2:0] KIND_LEFT_NORMAL = 3'd2;
+  localparam logic [2:0] KIND_LEFT_STRONG = 3'd3;
+  localparam logic [2:0] KIND_TOP         = 3'd4;
+  localparam logic [2:0] KIND_HELD        = 3'd5;
 
-  // Steps of a block column
-  localparam logic [1:0] STEP_BOTTOM      = 2'd0;
-  localparam logic [1:0] STEP_LEFT_NORMAL = 2'd1;
-  localparam logic [1:0] STEP_TOP         = 2'd2;
-
-  // Blocks on the p side
-  localparam logic [3:0] P_ROW_C0   = 4'd0;
-  localparam logic [3:0] P_ROW_C3   = 4'd1;
-  localparam logic [3:0] P_ROW_A0   = 4'd2;
-  localparam logic [3:0] P_LUMA0    = 4'd3;
-  localparam logic [3:0] P_LUMA1    = 4'd4;
-  localparam logic [3:0] P_CB0      = 4'd5;
-  localparam logic [3:0] P_CB1      = 4'd6;
-  localparam logic [3:0] P_CR0      = 4'd7;
-  localparam logic [3:0] P_CR1      = 4'd8;
-
-  // Blocks on the q side
-  localparam logic [2:0] Q_ROW_C0   = 3'd0;
-  localparam logic [2:0] Q_ROW_B0   = 3'd1;
-  localparam logic [2:0] Q_LUMA1    = 3'd2;
-  localparam logic [2:0] Q_CB1      = 3'd3;
-  localparam logic [2:0] Q_CR1      = 3'd4;
+  // Owners of a step: the MB above (its last iteration), the left MB (its held-back top) or the own MB
+  localparam logic [1:0] OWNER_ABOVE = 2'd0;
+  localparam logic [1:0] OWNER_LEFT  = 2'd1;
+  localparam logic [1:0] OWNER_OWN   = 2'd2;
 
   function automatic logic record_strong(input logic [2:0] mb_type);
     return !(mb_type inside {3'd2, 3'd3, 3'd4, 3'd5});
   endfunction
 
-  // Plane, block position and the MBs around the current one
-  logic       is_chroma;
-  logic       deferred;
-  logic       held;
-  logic [1:0] block_row;
-  logic [1:0] block_column;
-  logic       plane_cr;
-  logic [1:0] last;
+  // Schedule of a pass
+  // Each iteration's bottom segments run between the left and top segments of the iteration before, which share
+  // no pixel with them, and every other pair keeps RV40's order.
+  logic [2:0] kind;
+  logic [1:0] owner;
+  logic [1:0] iteration;
+  logic [1:0] column;
+  logic [3:0] chroma_step;
+
+  // The luma steps up to the last iteration's bottom segments come first. The last iteration's left segments
+  // alternate with the chroma steps, and the Cb and Cr steps alternate with each other, so that segments of
+  // different planes, which share no pixel, fill the waits of each chain.
+  logic [5:0] luma_step;
+  logic       luma;
+  logic [4:0] chroma_index;
 
   always_comb begin
-    is_chroma = phase >= PHASE_CHROMA_DEFERRED;
-    deferred = phase == PHASE_LUMA_DEFERRED || phase == PHASE_CHROMA_DEFERRED;
-    held = phase == PHASE_LUMA_HELD || phase == PHASE_CHROMA_HELD;
-    last = is_chroma ? 2'd1 : 2'd3;
-    plane_cr = is_chroma && (held ? column[0] : column[1]);
-    block_column = held ? last : (is_chroma ? {1'b0, column[0]} : column);
-    case (phase)
-      PHASE_LUMA_DEFERRED:   block_row = 2'd3;
-      PHASE_CHROMA_DEFERRED: block_row = 2'd1;
-      PHASE_LUMA_OWN1:       block_row = 2'd1;
-      PHASE_LUMA_OWN2:       block_row = 2'd2;
-      default:               block_row = 2'd0;
-    endcase
+    logic [5:0] tail;
+    tail = step - 6'd34;
+    luma = 1'b1;
+    luma_step = step;
+    chroma_index = 5'd0;
+    if (step >= 6'd34) begin
+      if (tail < 6'd8 && !tail[0]) begin
+        luma_step = 6'd34 + {3'd0, tail[2:1]};
+      end else begin
+        luma = 1'b0;
+        chroma_index = tail < 6'd8 ? {3'd0, tail[2:1]} : 5'(tail - 6'd4);
+      end
+    end
+  end
+
+  always_comb begin
+    kind = KIND_BOTTOM;
+    owner = OWNER_OWN;
+    iteration = 2'd0;
+    column = 2'd0;
+    plane = 2'd0;
+    chroma_step = 4'd0;
+    if (luma) begin
+      case (luma_step)
+        6'd0, 6'd1, 6'd2, 6'd3: begin
+          owner = OWNER_ABOVE; iteration = 2'd3; column = luma_step[1:0];
+        end
+        6'd4, 6'd6, 6'd8, 6'd10: begin
+          kind = KIND_LEFT; owner = OWNER_ABOVE; iteration = 2'd3; column = 2'((luma_step - 6'd4) >> 1);
+        end
+        6'd5, 6'd7, 6'd9, 6'd11: begin
+          column = 2'((luma_step - 6'd5) >> 1);
+        end
+        6'd12: begin
+          kind = KIND_HELD; owner = OWNER_LEFT; column = 2'd3;
+        end
+        6'd13: begin kind = KIND_LEFT_NORMAL; column = 2'd0; end
+        6'd14: begin iteration = 2'd1; column = 2'd0; end
+        6'd15: begin kind = KIND_TOP; column = 2'd0; end
+        6'd16: begin iteration = 2'd1; column = 2'd1; end
+        6'd17: begin kind = KIND_LEFT_STRONG; column = 2'd0; end
+        6'd18: begin iteration = 2'd1; column = 2'd2; end
+        6'd19: begin kind = KIND_LEFT_NORMAL; column = 2'd1; end
+        6'd20: begin iteration = 2'd1; column = 2'd3; end
+        6'd21: begin kind = KIND_TOP; column = 2'd1; end
+        6'd22: begin kind = KIND_LEFT_NORMAL; column = 2'd2; end
+        6'd23: begin kind = KIND_TOP; column = 2'd2; end
+        6'd24: begin kind = KIND_LEFT_NORMAL; column = 2'd3; end
+        6'd25: begin kind = KIND_TOP; column = 2'd3; end
+        6'd26, 6'd28, 6'd30, 6'd32: begin
+          kind = KIND_LEFT; iteration = 2'd1; column = 2'((luma_step - 6'd26) >> 1);
+        end
+        6'd27, 6'd29, 6'd31, 6'd33: begin
+          iteration = 2'd2; column = 2'((luma_step - 6'd27) >> 1);
+        end
+        default: begin
+          kind = KIND_LEFT; iteration = 2'd2; column = 2'(luma_step - 6'd34);
+        end
+      endcase
+    end else begin
+      plane = chroma_index[0] ? 2'd2 : 2'd1;
+      chroma_step = chroma_index[4:1];
+      case (chroma_step)
+        4'd0, 4'd1: begin
+          owner = OWNER_ABOVE; iteration = 2'd1; column = {1'b0, chroma_step[0]};
+        end
+        4'd2: begin kind = KIND_LEFT; owner = OWNER_ABOVE; iteration = 2'd1; column = 2'd0; end
+        4'd3: begin column = 2'd0; end
+        4'd4: begin kind = KIND_LEFT; owner = OWNER_ABOVE; iteration = 2'd1; column = 2'd1; end
+        4'd5: begin column = 2'd1; end
+        4'd6: begin kind = KIND_HELD; owner = OWNER_LEFT; column = 2'd1; end
+        4'd7: begin kind = KIND_LEFT_NORMAL; column = 2'd0; end
+        4'd8: begin kind = KIND_TOP; column = 2'd0; end
+        4'd9: begin kind = KIND_LEFT_STRONG; column = 2'd0; end
+        4'd10: begin kind = KIND_LEFT_NORMAL; column = 2'd1; end
+        default: begin kind = KIND_TOP; column = 2'd1; end
+      endcase
+    end
   end
 
   // Coded bits of the current MB and its neighbors for this block position
+  logic       is_chroma;
+  logic       plane_cr;
+  logic [1:0] last;
   logic [4:0] base;
   logic       cur_strong;
   logic       cur_left_strong;
@@ -129,8 +185,11 @@ module deblock_step_decoder
 
   always_comb begin
     logic [4:0] here;
+    is_chroma = plane != 2'd0;
+    plane_cr = plane == 2'd2;
+    last = is_chroma ? 2'd1 : 2'd3;
     base = is_chroma ? (plane_cr ? 5'd20 : 5'd16) : 5'd0;
-    here = base + (is_chroma ? {3'd0, block_row[0], 1'b0} : {1'b0, block_row, 2'b00}) + {3'd0, block_column};
+    here = base + (is_chroma ? {3'd0, iteration[0], 1'b0} : {1'b0, iteration, 2'b00}) + {3'd0, column};
     cur_strong = own_strong;
     cur_left_strong = left_strong;
     cur_above_strong = record_strong(above_record[2:0]);
@@ -140,20 +199,20 @@ module deblock_step_decoder
     coded_next = own_coded[here + (is_chroma ? 5'd2 : 5'd4)];
     coded_before = own_coded[here - 5'd1];
     coded_left = left_coded[here + {3'd0, last}];
-    coded_above = record_coded(above_record, is_chroma, plane_cr, block_column);
+    coded_above = record_coded(above_record, is_chroma, plane_cr, column);
     coded_below = 1'b0;
-    if (deferred) begin
+    if (owner == OWNER_ABOVE) begin
       cur_strong = record_strong(above_record[2:0]);
       cur_left_strong = record_strong(above_left_record[2:0]);
       cur_below_strong = own_strong;
       cur_qp = above_record[7:3];
-      coded_here = record_coded(above_record, is_chroma, plane_cr, block_column);
-      coded_before = record_coded(above_record, is_chroma, plane_cr, block_column - 2'd1);
+      coded_here = record_coded(above_record, is_chroma, plane_cr, column);
+      coded_before = record_coded(above_record, is_chroma, plane_cr, column - 2'd1);
       coded_left = record_coded(above_left_record, is_chroma, plane_cr, last);
-      coded_below = own_coded[base + {3'd0, block_column}];
+      coded_below = own_coded[base + {3'd0, column}];
       coded_next = coded_below;
     end
-    if (held) begin
+    if (owner == OWNER_LEFT) begin
       cur_strong = left_strong;
       cur_above_strong = record_strong(above_left_record[2:0]);
       cur_qp = left_qp;
@@ -187,96 +246,72 @@ module deblock_step_decoder
     beta2 = (small_picture && !is_chroma) ? beta_times_three + {2'd0, beta} : beta_times_three;
   end
 
-  // Segment of the step
-  logic       mb_strong_left;
-  logic       mb_strong_top;
-  logic [3:0] left_context;
-  logic [3:0] left_context_above;
-  logic [2:0] left_context_below;
+  // Segment of the step and its place in the pass
+  logic mb_strong_left;
+  logic mb_strong_top;
+  logic left_here;
+  logic row_above;
 
   always_comb begin
     mb_strong_left = cur_strong || cur_left_strong;
     mb_strong_top = cur_strong || cur_above_strong;
-    chroma = is_chroma;
-
-    // Left columns of the left MB for this block row
-    if (!is_chroma) begin
-      left_context = (phase == PHASE_LUMA_OWN0) ? P_LUMA1 : P_LUMA0;
-      left_context_above = P_LUMA0;
-      left_context_below = Q_LUMA1;
-    end else if (!plane_cr) begin
-      left_context = deferred ? P_CB0 : P_CB1;
-      left_context_above = P_CB0;
-      left_context_below = Q_CB1;
-    end else begin
-      left_context = deferred ? P_CR0 : P_CR1;
-      left_context_above = P_CR0;
-      left_context_below = Q_CR1;
-    end
+    left_here = owner == OWNER_ABOVE ? left_exists : left_exists && normal_pass;
+    row_above = owner == OWNER_ABOVE;
 
     enable = 1'b0;
-    p_source = P_ROW_C0;
-    q_source = Q_ROW_C0;
     vertical = 1'b0;
     strong_mode = 1'b0;
     lim_p = 4'd0;
     lim_q = 4'd0;
     dither = 4'd0;
+    block_column = 3'(signed'({1'b0, column}));
+    block_row = row_above ? -3'sd1 : 3'(signed'({1'b0, iteration}));
 
-    if (held) begin
-      enable = held_pending && mb_strong_top && (coded_above || coded_here);
-      p_source = left_context_above;
-      q_source = left_context_below;
-      strong_mode = 1'b1;
-      lim_p = coded_above ? clip_above : 4'd0;
-      lim_q = coded_here ? clip_cur : 4'd0;
-      dither = is_chroma ? 4'd8 : 4'd12;
-    end else begin
-      case (step)
-        STEP_BOTTOM: begin
-          p_source = P_ROW_C0;
-          q_source = Q_ROW_B0;
-          if (deferred) begin
-            enable = below_exists && !(cur_strong || cur_below_strong) && (coded_here || coded_below);
-          end else begin
-            enable = coded_here || coded_next;
-          end
-          lim_p = coded_here ? clip_cur : 4'd0;
-          lim_q = coded_next ? clip_cur : 4'd0;
+    case (kind)
+      KIND_BOTTOM: begin
+        block_row = row_above ? 3'sd0 : 3'(signed'({1'b0, iteration})) + 3'sd1;
+        if (owner == OWNER_ABOVE) begin
+          enable = deferred_active && below_exists && !(cur_strong || cur_below_strong) && (coded_here || coded_below);
+        end else begin
+          enable = normal_pass && (coded_here || coded_next);
         end
-        STEP_LEFT_NORMAL: begin
-          vertical = 1'b1;
-          if (block_column != 2'd0) begin
-            p_source = P_ROW_C3;
-            enable = coded_before || coded_here;
-            lim_p = coded_before ? clip_cur : 4'd0;
-          end else begin
-            p_source = left_context;
-            enable = left_exists && !mb_strong_left && (coded_left || coded_here);
-            lim_p = coded_left ? clip_left : 4'd0;
-          end
-          lim_q = coded_here ? clip_cur : 4'd0;
-        end
-        STEP_TOP: begin
-          p_source = P_ROW_A0;
-          strong_mode = 1'b1;
-          enable = !deferred && block_row == 2'd0 && above_exists && mb_strong_top
-                && (coded_above || coded_here) && !(hold_own && block_column == last);
-          lim_p = coded_above ? clip_above : 4'd0;
-          lim_q = coded_here ? clip_cur : 4'd0;
-          dither = is_chroma ? {block_column[0], 3'd0} : {block_column, 2'd0};
-        end
-        default: begin
-          vertical = 1'b1;
-          p_source = left_context;
-          strong_mode = 1'b1;
-          enable = block_column == 2'd0 && left_exists && mb_strong_left && (coded_left || coded_here);
+        lim_p = coded_here ? clip_cur : 4'd0;
+        lim_q = coded_next ? clip_cur : 4'd0;
+      end
+      KIND_HELD: begin
+        block_row = 3'sd0;
+        block_column = -3'sd1;
+        enable = held_pending && mb_strong_top && (coded_above || coded_here);
+        strong_mode = 1'b1;
+        lim_p = coded_above ? clip_above : 4'd0;
+        lim_q = coded_here ? clip_cur : 4'd0;
+        dither = is_chroma ? 4'd8 : 4'd12;
+      end
+      KIND_TOP: begin
+        block_row = 3'sd0;
+        strong_mode = 1'b1;
+        enable = normal_pass && above_exists && mb_strong_top && (coded_above || coded_here)
+              && !(hold_own && column == last);
+        lim_p = coded_above ? clip_above : 4'd0;
+        lim_q = coded_here ? clip_cur : 4'd0;
+        dither = is_chroma ? {column[0], 3'd0} : {column, 2'd0};
+      end
+      default: begin
+        vertical = 1'b1;
+        if (column != 2'd0) begin
+          enable = (owner == OWNER_ABOVE ? deferred_active : normal_pass) && kind != KIND_LEFT_STRONG
+                && (coded_before || coded_here);
+          lim_p = coded_before ? clip_cur : 4'd0;
+        end else begin
+          strong_mode = mb_strong_left;
+          enable = left_here && (owner == OWNER_ABOVE ? deferred_active : 1'b1) && (coded_left || coded_here)
+                && (kind == KIND_LEFT || (kind == KIND_LEFT_STRONG) == mb_strong_left);
           lim_p = coded_left ? clip_left : 4'd0;
-          lim_q = coded_here ? clip_cur : 4'd0;
-          dither = is_chroma ? {block_row[0], 3'd0} : {block_row, 2'd0};
+          dither = is_chroma ? {iteration[0], 3'd0} : {iteration, 2'd0};
         end
-      endcase
-    end
+        lim_q = coded_here ? clip_cur : 4'd0;
+      end
+    endcase
   end
 
 endmodule

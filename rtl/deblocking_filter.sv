@@ -32,11 +32,12 @@ module deblocking_filter
   input  logic [63:0]       mb_buffer0_rdata,
   input  logic [63:0]       mb_buffer1_rdata,
 
-  // Line buffers
+  // Line buffers, one write data and mask register for all six
   output logic [5:0]        line_en,
   output logic [5:0]        line_we,
   output logic [5:0][7:0]   line_addr,
-  output logic [5:0][63:0]  line_wdata,
+  output logic [63:0]       line_wdata,
+  output logic [63:0]       line_wmask,
   input  logic [5:0][63:0]  line_rdata,
 
   // Tile beats to the pixel output
@@ -47,57 +48,81 @@ module deblocking_filter
   output logic              tile_first
 );
 
-  typedef logic [3:0][3:0][7:0] block_t;
+  // Lane timing: line k of a segment whose first pass starts in cycle t0 returns in cycle t0 + 9 + k
+  localparam int RETURN_DELAY = 9;
 
-  // Phases of a pass, as the step decoder numbers them
-  localparam logic [2:0] PHASE_LUMA_DEFERRED   = 3'd0;
-  localparam logic [2:0] PHASE_LUMA_HELD       = 3'd1;
-  localparam logic [2:0] PHASE_LUMA_OWN0       = 3'd2;
-  localparam logic [2:0] PHASE_LUMA_OWN1       = 3'd3;
-  localparam logic [2:0] PHASE_LUMA_OWN2       = 3'd4;
-  localparam logic [2:0] PHASE_CHROMA_DEFERRED = 3'd5;
-  localparam logic [2:0] PHASE_CHROMA_HELD     = 3'd6;
-  localparam logic [2:0] PHASE_CHROMA_OWN      = 3'd7;
+  // Steps of the pass schedule
+  localparam logic [5:0] STEP_COUNT = 6'd62;
 
-  // Blocks on the p and q sides, as the step decoder numbers them
-  localparam logic [3:0] P_ROW_C0 = 4'd0;
-  localparam logic [3:0] P_ROW_C3 = 4'd1;
-  localparam logic [3:0] P_ROW_A0 = 4'd2;
-  localparam logic [3:0] P_LUMA0  = 4'd3;
-  localparam logic [3:0] P_LUMA1  = 4'd4;
-  localparam logic [3:0] P_CB0    = 4'd5;
-  localparam logic [3:0] P_CB1    = 4'd6;
-  localparam logic [3:0] P_CR0    = 4'd7;
-  localparam logic [3:0] P_CR1    = 4'd8;
-  localparam logic [2:0] Q_ROW_C0 = 3'd0;
-  localparam logic [2:0] Q_ROW_B0 = 3'd1;
-  localparam logic [2:0] Q_LUMA1  = 3'd2;
-  localparam logic [2:0] Q_CB1    = 3'd3;
-  localparam logic [2:0] Q_CR1    = 3'd4;
+  // Pass phases
+  localparam logic [2:0] PHASE_IDLE   = 3'd0;
+  localparam logic [2:0] PHASE_RECORD = 3'd1;
+  localparam logic [2:0] PHASE_FILTER = 3'd2;
+  localparam logic [2:0] PHASE_TILE   = 3'd3;
+  localparam logic [2:0] PHASE_STORE  = 3'd4;
+  localparam logic [2:0] PHASE_FINISH = 3'd5;
 
-  // Actions of a pass, in order
-  localparam logic [2:0] DO_LOAD   = 3'd0;
-  localparam logic [2:0] DO_COPY   = 3'd1;
-  localparam logic [2:0] DO_STEPS  = 3'd2;
-  localparam logic [2:0] DO_EMIT   = 3'd3;
-  localparam logic [2:0] DO_WRITE  = 3'd4;
-  localparam logic [2:0] DO_UPDATE = 3'd5;
-  localparam logic [2:0] DO_FINISH = 3'd6;
+  // Contents of a slot
+  localparam logic [1:0] SLOT_HORIZONTAL  = 2'd0;
+  localparam logic [1:0] SLOT_VERTICAL    = 2'd1;
+  localparam logic [1:0] SLOT_TILE_LUMA   = 2'd2;
+  localparam logic [1:0] SLOT_TILE_CHROMA = 2'd3;
 
-  // Word lists of the loads and writes
-  localparam logic [2:0] LIST_LUMA_ABOVE   = 3'd0;
-  localparam logic [2:0] LIST_LUMA_ROW     = 3'd1;
-  localparam logic [2:0] LIST_CHROMA_ABOVE = 3'd2;
-  localparam logic [2:0] LIST_CHROMA_ROW   = 3'd3;
-  localparam logic [2:0] LIST_LUMA_WRITE   = 3'd4;
-  localparam logic [2:0] LIST_CHROMA_WRITE = 3'd5;
-  localparam logic [2:0] LIST_RECORD_WRITE = 3'd6;
+  typedef logic [3:0][7:0][7:0] slot_pixels_t;
+
+  // Memory word of a pass pixel
+  typedef struct packed {
+    logic       is_mb;
+    logic [2:0] bank;
+    logic [7:0] address;
+    logic       half;
+  } word_t;
+
+  // Where a landed word goes in one slot
+  typedef struct packed {
+    logic       enable;
+    logic       by_position;
+    logic [2:0] position;
+    logic [1:0] line_p;
+    logic       write_p;
+    logic       source_p;
+    logic [1:0] line_q;
+    logic       write_q;
+    logic       source_q;
+  } destination_t;
+
+  // A read in flight
+  typedef struct packed {
+    logic                 valid;
+    logic [2:0]           bank;
+    logic [1:0]           source_half_unused;
+    destination_t [1:0]   slot;
+    logic                 transfer;
+    logic                 transfer_high;
+    logic [2:0]           transfer_bank;
+    logic [7:0]           transfer_address;
+    logic                 record;
+  } read_tag_t;
+
+  // Segment in a slot or in the lane
+  typedef struct packed {
+    logic [1:0]      plane;
+    logic            vertical;
+    logic            strong_mode;
+    logic signed [2:0] block_row;
+    logic signed [2:0] block_column;
+    logic [3:0]      lim_p;
+    logic [3:0]      lim_q;
+    logic [3:0]      dither;
+    logic [3:0][8:0] alpha_limit;
+    logic [4:0]      beta;
+    logic [6:0]      beta2;
+  } segment_t;
 
   // Pass geometry
   logic normal_pass;
-  logic has_above;
+  logic deferred_active;
   logic left_exists;
-  logic below_exists;
   logic hold_own;
   logic held_pending;
   logic row_valid_above;
@@ -108,9 +133,8 @@ module deblocking_filter
   logic       record_bank;
 
   assign normal_pass = dbk_kind == PASS_NORMAL;
-  assign has_above = dbk_y != 6'd0 && dbk_x != pic_width_mbs;
+  assign deferred_active = dbk_y != 6'd0 && dbk_x != pic_width_mbs;
   assign left_exists = dbk_x != 7'd0;
-  assign below_exists = normal_pass;
   assign hold_own = dbk_y != 6'd0 && dbk_x != pic_width_mbs - 7'd1;
   assign held_pending = normal_pass && dbk_x != 7'd0 && dbk_y != 6'd0;
   assign row_valid_above = dbk_y != 6'd0;
@@ -141,90 +165,94 @@ module deblocking_filter
   assign own_coded = own_strong ? 24'hFFFFFF : (dbk_record.mb_type == MB_SKIP ? 24'd0 : dbk_record.cbp);
   assign own_record_word = {own_coded[23:22], own_coded[19:18], own_coded[15:12], dbk_record.qp, dbk_record.mb_type};
 
-  // Pass control
-  logic       pass_busy;
-  logic [5:0] action;
-  logic [2:0] action_kind;
-  logic       action_enabled;
-  logic [2:0] action_list;
-  logic [1:0] action_row;
-  logic [2:0] action_phase;
-  logic       action_complete;
+  // Word of pass pixel row, block column and plane
+  // The left columns of each plane are kept one row a word in the spare words of banks 4 and 5, in two sets that
+  // alternate by pass, so that a pass reads one set and writes the next pass's columns into the other.
+  function automatic word_t word_of(input logic [1:0] plane, input logic signed [5:0] row,
+                                    input logic signed [2:0] block_column, input logic [6:0] x,
+                                    input logic left_set);
+    word_t      word;
+    logic [4:0] index;
+    logic [1:0] above_row;
+    word.is_mb = 1'b0;
+    word.bank = 3'd0;
+    word.address = 8'd0;
+    word.half = block_column[0];
+    above_row = 2'(row + 6'sd4);
+    if (block_column < 0) begin
+      index = plane == 2'd0 ? 5'(row + 6'sd4) : {1'b1, plane == 2'd2, 3'(row + 6'sd4)};
+      word.bank = {2'b10, index[0]};
+      word.address = 8'd200 + {3'd0, left_set, index[4:1]};
+      word.half = 1'b1;
+    end else if (row < 0) begin
+      case (plane)
+        2'd0: begin
+          word.bank = {1'b0, above_row};
+          word.address = {x, block_column[1]};
+        end
+        2'd1: begin
+          word.bank = {1'b0, above_row};
+          word.address = 8'(x) + 8'd160;
+        end
+        default: begin
+          word.bank = {2'b10, above_row[1]};
+          word.address = 8'(x) + (above_row[0] ? 8'd80 : 8'd0);
+        end
+      endcase
+    end else begin
+      word.is_mb = 1'b1;
+      case (plane)
+        2'd0:    word.address = {3'd0, 4'(row), block_column[1]};
+        2'd1:    word.address = 8'd32 + 8'(row);
+        default: word.address = 8'd40 + 8'(row);
+      endcase
+    end
+    return word;
+  endfunction
+
+  // Pass phase
+  logic [2:0] phase;
+  logic       filter_finished;
+  logic       tile_finished;
+  logic       store_finished;
+  logic       record_landed;
+  logic [2:0] record_wait;
   logic       pass_end;
+  logic       left_set;
 
-  always_comb begin
-    action_kind = DO_COPY;
-    action_enabled = 1'b1;
-    action_list = LIST_LUMA_ROW;
-    action_row = 2'd0;
-    action_phase = PHASE_LUMA_DEFERRED;
-    case (action)
-      6'd0:  begin action_kind = DO_LOAD;  action_list = LIST_LUMA_ABOVE;   action_enabled = has_above; end
-      6'd1:  begin action_kind = DO_COPY;  action_row = 2'd0; end
-      6'd2:  begin action_kind = DO_LOAD;  action_list = LIST_LUMA_ROW;     action_row = 2'd0; action_enabled = normal_pass; end
-      6'd3:  begin action_kind = DO_STEPS; action_phase = PHASE_LUMA_DEFERRED; action_enabled = has_above; end
-      6'd4:  begin action_kind = DO_STEPS; action_phase = PHASE_LUMA_HELD;     action_enabled = held_pending; end
-      6'd5:  begin action_kind = DO_COPY;  action_row = 2'd1; end
-      6'd6:  begin action_kind = DO_LOAD;  action_list = LIST_LUMA_ROW;     action_row = 2'd1; action_enabled = normal_pass; end
-      6'd7:  begin action_kind = DO_STEPS; action_phase = PHASE_LUMA_OWN0;     action_enabled = normal_pass; end
-      6'd8:  begin action_kind = DO_EMIT;  action_row = 2'd0; end
-      6'd9:  begin action_kind = DO_EMIT;  action_row = 2'd1; end
-      6'd10: begin action_kind = DO_COPY;  action_row = 2'd0; end
-      6'd11: begin action_kind = DO_LOAD;  action_list = LIST_LUMA_ROW;     action_row = 2'd2; action_enabled = normal_pass; end
-      6'd12: begin action_kind = DO_STEPS; action_phase = PHASE_LUMA_OWN1;     action_enabled = normal_pass; end
-      6'd13: begin action_kind = DO_EMIT;  action_row = 2'd1; end
-      6'd14: begin action_kind = DO_COPY;  action_row = 2'd0; end
-      6'd15: begin action_kind = DO_LOAD;  action_list = LIST_LUMA_ROW;     action_row = 2'd3; action_enabled = normal_pass; end
-      6'd16: begin action_kind = DO_STEPS; action_phase = PHASE_LUMA_OWN2;     action_enabled = normal_pass; end
-      6'd17: begin action_kind = DO_EMIT;  action_row = 2'd1; end
-      6'd18: begin action_kind = DO_WRITE; action_list = LIST_LUMA_WRITE;   action_enabled = normal_pass; end
-      6'd19: begin action_kind = DO_LOAD;  action_list = LIST_CHROMA_ABOVE; action_enabled = has_above; end
-      6'd20: begin action_kind = DO_COPY;  action_row = 2'd0; end
-      6'd21: begin action_kind = DO_LOAD;  action_list = LIST_CHROMA_ROW;   action_row = 2'd0; action_enabled = normal_pass; end
-      6'd22: begin action_kind = DO_STEPS; action_phase = PHASE_CHROMA_DEFERRED; action_enabled = has_above; end
-      6'd23: begin action_kind = DO_STEPS; action_phase = PHASE_CHROMA_HELD;     action_enabled = held_pending; end
-      6'd24: begin action_kind = DO_COPY;  action_row = 2'd1; end
-      6'd25: begin action_kind = DO_LOAD;  action_list = LIST_CHROMA_ROW;   action_row = 2'd1; action_enabled = normal_pass; end
-      6'd26: begin action_kind = DO_STEPS; action_phase = PHASE_CHROMA_OWN;      action_enabled = normal_pass; end
-      6'd27: begin action_kind = DO_EMIT;  action_row = 2'd2; end
-      6'd28: begin action_kind = DO_EMIT;  action_row = 2'd3; end
-      6'd29: begin action_kind = DO_UPDATE; end
-      6'd30: begin action_kind = DO_WRITE; action_list = LIST_CHROMA_WRITE; action_enabled = normal_pass; end
-      6'd31: begin action_kind = DO_WRITE; action_list = LIST_RECORD_WRITE; action_enabled = normal_pass; end
-      default: begin action_kind = DO_FINISH; end
-    endcase
-  end
-
-  assign pass_end = pass_busy && action_kind == DO_FINISH && !tile_valid;
+  assign left_set = dbk_x[0];
+  assign pass_end = phase == PHASE_FINISH && !tile_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_busy <= 1'b0;
-      action <= 6'd0;
+      phase <= PHASE_IDLE;
       dbk_done <= 1'b0;
+      record_wait <= 3'd0;
     end else if (step_start) begin
-      pass_busy <= dbk_active;
-      action <= 6'd0;
+      phase <= dbk_active ? PHASE_RECORD : PHASE_IDLE;
       dbk_done <= !dbk_active;
-    end else if (pass_end) begin
-      pass_busy <= 1'b0;
-      dbk_done <= 1'b1;
-    end else if (pass_busy && (!action_enabled || action_complete)) begin
-      action <= action + 6'd1;
+      record_wait <= 3'd0;
+    end else begin
+      case (phase)
+        PHASE_RECORD: begin
+          record_wait <= record_wait + 3'd1;
+          if (!deferred_active || record_landed) begin
+            phase <= PHASE_FILTER;
+          end
+        end
+        PHASE_FILTER: if (filter_finished) phase <= PHASE_TILE;
+        PHASE_TILE:   if (tile_finished) phase <= normal_pass ? PHASE_STORE : PHASE_FINISH;
+        PHASE_STORE:  if (store_finished) phase <= PHASE_FINISH;
+        PHASE_FINISH: begin
+          if (pass_end) begin
+            phase <= PHASE_IDLE;
+            dbk_done <= 1'b1;
+          end
+        end
+        default: ;
+      endcase
     end
   end
-
-  logic action_run;
-
-  assign action_run = pass_busy && action_enabled;
-
-  // Capture registers
-  logic [63:0]      mb_rdata_captured0;
-  logic [63:0]      mb_rdata_captured1;
-  logic [5:0][63:0] line_rdata_captured;
-  logic             read_arriving;
-  logic             read_arriving_mb;
-  logic [2:0]       read_arriving_bank;
 
   // Records kept between passes
   logic [15:0] above_record;
@@ -233,12 +261,13 @@ module deblocking_filter
   logic [4:0]  left_qp;
   logic [23:0] left_coded;
   logic        record_capture;
+  logic [63:0] line_landed_word;
 
   deblock_gated_register #(.WIDTH(16)) u_above_record (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (record_capture),
-    .d       (record_bank ? line_rdata_captured[5][15:0] : line_rdata_captured[4][15:0]),
+    .d       (line_landed_word[15:0]),
     .q       (above_record)
   );
 
@@ -250,252 +279,21 @@ module deblocking_filter
     .q       ({above_left_record, left_strong, left_qp, left_coded})
   );
 
-  // Read data captured straight from the macros
-
-  deblock_gated_register #(.WIDTH(64)) u_mb_capture0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (read_arriving && read_arriving_mb),
-    .d       (mb_buffer0_rdata),
-    .q       (mb_rdata_captured0)
-  );
-
-  deblock_gated_register #(.WIDTH(64)) u_mb_capture1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (read_arriving && read_arriving_mb),
-    .d       (mb_buffer1_rdata),
-    .q       (mb_rdata_captured1)
-  );
-
-  for (genvar bank = 0; bank < 6; bank++) begin : g_line_capture
-    deblock_gated_register #(.WIDTH(64)) u_capture (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (read_arriving && !read_arriving_mb && read_arriving_bank == 3'(bank)),
-      .d       (line_rdata[bank]),
-      .q       (line_rdata_captured[bank])
-    );
-  end
-
-  // Word requests of loads and writes
-  logic [3:0]  word_count;
-  logic        word_issue;
-  logic        word_is_mb;
-  logic [2:0]  word_bank;
-  logic [7:0]  word_address;
-  logic [1:0]  word_row;
-  logic        word_half;
-  logic        word_record;
-  logic [3:0]  word_total;
-  logic        word_write;
-
-  always_comb begin
-    logic [1:0] k;
-    logic       h;
-    k = word_count[1:0];
-    h = word_count[2];
-    word_is_mb = 1'b0;
-    word_bank = {1'b0, k};
-    word_address = 8'd0;
-    word_row = k;
-    word_half = h;
-    word_record = 1'b0;
-    word_total = 4'd8;
-    word_write = action_kind == DO_WRITE;
-    case (action_list)
-      LIST_LUMA_ABOVE, LIST_LUMA_WRITE: begin
-        word_address = {dbk_x, h};
-        if (action_list == LIST_LUMA_ABOVE) begin
-          word_total = 4'd9;
-        end
-        if (word_count == 4'd8) begin
-          word_bank = record_bank ? 3'd5 : 3'd4;
-          word_address = record_address;
-          word_record = 1'b1;
-        end
-      end
-      LIST_LUMA_ROW: begin
-        word_is_mb = 1'b1;
-        word_address = {3'd0, action_row, k, h};
-      end
-      LIST_CHROMA_ABOVE, LIST_CHROMA_WRITE: begin
-        if (!h) begin
-          word_address = 8'(dbk_x) + 8'd160;
-        end else begin
-          word_bank = k[1] ? 3'd5 : 3'd4;
-          word_address = k[0] ? 8'(dbk_x) + 8'd80 : 8'(dbk_x);
-        end
-      end
-      LIST_CHROMA_ROW: begin
-        word_is_mb = 1'b1;
-        word_address = h ? 8'd40 + {5'd0, action_row[0], 2'd0} + {6'd0, k} : 8'd32 + {5'd0, action_row[0], 2'd0} + {6'd0, k};
-      end
-      default: begin
-        word_bank = record_bank ? 3'd5 : 3'd4;
-        word_address = record_address;
-        word_total = 4'd1;
-      end
-    endcase
-  end
-
-  // Track reads until their data reaches the capture registers
-  logic       read_pending;
-  logic       read_pending_mb;
-  logic [2:0] read_pending_bank;
-  logic       read_pending_half;
-  logic       read_pending_record;
-  logic       read_arriving_half;
-  logic       read_arriving_record;
-  logic       read_ready;
-  logic       read_ready_mb;
-  logic [2:0] read_ready_bank;
-  logic       read_ready_half;
-  logic       read_ready_record;
-
-  assign word_issue = action_run && (action_kind == DO_LOAD || action_kind == DO_WRITE) && word_count < word_total;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_count <= 4'd0;
-      read_pending <= 1'b0;
-      read_arriving <= 1'b0;
-      read_ready <= 1'b0;
-    end else begin
-      if (word_issue) begin
-        word_count <= word_count + 4'd1;
-      end else if (action_complete || !pass_busy) begin
-        word_count <= 4'd0;
-      end
-      read_pending <= word_issue && !word_write;
-      read_arriving <= read_pending;
-      read_ready <= read_arriving;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_pending_mb <= word_is_mb;
-    read_pending_bank <= word_bank;
-    read_pending_half <= word_half;
-    read_pending_record <= word_record;
-    read_arriving_mb <= read_pending_mb;
-    read_arriving_bank <= read_pending_bank;
-    read_arriving_half <= read_pending_half;
-    read_arriving_record <= read_pending_record;
-    read_ready_mb <= read_arriving_mb;
-    read_ready_bank <= read_arriving_bank;
-    read_ready_half <= read_arriving_half;
-    read_ready_record <= read_arriving_record;
-  end
-
-  assign record_capture = read_ready && read_ready_record;
-
-  // Drive the macros from registers
-  logic [63:0] write_word;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mbd_en <= 1'b0;
-      line_en <= '0;
-      line_we <= '0;
-    end else begin
-      mbd_en <= word_issue && word_is_mb;
-      for (int bank = 0; bank < 6; bank++) begin
-        line_en[bank] <= word_issue && !word_is_mb && word_bank == 3'(bank);
-        line_we[bank] <= word_issue && word_write && word_bank == 3'(bank);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (word_issue && word_is_mb) begin
-      mbd_addr <= word_address[5:0];
-    end
-    for (int bank = 0; bank < 6; bank++) begin
-      if (word_issue && !word_is_mb && word_bank == 3'(bank)) begin
-        line_addr[bank] <= word_address;
-      end
-    end
-  end
-
-  assign mbd_we = 1'b0;
-  assign mbd_wdata = '0;
-  assign mbd_wmask = '0;
-
-  // Block rows A (above), C (current) and B (below), and the left columns
-  block_t [3:0] row_a;
-  block_t [3:0] row_b;
-  block_t [3:0] row_c;
-  block_t [3:0] left_luma;
-  block_t [1:0] left_cb;
-  block_t [1:0] left_cr;
-
-  deblock_gated_register #(.WIDTH(64)) u_write_word (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (word_issue && word_write),
-    .d       (write_word),
-    .q       (line_wdata[0])
-  );
-
-  for (genvar bank = 1; bank < 6; bank++) begin : g_write_data
-    assign line_wdata[bank] = line_wdata[0];
-  end
-
-  always_comb begin
-    write_word = {48'd0, own_record_word};
-    if (action_list != LIST_RECORD_WRITE) begin
-      for (int n = 0; n < 8; n++) begin
-        write_word[8*n +: 8] = row_b[{word_half, n[2]}][word_row][n[1:0]];
-      end
-    end
-  end
-
-  // Filter steps
-  logic [2:0] step_phase;
-  logic [1:0] step_column;
-  logic [1:0] step_index;
-  logic       step_rotate;
-  logic       step_last;
-  logic       step_waiting;
-  logic       step_active;
-  logic       segment_enable;
-  logic [3:0] segment_p_source;
-  logic [2:0] segment_q_source;
-  logic       segment_vertical;
-  logic       segment_strong_mode;
-  logic       segment_chroma;
-  logic [3:0] segment_lim_p;
-  logic [3:0] segment_lim_q;
-  logic [3:0] segment_dither;
-  logic [3:0][8:0] segment_alpha_limit;
-  logic [4:0] segment_beta;
-  logic [6:0] segment_beta2;
-  logic       held_steps;
-  logic       filter_start;
-  logic       filter_done;
-  logic [3:0][7:0][7:0] filter_window;
-  logic [3:0][7:0][7:0] filter_result;
-  logic [3:0] pending_p_source;
-  logic [2:0] pending_q_source;
-  logic       pending_vertical;
-
-  assign step_phase = action_phase;
-  assign held_steps = step_phase == PHASE_LUMA_HELD || step_phase == PHASE_CHROMA_HELD;
-  assign step_active = action_run && action_kind == DO_STEPS;
-  logic rotate_cycle;
-
-  assign step_rotate = step_active && rotate_cycle;
+  // Step walk and segment of the step
+  logic [5:0] step;
+  segment_t   step_segment;
+  logic       step_enable;
+  logic       step_open;
 
   deblock_step_decoder u_step_decoder (
-    .phase             (step_phase),
-    .column            (step_column),
-    .step              (step_index),
+    .step              (step),
+    .deferred_active   (deferred_active),
     .left_exists       (left_exists),
     .above_exists      (row_valid_above),
-    .below_exists      (below_exists),
+    .below_exists      (normal_pass),
     .hold_own          (hold_own),
     .held_pending      (held_pending),
+    .normal_pass       (normal_pass),
     .small_picture     (small_picture),
     .own_strong        (own_strong),
     .own_qp            (dbk_record.qp),
@@ -505,198 +303,1174 @@ module deblocking_filter
     .left_coded        (left_coded),
     .above_record      (above_record),
     .above_left_record (above_left_record),
-    .enable            (segment_enable),
-    .p_source          (segment_p_source),
-    .q_source          (segment_q_source),
-    .vertical          (segment_vertical),
-    .strong_mode       (segment_strong_mode),
-    .chroma            (segment_chroma),
-    .lim_p             (segment_lim_p),
-    .lim_q             (segment_lim_q),
-    .dither            (segment_dither),
-    .alpha_limit       (segment_alpha_limit),
-    .beta              (segment_beta),
-    .beta2             (segment_beta2)
+    .enable            (step_enable),
+    .plane             (step_segment.plane),
+    .vertical          (step_segment.vertical),
+    .strong_mode       (step_segment.strong_mode),
+    .block_row         (step_segment.block_row),
+    .block_column      (step_segment.block_column),
+    .lim_p             (step_segment.lim_p),
+    .lim_q             (step_segment.lim_q),
+    .dither            (step_segment.dither),
+    .alpha_limit       (step_segment.alpha_limit),
+    .beta              (step_segment.beta),
+    .beta2             (step_segment.beta2)
   );
 
-  // Walk the steps: four per block column and a rotation, or the held-back steps
-  assign step_last = held_steps ? (step_column == (step_phase == PHASE_CHROMA_HELD ? 2'd1 : 2'd0))
-                                : (step_column == 2'd3 && rotate_cycle);
-  assign filter_start = step_active && !step_waiting && !rotate_cycle && segment_enable;
+  // Slots: two windows of one segment each, or of one tile group
+  logic [1:0]       slot_busy;
+  logic [1:0]       slot_filled;
+  logic [1:0][1:0]  slot_kind;
+  segment_t [1:0]   slot_segment;
+  logic [1:0][5:0]  slot_tile_row;
+  logic [1:0][3:0]  slot_item;
+  logic [1:0][3:0]  slot_pending;
+  logic [1:0][1:0]  slot_wait_buffer;
+  slot_pixels_t [1:0] slot_data;
+  logic [1:0][3:0][7:0] slot_flag;
+  logic             open_parity;
+  logic             feed_parity;
+  logic [1:0]       slot_open;
+  logic [1:0]       slot_release;
+  logic [3:0]       tile_group;
+  logic             tile_open;
+  logic [3:0]       emit_group;
+  logic             emit_parity;
+  logic [1:0]       slot_clear;
 
-  logic step_advance;
+  // Open the next slot for the next enabled step, or for the next tile group
+  assign step_open = phase == PHASE_FILTER && step != STEP_COUNT && step_enable && !slot_busy[open_parity];
+  assign tile_open = phase == PHASE_TILE && tile_group != 4'd12 && !slot_busy[open_parity];
 
-  assign step_advance = step_active && (step_waiting ? filter_done : (rotate_cycle || !segment_enable));
+  always_comb begin
+    slot_open = '0;
+    if (step_open || tile_open) begin
+      slot_open[open_parity] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_column <= 2'd0;
-      step_index <= 2'd0;
-      step_waiting <= 1'b0;
-      rotate_cycle <= 1'b0;
-    end else if (!step_active) begin
-      step_column <= 2'd0;
-      step_index <= 2'd0;
-      step_waiting <= 1'b0;
-      rotate_cycle <= 1'b0;
+      step <= 6'd0;
+      tile_group <= 4'd0;
+      open_parity <= 1'b0;
+    end else if (step_start) begin
+      step <= 6'd0;
+      tile_group <= 4'd0;
+      open_parity <= 1'b0;
     end else begin
-      if (filter_start) begin
-        step_waiting <= 1'b1;
-      end else if (filter_done) begin
-        step_waiting <= 1'b0;
+      if (phase == PHASE_FILTER && step != STEP_COUNT && (!step_enable || step_open)) begin
+        step <= step + 6'd1;
       end
-      if (step_advance) begin
-        if (held_steps) begin
-          step_column <= step_column + 2'd1;
-        end else if (rotate_cycle) begin
-          rotate_cycle <= 1'b0;
-          step_index <= 2'd0;
-          step_column <= step_column + 2'd1;
-        end else if (step_index == 2'd3) begin
-          rotate_cycle <= 1'b1;
-        end else begin
-          step_index <= step_index + 2'd1;
+      if (tile_open) begin
+        tile_group <= tile_group + 4'd1;
+      end
+      if (filter_finished) begin
+        open_parity <= 1'b0;
+      end else if (step_open || tile_open) begin
+        open_parity <= !open_parity;
+      end
+    end
+  end
+
+  // Tile groups: eight of two luma rows, then four of four chroma rows
+  logic [1:0]       tile_kind;
+  logic [1:0]       tile_plane;
+  logic signed [5:0] tile_first_row;
+
+  always_comb begin
+    if (tile_group < 4'd8) begin
+      tile_kind = SLOT_TILE_LUMA;
+      tile_plane = 2'd0;
+      tile_first_row = 6'(signed'({2'd0, tile_group[2:0], 1'b0})) - 6'sd4;
+    end else begin
+      tile_kind = SLOT_TILE_CHROMA;
+      tile_plane = tile_group[1] ? 2'd2 : 2'd1;
+      tile_first_row = tile_group[0] ? 6'sd0 : -6'sd4;
+    end
+  end
+
+  // Write buffers, one a slot parity, for the segments between their first line and their last write
+  logic [1:0]            buffer_busy;
+  segment_t [1:0]        buffer_segment;
+  logic [1:0][4:0]       buffer_age;
+  logic [1:0][2:0]       buffer_returned;
+  logic [1:0][3:0]       buffer_item;
+  logic [1:0][3:0][5:0][7:0] buffer_data;
+
+  // Fill items of each slot
+  word_t [1:0]        item_word;
+  logic [1:0]         item_skip;
+  logic [1:0]         item_last;
+  logic [1:0]         item_double;
+  destination_t [1:0] item_destination;
+  logic [1:0]         item_transfer;
+  word_t [1:0]        item_transfer_word;
+  logic signed [1:0][5:0] item_row;
+  logic signed [1:0][4:0] item_column_low;
+  logic signed [1:0][4:0] item_column_high;
+
+  for (genvar s = 0; s < 2; s++) begin : g_items
+    always_comb begin
+      logic [3:0]        i;
+      segment_t          seg;
+      logic signed [5:0] row;
+      logic signed [2:0] column;
+      logic              shared;
+      logic              has_data;
+      i = slot_item[s];
+      seg = slot_segment[s];
+      row = 6'sd0;
+      column = seg.block_column;
+      item_skip[s] = 1'b0;
+      item_last[s] = 1'b0;
+      item_double[s] = slot_kind[s] == SLOT_VERTICAL && seg.block_column[0] && seg.block_column != -3'sd1;
+      item_destination[s] = '0;
+      item_destination[s].enable = 1'b1;
+      item_transfer[s] = 1'b0;
+      item_transfer_word[s] = '0;
+      has_data = 1'b1;
+      case (slot_kind[s])
+        SLOT_HORIZONTAL: begin
+          // Memory rows of the segment, landing across its lines at one position each
+          row = 6'(signed'({seg.block_row, 2'b00})) - 6'sd4 + 6'(i[2:0]);
+          item_last[s] = i == (seg.strong_mode ? 4'd7 : 4'd6);
+          item_destination[s].by_position = 1'b1;
+          item_destination[s].position = i[2:0];
+        end
+        SLOT_VERTICAL: begin
+          // Rows of the segment, one word a block, or one for both where they share it
+          row = 6'(signed'({seg.block_row, 2'b00})) + 6'(i[2:1]);
+          shared = seg.block_column[0] && seg.block_column != -3'sd1;
+          column = i[0] ? seg.block_column : seg.block_column - 3'sd1;
+          item_last[s] = i == (shared ? 4'd6 : 4'd7);
+          item_destination[s].line_p = i[2:1];
+          item_destination[s].line_q = i[2:1];
+          item_destination[s].write_p = !i[0];
+          item_destination[s].source_p = shared ? 1'b0 : (column < 0 ? 1'b1 : column[0]);
+          item_destination[s].write_q = i[0] || shared;
+          item_destination[s].source_q = shared ? 1'b1 : column[0];
+        end
+        SLOT_TILE_LUMA: begin
+          // Left word, first and second half-row word of each of two rows
+          row = slot_tile_row[s] + (i >= 4'd3 ? 6'sd1 : 6'sd0);
+          item_last[s] = i == 4'd5;
+          item_destination[s].line_p = {i >= 4'd3, 1'b0};
+          item_destination[s].line_q = {i >= 4'd3, 1'b0};
+          case (i)
+            4'd0, 4'd3: begin
+              column = -3'sd1;
+              item_destination[s].write_p = 1'b1;
+              item_destination[s].source_p = 1'b1;
+              has_data = left_exists && (row < 0 ? row_valid_above : row_valid_own);
+            end
+            4'd1, 4'd4: begin
+              column = 3'sd0;
+              item_destination[s].write_q = 1'b1;
+              item_destination[s].source_q = 1'b0;
+              item_destination[s].line_p = {i >= 4'd3, 1'b1};
+              item_destination[s].write_p = 1'b1;
+              item_destination[s].source_p = 1'b1;
+              has_data = column_valid_own && (row < 0 ? row_valid_above : row_valid_own);
+            end
+            default: begin
+              column = 3'sd2;
+              item_destination[s].line_q = {i >= 4'd3, 1'b1};
+              item_destination[s].write_q = 1'b1;
+              item_destination[s].source_q = 1'b0;
+              item_transfer[s] = 1'b1;
+              has_data = column_valid_own && (row < 0 ? row_valid_above : row_valid_own);
+            end
+          endcase
+        end
+        default: begin
+          // Left word and row word of each of four rows
+          row = slot_tile_row[s] + 6'(i[2:1]);
+          item_last[s] = i == 4'd7;
+          item_destination[s].line_p = i[2:1];
+          item_destination[s].line_q = i[2:1];
+          if (!i[0]) begin
+            column = -3'sd1;
+            item_destination[s].write_p = 1'b1;
+            item_destination[s].source_p = 1'b1;
+            has_data = left_exists && (row < 0 ? row_valid_above : row_valid_own);
+          end else begin
+            column = 3'sd0;
+            item_destination[s].write_q = 1'b1;
+            item_destination[s].source_q = 1'b0;
+            item_transfer[s] = 1'b1;
+            has_data = column_valid_own && (row < 0 ? row_valid_above : row_valid_own);
+          end
+        end
+      endcase
+      if (!has_data) begin
+        item_skip[s] = 1'b1;
+      end
+      item_row[s] = row;
+      item_column_low[s] = 5'(signed'({column, 2'b00}));
+      item_column_high[s] = 5'(signed'({column, 2'b00})) + (slot_kind[s] == SLOT_VERTICAL && seg.block_column[0]
+                            && seg.block_column != -3'sd1 ? 5'sd7 : 5'sd3);
+      item_word[s] = word_of(slot_kind[s] == SLOT_TILE_CHROMA || slot_kind[s] == SLOT_TILE_LUMA
+                             ? (slot_kind[s] == SLOT_TILE_LUMA ? 2'd0 : slot_segment[s].plane)
+                             : seg.plane, row, column, dbk_x, left_set);
+      item_transfer_word[s] = word_of(slot_kind[s] == SLOT_TILE_LUMA ? 2'd0 : slot_segment[s].plane,
+                                      row, -3'sd1, dbk_x, !left_set);
+    end
+  end
+
+  // Write region of a segment in a buffer, and its read region, in pass pixels
+  function automatic logic overlaps(input logic signed [5:0] row_low, input logic signed [5:0] row_high,
+                                    input logic signed [4:0] column_low, input logic signed [4:0] column_high,
+                                    input segment_t seg, input logic write_region);
+    logic signed [5:0] edge_line;
+    logic signed [5:0] across_low;
+    logic signed [5:0] across_high;
+    logic signed [5:0] along_low;
+    logic signed [5:0] along_high;
+    logic signed [3:0] reach;
+    if (write_region) begin
+      reach = (seg.strong_mode && seg.plane == 2'd0) ? 4'sd3 : 4'sd2;
+    end else begin
+      reach = seg.strong_mode ? 4'sd4 : 4'sd3;
+    end
+    if (seg.vertical) begin
+      edge_line = 6'(signed'({seg.block_column, 2'b00}));
+      along_low = 6'(signed'({seg.block_row, 2'b00}));
+    end else begin
+      edge_line = 6'(signed'({seg.block_row, 2'b00}));
+      along_low = 6'(signed'({seg.block_column, 2'b00}));
+    end
+    across_low = edge_line - 6'(reach);
+    across_high = edge_line + 6'(reach) - 6'sd1;
+    along_high = along_low + 6'sd3;
+    if (seg.vertical) begin
+      return !(row_high < along_low || row_low > along_high
+               || 6'(column_high) < across_low || 6'(column_low) > across_high);
+    end
+    return !(row_high < across_low || row_low > across_high
+             || 6'(column_high) < along_low || 6'(column_low) > along_high);
+  endfunction
+
+  // Reads blocked by an earlier segment's write that the slot will not see returned
+  logic [1:0] item_blocked;
+
+  for (genvar s = 0; s < 2; s++) begin : g_blocked
+    always_comb begin
+      item_blocked[s] = 1'b0;
+      for (int w = 0; w < 2; w++) begin
+        if (slot_wait_buffer[s][w] && buffer_busy[w] && slot_segment[s].plane == buffer_segment[w].plane
+            && overlaps(item_row[s], item_row[s], item_column_low[s], item_column_high[s], buffer_segment[w], 1'b1)) begin
+          item_blocked[s] = 1'b1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (filter_start) begin
-      pending_p_source <= segment_p_source;
-      pending_q_source <= segment_q_source;
-      pending_vertical <= segment_vertical;
-    end
-  end
+  // Channels: the MB buffer and the line banks each take one access a cycle, writes first
+  read_tag_t [2:0] mb_pipe;
+  read_tag_t [2:0] line_pipe;
+  logic            transfer_write;
+  logic            mb_write;
+  logic            line_write;
+  logic            record_read;
+  logic            record_write;
+  logic [1:0]      issue_mb;
+  logic [1:0]      issue_line;
+  logic [1:0]      slot_wants;
+  logic [1:0]      share_mb;
+  logic [1:0]      share_line;
 
-  // Gather the two blocks of a segment
-  block_t p_block;
-  block_t q_block;
+  assign transfer_write = line_pipe[2].valid && line_pipe[2].transfer || mb_pipe[2].valid && mb_pipe[2].transfer;
 
   always_comb begin
-    case (segment_p_source)
-      P_ROW_C3: p_block = row_c[3];
-      P_ROW_A0: p_block = row_a[0];
-      P_LUMA0:  p_block = left_luma[0];
-      P_LUMA1:  p_block = left_luma[1];
-      P_CB0:    p_block = left_cb[0];
-      P_CB1:    p_block = left_cb[1];
-      P_CR0:    p_block = left_cr[0];
-      P_CR1:    p_block = left_cr[1];
-      default:  p_block = row_c[0];
-    endcase
-    case (segment_q_source)
-      Q_ROW_B0: q_block = row_b[0];
-      Q_LUMA1:  q_block = left_luma[1];
-      Q_CB1:    q_block = left_cb[1];
-      Q_CR1:    q_block = left_cr[1];
-      default:  q_block = row_c[0];
-    endcase
-    for (int k = 0; k < 4; k++) begin
-      for (int n = 0; n < 4; n++) begin
-        filter_window[k][n] = segment_vertical ? p_block[k][n] : p_block[n][k];
-        filter_window[k][n + 4] = segment_vertical ? q_block[k][n] : q_block[n][k];
+    logic older;
+    logic younger;
+    older = phase == PHASE_TILE ? emit_parity : feed_parity;
+    for (int s = 0; s < 2; s++) begin
+      slot_wants[s] = slot_busy[s] && !slot_filled[s] && slot_item[s] != 4'd8 && !item_skip[s] && !item_blocked[s]
+                    && !(slot_kind[s] == SLOT_TILE_LUMA && slot_item[s] >= 4'd6);
+    end
+    issue_mb = '0;
+    issue_line = '0;
+    share_mb = '0;
+    share_line = '0;
+    younger = !older;
+    // Older slot first on each channel
+    if (slot_wants[older]) begin
+      if (item_word[older].is_mb && !mb_write) begin
+        issue_mb[older] = 1'b1;
+      end else if (!item_word[older].is_mb && !line_write && !transfer_write && !record_read && !record_write) begin
+        issue_line[older] = 1'b1;
+      end
+    end
+    if (slot_wants[younger]) begin
+      if (item_word[younger].is_mb && !mb_write && !issue_mb[older]) begin
+        issue_mb[younger] = 1'b1;
+      end else if (!item_word[younger].is_mb && !line_write && !transfer_write && !record_read && !record_write
+                   && !issue_line[older]) begin
+        issue_line[younger] = 1'b1;
+      end
+    end
+    // Two transfers would land together and need two line writes in one cycle
+    if ((issue_mb[younger] || issue_line[younger]) && item_transfer[younger]
+        && (issue_mb[older] || issue_line[older]) && item_transfer[older]) begin
+      issue_mb[younger] = 1'b0;
+      issue_line[younger] = 1'b0;
+    end
+    // One read serves both slots where both wait for the same word
+    for (int s = 0; s < 2; s++) begin
+      logic other;
+      other = s == 0;
+      if ((issue_mb[other] || issue_line[other]) && slot_wants[s] && !issue_mb[s] && !issue_line[s]
+          && item_word[s][12:1] == item_word[other][12:1] && !item_transfer[s]) begin
+        share_mb[s] = issue_mb[other];
+        share_line[s] = issue_line[other];
       end
     end
   end
 
-  deblock_edge_filter u_edge_filter (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .start       (filter_start),
-    .window      (filter_window),
-    .alpha_limit (segment_alpha_limit),
-    .beta        (segment_beta),
-    .beta2       (segment_beta2),
-    .lim_p       (segment_lim_p),
-    .lim_q       (segment_lim_q),
-    .dither      (segment_dither),
-    .chroma      (segment_chroma),
-    .strong_mode (segment_strong_mode),
-    .done        (filter_done),
-    .result      (filter_result)
-  );
+  // Advance each slot's item pointer
+  logic [1:0] item_done;
 
-  // Return the filtered blocks to where they came from
-  block_t p_filtered;
-  block_t q_filtered;
-  logic   write_back;
+  for (genvar s = 0; s < 2; s++) begin : g_item_done
+    assign item_done[s] = slot_busy[s] && !slot_filled[s] && slot_item[s] != 4'd8
+                       && (issue_mb[s] || issue_line[s] || share_mb[s] || share_line[s]
+                           || item_skip[s] || (slot_kind[s] == SLOT_TILE_LUMA && slot_item[s] >= 4'd6));
+  end
 
-  assign write_back = step_active && step_waiting && filter_done;
+  // Tags of the reads issued this cycle
+  read_tag_t mb_issue_tag;
+  read_tag_t line_issue_tag;
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      for (int c = 0; c < 4; c++) begin
-        p_filtered[r][c] = pending_vertical ? filter_result[r][c] : filter_result[c][r];
-        q_filtered[r][c] = pending_vertical ? filter_result[r][c + 4] : filter_result[c][r + 4];
+    mb_issue_tag = '0;
+    line_issue_tag = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (issue_mb[s] || share_mb[s]) begin
+        mb_issue_tag.valid = 1'b1;
+        mb_issue_tag.slot[s] = item_destination[s];
+        if (issue_mb[s] && item_transfer[s]) begin
+          mb_issue_tag.transfer = 1'b1;
+          mb_issue_tag.transfer_high = 1'b1;
+          mb_issue_tag.transfer_bank = item_transfer_word[s].bank;
+          mb_issue_tag.transfer_address = item_transfer_word[s].address;
+        end
       end
+      if (issue_line[s] || share_line[s]) begin
+        line_issue_tag.valid = 1'b1;
+        line_issue_tag.bank = item_word[s].bank;
+        line_issue_tag.slot[s] = item_destination[s];
+        if (issue_line[s] && item_transfer[s]) begin
+          line_issue_tag.transfer = 1'b1;
+          line_issue_tag.transfer_high = 1'b1;
+          line_issue_tag.transfer_bank = item_transfer_word[s].bank;
+          line_issue_tag.transfer_address = item_transfer_word[s].address;
+        end
+      end
+    end
+    if (record_read) begin
+      line_issue_tag.valid = 1'b1;
+      line_issue_tag.bank = {2'b10, record_bank};
+      line_issue_tag.record = 1'b1;
     end
   end
 
-  // Tile beats
-  logic [3:0]  beat_count;
-  logic        beat_load;
-  logic [63:0] beat_data;
-  logic        beat_last_of_action;
-  logic        emit_chroma;
-  logic        emit_from_above;
-  logic        emit_cr;
-  logic        beat_left_valid;
-  logic        beat_right_valid;
-
-  assign emit_chroma = action >= 6'd27;
-  assign emit_cr = action == 6'd28;
-  assign emit_from_above = action == 6'd8;
-  assign beat_load = action_run && action_kind == DO_EMIT && (!tile_valid || tile_ready);
-  assign beat_last_of_action = beat_load && beat_count == 4'd7;
+  // Copies of the MB's bottom rows to the line banks at the end of a normal pass
+  logic [4:0] store_item;
+  logic       store_read;
+  logic [5:0] store_mb_address;
+  logic [2:0] store_bank;
+  logic [7:0] store_address;
 
   always_comb begin
-    logic [1:0] k;
-    logic       source_above;
-    logic       row_valid;
-    block_t     left_block;
-    block_t [3:0] source_row;
-    if (!emit_chroma) begin
-      k = beat_count[2:1];
-      source_above = emit_from_above;
-      left_block = left_luma[0];
+    logic [1:0] row;
+    row = store_item[2:1];
+    store_mb_address = 6'd0;
+    store_bank = 3'd0;
+    store_address = 8'd0;
+    if (store_item < 5'd8) begin
+      store_mb_address = 6'({2'b11, row, store_item[0]});
+      store_bank = {1'b0, row};
+      store_address = {dbk_x, store_item[0]};
+    end else if (store_item < 5'd12) begin
+      store_mb_address = 6'd36 + 6'(store_item[1:0]);
+      store_bank = {1'b0, store_item[1:0]};
+      store_address = 8'(dbk_x) + 8'd160;
     end else begin
-      k = beat_count[1:0];
-      source_above = !beat_count[2];
-      if (!emit_cr) begin
-        left_block = beat_count[2] ? left_cb[1] : left_cb[0];
-      end else begin
-        left_block = beat_count[2] ? left_cr[1] : left_cr[0];
-      end
-    end
-    source_row = source_above ? row_a : row_c;
-    row_valid = source_above ? row_valid_above : row_valid_own;
-    beat_left_valid = row_valid && left_exists;
-    beat_right_valid = row_valid && column_valid_own;
-    for (int n = 0; n < 4; n++) begin
-      if (!emit_chroma && beat_count[0]) begin
-        beat_data[8*n +: 8] = beat_right_valid ? source_row[1][k][n] : 8'd0;
-        beat_data[8*n + 32 +: 8] = beat_right_valid ? source_row[2][k][n] : 8'd0;
-      end else begin
-        beat_data[8*n +: 8] = beat_left_valid ? left_block[k][n] : 8'd0;
-        beat_data[8*n + 32 +: 8] = beat_right_valid ? source_row[emit_cr ? 2 : 0][k][n] : 8'd0;
-      end
+      store_mb_address = 6'd44 + 6'(store_item[1:0]);
+      store_bank = {2'b10, store_item[1]};
+      store_address = 8'(dbk_x) + (store_item[0] ? 8'd80 : 8'd0);
     end
   end
+
+  assign store_read = phase == PHASE_STORE && store_item < 5'd16 && !mb_write;
+  assign record_write = phase == PHASE_STORE && store_item == 5'd16 && !transfer_write
+                     && !mb_pipe[0].valid && !mb_pipe[1].valid;
+  assign store_finished = phase == PHASE_STORE && store_item == 5'd17;
+  assign record_read = phase == PHASE_RECORD && deferred_active && record_wait == 3'd0;
+  assign record_landed = line_pipe[2].valid && line_pipe[2].record;
+  assign record_capture = record_landed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_count <= 4'd0;
+      store_item <= 5'd0;
+    end else if (step_start) begin
+      store_item <= 5'd0;
+    end else if (store_read || record_write) begin
+      store_item <= store_item + 5'd1;
+    end
+  end
+
+  read_tag_t store_tag;
+
+  always_comb begin
+    store_tag = '0;
+    store_tag.valid = 1'b1;
+    store_tag.transfer = 1'b1;
+    store_tag.transfer_high = 1'b0;
+    store_tag.transfer_bank = store_bank;
+    store_tag.transfer_address = store_address;
+  end
+
+  // Track reads until their data lands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_pipe <= '0;
+      line_pipe <= '0;
+    end else begin
+      mb_pipe <= {mb_pipe[1:0], store_read ? store_tag : mb_issue_tag};
+      line_pipe <= {line_pipe[1:0], line_issue_tag};
+    end
+  end
+
+  // Read data captured straight from the macros
+  logic [63:0]      mb_capture0;
+  logic [63:0]      mb_capture1;
+  logic [5:0][63:0] line_capture;
+  logic [63:0]      mb_landed_word;
+
+  deblock_gated_register #(.WIDTH(64)) u_mb_capture0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (mb_pipe[1].valid && !dbk_mb_buffer),
+    .d       (mb_buffer0_rdata),
+    .q       (mb_capture0)
+  );
+
+  deblock_gated_register #(.WIDTH(64)) u_mb_capture1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (mb_pipe[1].valid && dbk_mb_buffer),
+    .d       (mb_buffer1_rdata),
+    .q       (mb_capture1)
+  );
+
+  for (genvar bank = 0; bank < 6; bank++) begin : g_line_capture
+    deblock_gated_register #(.WIDTH(64)) u_capture (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (line_pipe[1].valid && line_pipe[1].bank == 3'(bank)),
+      .d       (line_rdata[bank]),
+      .q       (line_capture[bank])
+    );
+  end
+
+  assign mb_landed_word = dbk_mb_buffer ? mb_capture1 : mb_capture0;
+  assign line_landed_word = line_capture[line_pipe[2].bank];
+
+  // Write-back items of each buffer
+  logic [1:0]        drain_ready;
+  logic [1:0]        drain_last;
+  logic [1:0]        drain_skip;
+  word_t [1:0]       drain_word;
+  logic [1:0][63:0]  drain_data;
+  logic [1:0][7:0]   drain_mask;
+
+  for (genvar w = 0; w < 2; w++) begin : g_drain
+    always_comb begin
+      segment_t          seg;
+      logic [3:0]        i;
+      logic [2:0]        position;
+      logic signed [5:0] row;
+      logic signed [2:0] column;
+      logic              shared;
+      logic [2:0]        first;
+      logic [2:0]        final_position;
+      logic [7:0]        span;
+      logic [5:0][7:0]   line_values;
+      seg = buffer_segment[w];
+      i = buffer_item[w];
+      position = 3'd0;
+      shared = 1'b0;
+      line_values = '0;
+      row = 6'sd0;
+      drain_ready[w] = 1'b0;
+      // Positions 1 to 6 of the lane hold p2 to q2, and the span is what the segment can change
+      if (seg.strong_mode && seg.plane == 2'd0) begin
+        first = 3'd1;
+        final_position = 3'd6;
+      end else begin
+        first = 3'd2;
+        final_position = 3'd5;
+      end
+      span = '0;
+      for (int n = 0; n < 8; n++) begin
+        span[n] = 3'(n) >= first && 3'(n) <= final_position;
+      end
+      drain_data[w] = '0;
+      drain_mask[w] = '0;
+      drain_skip[w] = 1'b0;
+      drain_last[w] = 1'b0;
+      column = seg.block_column;
+      if (!seg.vertical) begin
+        // One position of all four lines is a half row of memory
+        position = first + 3'(i);
+        row = 6'(signed'({seg.block_row, 2'b00})) - 6'sd4 + 6'(position);
+        drain_ready[w] = buffer_returned[w] == 3'd4;
+        drain_last[w] = position == final_position;
+        for (int k = 0; k < 4; k++) begin
+          drain_data[w][32 * (column < 0 ? 1 : int'(column[0])) + 8 * k +: 8] = buffer_data[w][k][position - 3'd1];
+        end
+        drain_mask[w] = (column < 0 || column[0]) ? 8'hF0 : 8'h0F;
+      end else begin
+        // One line is a row of memory, in the p block's word and the q block's word
+        row = 6'(signed'({seg.block_row, 2'b00})) + 6'(i[2:1]);
+        shared = seg.block_column[0] && seg.block_column != -3'sd1;
+        drain_ready[w] = buffer_returned[w] > {1'b0, i[2:1]};
+        drain_last[w] = i == 4'd7 || (shared && i == 4'd6);
+        drain_skip[w] = shared && i[0];
+        line_values = buffer_data[w][i[2:1]];
+        if (!i[0]) begin
+          column = seg.block_column - 3'sd1;
+        end
+        for (int n = 1; n < 7; n++) begin
+          if (span[n] && (shared || (n < 4) == !i[0])) begin
+            if (shared) begin
+              drain_data[w][8 * n +: 8] = line_values[n - 1];
+              drain_mask[w][n] = 1'b1;
+            end else begin
+              drain_data[w][32 * ((column < 0) ? 1 : int'(column[0])) + 8 * (n % 4) +: 8] = line_values[n - 1];
+              drain_mask[w][4 * ((column < 0) ? 1 : int'(column[0])) + (n % 4)] = 1'b1;
+            end
+          end
+        end
+      end
+      drain_word[w] = word_of(seg.plane, row, column, dbk_x, left_set);
+    end
+  end
+
+  // Pick the writes of this cycle, the older buffer first on each channel
+  logic [1:0] write_mb;
+  logic [1:0] write_line;
+  logic [1:0] drain_advance;
+
+  always_comb begin
+    logic older;
+    logic younger;
+    logic [1:0] wants;
+    older = feed_parity;
+    younger = !older;
+    for (int w = 0; w < 2; w++) begin
+      wants[w] = buffer_busy[w] && drain_ready[w] && !drain_skip[w] && buffer_item[w] != 4'd15;
+    end
+    write_mb = '0;
+    write_line = '0;
+    if (wants[older]) begin
+      if (drain_word[older].is_mb) begin
+        write_mb[older] = 1'b1;
+      end else if (!transfer_write) begin
+        write_line[older] = 1'b1;
+      end
+    end
+    if (wants[younger]) begin
+      if (drain_word[younger].is_mb && !write_mb[older]) begin
+        write_mb[younger] = 1'b1;
+      end else if (!drain_word[younger].is_mb && !transfer_write && !write_line[older]) begin
+        write_line[younger] = 1'b1;
+      end
+    end
+    for (int w = 0; w < 2; w++) begin
+      drain_advance[w] = write_mb[w] || write_line[w]
+                      || (buffer_busy[w] && drain_ready[w] && drain_skip[w] && buffer_item[w] != 4'd15);
+    end
+  end
+
+  assign mb_write = write_mb != 2'b00;
+  assign line_write = write_line != 2'b00;
+
+  // Drive the macros from registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbd_en <= 1'b0;
+      mbd_we <= 1'b0;
+      line_en <= '0;
+      line_we <= '0;
+    end else begin
+      mbd_en <= mb_write || issue_mb != 2'b00 || store_read;
+      mbd_we <= mb_write;
+      for (int bank = 0; bank < 6; bank++) begin
+        line_en[bank] <= 1'b0;
+        line_we[bank] <= 1'b0;
+      end
+      if (transfer_write) begin
+        line_en[line_pipe[2].transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank] <= 1'b1;
+        line_we[line_pipe[2].transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank] <= 1'b1;
+      end else if (record_write) begin
+        line_en[{2'b10, record_bank}] <= 1'b1;
+        line_we[{2'b10, record_bank}] <= 1'b1;
+      end else if (line_write) begin
+        line_en[drain_word[write_line[1]].bank] <= 1'b1;
+        line_we[drain_word[write_line[1]].bank] <= 1'b1;
+      end else if (line_issue_tag.valid) begin
+        line_en[line_issue_tag.bank] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic       which;
+    logic [7:0] mask;
+    if (mb_write) begin
+      which = write_mb[1];
+      mbd_addr <= drain_word[which].address[5:0];
+      mbd_wdata <= drain_data[which];
+      for (int n = 0; n < 8; n++) begin
+        mbd_wmask[8 * n +: 8] <= {8{drain_mask[which][n]}};
+      end
+    end else if (store_read) begin
+      mbd_addr <= store_mb_address;
+    end else if (issue_mb != 2'b00) begin
+      mbd_addr <= item_word[issue_mb[1]].address[5:0];
+    end
+    if (transfer_write) begin
+      line_addr[line_pipe[2].transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank]
+        <= line_pipe[2].transfer ? line_pipe[2].transfer_address : mb_pipe[2].transfer_address;
+      line_wdata <= line_pipe[2].transfer ? line_landed_word : mb_landed_word;
+      mask = (line_pipe[2].transfer ? line_pipe[2].transfer_high : mb_pipe[2].transfer_high) ? 8'hF0 : 8'hFF;
+      for (int n = 0; n < 8; n++) begin
+        line_wmask[8 * n +: 8] <= {8{mask[n]}};
+      end
+    end else if (record_write) begin
+      line_addr[{2'b10, record_bank}] <= record_address;
+      line_wdata <= {48'd0, own_record_word};
+      line_wmask <= '1;
+    end else if (line_write) begin
+      which = write_line[1];
+      line_addr[drain_word[which].bank] <= drain_word[which].address;
+      line_wdata <= drain_data[which];
+      for (int n = 0; n < 8; n++) begin
+        line_wmask[8 * n +: 8] <= {8{drain_mask[which][n]}};
+      end
+    end else if (record_read) begin
+      line_addr[{2'b10, record_bank}] <= record_address;
+    end else if (line_issue_tag.valid) begin
+      line_addr[line_issue_tag.bank] <= item_word[issue_line[1] || (share_line[1] && !issue_line[0])].address;
+    end
+  end
+
+  // Feed the lane: a first pass over the four lines for the decision, a second one four cycles later
+  logic       sum_busy;
+  logic       sum_slot;
+  logic [1:0] sum_index;
+  logic [3:0] arith_valid;
+  logic [3:0] arith_slot;
+  logic [3:0][1:0] arith_index;
+  logic       feed_start;
+  logic       feed_hazard;
+  segment_t   feed_segment;
+
+  assign feed_segment = slot_segment[feed_parity];
+
+  // A segment waits for the older one in the lane where that one writes what it reads
+  always_comb begin
+    logic other;
+    logic aligned;
+    logic signed [5:0] row_low;
+    logic signed [5:0] row_high;
+    logic signed [4:0] column_low;
+    logic signed [4:0] column_high;
+    logic signed [5:0] edge_line;
+    other = !feed_parity;
+    feed_hazard = 1'b0;
+    if (feed_segment.vertical) begin
+      edge_line = 6'(signed'({feed_segment.block_column, 2'b00}));
+      row_low = 6'(signed'({feed_segment.block_row, 2'b00}));
+      row_high = row_low + 6'sd3;
+      column_low = 5'(edge_line - (feed_segment.strong_mode ? 6'sd4 : 6'sd3));
+      column_high = 5'(edge_line + (feed_segment.strong_mode ? 6'sd3 : 6'sd2));
+    end else begin
+      edge_line = 6'(signed'({feed_segment.block_row, 2'b00}));
+      row_low = edge_line - (feed_segment.strong_mode ? 6'sd4 : 6'sd3);
+      row_high = edge_line + (feed_segment.strong_mode ? 6'sd3 : 6'sd2);
+      column_low = 5'(signed'({feed_segment.block_column, 2'b00}));
+      column_high = column_low + 5'sd3;
+    end
+    aligned = buffer_segment[other].vertical == feed_segment.vertical
+           && (feed_segment.vertical ? buffer_segment[other].block_row == feed_segment.block_row
+                                     : buffer_segment[other].block_column == feed_segment.block_column);
+    if (buffer_busy[other] && buffer_segment[other].plane == feed_segment.plane
+        && overlaps(row_low, row_high, column_low, column_high, buffer_segment[other], 1'b1)) begin
+      if (aligned) begin
+        feed_hazard = buffer_age[other] < 5'(RETURN_DELAY);
+      end else begin
+        feed_hazard = buffer_age[other] < 5'(RETURN_DELAY + 3);
+      end
+    end
+  end
+
+  assign feed_start = phase == PHASE_FILTER && slot_busy[feed_parity] && slot_filled[feed_parity]
+                   && !sum_busy && !buffer_busy[feed_parity] && !feed_hazard;
+
+  // The first line is read in the cycle of the start, the other three in the cycles after it
+  logic       read_valid;
+  logic       read_slot;
+  logic [1:0] read_index;
+
+  assign read_valid = feed_start || sum_busy;
+  assign read_slot = feed_start ? feed_parity : sum_slot;
+  assign read_index = feed_start ? 2'd0 : sum_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_busy <= 1'b0;
+      sum_slot <= 1'b0;
+      sum_index <= 2'd0;
+      feed_parity <= 1'b0;
+      arith_valid <= '0;
+    end else if (step_start) begin
+      sum_busy <= 1'b0;
+      sum_index <= 2'd0;
+      feed_parity <= 1'b0;
+      arith_valid <= '0;
+    end else begin
+      if (feed_start) begin
+        sum_busy <= 1'b1;
+        sum_slot <= feed_parity;
+        sum_index <= 2'd1;
+        feed_parity <= !feed_parity;
+      end else if (sum_busy) begin
+        sum_index <= sum_index + 2'd1;
+        if (sum_index == 2'd3) begin
+          sum_busy <= 1'b0;
+        end
+      end
+      arith_valid <= {arith_valid[2:0], read_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arith_slot <= {arith_slot[2:0], read_slot};
+    arith_index <= {arith_index[2:0], read_index};
+  end
+
+  // Slot reads of the lane and the tile
+  logic [7:0][7:0] read_line_a;
+  logic [7:0][7:0] read_line_b;
+  logic            tile_read_slot;
+  logic [1:0]      tile_read_line;
+  logic            tile_emit;
+
+  assign read_line_a = tile_emit ? slot_data[tile_read_slot][tile_read_line] : slot_data[read_slot][read_index];
+  assign read_line_b = slot_data[arith_slot[3]][arith_index[3]];
+
+  // Lane
+  logic            result_valid;
+  logic            result_tag;
+  logic [1:0]      result_index;
+  logic [7:0][7:0] result_line;
+  logic [1:0][3:0][8:0] lane_alpha;
+  logic [1:0][4:0] lane_beta;
+  logic [1:0][6:0] lane_beta2;
+  logic [1:0][3:0] lane_lim_p;
+  logic [1:0][3:0] lane_lim_q;
+  logic [1:0][3:0] lane_dither;
+  logic [1:0]      lane_chroma;
+  logic [1:0]      lane_strong;
+
+  for (genvar w = 0; w < 2; w++) begin : g_lane_parameters
+    assign lane_alpha[w] = buffer_segment[w].alpha_limit;
+    assign lane_beta[w] = buffer_segment[w].beta;
+    assign lane_beta2[w] = buffer_segment[w].beta2;
+    assign lane_lim_p[w] = buffer_segment[w].lim_p;
+    assign lane_lim_q[w] = buffer_segment[w].lim_q;
+    assign lane_dither[w] = buffer_segment[w].dither;
+    assign lane_chroma[w] = buffer_segment[w].plane != 2'd0;
+    assign lane_strong[w] = buffer_segment[w].strong_mode;
+  end
+
+  deblock_edge_filter u_edge_filter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .alpha_limit  (lane_alpha),
+    .beta         (lane_beta),
+    .beta2        (lane_beta2),
+    .lim_p        (lane_lim_p),
+    .lim_q        (lane_lim_q),
+    .dither       (lane_dither),
+    .chroma       (lane_chroma),
+    .strong_mode  (lane_strong),
+    .sum_valid    (read_valid),
+    .sum_tag      (read_slot),
+    .sum_index    (read_index),
+    .sum_line     (read_line_a),
+    .line_valid   (arith_valid[3]),
+    .line_tag     (arith_slot[3]),
+    .line_index   (arith_index[3]),
+    .line         (read_line_b),
+    .result_valid (result_valid),
+    .result_tag   (result_tag),
+    .result_index (result_index),
+    .result       (result_line)
+  );
+
+  // Write buffers
+  for (genvar w = 0; w < 2; w++) begin : g_buffers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_busy[w] <= 1'b0;
+        buffer_age[w] <= 5'd0;
+        buffer_returned[w] <= 3'd0;
+        buffer_item[w] <= 4'd0;
+      end else if (step_start) begin
+        buffer_busy[w] <= 1'b0;
+      end else if (feed_start && feed_parity == 1'(w)) begin
+        buffer_busy[w] <= 1'b1;
+        buffer_age[w] <= 5'd0;
+        buffer_returned[w] <= 3'd0;
+        buffer_item[w] <= 4'd0;
+      end else if (buffer_busy[w]) begin
+        if (buffer_age[w] != 5'd31) begin
+          buffer_age[w] <= buffer_age[w] + 5'd1;
+        end
+        if (result_valid && result_tag == 1'(w)) begin
+          buffer_returned[w] <= buffer_returned[w] + 3'd1;
+        end
+        if (drain_advance[w]) begin
+          if (drain_last[w]) begin
+            buffer_item[w] <= 4'd15;
+          end else begin
+            buffer_item[w] <= buffer_item[w] + 4'd1;
+          end
+        end
+        if (buffer_item[w] == 4'd15 && buffer_returned[w] == 3'd4) begin
+          buffer_busy[w] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (feed_start && feed_parity == 1'(w)) begin
+        buffer_segment[w] <= feed_segment;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_lines
+      deblock_gated_register #(.WIDTH(48)) u_line (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (result_valid && result_tag == 1'(w) && result_index == 2'(k)),
+        .d       (result_line[6:1]),
+        .q       (buffer_data[w][k])
+      );
+    end
+  end
+
+  // Slot control
+  for (genvar s = 0; s < 2; s++) begin : g_slots
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_busy[s] <= 1'b0;
+        slot_filled[s] <= 1'b0;
+        slot_item[s] <= 4'd0;
+        slot_pending[s] <= 4'd0;
+      end else if (step_start) begin
+        slot_busy[s] <= 1'b0;
+        slot_filled[s] <= 1'b0;
+        slot_pending[s] <= 4'd0;
+      end else begin
+        logic [3:0] pending;
+        pending = slot_pending[s];
+        if (issue_mb[s] || issue_line[s] || share_mb[s] || share_line[s]) begin
+          pending = pending + 4'd1;
+        end
+        if (mb_pipe[2].valid && mb_pipe[2].slot[s].enable) begin
+          pending = pending - 4'd1;
+        end
+        if (line_pipe[2].valid && line_pipe[2].slot[s].enable) begin
+          pending = pending - 4'd1;
+        end
+        if (slot_open[s]) begin
+          slot_busy[s] <= 1'b1;
+          slot_filled[s] <= 1'b0;
+          // Normal-mode horizontal segments skip the outer rows, which the lane does not use
+          slot_item[s] <= (phase == PHASE_FILTER && !step_segment.vertical && !step_segment.strong_mode) ? 4'd1 : 4'd0;
+          pending = 4'd0;
+        end else begin
+          if (item_done[s]) begin
+            slot_item[s] <= item_last[s] ? 4'd8 : slot_item[s] + (item_double[s] ? 4'd2 : 4'd1);
+          end
+          if (slot_busy[s] && !slot_filled[s] && slot_item[s] == 4'd8 && pending == 4'd0) begin
+            slot_filled[s] <= 1'b1;
+          end
+          if (slot_release[s]) begin
+            slot_busy[s] <= 1'b0;
+            slot_filled[s] <= 1'b0;
+          end
+        end
+        slot_pending[s] <= pending;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot_open[s]) begin
+        slot_kind[s] <= phase == PHASE_TILE ? tile_kind : (step_segment.vertical ? SLOT_VERTICAL : SLOT_HORIZONTAL);
+        slot_segment[s] <= step_segment;
+        if (phase == PHASE_TILE) begin
+          slot_segment[s].plane <= tile_plane;
+        end
+        slot_tile_row[s] <= tile_first_row;
+        // Writes already returned to a buffer will not reach this slot, so its reads wait for them
+        for (int w = 0; w < 2; w++) begin
+          slot_wait_buffer[s][w] <= buffer_busy[w] && (buffer_returned[w] != 3'd0 || (result_valid && result_tag == 1'(w)));
+        end
+      end else begin
+        for (int w = 0; w < 2; w++) begin
+          if (!buffer_busy[w]) begin
+            slot_wait_buffer[s][w] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Release a slot after the second pass of its last line, or after its last tile beat
+  logic beat_load;
+  logic beat_last_of_group;
+
+  always_comb begin
+    slot_release = '0;
+    if (arith_valid[3] && arith_index[3] == 2'd3) begin
+      slot_release[arith_slot[3]] = 1'b1;
+    end
+    if (beat_load && beat_last_of_group) begin
+      slot_release[tile_read_slot] = 1'b1;
+    end
+  end
+
+  // Slot pixels: landed words, returned lines of the same orientation and of the other one
+  // A slot takes at most one landed word a cycle, because it issues at most one read a cycle and shares a read
+  // only in a cycle in which it issues none.
+  for (genvar s = 0; s < 2; s++) begin : g_slot_pixels
+    logic            land_valid;
+    destination_t    land;
+    logic [63:0]     land_word;
+    logic [7:0][7:0] fill_line;
+    logic [3:0][7:0] fill_column;
+    logic [1:0]      patch_match;
+    logic [1:0][3:0][7:0] patch_bus;
+    logic [1:0][7:0] patch_span;
+    logic            same_orientation;
+
+    always_comb begin
+      segment_t          seg;
+      segment_t          back;
+      logic signed [2:0] slot_row [2];
+      logic signed [2:0] slot_column [2];
+      logic signed [2:0] back_row [2];
+      logic signed [2:0] back_column [2];
+      logic              column_half;
+      logic              back_half;
+      logic [7:0]        span;
+      seg = slot_segment[s];
+      back = buffer_segment[result_tag];
+
+      // The landed word and its halves
+      land_valid = (mb_pipe[2].valid && mb_pipe[2].slot[s].enable) || (line_pipe[2].valid && line_pipe[2].slot[s].enable);
+      land = (mb_pipe[2].valid && mb_pipe[2].slot[s].enable) ? mb_pipe[2].slot[s] : line_pipe[2].slot[s];
+      land_word = (mb_pipe[2].valid && mb_pipe[2].slot[s].enable) ? mb_landed_word : line_landed_word;
+      column_half = seg.block_column < 0 || seg.block_column[0];
+      for (int j = 0; j < 4; j++) begin
+        fill_line[j] = land_word[32 * int'(land.source_p) + 8 * j +: 8];
+        fill_line[4 + j] = land_word[32 * int'(land.source_q) + 8 * j +: 8];
+        fill_column[j] = land_word[32 * int'(column_half) + 8 * j +: 8];
+      end
+
+      // The returned line's half whose block is this slot half's block
+      slot_row[1] = seg.block_row;
+      slot_column[1] = seg.block_column;
+      slot_row[0] = seg.vertical ? seg.block_row : seg.block_row - 3'sd1;
+      slot_column[0] = seg.vertical ? seg.block_column - 3'sd1 : seg.block_column;
+      back_row[1] = back.block_row;
+      back_column[1] = back.block_column;
+      back_row[0] = back.vertical ? back.block_row : back.block_row - 3'sd1;
+      back_column[0] = back.vertical ? back.block_column - 3'sd1 : back.block_column;
+      same_orientation = seg.vertical == back.vertical;
+      for (int n = 0; n < 8; n++) begin
+        span[n] = (back.strong_mode && back.plane == 2'd0) ? (n >= 1 && n <= 6) : (n >= 2 && n <= 5);
+      end
+      for (int half = 0; half < 2; half++) begin
+        patch_match[half] = 1'b0;
+        back_half = 1'b0;
+        for (int b = 0; b < 2; b++) begin
+          if (slot_row[half] == back_row[b] && slot_column[half] == back_column[b]) begin
+            patch_match[half] = result_valid && slot_busy[s] && !slot_kind[s][1] && seg.plane == back.plane;
+            back_half = 1'(b);
+          end
+        end
+        for (int j = 0; j < 4; j++) begin
+          patch_bus[half][j] = result_line[4 * int'(back_half) + j];
+          patch_span[half][j] = span[4 * int'(back_half) + j];
+        end
+        patch_span[half][7:4] = '0;
+      end
+    end
+
+    // Row and column terms of every write, so that each pixel only combines one of each
+    logic [3:0] along_row;
+    logic [7:0] along_column;
+    logic [3:0] across_row;
+    logic [7:0] across_column;
+    logic [3:0] land_row_p;
+    logic [3:0] land_row_q;
+    logic [7:0] land_position;
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        along_row[k] = same_orientation && result_index == 2'(k);
+        across_row[k] = !same_orientation && (patch_span[0][k] || patch_span[1][k]);
+        land_row_p[k] = land_valid && !land.by_position && land.write_p && land.line_p == 2'(k);
+        land_row_q[k] = land_valid && !land.by_position && land.write_q && land.line_q == 2'(k);
+      end
+      for (int n = 0; n < 8; n++) begin
+        along_column[n] = patch_match[n / 4] && patch_span[n / 4][n % 4];
+        across_column[n] = patch_match[n / 4] && result_index == 2'(n % 4);
+        land_position[n] = land_valid && land.by_position && land.position == 3'(n);
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_line
+      for (genvar n = 0; n < 8; n++) begin : g_pixel
+        localparam int HALF = n / 4;
+        localparam int INDEX = n % 4;
+        logic       patch_along;
+        logic       patch_across;
+        logic       land_here;
+        logic [7:0] value;
+
+        assign patch_along = along_row[k] && along_column[n];
+        assign patch_across = across_row[k] && across_column[n] && patch_span[HALF][k];
+        assign land_here = !slot_flag[s][k][n] && ((HALF == 0 ? land_row_p[k] : land_row_q[k]) || land_position[n]);
+
+        always_comb begin
+          if (patch_along) begin
+            value = patch_bus[HALF][INDEX];
+          end else if (patch_across) begin
+            value = patch_bus[HALF][k];
+          end else if (land_position[n]) begin
+            value = fill_column[k];
+          end else begin
+            value = fill_line[n];
+          end
+          if (slot_clear[s]) begin
+            value = 8'd0;
+          end
+        end
+
+        deblock_gated_register #(.WIDTH(8)) u_pixel (
+          .clk     (clk),
+          .scan_en (scan_en),
+          .enable  (patch_along || patch_across || land_here || slot_clear[s]),
+          .d       (value),
+          .q       (slot_data[s][k][n])
+        );
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            slot_flag[s][k][n] <= 1'b0;
+          end else if (slot_open[s]) begin
+            slot_flag[s][k][n] <= 1'b0;
+          end else if (patch_along || patch_across) begin
+            slot_flag[s][k][n] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Halves of each tile line that have landed or have nothing to land, so that beats leave before the group is full
+  logic [1:0][3:0][1:0] line_done;
+
+  for (genvar s = 0; s < 2; s++) begin : g_line_done
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_done[s] <= '0;
+      end else if (slot_open[s]) begin
+        line_done[s] <= '0;
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          for (int half = 0; half < 2; half++) begin
+            logic hit;
+            hit = 1'b0;
+            if (mb_pipe[2].valid && mb_pipe[2].slot[s].enable && !mb_pipe[2].slot[s].by_position) begin
+              hit = hit || (half == 0 ? mb_pipe[2].slot[s].write_p && mb_pipe[2].slot[s].line_p == 2'(k)
+                                     : mb_pipe[2].slot[s].write_q && mb_pipe[2].slot[s].line_q == 2'(k));
+            end
+            if (line_pipe[2].valid && line_pipe[2].slot[s].enable && !line_pipe[2].slot[s].by_position) begin
+              hit = hit || (half == 0 ? line_pipe[2].slot[s].write_p && line_pipe[2].slot[s].line_p == 2'(k)
+                                     : line_pipe[2].slot[s].write_q && line_pipe[2].slot[s].line_q == 2'(k));
+            end
+            if (item_done[s] && item_skip[s]) begin
+              hit = hit || (half == 0 ? item_destination[s].write_p && item_destination[s].line_p == 2'(k)
+                                     : item_destination[s].write_q && item_destination[s].line_q == 2'(k));
+            end
+            if (hit) begin
+              line_done[s][k][half] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // A tile group's slot starts from zero, which the beats send for positions outside the picture
+  assign slot_clear = phase == PHASE_TILE ? slot_open : 2'b00;
+
+  // End of filtering
+  assign filter_finished = phase == PHASE_FILTER && step == STEP_COUNT && slot_busy == 2'b00
+                        && buffer_busy == 2'b00 && !sum_busy && arith_valid == 4'd0;
+
+  // Tile beats, four from each group's slot in order
+  assign tile_read_slot = emit_parity;
+  assign tile_emit = phase == PHASE_TILE && slot_busy[emit_parity] && (&line_done[emit_parity][tile_read_line]);
+  assign beat_load = tile_emit && (!tile_valid || tile_ready);
+  assign beat_last_of_group = tile_read_line == 2'd3;
+  assign tile_finished = phase == PHASE_TILE && emit_group == 4'd12 && !transfer_write
+                      && !mb_pipe[0].valid && !mb_pipe[1].valid && !line_pipe[0].valid && !line_pipe[1].valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_group <= 4'd0;
+      emit_parity <= 1'b0;
+      tile_read_line <= 2'd0;
       tile_valid <= 1'b0;
       tile_last <= 1'b0;
       tile_first <= 1'b0;
     end else begin
+      if (step_start) begin
+        emit_group <= 4'd0;
+        emit_parity <= 1'b0;
+        tile_read_line <= 2'd0;
+      end else if (beat_load) begin
+        tile_read_line <= tile_read_line + 2'd1;
+        if (beat_last_of_group) begin
+          emit_group <= emit_group + 4'd1;
+          emit_parity <= !emit_parity;
+        end
+      end
       if (beat_load) begin
-        beat_count <= beat_last_of_action ? 4'd0 : beat_count + 4'd1;
         tile_valid <= 1'b1;
-        tile_last <= emit_cr && beat_last_of_action;
-        tile_first <= emit_from_above && beat_count == 4'd0 && dbk_x == 7'd0 && dbk_y == 6'd0;
+        tile_last <= emit_group == 4'd11 && beat_last_of_group;
+        tile_first <= emit_group == 4'd0 && tile_read_line == 2'd0 && dbk_x == 7'd0 && dbk_y == 6'd0;
       end else if (tile_ready) begin
         tile_valid <= 1'b0;
         tile_last <= 1'b0;
@@ -709,180 +1483,8 @@ module deblocking_filter
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (beat_load),
-    .d       (beat_data),
+    .d       (read_line_a),
     .q       (tile_data)
   );
-
-  // Completion of each kind of action
-  always_comb begin
-    case (action_kind)
-      DO_LOAD:  action_complete = word_count == word_total && !read_pending && !read_arriving && !read_ready;
-      DO_WRITE: action_complete = word_count == word_total;
-      DO_STEPS: action_complete = step_advance && step_last;
-      DO_EMIT:  action_complete = beat_last_of_action;
-      DO_FINISH: action_complete = 1'b0;
-      default:  action_complete = 1'b1;
-    endcase
-  end
-
-  // Register updates of the block rows
-  logic copy_rows;
-  logic copy_above;
-  logic pop_left;
-  logic update_chroma;
-
-  assign copy_rows = action_run && action_kind == DO_COPY;
-  assign copy_above = copy_rows && action_row == 2'd1;
-  assign pop_left = beat_last_of_action && !emit_chroma;
-  assign update_chroma = action_run && action_kind == DO_UPDATE;
-
-  // Shift loaded words into row B from below
-  // Every list reads rows 0 to 3 of a half in order, so four shifts fill the half.
-  logic        load_word;
-  logic [63:0] loaded_word;
-
-  assign load_word = read_ready && !read_ready_record;
-  assign loaded_word = read_ready_mb ? (dbk_mb_buffer ? mb_rdata_captured1 : mb_rdata_captured0)
-                                     : line_rdata_captured[read_ready_bank];
-
-  for (genvar b = 0; b < 4; b++) begin : g_rows
-    block_t a_next;
-    block_t b_next;
-    block_t c_next;
-    logic   a_enable;
-    logic   b_enable;
-    logic   c_enable;
-
-    always_comb begin
-      a_next = row_c[b];
-      a_enable = copy_above;
-      if (step_rotate) begin
-        a_next = row_a[(b + 1) % 4];
-        a_enable = 1'b1;
-      end else if (write_back && b == 0 && pending_p_source == P_ROW_A0) begin
-        a_next = p_filtered;
-        a_enable = 1'b1;
-      end
-
-      b_next = row_b[(b + 1) % 4];
-      b_enable = step_rotate;
-      if (step_rotate) begin
-        b_enable = 1'b1;
-      end else if (write_back && b == 0 && pending_q_source == Q_ROW_B0) begin
-        b_next = q_filtered;
-        b_enable = 1'b1;
-      end else if (load_word && read_ready_half == b[1]) begin
-        b_next[2:0] = row_b[b][3:1];
-        for (int n = 0; n < 4; n++) begin
-          b_next[3][n] = loaded_word[8 * (4 * b[0] + n) +: 8];
-        end
-        b_enable = 1'b1;
-      end
-
-      c_next = row_b[b];
-      c_enable = copy_rows;
-      if (step_rotate) begin
-        c_next = row_c[(b + 1) % 4];
-        c_enable = 1'b1;
-      end else if (write_back && b == 0 && pending_p_source == P_ROW_C0) begin
-        c_next = p_filtered;
-        c_enable = 1'b1;
-      end else if (write_back && b == 0 && pending_q_source == Q_ROW_C0) begin
-        c_next = q_filtered;
-        c_enable = 1'b1;
-      end else if (write_back && b == 3 && pending_p_source == P_ROW_C3) begin
-        c_next = p_filtered;
-        c_enable = 1'b1;
-      end
-    end
-
-    deblock_gated_register #(.WIDTH(128)) u_row_a (
-      .clk (clk), .scan_en (scan_en), .enable (a_enable), .d (a_next), .q (row_a[b])
-    );
-
-    deblock_gated_register #(.WIDTH(128)) u_row_b (
-      .clk (clk), .scan_en (scan_en), .enable (b_enable), .d (b_next), .q (row_b[b])
-    );
-
-    deblock_gated_register #(.WIDTH(128)) u_row_c (
-      .clk (clk), .scan_en (scan_en), .enable (c_enable), .d (c_next), .q (row_c[b])
-    );
-  end
-
-  // Left columns of luma, a queue of block rows
-  for (genvar r = 0; r < 4; r++) begin : g_left_luma
-    block_t next;
-    logic   enable;
-
-    always_comb begin
-      next = p_filtered;
-      enable = 1'b0;
-      if (pop_left) begin
-        if (r < 3) begin
-          next = left_luma[(r + 1) % 4];
-        end else begin
-          next = emit_from_above ? row_a[3] : row_c[3];
-        end
-        enable = 1'b1;
-      end else if (write_back && r == 0 && pending_p_source == P_LUMA0) begin
-        next = p_filtered;
-        enable = 1'b1;
-      end else if (write_back && r == 1 && pending_p_source == P_LUMA1) begin
-        next = p_filtered;
-        enable = 1'b1;
-      end else if (write_back && r == 1 && pending_q_source == Q_LUMA1) begin
-        next = q_filtered;
-        enable = 1'b1;
-      end
-    end
-
-    deblock_gated_register #(.WIDTH(128)) u_block (
-      .clk (clk), .scan_en (scan_en), .enable (enable), .d (next), .q (left_luma[r])
-    );
-  end
-
-  // Left columns of chroma
-  for (genvar r = 0; r < 2; r++) begin : g_left_chroma
-    block_t cb_next;
-    block_t cr_next;
-    logic   cb_enable;
-    logic   cr_enable;
-
-    always_comb begin
-      cb_next = p_filtered;
-      cb_enable = 1'b0;
-      cr_next = p_filtered;
-      cr_enable = 1'b0;
-      if (update_chroma) begin
-        cb_next = r == 0 ? row_a[1] : row_c[1];
-        cr_next = r == 0 ? row_a[3] : row_c[3];
-        cb_enable = 1'b1;
-        cr_enable = 1'b1;
-      end else if (write_back) begin
-        if (pending_p_source == (r == 0 ? P_CB0 : P_CB1)) begin
-          cb_next = p_filtered;
-          cb_enable = 1'b1;
-        end else if (r == 1 && pending_q_source == Q_CB1) begin
-          cb_next = q_filtered;
-          cb_enable = 1'b1;
-        end
-        if (pending_p_source == (r == 0 ? P_CR0 : P_CR1)) begin
-          cr_next = p_filtered;
-          cr_enable = 1'b1;
-        end else if (r == 1 && pending_q_source == Q_CR1) begin
-          cr_next = q_filtered;
-          cr_enable = 1'b1;
-        end
-      end
-    end
-
-    deblock_gated_register #(.WIDTH(128)) u_cb (
-      .clk (clk), .scan_en (scan_en), .enable (cb_enable), .d (cb_next), .q (left_cb[r])
-    );
-
-    deblock_gated_register #(.WIDTH(128)) u_cr (
-      .clk (clk), .scan_en (scan_en), .enable (cr_enable), .d (cr_next), .q (left_cr[r])
-    );
-  end
 
 endmodule

@@ -200,7 +200,8 @@ module rv40_recon
   logic [5:0]        line_en;
   logic [5:0]        line_we;
   logic [5:0][7:0]   line_addr;
-  logic [5:0][63:0]  line_wdata;
+  logic [63:0]       line_wdata;
+  logic [63:0]       line_wmask;
   logic [5:0][63:0]  line_rdata;
 
   // Tile beats
@@ -493,6 +494,7 @@ module rv40_recon
     .line_we          (line_we),
     .line_addr        (line_addr),
     .line_wdata       (line_wdata),
+    .line_wmask       (line_wmask),
     .line_rdata       (line_rdata),
     .tile_valid       (tile_valid),
     .tile_ready       (tile_ready),
@@ -543,6 +545,7 @@ module rv40_recon
     .write      (ref_bank_write[0]),
     .address    (ref_bank_address[0]),
     .write_data (ref_bank_write_data),
+    .write_mask ({64{1'b1}}),
     .read_data  (ref_bank0_rdata)
   );
 
@@ -552,6 +555,7 @@ module rv40_recon
     .write      (ref_bank_write[1]),
     .address    (ref_bank_address[1]),
     .write_data (ref_bank_write_data),
+    .write_mask ({64{1'b1}}),
     .read_data  (ref_bank1_rdata)
   );
 
@@ -562,6 +566,7 @@ module rv40_recon
     .write      (above_luma_we),
     .address    (above_luma_addr),
     .write_data (above_luma_wdata),
+    .write_mask ({64{1'b1}}),
     .read_data  (above_luma_rdata)
   );
 
@@ -571,6 +576,7 @@ module rv40_recon
     .write      (above_chroma_we),
     .address    (above_chroma_addr),
     .write_data (above_chroma_wdata),
+    .write_mask ({64{1'b1}}),
     .read_data  (above_chroma_rdata)
   );
 
@@ -601,7 +607,8 @@ module rv40_recon
     .enable     (line_en[0]),
     .write      (line_we[0]),
     .address    (line_addr[0]),
-    .write_data (line_wdata[0]),
+    .write_data (line_wdata),
+    .write_mask (line_wmask),
     .read_data  (line_rdata[0])
   );
 
@@ -610,7 +617,8 @@ module rv40_recon
     .enable     (line_en[1]),
     .write      (line_we[1]),
     .address    (line_addr[1]),
-    .write_data (line_wdata[1]),
+    .write_data (line_wdata),
+    .write_mask (line_wmask),
     .read_data  (line_rdata[1])
   );
 
@@ -619,7 +627,8 @@ module rv40_recon
     .enable     (line_en[2]),
     .write      (line_we[2]),
     .address    (line_addr[2]),
-    .write_data (line_wdata[2]),
+    .write_data (line_wdata),
+    .write_mask (line_wmask),
     .read_data  (line_rdata[2])
   );
 
@@ -628,7 +637,8 @@ module rv40_recon
     .enable     (line_en[3]),
     .write      (line_we[3]),
     .address    (line_addr[3]),
-    .write_data (line_wdata[3]),
+    .write_data (line_wdata),
+    .write_mask (line_wmask),
     .read_data  (line_rdata[3])
   );
 
@@ -637,7 +647,8 @@ module rv40_recon
     .enable     (line_en[4]),
     .write      (line_we[4]),
     .address    (line_addr[4]),
-    .write_data (line_wdata[4]),
+    .write_data (line_wdata),
+    .write_mask (line_wmask),
     .read_data  (line_rdata[4])
   );
 
@@ -646,7 +657,8 @@ module rv40_recon
     .enable     (line_en[5]),
     .write      (line_we[5]),
     .address    (line_addr[5]),
-    .write_data (line_wdata[5]),
+    .write_data (line_wdata),
+    .write_mask (line_wmask),
     .read_data  (line_rdata[5])
   );
 

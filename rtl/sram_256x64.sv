@@ -7,10 +7,10 @@ module sram_256x64
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
   output logic [63:0] read_data
 );
 
-  // Full-word writes only, so the bit mask is tied high
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
@@ -20,7 +20,7 @@ module sram_256x64
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        (write_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

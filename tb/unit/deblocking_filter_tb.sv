@@ -41,7 +41,8 @@ module deblocking_filter_tb;
   logic [5:0]        line_en;
   logic [5:0]        line_we;
   logic [5:0][7:0]   line_addr;
-  logic [5:0][63:0]  line_wdata;
+  logic [63:0]       line_wdata;
+  logic [63:0]       line_wmask;
   logic [5:0][63:0]  line_rdata;
 
   // Bench side of the MB buffers, as the reconstruction stage
@@ -89,6 +90,7 @@ module deblocking_filter_tb;
     .line_we          (line_we),
     .line_addr        (line_addr),
     .line_wdata       (line_wdata),
+    .line_wmask       (line_wmask),
     .line_rdata       (line_rdata),
     .tile_valid       (tile_valid),
     .tile_ready       (tile_ready),
@@ -140,7 +142,8 @@ module deblocking_filter_tb;
       .enable     (line_en[bank]),
       .write      (line_we[bank]),
       .address    (line_addr[bank]),
-      .write_data (line_wdata[bank]),
+      .write_data (line_wdata),
+      .write_mask (line_wmask),
       .read_data  (line_rdata[bank])
     );
   end
@@ -239,7 +242,12 @@ module deblocking_filter_tb;
     end
     held_valid <= rst_n && pix_tvalid && !pix_tready;
     held_beat <= {pix_tuser, pix_tlast, pix_tdata};
-    pix_tready <= ($urandom_range(99) >= stall_percent);
+    // Stall mode 100 drops pix_tready every other cycle, so that every tile beat meets back-pressure
+    if (stall_percent == 100) begin
+      pix_tready <= !pix_tready;
+    end else begin
+      pix_tready <= ($urandom_range(99) >= stall_percent);
+    end
   end
 
   // Write one MB into a buffer through its port
@@ -339,6 +347,52 @@ module deblocking_filter_tb;
     case_errors = beat_errors;
   endtask
 
+  // Run the loaded picture into the middle of one pass, then assert the reset for a few cycles
+  task automatic reset_in_pass(input int reset_pass, input int reset_cycle);
+    logic buffer;
+    buffer = 1'b0;
+    beat_index = 0;
+    beat_errors = 0;
+    pic_width_mbs <= 7'(picture_width);
+    pic_height_mbs <= 6'(picture_height);
+    @(posedge clk);
+    picture_start <= 1'b1;
+    @(posedge clk);
+    picture_start <= 1'b0;
+    for (int p = 0; p <= reset_pass; p++) begin
+      if (pass_kind[p] == 0) begin
+        buffer = !buffer;
+        fill(buffer, p);
+      end
+      dbk_x <= 7'(pass_x[p]);
+      dbk_y <= 6'(pass_y[p]);
+      dbk_kind <= 2'(pass_kind[p]);
+      dbk_mb_buffer <= buffer;
+      dbk_active <= 1'b1;
+      dbk_record <= '0;
+      dbk_record.mb_type <= 3'(pass_type[p]);
+      dbk_record.qp <= 5'(pass_qp[p]);
+      dbk_record.cbp <= 24'(pass_cbp[p]);
+      @(posedge clk);
+      step_start <= 1'b1;
+      @(posedge clk);
+      step_start <= 1'b0;
+      if (p == reset_pass) begin
+        repeat (reset_cycle) @(posedge clk);
+        rst_n <= 1'b0;
+        repeat (4) @(posedge clk);
+        rst_n <= 1'b1;
+        repeat (2) @(posedge clk);
+      end else begin
+        #1;
+        while (!dbk_done) begin
+          @(posedge clk);
+          #1;
+        end
+      end
+    end
+  endtask
+
   // Cases
   initial begin
     string folder;
@@ -370,8 +424,8 @@ module deblocking_filter_tb;
       end
       void'($sscanf(line, "case %s", name));
       read_case({folder, "/", name});
-      for (int mode = 0; mode < 3; mode++) begin
-        stall_percent = mode * 40 + (mode == 2 ? 5 : 0);
+      for (int mode = 0; mode < 4; mode++) begin
+        stall_percent = mode == 3 ? 100 : mode * 40 + (mode == 2 ? 5 : 0);
         run_case(name);
         if (case_errors == 0) begin
           passed++;
@@ -383,6 +437,24 @@ module deblocking_filter_tb;
       end
     end
     $fclose(index_file);
+
+    // A core reset in the middle of a pass, in the lane's busiest part, then the whole picture again
+    read_case({folder, "/w3h2_mixed.txt"});
+    for (int reset_cycle = 40; reset_cycle <= 640; reset_cycle += 150) begin
+      stall_percent = 40;
+      reset_in_pass(7, reset_cycle);
+      case_errors = beat_errors;
+      if (case_errors == 0) begin
+        run_case("w3h2_mixed.txt after a reset");
+      end
+      if (case_errors == 0) begin
+        passed++;
+        $display("PASS w3h2_mixed.txt after a reset %0d cycles into pass 7", reset_cycle);
+      end else begin
+        failed++;
+        $display("FAIL w3h2_mixed.txt after a reset %0d cycles into pass 7, %0d errors", reset_cycle, case_errors);
+      end
+    end
     $display("FIGURE dbk_pass_cycles %0d", worst_cycles);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
