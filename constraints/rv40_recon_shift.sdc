@@ -72,14 +72,16 @@ set test_inputs [get_ports test_mode]
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 
-# Scan enable, half a period outside, from the tester against both clocks
-# It reaches the APB chain as well as the core chains, so it is launched by each clock and the paths to the other
-# clock's registers fall under the crossing bounds below.
+# Scan enable, half a core period outside
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $scan_enable
 set_input_delay {*}$core_outside -min 0.0 $scan_enable
-set_input_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] -add_delay $scan_enable
-set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_enable
+
+# Scan enable into the APB chain
+# scan_en also switches chain 15 and the APB clock gates. The tester changes it only while both clocks are stopped,
+# so its paths to the APB clock's registers are bounded to one period with no hold check.
+set_max_delay $core_period -ignore_clock_latency -from $scan_enable -to [get_clocks apb_clk]
+set_false_path -hold -from $scan_enable -to [get_clocks apb_clk]
 
 # Core scan chains 0 to 14, half a core period outside
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
@@ -97,24 +99,30 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_scan_inputs
 set_output_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_scan_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_scan_outputs
 
-# Asynchronous resets, half a period of their own clock outside
-# Both resets are asserted asynchronously and released through a two-stage synchronizer, or straight to the
-# flip-flops while test_mode bypasses it, so each is bounded to one period of its own clock with no hold check.
+# Resets, half a period of their own clock outside
+# test_mode bypasses both reset synchronizers, so the tester drives every reset pin straight from the port, and
+# recovery and removal are timed there against the clock of each pin's domain.
 set core_reset [get_ports rst_n]
 set_input_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_reset
 set_input_delay {*}$core_outside -min 0.0 $core_reset
-set_max_delay $core_period -ignore_clock_latency -from $core_reset
-set_false_path -hold -from $core_reset
 set apb_reset [get_ports apb_presetn]
 set_input_delay {*}$apb_outside -max [expr {0.50 * $apb_period}] $apb_reset
 set_input_delay {*}$apb_outside -min 0.0 $apb_reset
-set_max_delay $apb_period -ignore_clock_latency -from $apb_reset
-set_false_path -hold -from $apb_reset
 
-# Crossings between the clocks
+# Each reset seen by the other domain
+# Each reset also enters the other domain's peer-reset synchronizer as data, so that path is bounded to one period
+# with no hold check.
+set_max_delay $core_period -ignore_clock_latency -from $core_reset -to [get_clocks apb_clk]
+set_false_path -hold -from $core_reset -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from $apb_reset -to [get_clocks core_clk]
+set_false_path -hold -from $apb_reset -to [get_clocks core_clk]
+
+# Crossings between the clocks' registers
 # The configuration and status words cross in a request and acknowledge handshake, and every request and acknowledge
 # passes a two-stage synchronizer, so each crossing is bounded to one core period and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set apb_registers [all_registers -clock apb_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
+set_false_path -hold -from $apb_registers -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
+set_false_path -hold -from $core_registers -to [get_clocks apb_clk]
