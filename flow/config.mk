@@ -31,10 +31,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The outline comes from the first routed pass: 1.449 mm2 of cells and 1.132 mm2 of macros at 53% need 4.870 mm2,
-# and 477 rows of 3.78 um by 5630 sites of 0.48 um give a 2702.40 x 1803.06 um core, 3:2 wide.
-export DIE_AREA = 0 0 2722.56 1825.74
-export CORE_AREA = 10.08 11.34 2712.48 1814.40
+# The outline comes from the first routed pass of the RTL frozen for release 1.1: 1.394 mm2 of cells and 1.132 mm2
+# of macros at 53% need 4.766 mm2, and 472 rows of 3.78 um by 5575 sites of 0.48 um give a 2676.00 x 1784.16 um
+# core, 3:2 wide.
+export DIE_AREA = 0 0 2696.16 1806.84
+export CORE_AREA = 10.08 11.34 2686.08 1795.50
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

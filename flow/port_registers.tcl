@@ -118,6 +118,19 @@ foreach {interface patterns} {
     utl::error FLW 941 "ports: no pin of the $interface interface"
   }
 
+  # Keep the whole pixel output beside its pins
+  # pix_tready passes the queue's pop logic before it reaches the port registers and the queue, so every register
+  # of the pixel output sits in the window. Left free, the queue followed the deblocking filter's beat register
+  # 700 um south, and the pop path missed the ECO's 50% budget by 0.8 ns.
+  if {$interface eq "pixels"} {
+    set middle_x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
+    set middle_y [expr {([tcl::mathfunc::min {*}$pins_y] + [tcl::mathfunc::max {*}$pins_y]) / 2}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isSequential] || ![string match u_pixel_output.* [$inst getName]]} continue
+      if {[lsearch -exact -index 0 $pairs $inst] < 0} { lappend pairs [list $inst $middle_x $middle_y] }
+    }
+  }
+
   # Window inside the pins' edge
   set x0 [tcl::mathfunc::min {*}$pins_x]
   set x1 [tcl::mathfunc::max {*}$pins_x]

@@ -52,8 +52,8 @@ check [expr {abs($width / $height - 1.5) < 0.01}] [format "core %.2f x %.2f um, 
 set die_area [$block getDieArea]
 set die_width [um [$die_area dx]]
 set die_height [um [$die_area dy]]
-check [expr {abs($width - 2702.40) < 0.005 && abs($height - 1803.06) < 0.005 && abs($die_width - 2722.56) < 0.005 && abs($die_height - 1825.74) < 0.005}] \
-  [format "core %.2f x %.2f um in die %.2f x %.2f um, frozen at 2702.40 x 1803.06 in 2722.56 x 1825.74" $width $height $die_width $die_height]
+check [expr {abs($width - 2676.00) < 0.005 && abs($height - 1784.16) < 0.005 && abs($die_width - 2696.16) < 0.005 && abs($die_height - 1806.84) < 0.005}] \
+  [format "core %.2f x %.2f um in die %.2f x %.2f um, frozen at 2676.00 x 1784.16 in 2696.16 x 1806.84" $width $height $die_width $die_height]
 set points [[$block getDieAreaPolygon] getPoints]
 if {[llength $points] == 1 && [llength [lindex $points 0]] == 1} {
   # OpenROAD hands back a vector of points rather than a list
