@@ -7,11 +7,11 @@ FINAL_DEF ?= $(FINAL)/$(DESIGN).def
 FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 .PHONY: ci own-checks scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees leakage \
-  antenna-strict antenna-strict-bad
+  antenna-strict antenna-strict-bad views-check views-check-bad
 ci:
 	cd $(PROJECT_DIR) && scripts/ci.sh
 
-own-checks: scan-shift clock-tree check-floorplan-final xcheck interfaces enable-trees
+own-checks: scan-shift clock-tree check-floorplan-final xcheck interfaces enable-trees views-check
 
 # Scan shift through every chain of the stitched netlist
 scan-shift:
@@ -48,6 +48,46 @@ enable-trees:
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(LAYOUT_RUN) scripts/report_enable_trees.tcl 2>&1 \
 	  | tee $(OWN_CHECKS)/enable_trees.log
 	@tail -1 $(OWN_CHECKS)/enable_trees.log | grep -qx 'enable trees: PASS'
+
+# Abstract and timing models of the hand-off against the routed block
+# The resets are left out of the timing comparison: the functional constraints bound them by a maximum delay, and
+# the model times them from the clock like any other input.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_CHECK_DB ?= $(FINAL)/$(DESIGN).odb
+VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+VIEWS_CHECK_LIB = $(VIEWS_DIR)/$(DESIGN)_$(1).lib
+VIEWS_CHECK_SKIP := rst_n,apb_presetn
+VIEWS_CHECK_OUT = $(OWN_CHECKS)/views
+views-check:
+	mkdir -p $(VIEWS_CHECK_OUT)
+	@test -f $(VIEWS_CHECK_LEF) || { echo 'views: FAIL, no abstract $(VIEWS_CHECK_LEF)'; exit 1; }
+	cd $(PROJECT_DIR) && python3 scripts/check_views.py --lef $(VIEWS_CHECK_LEF) --def $(FINAL_DEF) \
+	  --corner slow=$(call VIEWS_CHECK_LIB,slow_1p08V_125C) --skip $(VIEWS_CHECK_SKIP) --ports $(VIEWS_CHECK_OUT)/ports.txt
+	@$(foreach c,$(VIEW_CORNERS),cd $(PROJECT_DIR) && CORNER=$(c) LIBS="$(call corner_libs,$(c))" DB=$(VIEWS_CHECK_DB) \
+	  SPEF=$(VIEWS_DIR)/$(DESIGN)_$(c).spef SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) PORTS=$(VIEWS_CHECK_OUT)/ports.txt \
+	  OUT=$(VIEWS_CHECK_OUT)/flat_$(c).csv $(LAYOUT_RUN) scripts/view_timing.tcl > $(VIEWS_CHECK_OUT)/flat_$(c).log 2>&1 \
+	  || { tail -5 $(VIEWS_CHECK_OUT)/flat_$(c).log; echo "views: FAIL, flat timing at $(c)"; exit 1; }; \
+	  grep '^view timing:' $(VIEWS_CHECK_OUT)/flat_$(c).log;)
+	cd $(PROJECT_DIR) && python3 scripts/check_views.py --lef $(VIEWS_CHECK_LEF) --def $(FINAL_DEF) --skip $(VIEWS_CHECK_SKIP) \
+	  $(foreach c,$(VIEW_CORNERS),--corner $(c)=$(call VIEWS_CHECK_LIB,$(c)),$(VIEWS_CHECK_OUT)/flat_$(c).csv) \
+	  | tee $(VIEWS_CHECK_OUT)/views.log
+	@tail -1 $(VIEWS_CHECK_OUT)/views.log | grep -qx 'views: PASS'
+
+# The same check on an abstract with one pin moved and on a slow model with one arc shifted, which must both fail
+VIEWS_BAD = $(abspath $(OWN_CHECKS)/views_bad)
+views-check-bad:
+	mkdir -p $(VIEWS_BAD)
+	cd $(PROJECT_DIR) && python3 tests/cases/views_bad.py $(VIEWS_DIR) $(VIEWS_BAD)
+	@status=0; \
+	for view in moved_pin shifted_arc; do \
+	  $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_BAD)/$$view OWN_CHECKS=$(VIEWS_BAD)/$$view/out \
+	    > $(VIEWS_BAD)/$$view.log 2>&1; \
+	  code=$$?; \
+	  result=$$(grep '^views: FAIL \|^views: PASS\|^views: FAIL$$' $(VIEWS_BAD)/$$view.log | head -1); \
+	  echo "views bad: $$view exit $$code, $$result"; \
+	  [ $$code != 0 ] || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo 'views bad: PASS'; else echo 'views bad: FAIL'; exit 1; fi
 
 # Leakage of the routed layout at each corner, a report without a limit
 LEAKAGE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -123,9 +163,10 @@ antenna-strict-bad:
 ECO_OWN_CHECKS := $(PROJECT_DIR)/build/own_checks_eco
 eco-own-checks:
 	@status=0; \
-	  $(MAKE) --no-print-directory -k scan-shift clock-tree check-floorplan-final interfaces enable-trees OWN_CHECKS=$(ECO_OWN_CHECKS) \
-	  REVISION=eco SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL)/$(DESIGN).def \
-	  FINAL_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
+	  $(MAKE) --no-print-directory -k scan-shift clock-tree check-floorplan-final interfaces enable-trees views-check \
+	  OWN_CHECKS=$(ECO_OWN_CHECKS) REVISION=eco SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL)/$(DESIGN).def \
+	  FINAL_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics VIEWS_DIR=$(ECO_BUILD)/handoff/views \
+	  VIEWS_CHECK_DB=$(ECO_FINAL)/$(DESIGN).odb FUNC_SDC=$(ECO_SDC) || status=1; \
 	  cd $(PROJECT_DIR) && python3 scripts/compare_clock_trees.py $(OWN_CHECKS)/clock_tree.log \
 	  $(ECO_OWN_CHECKS)/clock_tree.log | tee $(ECO_OWN_CHECKS)/clock_compare.log; \
 	  tail -1 $(ECO_OWN_CHECKS)/clock_compare.log | grep -q '^clock compare: PASS' || status=1; \
