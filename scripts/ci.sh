@@ -25,6 +25,9 @@ run_check() {
 # Model: RV40 edge order against the block's pass order
 run_check deblock_order python3 model/check_deblock_order.py
 
+# Model: the deblocking window, lane and hazard rules against RV40's order
+run_check deblock_lane python3 model/check_lane.py
+
 # Sign-off: lock, design, bench, mutants and coverage
 run_check signoff_function signoff run signoff/rv40_recon.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/signoff_function
 
