@@ -798,11 +798,19 @@ module deblocking_filter
       logic [2:0]        final_position;
       logic [7:0]        span;
       logic [5:0][7:0]   line_values;
+      logic [7:0][7:0]   line_word;
+      logic [7:0]        line_span;
+      logic [3:0][7:0]   half_values;
+      logic              high_half;
       seg = buffer_segment[w];
       i = buffer_item[w];
       position = 3'd0;
       shared = 1'b0;
       line_values = '0;
+      line_word = '0;
+      line_span = '0;
+      half_values = '0;
+      high_half = 1'b0;
       row = 6'sd0;
       drain_ready[w] = 1'b0;
       // Positions 1 to 6 of the lane hold p2 to q2, and the span is what the segment can change
@@ -828,10 +836,13 @@ module deblocking_filter
         row = 6'(signed'({seg.block_row, 2'b00})) - 6'sd4 + 6'(position);
         drain_ready[w] = buffer_returned[w] == 3'd4;
         drain_last[w] = position == final_position;
+        // Each part-select has a fixed place, and the half is chosen as a whole
         for (int k = 0; k < 4; k++) begin
-          drain_data[w][32 * (column < 0 ? 1 : int'(column[0])) + 8 * k +: 8] = buffer_data[w][k][position - 3'd1];
+          half_values[k] = buffer_data[w][k][position - 3'd1];
         end
-        drain_mask[w] = (column < 0 || column[0]) ? 8'hF0 : 8'h0F;
+        high_half = column < 0 || column[0];
+        drain_data[w] = high_half ? {half_values, 32'd0} : {32'd0, half_values};
+        drain_mask[w] = high_half ? 8'hF0 : 8'h0F;
       end else begin
         // One line is a row of memory, in the p block's word and the q block's word
         row = 6'(signed'({seg.block_row, 2'b00})) + 6'(i[2:1]);
@@ -843,16 +854,21 @@ module deblocking_filter
         if (!i[0]) begin
           column = seg.block_column - 3'sd1;
         end
-        for (int n = 1; n < 7; n++) begin
-          if (span[n] && (shared || (n < 4) == !i[0])) begin
-            if (shared) begin
-              drain_data[w][8 * n +: 8] = line_values[n - 1];
-              drain_mask[w][n] = 1'b1;
-            end else begin
-              drain_data[w][32 * ((column < 0) ? 1 : int'(column[0])) + 8 * (n % 4) +: 8] = line_values[n - 1];
-              drain_mask[w][4 * ((column < 0) ? 1 : int'(column[0])) + (n % 4)] = 1'b1;
-            end
-          end
+        high_half = column < 0 || column[0];
+        line_word = {8'd0, line_values, 8'd0};
+        for (int n = 0; n < 8; n++) begin
+          line_span[n] = span[n] && (shared || (n < 4) == !i[0]);
+        end
+        if (shared) begin
+          drain_data[w] = line_word;
+          drain_mask[w] = line_span;
+        end else if (i[0]) begin
+          // The q half of the line, positions 4 to 7, into the q block's half
+          drain_data[w] = high_half ? {line_word[7:4], 32'd0} : {32'd0, line_word[7:4]};
+          drain_mask[w] = high_half ? {line_span[7:4], 4'd0} : {4'd0, line_span[7:4]};
+        end else begin
+          drain_data[w] = high_half ? {line_word[3:0], 32'd0} : {32'd0, line_word[3:0]};
+          drain_mask[w] = high_half ? {line_span[3:0], 4'd0} : {4'd0, line_span[3:0]};
         end
       end
       drain_word[w] = word_of(seg.plane, row, column, dbk_x, left_set);
@@ -1289,11 +1305,9 @@ module deblocking_filter
       land = (mb_pipe[2].valid && mb_pipe[2].slot[s].enable) ? mb_pipe[2].slot[s] : line_pipe[2].slot[s];
       land_word = (mb_pipe[2].valid && mb_pipe[2].slot[s].enable) ? mb_landed_word : line_landed_word;
       column_half = seg.block_column < 0 || seg.block_column[0];
-      for (int j = 0; j < 4; j++) begin
-        fill_line[j] = land_word[32 * int'(land.source_p) + 8 * j +: 8];
-        fill_line[4 + j] = land_word[32 * int'(land.source_q) + 8 * j +: 8];
-        fill_column[j] = land_word[32 * int'(column_half) + 8 * j +: 8];
-      end
+      fill_line[3:0] = land.source_p ? land_word[63:32] : land_word[31:0];
+      fill_line[7:4] = land.source_q ? land_word[63:32] : land_word[31:0];
+      fill_column = column_half ? land_word[63:32] : land_word[31:0];
 
       // The returned line's half whose block is this slot half's block
       slot_row[1] = seg.block_row;
