@@ -63,12 +63,50 @@ def worst_intra_records(W, H):
     return records
 
 
-# name, W, H, record builder
+def reopen_case(W, H):
+    """A B picture of 7x2 MBs as the block decodes it, unfiltered, with its records.
+
+    Its deblocking reopens a slot while the write buffer of the slot's own parity still holds returned lines,
+    and the fill reads of MB (2, 1) must wait for that buffer. The draw 'search 67' was taken from random
+    B pictures of the case generator's kind for this reason. Returns the records and the unfiltered picture.
+    """
+    from model import picture as decoder
+    from model import stimulus
+    own = random.Random('search 67')
+    mix = own.choice(('p', 'b', 'b'))
+    width, height = own.randint(3, 8), own.randint(2, 3)
+    assert (width, height) == (W, H)
+    knobs = stimulus.Knobs(mix=mix, qp_every_mb=own.random() < 0.5, coded_fraction=own.choice((0.1, 0.2, 0.4, 0.6)))
+    mbs = stimulus.random_picture(own, W, H, knobs)
+    result = decoder.decode_picture(W, H, mbs, stimulus.reference_pictures(own, W, H), None)
+    records = [{key: record[key] for key in ('mb_type', 'qp', 'cbp')} for record in result['records']]
+    return records, result['unfiltered']
+
+
+def redrawn_inter_case(W, H):
+    """The w3h2_inter case as seed 13 draws it, with no cbp on its skip MBs, as the sequencer gives them.
+
+    Its deblocking reopens slot 0 while write buffer 0 still holds returned lines, and a fill read of the
+    new segment must wait for that buffer. Seed 13 was taken from other seeds of the random cases for this
+    reason. Returns the records and the unfiltered picture.
+    """
+    rng = random.Random('13 w3h2_inter')
+    picture = random_picture(rng, W, H)
+    records = [random_record(rng, [2, 3, 4, 5], list(range(8, 32))) for _ in range(W * H)]
+    for record in records:
+        if record['mb_type'] == deblock.SKIP:
+            record['cbp'] = 0
+    return records, picture
+
+
+# name, W, H, record builder (which may also give the unfiltered picture)
 DIRECTED = (
     ('w2h2_between', 2, 2, between_records),
     ('w3h3_deferred', 3, 3, deferred_records),
     ('w3h3_worst_inter', 3, 3, worst_inter_records),
     ('w3h3_worst_intra', 3, 3, worst_intra_records),
+    ('w7h2_reopen', 7, 2, reopen_case),
+    ('w3h2_reopen', 3, 2, redrawn_inter_case),
 )
 
 
@@ -89,6 +127,8 @@ def write_case(folder, seed, name, W, H, types=None, qps=None, builder=None):
     picture = random_picture(rng, W, H)
     if builder is not None:
         records = builder(W, H)
+        if isinstance(records, tuple):
+            records, picture = records
     else:
         records = [random_record(rng, types, list(qps)) for _ in range(W * H)]
     final = deblock.deblock_picture(picture, records, W, H)
