@@ -518,21 +518,17 @@ module deblocking_filter
     end
   end
 
-  // Write region of a segment in a buffer, and its read region, in pass pixels
+  // Whether a region of pass pixels meets the write region of a segment in a buffer
   function automatic logic overlaps(input logic signed [5:0] row_low, input logic signed [5:0] row_high,
                                     input logic signed [4:0] column_low, input logic signed [4:0] column_high,
-                                    input segment_t seg, input logic write_region);
+                                    input segment_t seg);
     logic signed [5:0] edge_line;
     logic signed [5:0] across_low;
     logic signed [5:0] across_high;
     logic signed [5:0] along_low;
     logic signed [5:0] along_high;
     logic signed [3:0] reach;
-    if (write_region) begin
-      reach = (seg.strong_mode && seg.plane == 2'd0) ? 4'sd3 : 4'sd2;
-    end else begin
-      reach = seg.strong_mode ? 4'sd4 : 4'sd3;
-    end
+    reach = (seg.strong_mode && seg.plane == 2'd0) ? 4'sd3 : 4'sd2;
     if (seg.vertical) begin
       edge_line = 6'(signed'({seg.block_column, 2'b00}));
       along_low = 6'(signed'({seg.block_row, 2'b00}));
@@ -559,7 +555,7 @@ module deblocking_filter
       item_blocked[s] = 1'b0;
       for (int w = 0; w < 2; w++) begin
         if (slot_wait_buffer[s][w] && buffer_busy[w] && slot_segment[s].plane == buffer_segment[w].plane
-            && overlaps(item_row[s], item_row[s], item_column_low[s], item_column_high[s], buffer_segment[w], 1'b1)) begin
+            && overlaps(item_row[s], item_row[s], item_column_low[s], item_column_high[s], buffer_segment[w])) begin
           item_blocked[s] = 1'b1;
         end
       end
@@ -854,7 +850,6 @@ module deblocking_filter
         if (!i[0]) begin
           column = seg.block_column - 3'sd1;
         end
-        high_half = column < 0 || column[0];
         line_word = {8'd0, line_values, 8'd0};
         for (int n = 0; n < 8; n++) begin
           line_span[n] = span[n] && (shared || (n < 4) == !i[0]);
@@ -863,12 +858,13 @@ module deblocking_filter
           drain_data[w] = line_word;
           drain_mask[w] = line_span;
         end else if (i[0]) begin
-          // The q half of the line, positions 4 to 7, into the q block's half
-          drain_data[w] = high_half ? {line_word[7:4], 32'd0} : {32'd0, line_word[7:4]};
-          drain_mask[w] = high_half ? {line_span[7:4], 4'd0} : {4'd0, line_span[7:4]};
+          // Edges 0 and 2 only: the q half of the line, positions 4 to 7, into the low half of block 0 or 2
+          drain_data[w] = {32'd0, line_word[7:4]};
+          drain_mask[w] = {4'd0, line_span[7:4]};
         end else begin
-          drain_data[w] = high_half ? {line_word[3:0], 32'd0} : {32'd0, line_word[3:0]};
-          drain_mask[w] = high_half ? {line_span[3:0], 4'd0} : {4'd0, line_span[3:0]};
+          // and the p half, positions 0 to 3, into the high half of the left column or of block 1
+          drain_data[w] = {line_word[3:0], 32'd0};
+          drain_mask[w] = {line_span[3:0], 4'd0};
         end
       end
       drain_word[w] = word_of(seg.plane, row, column, dbk_x, left_set);
@@ -894,14 +890,14 @@ module deblocking_filter
     if (wants[older]) begin
       if (drain_word[older].is_mb) begin
         write_mb[older] = 1'b1;
-      end else if (!transfer_write) begin
+      end else begin
         write_line[older] = 1'b1;
       end
     end
     if (wants[younger]) begin
       if (drain_word[younger].is_mb && !write_mb[older]) begin
         write_mb[younger] = 1'b1;
-      end else if (!drain_word[younger].is_mb && !transfer_write && !write_line[older]) begin
+      end else if (!drain_word[younger].is_mb && !write_line[older]) begin
         write_line[younger] = 1'b1;
       end
     end
@@ -1025,7 +1021,7 @@ module deblocking_filter
            && (feed_segment.vertical ? buffer_segment[other].block_row == feed_segment.block_row
                                      : buffer_segment[other].block_column == feed_segment.block_column);
     if (buffer_busy[other] && buffer_segment[other].plane == feed_segment.plane
-        && overlaps(row_low, row_high, column_low, column_high, buffer_segment[other], 1'b1)) begin
+        && overlaps(row_low, row_high, column_low, column_high, buffer_segment[other])) begin
       if (aligned) begin
         feed_hazard = buffer_age[other] < 5'(RETURN_DELAY);
       end else begin
@@ -1155,7 +1151,8 @@ module deblocking_filter
         buffer_returned[w] <= 3'd0;
         buffer_item[w] <= 4'd0;
       end else if (buffer_busy[w]) begin
-        if (buffer_age[w] != 5'd31) begin
+        // The age counts up to the latest start that the hazard check compares with
+        if (buffer_age[w] != 5'(RETURN_DELAY + 3)) begin
           buffer_age[w] <= buffer_age[w] + 5'd1;
         end
         if (result_valid && result_tag == 1'(w)) begin
@@ -1500,5 +1497,18 @@ module deblocking_filter
     .d       (read_line_a),
     .q       (tile_data)
   );
+
+
+  // The write-back takes the line port without giving way to transfers, which only the tile phase reads,
+  // and the vertical segments' halves have fixed places, since their edges are those of blocks 0 to 3
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(transfer_write && buffer_busy != 2'b00))
+    else $error("left-column transfer while a write buffer is busy");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(feed_start && feed_segment.vertical && feed_segment.block_column < 0))
+    else $error("vertical segment left of block 0");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
