@@ -5,9 +5,15 @@ proc ::clock_summary {stage} {
   set sram {}
   set register {}
   set apb {}
+  set latest_arrival -1.0
+  set latest_pin ""
   foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq ""} continue
+    if {$arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest_pin [get_full_name $pin]
+    }
     if {[lsearch -exact [get_property $pin clocks] [get_clocks apb_clk]] >= 0} {
       lappend apb $arrival
     } elseif {[string match */A_CLK [get_full_name $pin]]} {
@@ -27,6 +33,7 @@ proc ::clock_summary {stage} {
     [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram] $mean_sram]
   puts [format "clock: %s apb_clk insertion %.3f to %.3f ns over %d sinks" $stage \
     [tcl::mathfunc::min {*}$apb] [tcl::mathfunc::max {*}$apb] [llength $apb]]
+  puts [format "clock: %s latest sink %s at %.3f ns" $stage $latest_pin $latest_arrival]
 }
 
 # Count the buffers, inverters and delay cells of the scan enable tree
@@ -111,7 +118,19 @@ proc ::delay_sram_tap {aim lag} {
 # Give the sinks across an SRAM strip leaf buffers of their own
 # A leaf cluster can take in registers on both sides of a strip, and its wire then runs round the strip's end
 # with a slow edge. The sinks above and below the leaf each get a buffer on their own side, fed from the leaf's
-# driver net, so that they stay on the level of their neighbours.
+# driver net, so that they stay on the level of their neighbours, where that brings them earlier.
+# Latest clock arrival over a list of pin names
+proc ::group_latest {pins} {
+  set latest 0.0
+  foreach pin [get_pins $pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
 proc ::split_leaves_across_strips {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -122,6 +141,7 @@ proc ::split_leaves_across_strips {} {
   set split 0
   set buffers 0
   set removed 0
+  set kept_back 0
   foreach leaf [$block getInsts] {
     if {![string match clkbuf_leaf_* [$leaf getName]]} continue
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -132,7 +152,10 @@ proc ::split_leaves_across_strips {} {
     if {$leaf_net == "NULL"} continue
     set sides [dict create]
     foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      # Only clock pins of registers and gates move; a buffer below the leaf keeps its place in the tree
+      set load_master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]
+          || [string match sg13g2_buf_* $load_master] || [string match sg13g2_inv_* $load_master]} continue
       lassign [[$iterm getInst] getLocation] x y
       foreach box $strips {
         if {[$box yMin] > min($y, $leaf_y) && [$box yMax] < max($y, $leaf_y) &&
@@ -153,6 +176,7 @@ proc ::split_leaves_across_strips {} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
+      set before [group_latest $pins]
       set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
       set buffer [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $pins] \
         -location $location -buffer_name clock_strip_leaf -net_name clock_strip_leaf]
@@ -163,7 +187,29 @@ proc ::split_leaves_across_strips {} {
       set input [$buffer_inst findITerm A]
       $input disconnect
       $input connect [$leaf_input getNet]
-      incr buffers
+      estimate_parasitics -placement
+      set after [group_latest $pins]
+
+      # Keep the buffer only where it brings the group earlier, since the leaf's driver net can be weak or far
+      if {$after > $before} {
+        set buffer_net [[$buffer_inst findITerm X] getNet]
+        foreach entry $group {
+          set iterm [lindex $entry 0]
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        $input disconnect
+        odb::dbInst_destroy $buffer_inst
+        odb::dbNet_destroy $buffer_net
+        estimate_parasitics -placement
+        incr kept_back
+        puts [format "clock: [$leaf getName] keeps its %d sinks %s a strip, at %.3f ns against %.3f ns with a buffer of their own" \
+          [llength $group] $side $before $after]
+      } else {
+        incr buffers
+        puts [format "clock: [$leaf getName] gives its %d sinks %s a strip a buffer, %.3f ns against %.3f ns" \
+          [llength $group] $side $after $before]
+      }
     }
     incr split
 
@@ -180,7 +226,7 @@ proc ::split_leaves_across_strips {} {
   }
   estimate_parasitics -placement
   puts "clock: $split leaf nets reached across an SRAM strip, and their far sinks got $buffers leaf buffers of their own;\
-    $removed leaves left without sinks were removed"
+    $kept_back groups stayed on their leaf, and $removed leaves left without sinks were removed"
 }
 
 # Read the constraints again on the built tree
@@ -192,6 +238,9 @@ estimate_parasitics -placement
 report_clock_latency
 clock_summary built
 split_leaves_across_strips
+# The split leaves' buffers hang on their leaves' driver nets, which can now run a long way round a strip
+repair_clock_nets
+clock_summary split
 delay_sram_tap 0.45 0.05
 clock_summary balanced
 scan_enable_summary
