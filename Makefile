@@ -34,11 +34,12 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
 
 # Stage inputs, by content
 SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/port_registers.tcl flow/global_place_post.tcl \
   flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/enable_trees.tcl flow/place_repair.tcl
-CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/clock_trunk.tcl \
+CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_SDC) $(SHIFT_SDC) flow/config.mk flow/clock_trunk.tcl \
   flow/cts_repair.tcl tools/tools.mk
 GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl
 ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl

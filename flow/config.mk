@@ -12,7 +12,8 @@ SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG
 # Synthesis
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/rv40_pkg.sv $(filter-out %/rv40_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD_DIR)/synth/rv40_recon.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/rv40_recon_func.sdc
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/rv40_recon_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/rv40_recon_flow.sdc
 
 # Corners, SRAM views in both
 export CORNERS = slow fast
