@@ -7,7 +7,7 @@ FINAL_DEF ?= $(FINAL)/$(DESIGN).def
 FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 .PHONY: ci own-checks scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees leakage \
-  antenna-strict antenna-strict-bad views-check views-check-bad
+  antenna-strict antenna-strict-bad views-check views-check-bad ir-report
 ci:
 	cd $(PROJECT_DIR) && scripts/ci.sh
 
@@ -100,6 +100,24 @@ leakage:
 	  awk -v corner=$$corner '$$1 == "Total" { printf "leakage: %s %.4f mW\n", corner, $$4 * 1000 }' \
 	    $(OWN_CHECKS)/leakage_$$corner.log; \
 	done
+
+# Static IR drop of the routed base by the layout tool's own analysis, at its default activity, with the flow's
+# bump model and with the feed points of the sign-off configuration; a report, not a check
+IR_CORNER ?= typ_1p20V_25C
+IR_SUPPLY ?= 1.2
+IR_DB ?= $(FINAL)/$(DESIGN).odb
+# The pin activities of the sign-off command's workload simulation, when IR_ACTIVITY names its file
+IR_ACTIVITY ?=
+# Parasitics of the corner, when IR_SPEF names them; the analysis sees no wires otherwise
+IR_SPEF ?=
+IR_OUT = $(abspath $(OWN_CHECKS)/ir)
+ir-report:
+	mkdir -p $(IR_OUT)
+	@cd $(PROJECT_DIR) && CORNER=$(IR_CORNER) SUPPLY=$(IR_SUPPLY) LIBS="$(call corner_libs,$(IR_CORNER))" \
+	  DB=$(IR_DB) SDC=$(FUNC_SDC) POWER_TOML=signoff/$(DESIGN).power.toml ACTIVITY=$(IR_ACTIVITY) SPEF=$(IR_SPEF) OUT=$(IR_OUT) \
+	  $(LAYOUT_RUN) scripts/report_ir.tcl > $(IR_OUT)/ir.log 2>&1 || { tail -5 $(IR_OUT)/ir.log; echo "ir report: FAIL"; exit 1; }
+	@test $$(grep -c '^ir: ' $(IR_OUT)/ir.log) -eq 3 || { tail -5 $(IR_OUT)/ir.log; echo "ir report: FAIL, lines missing"; exit 1; }
+	@grep '^ir: ' $(IR_OUT)/ir.log
 
 # Antenna ratios with each diode counted only from the metal layer that joins it
 ANTENNA_GDS ?= $(FINAL)/$(DESIGN).gds
