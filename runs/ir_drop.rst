@@ -1,7 +1,7 @@
 Two IR-drop figures
 ===================
 
-Release 1.0 reported two static IR-drop figures that were not reconciled: the sign-off command's 0.068%, with ideal supplies at the 432 feed points of ``signoff/rv40_recon.power.toml``, and the flow's own analysis in its final report, 1.22% on VDD and 1.60% on VSS. This record finds where they part. It runs the layout tool's power-grid analysis on the routed base of the release 1.1 build (commit 30faa9c, run ``release_1_1``) at the typical corner, one input changed at a time (``make ir-report``, ``scripts/report_ir.tcl``). Each run reports the worst drop of every cell pin on the net, once with the flow's bump model (bumps of 70 um on a 140 um grid, one in three for each net) and once with a source at each feed point of the sign-off configuration, 420 for VDD and 396 for VSS on this layout.
+Release 1.0 reported two static IR-drop figures that were not reconciled: the sign-off command's 0.068%, with ideal supplies at the 432 feed points of ``signoff/rv40_recon.power.toml``, and the flow's own analysis in its final report, 1.22% on VDD and 1.60% on VSS. This record finds where they part. It runs the layout tool's power-grid analysis on the routed base of a clean build of commit 30faa9c, whose sign-off run gave SIGNOFF PASS on the base, at the typical corner, one input changed at a time (``make ir-report``, ``scripts/report_ir.tcl``). Each run reports the worst drop of every cell pin on the net, once with the flow's bump model (bumps of 70 um on a 140 um grid, one in three for each net) and once with a source at each feed point of the sign-off configuration, 420 for VDD and 396 for VSS on this layout.
 
 =================================================  ===========  ================  ================
 activity and parasitics                            power (mW)   VDD, bumps/feeds  VSS, bumps/feeds
@@ -10,7 +10,7 @@ default activity, no parasitics                    142.0        1.78 / 1.88%    
 default activity, sign-off parasitics              176.0        2.08 / 2.18%      2.82 / 2.88%
 workload activity, no parasitics                   53.0         0.25 / 0.26%      0.31 / 0.31%
 workload activity, sign-off parasitics             61.6         0.45 / 0.46%      0.69 / 0.70%
-sign-off command (run ``release_1_1``)             73.09        0.094%            0.079%
+sign-off command, same build                       73.09        0.094%            0.079%
 =================================================  ===========  ================  ================
 
 The workload activity is the pin activity of the sign-off command's simulation of bench run ``workload`` on the final netlist (its activity file, read as it stands, 273,998 pins and ports annotated), and the parasitics are the SPEF that the command extracted for the typical corner.
