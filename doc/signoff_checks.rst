@@ -26,9 +26,13 @@ make target                 scripts                                target checke
                                                                    ``scan_en`` and reset trees, with the resets'
                                                                    recovery and removal slack in both modes. A
                                                                    report that fails only when a figure is missing
-``eco-own-checks``          the scan-shift, clock-tree,            the same five on the ECO layout (reference pins
-                            floorplan, interface and               on the east third of the north edge), and its
-                            enable-tree scripts with               insertion delay, skew and port-register
+``views-check``             ``scripts/check_views.py``,            the hand-off abstract against the routed DEF,
+                            ``scripts/view_timing.tcl``            and the timing models' port arcs against the
+                                                                   flat timing of the routed block at each corner,
+                                                                   within 20 ps
+``eco-own-checks``          the scan-shift, clock-tree,            the same six on the ECO layout (reference pins
+                            floorplan, interface, enable-tree      on the east third of the north edge), and its
+                            and views scripts with                 insertion delay, skew and port-register
                             ``REVISION=eco``, and                  arrivals within 0.1 ns of the base's in both
                             ``compare_clock_trees.py``             modes at every corner
 ==========================  =====================================  ==============================================
@@ -76,10 +80,21 @@ slew at every clock-tree pin    the constraints' clock-path limit, or
 
 The slew is read at every pin of the tree, the pins of buffers and gates and the sinks' clock pins included. The constraints of both modes set no clock-path slew limit (``set_max_transition -clock_path``) today, so the check says so and holds each pin to the kit's Liberty limit instead. That is the pin's own ``max_transition``, or the library's ``default_max_transition`` where the pin has none (2.507 ns for the cells, 0.38 to 0.60 ns on the SRAM inputs). If a constraint file sets a clock-path limit later, that limit applies in its mode, and a limit that is not a plain number fails the check.
 
+Hand-off views
+--------------
+
+``make views-check`` runs after ``make views`` (``make eco-own-checks`` runs it on the ECO revision's views). The abstract part reads the LEF and the final DEF. It requires the LEF's size to equal the DEF's die within 5 nm, the LEF and the DEF to have the same pins, every signal pin to have the DEF's direction, layers and rectangles and to touch the block's edge, and ``VDD`` and ``VSS`` to have the DEF's direction and layers. The obstructions must cover Metal1 to Metal5 at every point of a 5 um grid over the outline, except within 0.5 um of a pin on that layer.
+
+The timing part compares each Liberty model with a flat timing of the routed block at the same corner: the DEF, the corner's SPEF of the hand-off and the functional constraints, one session a corner (``scripts/view_timing.tcl``). For each input it compares the model's setup and hold against ``clk`` or ``apb_pclk`` with the flat worst setup and hold at that port, with the constraints' derates. For each output it compares the model's clock-to-output with the flat arrival, with the derates set to 1 and no load beyond the pin, since the model's arc is nominal and unloaded. The model's figure is read at the first entry of each table. Every arc must agree within 20 ps, the tolerance stated in the integration notes. ``rst_n`` and ``apb_presetn`` are left out, because the constraints bound them by exceptions that the models do not carry.
+
+It leaves out: the LEF's antenna figures, the obstruction of TopMetal1 over the straps, the model's table entries beyond the first (the slew and load dependence), the models' internal arcs and power, and the SPEF files themselves, which it uses but does not compare with another extraction.
+
+``make views-check-bad`` runs the same check on an abstract with ``syn_tdata[0]`` moved by 2 um along its edge and on a slow model with that pin's setup arc 0.1 ns later (written by ``tests/cases/views_bad.py``), and passes only if both fail.
+
 Outline and utilization
 -----------------------
 
-The floorplan check of continuous integration (``make check-floorplan``) also runs on the routed layout with ``STAGE=final``. It then reads the final DEF, and it requires a rectangular die, a core of 3:2 within 0.01 of the ratio, the outline fixed at RTL freeze (a core of 2702.40 by 1803.06 um in a die of 2722.56 by 1825.74 um, within 0.005 um), and a utilization of 53% within one point. The outline is checked at every stage. Utilization counts the standard cells without fill and decap cells, plus the macros, over the core area. On earlier stages the utilization must stay at or below 53%. The pin sides (syntax west between the coefficient banks, reference bus in the west third of the north edge, pixels east between the line buffers, ``clk`` and ``rst_n`` at the middle of the south edge, and APB, ``irq``, test and scan pins south) are checked at every stage.
+The floorplan check of continuous integration (``make check-floorplan``) also runs on the routed layout with ``STAGE=final``. It then reads the final DEF, and it requires a rectangular die, a core of 3:2 within 0.01 of the ratio, the outline fixed at RTL freeze (since release 1.1 a core of 2676.00 by 1784.16 um in a die of 2696.16 by 1806.84 um, within 0.005 um), and a utilization of 53% within one point. The outline is checked at every stage. Utilization counts the standard cells without fill and decap cells, plus the macros, over the core area. On earlier stages the utilization must stay at or below 53%. The pin sides (syntax west between the coefficient banks, reference bus in the west third of the north edge, pixels east between the line buffers, ``clk`` and ``rst_n`` at the middle of the south edge, and APB, ``irq``, test and scan pins south) are checked at every stage.
 
 Results on the current layout
 -----------------------------

@@ -1,7 +1,7 @@
 Specification of rv40_recon
 ===========================
 
-``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with 59,911 standard cells after synthesis against an estimate of about 32,000 (see Cell count) and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
+``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with 57,056 standard cells after synthesis against an estimate of about 32,000 (see Cell count) and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
 
 Macroblock pipeline
 -------------------
@@ -62,7 +62,7 @@ The left context exists for ``x > 0``, the above context for ``y > 0``, the abov
 Memories
 --------
 
-All memories are single-port IHP macros behind the wrappers ``sram_256x64``, ``sram_256x32`` and ``sram_64x64``. The wrappers tie the BIST pins inactive and A_DLY to 1, and tie the bit mask high except in ``sram_64x64``. A read's data appears after the clock edge that samples the address, about 5.2 ns later at the slow corner, and is captured in a register with no logic ahead of it. So a read issued by a unit's registers in cycle t is usable from cycle t+2 on. The address, data and enables of every macro come from registers, through at most a two-way select by a bank or buffer number that is static during a step.
+All memories are single-port IHP macros behind the wrappers ``sram_256x64``, ``sram_256x32`` and ``sram_64x64``. The wrappers tie the BIST pins inactive and A_DLY to 1. The bit mask is a port of ``sram_64x64`` and ``sram_256x64``: the MB buffers take it from the unit that writes them, the six line banks from the deblocking filter's byte-mask register ``line_wmask`` (release 1.1), and the other 256x64 instances tie it high. ``sram_256x32`` ties it high. A read's data appears after the clock edge that samples the address, about 5.2 ns later at the slow corner, and is captured in a register with no logic ahead of it. So a read issued by a unit's registers in cycle t is usable from cycle t+2 on. The address, data and enables of every macro come from registers, through at most a two-way select by a bank or buffer number that is static during a step.
 
 ====================================  ===============================  =====================================================================
 instances                             macro                            content
@@ -72,7 +72,7 @@ instances                             macro                            content
 ``u_above_luma``                      RM_IHPSG13_1P_256x64_c2_bm_bist  unfiltered bottom luma row of the MB row above
 ``u_above_chroma``                    RM_IHPSG13_1P_256x64_c2_bm_bist  unfiltered bottom Cb and Cr rows of the MB row above
 ``u_mb_buffer0``, ``u_mb_buffer1``    RM_IHPSG13_1P_64x64_c2_bm_bist   one MB each, alternating between reconstruction and deblocking
-``u_line_bank0`` to ``u_line_bank5``  RM_IHPSG13_1P_256x64_c2_bm_bist  bottom rows and records of the MB row above, for the filter
+``u_line_bank0`` to ``u_line_bank5``  RM_IHPSG13_1P_256x64_c2_bm_bist  bottom rows and records of the MB row above, and the left MB's columns, for the filter
 ====================================  ===============================  =====================================================================
 
 Coefficient banks
@@ -114,17 +114,17 @@ A 4x4 block row is half a word, written with a byte mask. An 8x8 luma quadrant r
 Line buffers
 ~~~~~~~~~~~~
 
-At 80 MBs a row the line buffers hold four luma rows of 160 words, four Cb and four Cr rows of 80 words and 80 words of MB records, which is 1,360 of their 1,536 words. The map lets the filter read the four luma rows of one position in one cycle.
+At 80 MBs a row the line buffers hold four luma rows of 160 words, four Cb and four Cr rows of 80 words and 80 words of MB records, which is 1,360 of their 1,536 words, and the left columns of the deblocking filter take 64 more. The map lets the filter read the four luma rows of one position in one cycle.
 
 =====================  =====================================================================
 bank                   content
 =====================  =====================================================================
 ``u_line_bank0`` to 3  bank ``k``: words 0 to 159 luma row ``12+k`` (MB ``x`` at ``2x``, ``2x+1``), words 160 to 239 Cb row ``4+k`` (MB ``x`` at ``160+x``)
-``u_line_bank4``       words 0 to 79 Cr row 4, 80 to 159 Cr row 5, 160 to 199 records of MBs 0 to 39
-``u_line_bank5``       words 0 to 79 Cr row 6, 80 to 159 Cr row 7, 160 to 199 records of MBs 40 to 79
+``u_line_bank4``       words 0 to 79 Cr row 4, 80 to 159 Cr row 5, 160 to 199 records of MBs 0 to 39, 200 to 231 the even left-column words
+``u_line_bank5``       words 0 to 79 Cr row 6, 80 to 159 Cr row 7, 160 to 199 records of MBs 40 to 79, 200 to 231 the odd left-column words
 =====================  =====================================================================
 
-The rows are stored as they stand when their own MB's pass ends, before the deferred edges (see the deblocking section). Record words (banks 4 and 5, words 160 to 199) have the format given in the deblocking section.
+The rows are stored as they stand when their own MB's pass ends, before the deferred edges (see the deblocking section). Since release 1.1 the filter filters the deferred edges of the next MB row in these words in place, writing back only the pixels that each segment changes, and it keeps the left neighbor's right columns in words 200 to 231 of banks 4 and 5, which leaves 112 of the 1,536 words unused (see the deblocking filter's structure, Memory map). Record words (banks 4 and 5, words 160 to 199) have the format given in the deblocking section.
 
 Clocks and resets
 -----------------
@@ -173,89 +173,104 @@ Sizes and margins
 Cell count
 ~~~~~~~~~~
 
-The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen at commit 15048b3 gives 59,911, the figure that run signoff_base records. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields, so the elaborated RTL has 13,460 register bits against the 12,664 flip-flops.
+The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen for release 1.1 at commit 30faa9c gives 57,056 (run ``release_1_1``). Release 1.0, frozen at commit 15048b3, gave 59,911 (run signoff_base); the 1.0 column of the table below is that synthesis. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields. Release 1.1 changes only the deblocking filter and the write masks of the MB and line buffers' wrappers; the other units' RTL is that of 1.0, and their counts differ from 1.0's by synthesis's own variation, at most 2%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 8 8 56
+   :widths: 20 8 8 8 8 48
 
    * - instance
      - logic
      - flip-flops
      - cells
+     - cells in 1.0
      - what the flip-flops hold
    * - ``u_deblocking_filter``
-     - 18,719
-     - 4,183
+     - 16,547
+     - 3,343
+     - 19,890
      - 22,902
-     - Block rows A, B and C (3 x 4 blocks x 16 pixels x 8 bits, 1,536) and the left MB's columns (4 luma, 2 Cb and 2 Cr blocks, 1,024), so that every edge of a pass is filtered from registers. Read data of the eight macros it reads (512), the edge filter's four lines of 8 pixels, segment parameters and pipeline (816), write and beat words (128), records and control (167).
+     - Two window slots of four lines of 8 pixels (512) with a patch flag for each pixel (64), and two write buffers of four returned lines of 6 pixels (384); their segments (280). The pixels of a pass stay in the MB and line buffers, the left columns included (see the deblocking filter's structure). Read data of the eight macros that it reads (512), the one lane's pipeline (767), the registered address, data and byte mask of the MB and line buffer writes (324), read tags (252), tile beat (64), records (47) and control (137).
    * - ``u_intra_predictor``
-     - 9,142
+     - 9,153
      - 775
+     - 9,928
      - 9,917
      - The above row of the current block row (16 pixels, 128) and the edges, corner, mode and DC of the block in the one-cycle loop (159), so that a block's pixels reach the next block within 3 cycles. The reconstructed block on its way out (134), the next block's plane prediction (128), the 16x16 plane and DC sums (220), control (6).
    * - ``u_interpolator``
-     - 6,787
+     - 6,727
      - 2,654
+     - 9,381
      - 9,441
      - Forward prediction of one quadrant for the bi-predictive average (8 luma rows x 64 bits and 8 chroma rows x 32 bits with their slot tags, 792). The six newest filtered rows for the vertical pass (6 x 8 pixels x 9 bits, 432). Two register stages of each of the 4 horizontal and 4 vertical six-tap lanes (472). Window rows, phase results and the predicted row (381), chroma path (135), MB buffer write (142), store read data (128), read tags (80), pointers and control (92).
    * - ``u_inverse_transform``
-     - 7,329
+     - 7,247
      - 1,793
+     - 9,040
      - 9,122
      - Output buffer of four residual blocks (4 x 16 x 9 bits, 576), so that the pipeline never stops. The first-pass array (4 x 4 x 22 bits, 352), written as rows by one block and read as columns by the next. The luma DC results of an intra 16x16 MB (16 x 16 bits, 256). Bank read data, products and butterfly stages (474), the MB's four scales (48), slots and tags (87).
    * - ``u_reconstruct``
-     - 2,146
+     - 2,208
      - 1,741
+     - 3,949
      - 3,887
      - The MB's intra context, which is its left columns (256) and its above row with the above-left and above-right pixels (376), and the right columns kept for the next MB (256). Read data of four macros (256), macro address, data and mask (220), one residual block (144), the intra block being written and the inter sum row (160), control (73).
    * - ``u_syntax_input``
-     - 878
+     - 876
      - 453
+     - 1,329
      - 1,331
      - Port register and two-entry skid buffer (196), the MB header being decoded (163), coefficient bank write (41), beat count and control (53).
    * - ``u_reference_input``
-     - 451
+     - 434
      - 343
+     - 777
      - 794
      - Port register and two-entry skid buffer (197), reference store write (84), the four-entry list of MB ends (47), write pointer and control (15).
    * - ``u_mb_sequencer``
-     - 547
+     - 554
      - 384
+     - 938
      - 931
      - The fields of the reconstruction record (176) and the deblocking record (32) that the units read, status for the APB side (59), positions, counts and step state (113), synchronizers (4).
    * - ``u_pixel_output``
-     - 484
+     - 482
      - 203
+     - 685
      - 687
      - Two-entry beat queue (2 x 66 bits, 132), port register (67), pointers (4).
    * - ``u_apb_registers``
-     - 271
+     - 267
      - 131
+     - 398
      - 402
      - Read data (32), configuration (13), captured status, error MB and interrupt bits (66), synchronizers (6), handshake state (14).
    * - ``u_core_reset``, ``u_apb_reset``
      - 0
      - 4
      - 4
+     - 4
      - Two synchronizer stages each.
    * - 14 SRAM wrappers
-     - 339
+     - 590
      - 0
+     - 590
      - 339
-     - None. The logic is the port select of the shared macros, which synthesis placed under the wrapper names.
+     - None. The logic is the port select of the shared macros, which synthesis placed under the wrapper names, and in 1.1 the byte masks of the MB buffers' writes (272 cells in each).
    * - top level
-     - 154
+     - 147
      - 0
+     - 147
      - 154
      - None. Logic that synthesis moved across unit boundaries.
    * - total
-     - 47,247
-     - 12,664
+     - 45,232
+     - 11,824
+     - 57,056
      - 59,911
      - Against the estimate of about 32,000.
 
-The estimate gives no split by unit, so only its total can be compared. The four datapath units take 51,382 cells, which is 1.6 times the whole estimate, and the deblocking filter alone takes 22,902. The filter keeps the pixels of every edge that a pass filters in 2,560 bits of block registers, each with the selects that bring a segment's blocks to fixed places, and it has two filter lanes. A filter with one register row and one lane, and its pixels in the spare words of the MB and line buffers, came near 11,000 cells in unit syntheses, but it needs a control that overlaps the memory traffic with filtering, which the frozen RTL does not have (run record first_synthesis).
+The estimate gives no split by unit, so only its total can be compared. The four datapath units take 48,239 cells, which is 1.5 times the whole estimate, and the deblocking filter alone takes 19,890. In release 1.0 the filter kept the pixels of every edge that a pass filters in 2,560 bits of block registers, each with the selects that bring a segment's blocks to fixed places, and it had two filter lanes. Release 1.1 keeps the pixels in the MB and line buffers, reads each segment into one of two window slots and filters it in one lane, with a hazard check against the segments in flight. That removes the block registers and their selects (9,262 cells in 1.0) and one lane, and adds the slots, the write buffers and their control. The filter misses the 12,000 cells that release 1.1 aimed at: its lane's three strong sums a side take most of its 6,989 cells, and the window slots 4,179. Run record filter_area gives the split of both releases and the three attempts, and ``filter_cells`` in ``signoff/pending`` keeps the miss open.
 
 The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``closure_final`` has 82,335 placed cells without fill and SRAMs, by the sign-off command's count.
 
@@ -285,16 +300,16 @@ The inside figure, less 200 ps of uncertainty and the port register's setup or c
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
 
-The macros cover 1.132 mm2: ten 256x64 macros of 784.48 by 118.78 um, two 256x32 of 416.64 by 118.78 um and two 64x64 of 784.48 by 64.36 um. The plan assumed about 0.85 mm2 of standard cells after the clock tree and repair, which at 53% and 3:2 would give a core of about 2.37 by 1.58 mm. The first routed pass (run record first_full_pass) has 1.449 mm2 of standard cells without fill, because the RTL is about twice the size estimate. At 53% the cells and macros need 4.870 mm2, and the outline is therefore a core of 2702.40 by 1803.06 um (5630 sites of 0.48 um by 477 rows of 3.78 um), 3:2 within 0.1%, inside a die of 2722.56 by 1825.74 um.
+The macros cover 1.132 mm2: ten 256x64 macros of 784.48 by 118.78 um, two 256x32 of 416.64 by 118.78 um and two 64x64 of 784.48 by 64.36 um. The plan assumed about 0.85 mm2 of standard cells after the clock tree and repair, which at 53% and 3:2 would give a core of about 2.37 by 1.58 mm. The first routed pass (run record first_full_pass) has 1.449 mm2 of standard cells without fill, because the RTL is about twice the size estimate. At 53% the cells and macros need 4.870 mm2, and the outline is therefore a core of 2702.40 by 1803.06 um (5630 sites of 0.48 um by 477 rows of 3.78 um), 3:2 within 0.1%, inside a die of 2722.56 by 1825.74 um. That was release 1.0's outline, fixed with its RTL at commit 15048b3.
 
-The RTL is frozen at commit 15048b3, and the outline is fixed with it:
+Release 1.1 derives its outline by the same method. The first routed pass of the new filter's RTL (commit c3b32ed) has 1.394 mm2 of standard cells without fill. With the macros' 1.132 mm2, 53% needs 4.766 mm2, and 472 rows of 3.78 um by 5575 sites of 0.48 um give a core of 2676.00 by 1784.16 um, 3:2 within 0.01%. The margins between core and die are those of 1.0: 10.08 um on the west and east edges and 11.34 um on the south and north edges, room for the pins and the TopMetal1 straps' ends. The RTL of release 1.1 is frozen at commit 30faa9c, whose changes since c3b32ed move the synthesized count by under 0.2%, and the outline is fixed with it:
 
-=====  ==========  ==========  ==========
-part   width       height      area
-=====  ==========  ==========  ==========
-die    2722.56 um  1825.74 um  4.9707 mm2
-core   2702.40 um  1803.06 um  4.8726 mm2
-=====  ==========  ==========  ==========
+=====  ==========  ==========  ==========  ===================
+part   width       height      area        release 1.0
+=====  ==========  ==========  ==========  ===================
+die    2696.16 um  1806.84 um  4.8715 mm2  2722.56 x 1825.74
+core   2676.00 um  1784.16 um  4.7744 mm2  2702.40 x 1803.06
+=====  ==========  ==========  ==========  ===================
 
 The floorplan check holds every stage of the layout to these figures.
 

@@ -130,4 +130,4 @@ finish                                                                          
 
 Each row runs from the first segment of its group to the first of the next, so the first row includes the slots' first fills. The deferred iteration's bottom segments are not filtered in this pass, because the MB is intra.
 
-The filter phase (583 cycles) is paced by the slots. Each slot is held for its fill (one read a cycle and four cycles to land), its segment's two passes (eight cycles), so consecutive segments start about 10 cycles apart, and a dependent segment of the other orientation 13 cycles after the one before it. ``FIGURE dbk_pass_cycles`` is the largest pass over all 13 unit pictures, the directed ones with every block coded below and beside intra and inter MBs included, so 709 is a measured worst case, not a bound. The cycle model of ``model/deblock_lane.py`` gives up to 525 cycles for the filter phase on random pictures, because it fills a slot with up to one read a cycle on each channel instead of one read a cycle in order.
+The filter phase (583 cycles) is paced by the slots. Each slot is held for its fill (one read a cycle and four cycles to land), its segment's two passes (eight cycles), so consecutive segments start about 10 cycles apart, and a dependent segment of the other orientation 13 cycles after the one before it. ``FIGURE dbk_pass_cycles`` is the largest pass over all 15 unit pictures, the directed ones with every block coded below and beside intra and inter MBs included, so 709 is a measured worst case, not a bound. The cycle model of ``model/deblock_lane.py`` gives up to 525 cycles for the filter phase on random pictures, because it fills a slot with up to one read a cycle on each channel instead of one read a cycle in order.
