@@ -96,7 +96,7 @@ The plan was reviewed against the requirements before design work started, by re
      - With one line a cycle through a lane of about nine stages, up to three segments are in flight. An inter MB at x = 0 with only blocks 11 and 12 coded filters the bottom segment of block (1, 3), then the independent bottom segment of (2, 0), then the bottom segment of (2, 3), which reads row 9. A check against the previous segment alone lets the third start on a window read made before the first wrote row 9 back (pixel (16y+10, 12) leaves as 105 instead of 104 at qp 20).
      - high
      - A segment starts only when the write buffer of its parity is free, so at most two segments are between their first line and their last write. The new one is checked against the other, lines that the lane returns are written into every open slot that holds them, and a slot's reads wait for write buffers that returned lines before the slot opened.
-     - ``model/check_lane.py`` on the review's case and 60 random coded-block patterns (it fails without the hazard check or the read wait), unit case ``w2h2_between`` and every other unit case, and the 12 top-level runs.
+     - ``model/check_lane.py`` on the review's case and 60 random coded-block patterns (it fails without the hazard check or the read wait), unit case ``w2h2_between`` and every other unit case, and the 12 top-level runs. Unit cases ``w7h2_reopen`` and ``w3h2_reopen`` fail with a slot's wait on the write buffer of its own parity taken out, which the top-level runs do not catch (see Verification, Coverage and mutants).
    * - R13
      - The line-bank wrappers tied the bit mask high, so every write was a whole word. In a deferred iteration the left segment of block (3, 0) and the bottom segment of (3, 1) are independent but write different pixels of word 2x of banks 0 to 3, and the later whole-word write would carry the old copy of the first one's pixels.
      - high
