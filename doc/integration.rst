@@ -282,20 +282,26 @@ The budgets count from the mean clock arrival at the block's registers at each c
 
 The constraints drive each input, the clock pins included, from an ``sg13g2_buf_2`` and load each output with 20 fF, in both modes. Your drivers must be at least that strong and your loads no larger, or the budgets above no longer hold at the pins.
 
-Each reset is bounded to one period of its clock from its pin, with half of it outside, and has no hold check, because its release passes a synchronizer. The crossings between the two clocks are bounded inside the block in the same way and need nothing from you. In the functional mode ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so the block's timing holds only with both tied low.
+In the functional mode each reset is bounded to one period of its clock from its pin to its synchronizer, with half of it outside, and has no hold check, because its release passes the synchronizer. The crossings between the two clocks are bounded inside the block in the same way and need nothing from you. In the functional mode ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so the block's timing holds only with both tied low.
 
-In scan shift both clocks run at 40 ns from the tester. The stream ports keep the base's shares of that period in both revisions, since the shift constraints are shared. The APB ports and both resets keep 50%, and ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` get 50% (20 ns). The sign-off limits ask for at least 40% outside on every port in shift.
+In scan shift both clocks run at 40 ns from the tester. The stream ports keep the base's shares of that period in both revisions, since the shift constraints are shared. The APB ports and both resets keep 50%, and ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` get 50% (20 ns). The sign-off limits ask for at least 40% outside on every port in shift. Since release 1.1, ``test_mode`` bypasses the synchronizers in shift, so the resets reach every reset pin from their ports, and recovery and removal are timed there against the clock of each pin's domain; only each reset's path into the other domain's peer-reset synchronizer keeps a bound of one period with no hold check (run record shift_exceptions). Your tester must release each reset with that clock's timing.
 
 Power and layers
 ----------------
 
 Signals inside the block use Metal1 to Metal5. The block's grid uses the Metal1 rails of the cell rows, Metal5 stripes over the SRAMs and TopMetal1 straps over the whole block. TopMetal2 over the whole outline belongs to the chip, and the block has no shape on it.
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS, which run north to south over the full height of the die. They are 2.2 um wide, with 36 straps for each net at a pitch of 75.6 um. The VSS straps are centred 23.68 um plus a multiple of 75.6 um from the die's west edge, and the VDD straps 61.48 um plus a multiple of 75.6 um. The chip feeds them from its TopMetal2 straps, through vias where the straps of the same net cross.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, which run north to south over the full height of the die. They are 2.2 um wide at a pitch of 75.6 um for each net: 36 VSS straps centred 23.68 um plus a multiple of 75.6 um from the die's west edge, and 35 VDD straps at 61.48 um plus a multiple of 75.6 um. The chip feeds them from its TopMetal2 straps, through vias where the straps of the same net cross.
 
-The block's IR analysis assumes that the chip's TopMetal2 straps run east to west, one VDD and one VSS strap every 151.2 um, which is twice the block's strap pitch. The VDD straps lie 75.6 um plus a multiple of 151.2 um above the die's lower edge, and each VSS strap lies 75.6 um above a VDD strap. That gives 12 straps of each net over the block and 432 feed points for each net (36 straps by 12 rows). The analysis places an ideal supply at each feed point. ``scripts/feed_points.py`` writes the points from the routed DEF into ``signoff/rv40_recon.power.toml`` (``make feed-points``), and both revisions use the same points. If your straps are wider apart, the block's drop rises, and the analysis must be run again with your pitch.
+For the block's figure to hold, the chip must provide:
 
-The static IR-drop limit of 2% of the supply on each net is the block's share. Because the drops at the block and chip levels add, your grid down to the TopMetal2 vias must be budgeted on top of it.
+- TopMetal2 straps running east to west over the whole outline, one VDD strap every 151.2 um, 75.6 um plus a multiple of 151.2 um above the die's lower edge, and one VSS strap 75.6 um above each VDD strap. That is 12 VDD and 11 VSS straps over the block, and 420 VDD and 396 VSS crossings with the block's straps of the same net.
+- Straps of at least 2.0 um, the kit's minimum TopMetal2 width. A TopMetal1 strap of 2.2 um takes one TopVia2 across its width (0.9 um with 0.5 um of enclosure on both sides), and a TopMetal2 strap of width W takes one more TopVia2 along its width for every 1.96 um beyond 2.0 um.
+- At least one TopVia2 at every crossing. One via is 2.2 ohm and may carry 10 mA by the kit's rules. At the workload the block draws about 61 mA from VDD (73 mW at 1.2 V), about 0.15 mA a crossing on average, so one via drops about 0.3 mV. That drop, and the drop in the TopMetal2 straps, belong to the chip's share below.
+
+The block's analysis places an ideal supply at each crossing. ``scripts/feed_points.py`` writes the points from the routed DEF into ``signoff/rv40_recon.power.toml`` (``make feed-points``), and both revisions use the same points. If your straps are wider apart, the block's drop rises, and the analysis must be run again with your pitch.
+
+The static IR-drop limit of 2% of the supply is shared between the block and the chip, because their drops add. The block takes 0.70% of it (the worst drop of VSS at the workload in the layout's own analysis with the sign-off parasitics, run record ir_drop; 0.46% on VDD), and leaves 1.30% to your grid from the bumps down to the TopVia2 arrays. The sign-off command's own analysis of the same layout gives 0.094% on VDD and 0.079% on VSS at the same two places; the two analyses were not reconciled, and the block's share is the higher figure.
 
 Power on the workload
 ---------------------
@@ -345,7 +351,7 @@ The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k
 
 In shift mode ``test_mode`` is 1, and both clocks run at 25 MHz from the tester. ``scan_en`` is 1 while the chains shift and 0 for a capture cycle. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` reach the flip-flops directly, and the tester holds both high while the chains shift and capture. Every clock gate takes ``scan_en`` on its test enable, so all flip-flops are clocked during shift.
 
-The shift constraints time ``scan_en`` as an input from its pin, half a period (20 ns) outside, against both clocks, so the change between shift and capture has setup and hold checks at each scan select and clock gate. ``scan_en`` drives a planned buffer tree with its root at the south pin, built after global placement. Each level groups the pins below it by location into groups of at most eight, with a buffer at each group's centre, so every branch has the same depth. Two delay cells ahead of the root hold the change back for the hold check at capture. ``make enable-trees`` reports the tree's depth, latest arrival and slew on the routed layout.
+The shift constraints time ``scan_en`` as an input from its pin, half a period (20 ns) outside, against the core clock, so the change between shift and capture has setup and hold checks at each scan select and clock gate of the core chains. Its paths into chain 15 and the APB clock gates are bounded to one period with no hold check, since the tester changes ``scan_en`` only while both clocks are stopped. ``scan_en`` drives a planned buffer tree with its root at the south pin, built after global placement. Each level groups the pins below it by location into groups of at most eight, with a buffer at each group's centre, so every branch has the same depth. Two delay cells ahead of the root hold the change back for the hold check at capture. ``make enable-trees`` reports the tree's depth, latest arrival and slew on the routed layout.
 
 The scan-shift check (``make scan-shift``, and ``make eco-own-checks`` for the ECO revision) prints one line for each chain (``scan shift: chain K on CLOCK, N flip-flops``) and writes the lengths to ``chain_lengths.f`` in ``build/own_checks/scan_shift/`` or ``build/own_checks_eco/scan_shift/``. It proves only that each chain shifts. The block comes with no test patterns.
 
@@ -369,15 +375,15 @@ Every view is written from the routed database of its revision. ``make views`` b
    * - ``rv40_recon.lef``
      - the abstract, with outline, pins and obstructions
      - written from the routed database
-     - no check
+     - the project's view check (``make views-check``, and ``make eco-own-checks`` for the ECO revision): size, and each pin's name, direction, layer and rectangle against the routed DEF, and obstructions on Metal1 to Metal5 everywhere but the pins
    * - ``rv40_recon_<corner>.lib``
      - timing model of the block, one cell ``rv40_recon``
      - written from the functional constraints and the corner's SPEF, one session a corner
-     - no check
+     - the project's view check: every port arc (input setup and hold, clock to output) against a flat timing of the routed block at the same corner, within 20 ps
    * - ``rv40_recon_<corner>.spef``
      - parasitics of every routed net
      - extracted with the PDK's rules, capacitance scaled to the corner
-     - no check. The sign-off command extracts the parasitics afresh
+     - no check of its own. The view check uses it for its flat timing, and the sign-off command extracts the parasitics afresh
    * - ``rv40_recon.v``
      - routed netlist, without fill cells
      - written from the routed database
@@ -399,7 +405,11 @@ Every view is written from the routed database of its revision. ``make views`` b
      - read from the pins of the routed database
      - no check of the file. The floorplan check judges the pin edges and layers of the same database, and in the ECO revision the sign-off command's frozen check holds the pin order to the base's
 
-The sign-off command itself reads the synthesized netlist, the routed DEF and the GDS of each revision (``signoff/rv40_recon.toml`` and ``signoff/rv40_recon_eco.toml``). The LEF abstract, the Liberty models and the SPEF files are not signed off, and no check compares them with the layout or with the block's timing. Before you rely on a model at the chip level, compare its arcs at the ports with the block's signed-off timing.
+The sign-off command itself reads the synthesized netlist, the routed DEF and the GDS of each revision (``signoff/rv40_recon.toml`` and ``signoff/rv40_recon_eco.toml``). The LEF abstract and the Liberty models are not signed off by it. The project's view check compares them with the routed block (see the sign-off checks page, Hand-off views), with these limits:
+
+- The tolerance between a model's arc and the flat timing is 20 ps at every corner. The models' figures are read at the first entry of each table, which is the smallest input slew and load, so the check does not cover the models' slew and load dependence.
+- The flat setup and hold include the constraints' derates, as the models do. The clock-to-output arcs are compared without derates and without a load beyond the pin, because the model's arc is nominal and unloaded; add your load and your derates at the chip level.
+- ``rst_n`` and ``apb_presetn`` are left out, because the constraints bound them by exceptions that the models do not carry. The SPEF files are used but not compared with another extraction.
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Each model is timed with the standard cells of its corner and with the SRAMs' views of the same corner, where the fast SRAM view is characterized at -55 C. Each timing model and its SPEF come from a session of their own, with only that corner's libraries loaded, because a session with several corners gives the fast model the slow corner's clock-to-output delays.
 
