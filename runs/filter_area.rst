@@ -72,7 +72,9 @@ shared between parts                2,572    0           2,572
 **total**                           16,478   3,346       19,824
 ==================================  =======  ==========  ======
 
-The filter misses 12,000 by 7,824 cells. The lane alone takes 6,989: it filters a full line each cycle, so its three strong sums a side (``p0``, then ``p1`` from ``p0``, then ``p2`` from both) each need their own adders, where release 1.0's half-lanes shared one sum a side over three cycles. A lane that shared them would take a strong line every third cycle, which the passes with many strong segments cannot afford at 709 cycles of 760. The window slots take 4,179 cells for 512 bits, because a pixel can be written by a landed word or by a returned line in either orientation. The figure stands in ``signoff/pending`` as ``filter_cells``.
+Two later RTL changes that keep the structure bring the release figure to 19,890 cells (16,547 logic, 3,343 flip-flops; synthesis of commit 30faa9c): fixed part-selects for the write-back and fill words (commit 6c8191d, +72, which the mutation check's simulation of the synthesis reader needed) and the removal of four branches that no input reaches (commit 30faa9c, -6). The split above is that of attempt 3.
+
+The filter misses 12,000 by 7,890 cells in release 1.1. The lane alone takes 6,989: it filters a full line each cycle, so its three strong sums a side (``p0``, then ``p1`` from ``p0``, then ``p2`` from both) each need their own adders, where release 1.0's half-lanes shared one sum a side over three cycles. A lane that shared them would take a strong line every third cycle, which the passes with many strong segments cannot afford at 709 cycles of 760. The window slots take 4,179 cells for 512 bits, because a pixel can be written by a landed word or by a returned line in either orientation. The figure stands in ``signoff/pending`` as ``filter_cells``.
 
 Cycles
 ------
