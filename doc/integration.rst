@@ -6,7 +6,7 @@ Integration notes
 Revisions
 ---------
 
-The block is delivered in two revisions, and the chip takes one of them. The base revision keeps the reference pins in the west third of the north edge. The ECO revision serves a chip that moves the fetch engine. It puts the reference pins on the east third of the north edge and tightens the budgets of the reference and pixel streams. It was made by a script on the routed base, which added 33 buffers, 13 delay cells and 44 antenna diodes and left the clock tree, the macros and the placed cells of the base where they were. Both revisions have the same outline, function and clock tree.
+The block is delivered in two revisions, and the chip takes one of them. The base revision keeps the reference pins in the west third of the north edge. The ECO revision serves a chip that moves the fetch engine. It puts the reference pins on the east third of the north edge and tightens the budgets of the reference and pixel streams. It was made by a script on the routed base, which added 133 cells (buffers, delay cells and antenna diodes, run ``release_1_1``) and left the clock tree, the macros and the placed cells of the base where they were. Both revisions have the same outline, function and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +40,9 @@ The block is delivered in two revisions, and the chip takes one of them. The bas
 Outline and pins
 ----------------
 
-The die is 2722.56 by 1825.74 um, with the core (2702.40 by 1803.06 um) about 10 um inside it. The outline is a rectangle of 3:2 and is fixed at RTL freeze, so both revisions have the same one.
+The die is 2696.16 by 1806.84 um, with the core (2676.00 by 1784.16 um) about 10 um inside it (release 1.1; release 1.0 had a die of 2722.56 by 1825.74 um). The outline is a rectangle of 3:2 and is fixed at RTL freeze, so both revisions have the same one.
 
-Signal pins lie at the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. Each pin is 0.2 um wide and reaches 0.72 um into the die. The floorplan script (``flow/pins.tcl``) gives each group a window along its edge, found from the macros beside it or from the die's width, and the pin placer sets the group in bus order at a pitch of two routing tracks inside that window. The table gives the spans as they stand in the routed layouts of both revisions of release 1.0 (run ``release_1_0``). A span runs from the first pin's centre to the last pin's centre, in um from the lower-left corner of the die, measured along x on the north and south edges and along y on the west and east edges. The pins of a group are listed from the lower end of the span, which is the south end of a west or east edge and the west end of a north or south edge, so bit 0 of each bus lies at that end.
+Signal pins lie at the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. Each pin is 0.2 um wide and reaches 0.72 um into the die. The floorplan script (``flow/pins.tcl``) gives each group a window along its edge, found from the macros beside it or from the die's width, and the pin placer sets the group in bus order at a pitch of two routing tracks inside that window. The table gives the spans as they stand in the routed layouts of both revisions of release 1.1 (run ``release_1_1``). A span runs from the first pin's centre to the last pin's centre, in um from the lower-left corner of the die, measured along x on the north and south edges and along y on the west and east edges. The pins of a group are listed from the lower end of the span, which is the south end of a west or east edge and the west end of a north or south edge, so bit 0 of each bus lies at that end.
 
 .. list-table::
    :header-rows: 1
@@ -60,45 +60,45 @@ Signal pins lie at the die edge, on Metal2 on the north and south edges and on M
      - west
      - Metal3
      - 0.84
-     - 1330.14 to 1385.58
-     - 1330.14 to 1385.58
+     - 1267.14 to 1322.58
+     - 1267.14 to 1322.58
    * - reference
      - ``ref_tvalid``, ``ref_tlast``, ``ref_tready``, ``ref_tdata[0]`` to ``[63]`` (67 pins)
      - north
      - Metal2
      - 0.96
-     - 540.00 to 603.36
-     - 2354.88 to 2418.24
+     - 535.20 to 598.56
+     - 2332.80 to 2396.16
    * - pixels
      - ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``, ``pix_tready``, ``pix_tdata[0]`` to ``[63]`` (68 pins)
      - east
      - Metal3
      - 0.84
-     - 948.78 to 1005.06
-     - 948.78 to 1005.06
+     - 905.94 to 962.22
+     - 905.94 to 962.22
    * - core clock and reset
      - ``clk``, ``rst_n``
      - south
      - Metal2
      - 0.96
-     - 1356.96 to 1357.92
-     - 1356.96 to 1357.92
+     - 1343.52 to 1344.48
+     - 1343.52 to 1344.48
    * - APB
      - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``irq``, ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]`` (84 pins)
      - south
      - Metal2
      - 0.96
-     - 1131.36 to 1211.04
-     - 1131.36 to 1211.04
+     - 1088.16 to 1167.84
+     - 1088.16 to 1167.84
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]`` (34 pins)
      - south
      - Metal2
      - 0.96
-     - 1489.44 to 1521.12
-     - 1489.44 to 1521.12
+     - 1368.48 to 1400.16
+     - 1368.48 to 1400.16
 
-The ECO script (``flow/eco_revision.tcl``) moves each ``ref_*`` pin east by 1814.88 um, which is the multiple of the Metal2 track pitch (0.48 um) nearest to two thirds of the die's width. The reference bus therefore keeps its layer, pin size, pitch and order, and all other pins stay where the base has them.
+The ECO script (``flow/eco_revision.tcl``) moves each ``ref_*`` pin east by 1797.60 um, which is the multiple of the Metal2 track pitch (0.48 um) nearest to two thirds of the die's width. The reference bus therefore keeps its layer, pin size, pitch and order, and all other pins stay where the base has them.
 
 The full table, one line for each bit, is the pin file of the hand-off views (``rv40_recon_pins.txt``, see Hand-off views). It gives each signal port with its edge, layer and pin centre in um from the lower-left corner of the die. The edges follow in the order west, north, east and south, and each edge runs from its lower coordinate up. The supply ports are left out, since they are the straps.
 
@@ -107,7 +107,7 @@ Clocks and resets
 
 ``clk`` and ``apb_pclk`` enter at the south edge, ``clk`` at the middle beside ``rst_n`` and ``apb_pclk`` at the west end of the APB group. Each drives a buffered tree inside the block, and the two clocks are asynchronous to each other. The trees were timed with an ``sg13g2_buf_2`` driving each clock pin. The core tree is held to an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns over all of its sinks, the clock pins of the 14 SRAMs included. The ECO revision kept the base's tree, and its insertion delay and skew must stay within 0.1 ns of the base's at every corner.
 
-The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``release_1_0`` (commit 30de78e), whose layouts are those of run ``closure_final``. The shift mode uses the same trees, and the clock-tree check reports it as well.
+The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``release_1_1`` (the build of commit 42a66bd). The shift mode uses the same trees, and the clock-tree check reports it as well.
 
 .. list-table:: Core clock tree (``clk``), functional mode
    :header-rows: 1
@@ -120,48 +120,48 @@ The chip balances its neighbours' trees to the block's mean clock arrival at eac
      - limit (ns)
    * - slow (1.08 V, 125 C)
      - mean arrival at the registers
-     - 2.273
-     - 2.273
+     - 2.405
+     - 2.404
      -
    * -
      - latest sink
-     - 2.510
-     - 2.507
+     - 2.598
+     - 2.605
      - 3.0
    * -
      - skew over all sinks
-     - 0.412
-     - 0.408
+     - 0.377
+     - 0.385
      - 0.6
    * - typical (1.20 V, 25 C)
      - mean arrival at the registers
-     - 1.479
-     - 1.479
+     - 1.538
+     - 1.537
      -
    * -
      - latest sink
-     - 1.641
-     - 1.639
+     - 1.653
+     - 1.653
      - 3.0
    * -
      - skew over all sinks
-     - 0.318
-     - 0.316
+     - 0.283
+     - 0.283
      - 0.6
    * - fast (1.32 V, -40 C)
      - mean arrival at the registers
-     - 1.031
-     - 1.031
+     - 1.056
+     - 1.056
      -
    * -
      - latest sink
-     - 1.156
-     - 1.156
+     - 1.160
+     - 1.160
      - 3.0
    * -
      - skew over all sinks
-     - 0.271
-     - 0.271
+     - 0.263
+     - 0.263
      - 0.6
 
 .. list-table:: APB clock tree (``apb_pclk``), functional mode
@@ -174,40 +174,40 @@ The chip balances its neighbours' trees to the block's mean clock arrival at eac
      - ECO (ns)
    * - slow (1.08 V, 125 C)
      - mean arrival at the registers
-     - 0.428
-     - 0.428
+     - 0.350
+     - 0.350
    * -
      - earliest at the APB port registers
-     - 0.423
-     - 0.423
+     - 0.349
+     - 0.349
    * -
      - latest at the APB port registers
-     - 0.432
-     - 0.432
+     - 0.353
+     - 0.353
    * - typical (1.20 V, 25 C)
      - mean arrival at the registers
-     - 0.277
-     - 0.277
+     - 0.229
+     - 0.229
    * -
      - earliest at the APB port registers
-     - 0.274
-     - 0.274
+     - 0.227
+     - 0.227
    * -
      - latest at the APB port registers
-     - 0.279
-     - 0.279
+     - 0.232
+     - 0.232
    * - fast (1.32 V, -40 C)
      - mean arrival at the registers
-     - 0.188
-     - 0.188
+     - 0.163
+     - 0.163
    * -
      - earliest at the APB port registers
-     - 0.186
-     - 0.186
+     - 0.160
+     - 0.160
    * -
      - latest at the APB port registers
-     - 0.190
-     - 0.190
+     - 0.167
+     - 0.167
 
 Each arrival is the rising edge's arrival at a clock pin, taken midway between its early and late value, so the on-chip-variation derates cancel. The figures come from two places:
 
@@ -301,7 +301,7 @@ For the block's figure to hold, the chip must provide:
 
 The block's analysis places an ideal supply at each crossing. ``scripts/feed_points.py`` writes the points from the routed DEF into ``signoff/rv40_recon.power.toml`` (``make feed-points``), and both revisions use the same points. If your straps are wider apart, the block's drop rises, and the analysis must be run again with your pitch.
 
-The static IR-drop limit of 2% of the supply is shared between the block and the chip, because their drops add. The block takes 0.70% of it (the worst drop of VSS at the workload in the layout's own analysis with the sign-off parasitics, run record ir_drop; 0.46% on VDD), and leaves 1.30% to your grid from the bumps down to the TopVia2 arrays. The sign-off command's own analysis of the same layout gives 0.094% on VDD and 0.079% on VSS at the same two places; the two analyses were not reconciled, and the block's share is the higher figure.
+The static IR-drop limit of 2% of the supply is shared between the block and the chip, because their drops add. The block takes 0.52% of it (the worst drop of VSS at the workload in the layout's own analysis with the sign-off parasitics, run record ir_drop, layout of run ``release_1_1``; 0.35% on VDD), and leaves 1.48% to your grid from the bumps down to the TopVia2 arrays. The sign-off command's own analysis of the same layout gives 0.083% on VDD and 0.082% on VSS; the two analyses were not reconciled, and the block's share is the higher figure.
 
 Power on the workload
 ---------------------
@@ -314,18 +314,20 @@ Power on the workload
      - base
      - ECO
    * - power on the bench workload (mW)
-     - 60.7
-     - 60.7
+     - 73.5
+     - 73.5
    * - static IR drop, worse of VDD and VSS (% of the supply)
-     - 0.068
-     - 0.068
+     - 0.083
+     - 0.083
 
-The figures come from run ``release_1_0`` (commit 30de78e). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. The IR drop is the sign-off command's static analysis at that power, with ideal supplies at the 432 feed points of the configuration's power sources on the TopMetal1 straps. The flow's own drop analysis in the final report of the same build reads 1.22% on VDD and 1.60% on VSS, at the slow corner with its default activity (127 mW) and its own feed points. The two analyses were not reconciled. Both lie under the 2% limit.
+The figures come from run ``release_1_1`` (the build of commit 42a66bd). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. Release 1.0 drew 60.7 mW on the same run. Release 1.1's deblocking filter keeps its pixels in the MB and line buffers and reads and writes them for every segment, so the SRAMs take 15.7 mW of the 73.5 mW.
+
+The IR drop is the sign-off command's static analysis at that power, with ideal supplies at the 420 VDD and 396 VSS feed points of the configuration's power sources on the TopMetal1 straps. The layout's own analysis at the same activity, with the same parasitics and feed points, gives 0.35% on VDD and 0.52% on VSS (run record ir_drop), and at its default activity, as the flow's final report prints it, about 2%. The block's share of the limit is the higher workload figure (see Power and layers).
 
 The figure leaves out the following:
 
 - Glitches, which the check does not count.
-- Leakage at the slow corner. The figure holds 0.02 mW of leakage at 25 C. At 125 C the leakage is 0.10 mW (see the record of run ``release_1_0``), still small beside the dynamic power.
+- Leakage at the slow corner. The figure holds 0.02 mW of leakage at 25 C. At 125 C the leakage is 0.09 mW (``make leakage`` on the build of run ``release_1_1``), still small beside the dynamic power.
 - The chip's clock sources, its drivers of the block's inputs and clock pins, and its wires beyond the pins, which are the chip's power.
 - Scan shift and test mode, which the workload does not run.
 - Lighter pictures. The workload is the worst case, so decoding ordinary streams takes less.
@@ -333,7 +335,7 @@ The figure leaves out the following:
 Scan and test
 -------------
 
-The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``release_1_0``:
+The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``release_1_1``:
 
 .. list-table::
    :header-rows: 1
@@ -343,10 +345,10 @@ The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k
      - chains 0 to 14 (flip-flops each)
      - chain 15 (flip-flops)
    * - base
-     - 835 or 836
+     - 779 or 780
      - 133
    * - ECO
-     - 835 or 836
+     - 779 or 780
      - 133
 
 In shift mode ``test_mode`` is 1, and both clocks run at 25 MHz from the tester. ``scan_en`` is 1 while the chains shift and 0 for a capture cycle. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` reach the flip-flops directly, and the tester holds both high while the chains shift and capture. Every clock gate takes ``scan_en`` on its test enable, so all flip-flops are clocked during shift.
@@ -371,7 +373,7 @@ Every view is written from the routed database of its revision. ``make views`` b
    * - ``rv40_recon.gds``
      - the layout, with the cells and SRAMs merged in
      - copied from the final step of the flow
-     - the sign-off command's DRC and LVS checks, which read the GDS that this file copies. DRC runs without the kit's extra rules and density rules. The strict antenna deck (``make antenna-strict``) found no marker in either revision (run ``release_1_0``)
+     - the sign-off command's DRC and LVS checks, which read the GDS that this file copies. DRC runs without the kit's extra rules and density rules. The strict antenna deck (``make antenna-strict``) found no marker in either revision of release 1.0 (run ``release_1_0``); it was not run on release 1.1
    * - ``rv40_recon.lef``
      - the abstract, with outline, pins and obstructions
      - written from the routed database
@@ -419,7 +421,7 @@ The timing models are written from ``constraints/rv40_recon_views.sdc``, which r
 
 The LEF obstructs Metal1 to TopMetal1 over the whole outline. Its signal pins are on Metal2 and Metal3 at the edges, and ``VDD`` and ``VSS`` are the TopMetal1 straps. TopMetal2 is free for you.
 
-Each of the 183 connected signal inputs of the LEF carries the gate area behind it (``ANTENNAGATEAREA``, 0.11 to 1.93 um2, the two clock pins the largest), and each of the 120 outputs its driver's diffusion area (``ANTENNADIFFAREA``), with the partial metal areas of the block's own wires. The block's antenna check covers only the wires inside the outline. Only ``scan_in[5]``, ``scan_in[8]`` and ``scan_in[11]`` have a diode inside, which the block's own wires needed. Check the nets that enter the block against these values in your router, and add a diode outside the block where a net is too long. The 19 unread inputs (``apb_pwdata[7]`` and ``apb_pwdata[14]`` to ``apb_pwdata[31]``) connect to nothing inside and carry no gate area.
+Each of the 183 connected signal inputs of the LEF carries the gate area behind it (``ANTENNAGATEAREA``, 0.11 to 1.45 um2 in release 1.1), and each of the 120 outputs its driver's diffusion area (``ANTENNADIFFAREA``), with the partial metal areas of the block's own wires. The block's antenna check covers only the wires inside the outline. In release 1.1 only ``scan_in[7]``, ``scan_in[9]``, ``scan_in[12]`` and ``scan_in[14]`` have a diode inside, which the block's own wires needed. Check the nets that enter the block against these values in your router, and add a diode outside the block where a net is too long. The 19 unread inputs (``apb_pwdata[7]`` and ``apb_pwdata[14]`` to ``apb_pwdata[31]``) connect to nothing inside and carry no gate area.
 
 The GDS contains filler cells but no metal or active fill, and the block's density was not checked. Fill the block's area in your fill step, or mark its outline for your density check.
 
