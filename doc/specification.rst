@@ -140,7 +140,7 @@ Every clock has 200 ps of setup and 50 ps of hold uncertainty in every mode, and
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released by the wrapper ``reset_synchronizer`` (two flip-flops) in their own domains. With ``test_mode`` at 1 the wrapper passes the port straight through, so that the tester controls every flip-flop's reset. What each reset does alone and its minimum length are stated in the interface document. The minimum length of 8 periods of the slower clock covers the reset synchronizer of the other domain (2 cycles), the peer-reset synchronizer (2 cycles) and the abort of a handshake in flight (2 more), with margin.
 
-The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with more than 8 that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. After the tree is built, registers that a leaf reaches across an SRAM strip get a leaf buffer of their own on their side of the strip, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``).
+The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with more than 8 that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. The tree builder holds its sink clusters to a span of 80 um, less than a strip with its halos, and its cells to 400 um apart, so that no cluster takes in registers on both sides of a strip (release 1.1). After the tree is built, registers that a leaf still reaches across an SRAM strip get a leaf buffer of their own on their side of the strip where that brings them earlier on the placement estimates, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``).
 
 Clock-domain crossings
 ----------------------
@@ -272,12 +272,12 @@ The requirements estimate about 32,000 cells plus the macros. The synthesis of t
 
 The estimate gives no split by unit, so only its total can be compared. The four datapath units take 48,239 cells, which is 1.5 times the whole estimate, and the deblocking filter alone takes 19,890. In release 1.0 the filter kept the pixels of every edge that a pass filters in 2,560 bits of block registers, each with the selects that bring a segment's blocks to fixed places, and it had two filter lanes. Release 1.1 keeps the pixels in the MB and line buffers, reads each segment into one of two window slots and filters it in one lane, with a hazard check against the segments in flight. That removes the block registers and their selects (9,262 cells in 1.0) and one lane, and adds the slots, the write buffers and their control. The filter misses the 12,000 cells that release 1.1 aimed at: its lane's three strong sums a side take most of its 6,989 cells, and the window slots 4,179. Run record filter_area gives the split of both releases and the three attempts, and ``filter_cells`` in ``signoff/pending`` keeps the miss open.
 
-The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``closure_final`` has 82,335 placed cells without fill and SRAMs, by the sign-off command's count.
+The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``release_1_1`` has 76,563 placed cells without fill and SRAMs, by the sign-off command's count (82,335 in release 1.0).
 
 SRAM read and write paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's slow-corner Liberty gives the macros' clock-to-data delay as up to 5.46 ns at the largest load and slew of its tables, and about 5.2 ns at the loads that a register beside the pins presents. With 200 ps of uncertainty and about 0.1 ns of register setup, a read leaves under 2 ns of the 7.5 ns period, which is less than the wire and cell delay of any useful logic, so read data goes straight into a register beside the macro. The SRAM clock pins are hung on a tap of their own, delayed so that they arrive with the earliest registers and ahead of the registers' mean (run ``closure_final``: 2.099 to 2.297 ns against a mean of 2.273 ns at the slow corner). That lead adds to the read path, and it must stay within the 0.6 ns skew limit.
+The kit's slow-corner Liberty gives the macros' clock-to-data delay as up to 5.46 ns at the largest load and slew of its tables, and about 5.2 ns at the loads that a register beside the pins presents. With 200 ps of uncertainty and about 0.1 ns of register setup, a read leaves under 2 ns of the 7.5 ns period, which is less than the wire and cell delay of any useful logic, so read data goes straight into a register beside the macro. The SRAM clock pins are hung on a tap of their own, delayed so that they arrive with the earliest registers and ahead of the registers' mean (run ``release_1_1``: 2.221 to 2.488 ns against a mean of 2.405 ns at the slow corner). That lead adds to the read path, and it must stay within the 0.6 ns skew limit.
 
 The same Liberty asks for a hold time of up to 1.38 ns on the address and 1.22 ns on the data and mask inputs. A clock lead of the SRAMs of at most 0.6 ns cannot cover that, so hold repair puts delay cells on those inputs. They sit in the channels beside the pin edges, which is one reason for the channel height below.
 
@@ -331,7 +331,9 @@ The script works in this order:
 
 The sign-off configuration ``signoff/rv40_recon_eco.toml`` has the same limits and settings as the base, with the tighter port entries, and its ``[frozen]`` table holds logic, clock tree, placement, outline and pin order to the base's routed DEF. ``make eco-own-checks`` runs the project's checks on the ECO layout and compares its clock tree with the base's: insertion delay and skew must stay within their limits and within 0.1 ns of the base in both modes at every corner. ``make eco-equivalence`` proves the ECO's routed netlist equal to the frozen RTL.
 
-In run ``closure_final`` the script added 90 cells (33 buffers, 13 delay cells and 44 antenna diodes, 0.11% of the base's 82,349 instances without fill, the 14 SRAMs included), resized and moved none, and rerouted 170 nets. The ECO revision then met setup by 0.254 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's (latest sink 2.507 against 2.510 ns at the slow corner).
+In run ``release_1_1`` the script added 133 cells (0.17% of the base's 76,577 instances without fill, the 14 SRAMs included), resized and moved none, and rerouted the nets of the moved pins and of every new cell. The ECO revision then met setup by 0.141 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's (latest sink 2.605 against 2.598 ns at the slow corner). In release 1.0 (run ``closure_final``) it added 90 cells.
+
+The ECO may only add buffers, and the path from ``pix_tready`` to the enables of the pixel output's registers lies in base cells alone. The base is therefore laid out with ``constraints/rv40_recon_flow.sdc``, the functional constraints with ``pix_tready`` at the ECO's 50% outside; sign-off, the hand-off views and the base's budgets remain those of the functional constraints.
 
 Units
 -----
