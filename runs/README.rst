@@ -126,3 +126,43 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - 1,483,150 cells, 53.7%
      - :doc:`release_1_0`
+   * - filter_area
+     - 30de78e, c3b32ed and 30faa9c
+     - synthesis only: the filter split by part in 1.0, three attempts at the new structure
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - filter 22,902 cells in 1.0, 19,890 in 1.1
+     - :doc:`filter_area`
+   * - shift_exceptions
+     - 54011b4 and 3d5004b
+     - timing checks of the sign-off command on the routed base of release 1.0, with the old and the new shift SDC
+     - +0.254
+     - 0
+     - -0.020 (removal in shift, newly timed)
+     - as release 1.0
+     - as release 1.0
+     - excepted endpoints 28,436 and 474
+     - :doc:`shift_exceptions`
+   * - ir_drop
+     - 42a66bd
+     - the layout's own IR analysis on the routed base of release 1.1, by activity, parasitics and feed points
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - worst 0.52% at the workload, 2.27% at the default activity
+     - :doc:`ir_drop`
+   * - release_1_1
+     - 42a66bd (build), 5f7de4b (release runs)
+     - release 1.1: ``make signoff`` from a clean checkout, both configurations SIGNOFF PASS, every own check passes; then ``signoff run --release`` on both configurations
+     - +0.194 (base), +0.141 (ECO budgets)
+     - 0
+     - +0.007
+     - 6,362 tracks over the adjusted capacity at global route, all with free tracks
+     - 0
+     - 1,382,943 cells, 52.7%
+     - :doc:`release_1_1`
