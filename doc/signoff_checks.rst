@@ -99,22 +99,24 @@ The floorplan check of continuous integration (``make check-floorplan``) also ru
 Results on the current layout
 -----------------------------
 
-These figures come from run ``release_1_0`` (commit 30de78e), the same as in run ``closure_final``, on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
+These figures come from run ``release_1_1`` (the build of commit 42a66bd), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
 
 ===============  ==================================================  ===========================================
 check            input                                               result
 ===============  ==================================================  ===========================================
-scan shift       routed netlist, 15 chains of 835 or 836             PASS
+scan shift       routed netlist, 15 chains of 779 or 780             PASS
                  flip-flops and one of 133
-clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.510 ns and skew
-                                                                     0.412 ns at slow, 1.641 and 0.318 ns at
-                                                                     typical, 1.156 and 0.271 ns at fast
-clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.300 ns at slow
+clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.598 ns and skew
+                                                                     0.377 ns at slow, 1.653 and 0.283 ns at
+                                                                     typical, 1.160 and 0.263 ns at fast
+clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.233 ns at slow
 outline          final DEF, ``STAGE=final``                          PASS: frozen outline, 3:2, utilization
-                                                                     53.7%
+                                                                     52.7%
 four-state       RTL after reset                                     PASS
 interfaces       final DEF, both budgets, slow and fast              PASS (report)
-enable trees     final DEF, both modes, slow and fast                PASS (report)
+enable trees     final DEF, both modes, slow and fast                PASS (report); removal in shift 0.432 ns
+                                                                     (core) and 0.379 ns (APB) at fast
+hand-off views   LEF, Liberty and SPEF of ``make views``             PASS: 15 of 15, worst arc 4.6 ps
 ===============  ==================================================  ===========================================
 
-At the slow corner the registers spread from 2.115 to 2.510 ns, and the SRAM clock pins lie from 2.099 to 2.297 ns.
+At the slow corner the registers spread from 2.260 to 2.598 ns, and the SRAM clock pins lie from 2.221 to 2.488 ns.
