@@ -86,6 +86,7 @@ module interpolator_tb
     .write      (ref_bank_write[0]),
     .address    (ref_bank_address[0]),
     .write_data (ref_bank_write_data),
+    .write_mask ({64{1'b1}}),
     .read_data  (ref_bank0_rdata)
   );
 
@@ -95,6 +96,7 @@ module interpolator_tb
     .write      (ref_bank_write[1]),
     .address    (ref_bank_address[1]),
     .write_data (ref_bank_write_data),
+    .write_mask ({64{1'b1}}),
     .read_data  (ref_bank1_rdata)
   );
 
