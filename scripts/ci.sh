@@ -28,6 +28,9 @@ run_check deblock_order python3 model/check_deblock_order.py
 # Model: the deblocking window, lane and hazard rules against RV40's order
 run_check deblock_lane python3 model/check_lane.py
 
+# Unit testbenches of every unit
+run_check unit_tests make -k unit-tests
+
 # Sign-off: lock, design, bench, mutants and coverage
 run_check signoff_function signoff run signoff/rv40_recon.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/signoff_function
 
