@@ -42,6 +42,43 @@ Excerpts of the base's report (items shortened)::
 
 The excerpts are items of ``report.json``, shortened; the ECO revision's report gives the same items with setup 0.14088 ns at its budgets and 73.50 mW.
 
+Release runs
+------------
+
+``signoff run --release`` then ran on the same build in the same clone, pulled to commit 5f7de4b, whose commits after 42a66bd change only documents, records and ``runs/signoff.csv``, one configuration after the other, each with its own ``--out``: the base from 06:29 to 06:45 UTC and the ECO revision from 06:45 to 07:02 UTC. Both gave SIGNOFF PASS, with the lock and record checks passing and no check left out.
+
+Base revision (``signoff run signoff/rv40_recon.toml --release -j 8 --out build/release_base``)::
+
+    signoff 1.6d: rv40_recon (block, ihp-sg13g2); logs in /var/cache/rv40/rel11c_build/release_base
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 242 s
+    PASS  power        4 of 4 items passed, 457 s
+    PASS  mutants      2 of 2 items passed, 785 s
+    PASS  ir           2 of 2 items passed, 805 s
+    PASS  lvs          12 of 12 items passed, 852 s
+    PASS  drc          3 of 3 items passed, 860 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  rtl          7 of 7 items passed, 917 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rv40_recon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+ECO revision (``signoff run signoff/rv40_recon_eco.toml --release -j 8 --out build/release_eco``)::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 155 s
+    PASS  frozen       5 of 5 items passed, 352 s
+    PASS  ir           2 of 2 items passed, 650 s
+    PASS  rtl          7 of 7 items passed, 828 s
+    PASS  lvs          12 of 12 items passed, 880 s
+    PASS  drc          3 of 3 items passed, 916 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rv40_recon_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The tag ``v1.1`` names commit 5f7de4b.
+
 Own checks
 ----------
 
@@ -119,6 +156,11 @@ What changed, and why:
 - Removal at every reset pin in shift is now timed (run record shift_exceptions). Its worst is 7 ps at the fast corner, at the core reset synchronizer's first stage.
 - The clock tree's clusters are bounded to 80 um (commit 42a66bd). Before that bound the routed skew of this design was 0.81 ns.
 - The base is laid out with ``pix_tready`` at the ECO's budget (commit 1552b95), so the ECO meets the pixel input by 0.440 ns without moving a cell.
+
+Noticed after the run
+---------------------
+
+The interpolator's unit testbench failed from commit c3b32ed, which gave the 256x64 wrapper its ``write_mask`` port, until commit 9bf75ef: the bench left the port open, so every write of its reference store wrote unknowns. The top level ties the port high for those banks, so the design and this release are not touched by it. The bench is fixed, and CI runs every unit bench since.
 
 Not run or not checked
 ----------------------
