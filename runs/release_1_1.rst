@@ -45,7 +45,7 @@ The excerpts are items of ``report.json``, shortened; the ECO revision's report 
 Release runs
 ------------
 
-``signoff run --release`` then ran on the same build in the same clone, pulled to commit 5f7de4b, whose commits after 42a66bd change only documents, records and ``runs/signoff.csv``, one configuration after the other, each with its own ``--out``: the base from 06:29 to 06:45 UTC and the ECO revision from 06:45 to 07:02 UTC. Both gave SIGNOFF PASS, with the lock and record checks passing and no check left out.
+``signoff run --release`` then ran on the same build in the same clone, pulled to commit 5f7de4b, whose commits after 42a66bd change only documents, records, ``runs/signoff.csv`` and the wording of ``signoff/pending``, one configuration after the other, each with its own ``--out``: the base from 06:29 to 06:45 UTC and the ECO revision from 06:45 to 07:02 UTC. Both gave SIGNOFF PASS, with the lock and record checks passing and no check left out.
 
 Base revision (``signoff run signoff/rv40_recon.toml --release -j 8 --out build/release_base``)::
 
