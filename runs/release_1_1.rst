@@ -6,7 +6,7 @@ Release 1.1 rebuilds the deblocking filter on two window slots and one lane, wit
 .. image:: release_1_1/routed_base.png
    :width: 600
 
-The routed base revision. The placement by unit is ``release_1_1/placed_units.png`` and the congestion map of global routing ``release_1_1/congestion.png``.
+The routed base revision. The ECO revision is ``release_1_1/routed_eco.png``, the placement by unit ``release_1_1/placed_units.png`` and the congestion map of global routing ``release_1_1/congestion.png``.
 
 Sign-off runs
 -------------
