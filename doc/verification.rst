@@ -164,14 +164,14 @@ The sign-off's coverage and mutant checks run the twelve runs above::
     signoff run signoff/rv40_recon.toml --only coverage --out build/signoff_coverage
     signoff run signoff/rv40_recon.toml --only mutants --out build/signoff_mutants
 
-=====================  ==========================  ==========  =========
+=====================  ==========================  ===========  =========
 figure                 release 1.1                 release 1.0  required
-=====================  ==========================  ==========  =========
-lines                  99.77 % (3,002 of 3,009)    99.7 %      90 %
-branches               99.69 % (1,301 of 1,305)    99.7 %      90 %
-mutants, all           28 of 30                    29 of 30    26 of 30
-mutants, control       19 of 20                    19 of 20    14 of 20
-=====================  ==========================  ==========  =========
+=====================  ==========================  ===========  =========
+lines                  99.77 % (3,002 of 3,009)    99.7 %       90 %
+branches               99.69 % (1,301 of 1,305)    99.7 %       90 %
+mutants, all           28 of 30                    29 of 30     26 of 30
+mutants, control       19 of 20                    19 of 20     14 of 20
+=====================  ==========================  ===========  =========
 
 The release 1.1 figures come from the sign-off run of a clean build of commit 30faa9c, the RTL of the release, whose draw of mutants and whose coverage points the later commits of the release leave as they are, since they change no RTL. The draw is the command's own and changes with the RTL, so the 1.0 and 1.1 draws are not the same mutants.
 
