@@ -74,7 +74,16 @@ load_ff = 20.0
 figure = "bench_mb_cycles"
 max = 800
 
-# Outline fixed at RTL freeze: 3:2, 53% utilization, a 2722.56 x 1825.74 um die
+# Outline fixed at RTL freeze: 3:2, 53% utilization, a 2696.16 x 1806.84 um die
 [[goal]]
 figure = "die_area_um2"
-max = 4970700
+max = 4871600
+
+# Workload power at most 60 mW, and the run's energy at most 60 mW over release 1.1's 131,294 ns
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 7880
