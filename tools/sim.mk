@@ -65,3 +65,13 @@ $(addprefix bench-four-state-,$(BENCH_TESTS)): bench-four-state-%:
 	  else \
 	    tail -20 $$log; echo "bench $*: FAIL in $$seconds s, exit $$status, $${verdict:-no verdict}"; exit 1; \
 	  fi
+
+# SRAM accesses of each unit on the workload run, counted around the unchanged top-level bench
+.PHONY: sram-access
+sram-access:
+	@mkdir -p $(SIM_BUILD)
+	cd $(PROJECT_DIR) && $(SIMULATOR) sim $(BENCH_FILES) tb/sram_access_count.sv --top sram_access_count --seed 1 \
+	  $(call bench_args,workload) +period_ns=$(BENCH_PERIOD_NS) > $(SIM_BUILD)/sram_access.log 2>&1 \
+	  && grep -q '^BENCH PASS' $(SIM_BUILD)/sram_access.log && grep -q '^ACCESS mbs' $(SIM_BUILD)/sram_access.log \
+	  || { tail -20 $(SIM_BUILD)/sram_access.log; echo "sram-access: FAIL"; exit 1; }
+	@grep '^ACCESS' $(SIM_BUILD)/sram_access.log
