@@ -167,6 +167,131 @@ In the ``shift`` mode ``test_mode`` is 1 and both clocks run at 25 MHz from the 
 
 ``scan_en`` and the two synchronized resets each drive a planned buffer tree that the flow builds after global placement. Each level groups the pins below it by location into groups of at most eight, with a buffer at the group's centre, so every branch has the same depth. The ``scan_en`` tree has its root at the south pin and the reset trees at their synchronizers. The repairs leave the trees as built, because the functional constraints hold ``scan_en`` constant and the repairs otherwise rebuilt its distribution for area, as a chain of small buffers 26 to 33 levels deep (run ``closure``). The depth, latest arrival and slew of each tree are reported on the routed layout (``make enable-trees``).
 
+Clock gates for power (release 1.2)
+-----------------------------------
+
+Release 1.1 drew 73.5 mW on the workload run, 28.3 mW of it in 5,379 flip-flops that were clocked in every cycle and 16.9 mW in the clock tree (run ``power_1_1``). Release 1.2 gives every register bank that holds its value between loads a clock gate, so that the bank and the leaf buffers below its gate stop while the bank holds. The rules:
+
+- Every gate is an instance of the wrapper ``clock_gate`` in the RTL with ``scan_en`` on its test enable, as every gate of releases 1.0 and 1.1 is, so that scan shift clocks every chain. Synthesis infers no gate of its own. A gate serves at least 8 registers.
+- A gate's enable comes from a register or from a few levels of logic. Where the exact load condition is deep (a hazard check, the step decoder's enable), the gate takes a wider condition from registers, and the specification names the cycles in which the bank loads a value that nothing reads.
+- No input port reaches a gate's enable in the same cycle. The registers that load on a port's handshake keep their multiplexer enable: the pixel output queue and ``pix_tdata`` (``pix_tready``), the syntax input's port and skid registers (``syn_tvalid``), the reference input's port registers (``ref_tvalid``) and the APB registers.
+- A pipeline stage's data registers are clocked only when a valid item enters the stage, and are read only with that stage's valid bit. The valid bits themselves, which are reset, load in every cycle.
+- No unit reuses a held SRAM word in place of a read. Each register that captures a macro's read data is clocked in the cycle after that unit's own read of the macro, or after any access where the register stands for the macro's output.
+
+Each new gate, its registers and its enable follow. The enable must be high in every cycle in which the bank's old behavior loaded a value that is read later. Because each enable below is that load condition, or a wider one, it is high after a reset (the first valid item or the first step loads the bank before any read), after a stall (the gated pipelines never stall inside: the transform issues a slot only when its output buffer has room, and the filter's and interpolator's reads land a fixed number of cycles after their issue), at a picture start (``step_start`` clears the valid bits, and the first item of the picture loads the bank) and on the first beat after back-pressure (no gated bank loads on a port's handshake).
+
+.. list-table:: Clock gates added in release 1.2
+   :header-rows: 1
+   :widths: 30 25 8 37
+
+   * - gate
+     - registers
+     - bits
+     - enable
+   * - ``u_inverse_transform.u_bank0_gate``, ``u_bank1_gate``
+     - ``bank0_word``, ``bank1_word``
+     - 32 each
+     - a coded word's read data lands from this MB's bank (``tag_access.valid & tag_access.coded``, and ``rec_coef_bank``)
+   * - ``u_inverse_transform.u_scale_gate``
+     - ``lane_scale``
+     - 24
+     - a word of a slot is in the access stage (``tag_access.valid``)
+   * - ``u_inverse_transform.u_product_gate``
+     - ``product_low``, ``product_high``
+     - 92
+     - ``tag_capture.valid``
+   * - ``u_inverse_transform.u_dequantized_gate``
+     - ``dequantized``, ``half_row``
+     - 64
+     - ``tag_multiply.valid``
+   * - ``u_inverse_transform.u_partial_gate``
+     - ``partial``
+     - 108
+     - a row or a column enters the butterfly (``row_valid | column_valid``)
+   * - ``u_inverse_transform.g_transpose_row[j].g_transpose_column[k].u_element_gate``, 16 gates
+     - ``transpose[j][k]``
+     - 22 each
+     - ``partial_row``, and row ``j`` (even blocks) or column ``k`` (odd blocks) lands
+   * - ``u_inverse_transform.u_column_sum_gate``
+     - ``column_sum``
+     - 112
+     - ``partial_column``
+   * - ``u_inverse_transform.u_dc_value_gate``
+     - ``dc_value``
+     - 16
+     - a slot issues (``issue``)
+   * - ``u_reconstruct.u_mb_buffer0_gate``, ``u_mb_buffer1_gate``
+     - ``mb_buffer0_q``, ``mb_buffer1_q``
+     - 64 each
+     - the cycle after the unit's inter read of its own buffer (``read_valid_b`` and ``rec_mb_buffer``)
+   * - ``u_reconstruct.u_above_luma_gate``, ``u_above_chroma_gate``
+     - ``above_luma_q``, ``above_chroma_q``
+     - 64 each
+     - the cycle after any access of that buffer (the macro enable, registered)
+   * - ``u_reconstruct.u_write_pixels_gate``
+     - ``write_pixels_q``
+     - 32
+     - an above-row write is issued (``write_bottom & write_block[0]``)
+   * - ``u_reconstruct.g_next_left_luma[r].u_row_gate``, 16 gates
+     - ``next_left_luma[r]``
+     - 8 each
+     - a row write of a right-column luma block to row ``r``
+   * - ``u_reconstruct.g_next_left_chroma[r].u_cb_gate``, ``u_cr_gate``, 16 gates
+     - ``next_left_cb[r]``, ``next_left_cr[r]``
+     - 8 each
+     - a row write of a right-column Cb or Cr block to row ``r``
+   * - ``u_reconstruct.u_sum_gate``
+     - ``sum_q``, ``sum_block``, ``sum_row``
+     - 39
+     - an inter read lands (``read_valid_c``)
+   * - ``u_reconstruct.u_mbr_gate``
+     - ``mbr_addr``, ``mbr_wdata``, ``mbr_wmask``
+     - 134
+     - the MB buffer port is used in the next cycle (``write_valid | read_issue | pred_wr_en``)
+   * - ``u_interpolator.g_tag_stage[n].u_gate``, stages 1 to 3
+     - ``tag_stage[n]``
+     - 19 each
+     - ``tag_valid[n-1]``
+   * - ``u_interpolator.u_luma.g_h_lane[l].u_lane.u_stage_1_gate``, ``u_stage_2_gate``, and ``g_v_lane``
+     - stage 1 and stage 2 of each six-tap lane
+     - 51, 9
+     - a row phase enters the stage: ``h_issue.valid``, ``h_delay[0].valid``; ``window_control.valid``, ``v_delay[0].valid``
+   * - ``u_interpolator.u_luma.u_h_part_gate``, ``u_v_part_gate``
+     - ``h_part``, ``v_part``
+     - 36, 32
+     - the first phase of a row leaves the lanes (``h_done.valid & ~h_done.phase``, and ``v_done``)
+   * - ``u_intra_predictor.u_whole.u_edge_step_gate``, ``u_sum_step_gate``, ``u_above_step_gate``, ``u_weight_gate``, ``u_base_gate``
+     - edge steps; running sums; above-edge copies; plane weights; block and row bases
+     - 28, 40, 28, 48, 36
+     - ``step_q < 16``; ``1 <= step_q <= 16``; ``step_q == 9``; ``step_q == STEP_WEIGHT``; ``step_q == STEP_ORIGIN | load``
+   * - ``u_deblocking_filter.g_pipe_stage[n].u_mb_gate``, ``u_line_gate``, stages 1 and 2
+     - ``mb_stage[n]``, ``line_stage[n]``
+     - 43 each
+     - ``mb_stage_valid[n-1]``, ``line_stage_valid[n-1]``
+   * - ``u_deblocking_filter.g_buffers[w].u_segment_gate``
+     - ``buffer_segment[w]``
+     - 35 each
+     - wider than the load: filter phase, ``feed_parity == w`` and buffer ``w`` free
+   * - ``u_deblocking_filter.g_slots[s].u_open_gate``
+     - ``slot_kind[s]``, ``slot_segment[s]``, ``slot_tile_row[s]``
+     - 43 each
+     - wider than the load: filter or tile phase, ``open_parity == s`` and slot ``s`` free
+   * - ``u_deblocking_filter.u_edge_filter.u_sum_stage_gate``, ``u_total_gate``, ``u_decision_gate``, ``u_line_0_gate``, ``g_stage_gate[0..3]``
+     - the lane's sum stage; totals; decision; line 0; stages 1 to 4
+     - 67, 48, 38, 64, 96 to 188
+     - ``sum_valid``; ``sum_stage_valid``; that and index 3; ``line_valid``; ``stage_valid[0]`` to ``stage_valid[3]``
+
+The two wider enables load values that nothing reads: ``buffer_segment[w]`` is read only while buffer ``w`` is busy (the hazard check, the lane's parameters and the write-back), and it loads in each free cycle of its parity up to and including the start that makes it busy, when it takes the same value as before. ``slot_kind``, ``slot_segment`` and ``slot_tile_row`` are read only while their slot is busy, and they load in each free cycle of their parity up to and including the opening, when they take the same values as before. The interpolator's and the filter's read tags are read only with their stage's valid bit; the one place where release 1.1 chose between the line and MB channels by the line tag's ``transfer`` field alone now also tests its valid bit.
+
+The transform's lane scale loads for every word of a slot, coded or not, so that an uncoded word's zero level never meets a scale that has not been loaded. In the four-state simulator a multiplication by an unknown gives an unknown even where the other operand is zero, and the locked top-level runs failed on that in a first version that loaded the scale only for coded words.
+
+The gates' enables are new setup checks at the gate, whose clock leads its registers' clock by the gate and the leaf buffers below it. The split of the gates (copies of at most 64 registers within 350 um) stays as in release 1.1, so that the leaf buffers below a closed gate stop too. The clock tree is built under its limits of 3.0 ns insertion delay and 0.6 ns skew, and the insertion delay at each corner and the mean arrival at the port registers are held within 0.1 ns of release 1.1's (``make clock-compare-1-1``).
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+Each macro's enable is high only in a cycle with an access: every enable is a registered request that the unit raises only for a read or a write of its own. No unit keeps a word in place of a read, so there is no reuse that another unit's write could make stale. The reconstruction unit reads the above row of each MB at its start from ``u_above_luma`` and ``u_above_chroma``, after the MB above has written its bottom row there, also in pictures one and two MBs wide, where the MB above is the previous or the one before the previous (unit cases ``1x4`` and ``2x4`` of the reconstruction unit's bench). The reads and writes of each unit per MB on the workload are in run ``power_1_1``.
+
 Sizes and margins
 -----------------
 

@@ -248,3 +248,8 @@ Run the order check and the unit vectors from the repository's top folder::
     python3 model/gen_unit_deblock.py
 
 The check has two parts. The first lists, for every picture size up to 5x4 MBs and for 8x6, 1x8 and 8x1, every segment that any records could filter, each in its widest mode, and confirms that every two of them that share a written pixel run in the same relative order in both orders. Because the pass order does not depend on the records, this holds for any pixels and records at those sizes. The second compares the two orders bit for bit on random pictures and MB mixes (stacked MBs with differing QPs in every pairing of types, intra pictures from 2x2 MBs, and pictures one MB wide or high), and compares every tile at the end of its pass with the same tile of the final picture. It also runs ``block_model_tiles``, in which each pass sees only its window filled from the MB buffer, the line buffers and the left columns, and compares its beats with those of the final picture. ``--without-hold-back`` runs both parts on the deferral alone, which fails. ``model/check_lane.py`` runs the block's own pass schedule through a cycle model of its window slots, lane and hazard rules (``model/deblock_lane.py``) and compares the pictures with RV40's order (see the deblocking filter structure document). The unit vectors of ``deblocking_filter`` are in ``tests/cases/unit_deblock/``, whose README gives the file format, and ``make unit-deblocking_filter`` runs the unit testbench ``tb/unit/deblocking_filter_tb.sv`` on them.
+
+Clock gates (release 1.2)
+-------------------------
+
+The read tags of the MB and line channels after their first stage load only when a valid read moves into them; every use of a tag field is qualified by its stage's valid bit, and the choice between the channels for a landing transfer now tests the line tag's valid bit as well as its ``transfer`` field. The unused ``source_half_unused`` field of the read tag is gone. A write buffer's segment and a slot's kind, segment and tile row load in the free cycles of their parity up to the start or the opening that uses them, a wider enable than the start or opening itself, whose hazard check and step decode are too deep for a gate's enable; the values loaded before that cycle are not read. Every stage of the lane (sum stage, totals, decision, line 0 and stages 1 to 4) is clocked only when a line enters it. The write data and mask registers of the MB and line ports keep their multiplexer enables in this release, because their load conditions come from the write-back's selection.

@@ -165,3 +165,8 @@ Testing
 Generate the vectors from the repository's root with ``python3 -m model.gen_unit_interp 1`` (the argument is the seed), and run the testbench with ``make unit-interpolator``. Its file list is ``tests/unit/interpolator.f``. The testbench's top is ``interpolator_tb``, its parameter ``INTERP_LANES`` sets the width, and ``+cases=DIR`` and ``+seed=N`` choose the vectors and the gaps of the stream.
 
 The testbench runs in the simulator and in Verilator (``--binary --timing``), takes under a second for the 48 MBs, and ends with ``48 passed, 0 failed``. It drives and samples every signal at the falling clock edge, because in Verilator a change at the rising edge races with the gated registers.
+
+Clock gates (release 1.2)
+-------------------------
+
+The read tags after the first stage load only when a valid read moves into their stage, and are read only with that stage's valid bit. Each six-tap lane has two gates, one for its first stage (the pair sums and the mode), opened when a row phase enters the lane, and one for its result, opened a cycle later. The held first phase of a row (``h_part``, ``v_part``) loads only when that phase leaves the lanes. The reference input's port registers load on ``ref_tvalid`` and keep their multiplexer enables, since no input port may reach a gate's enable in the same cycle.

@@ -181,6 +181,11 @@ Each pixel is ``clip(prediction + residual)``, with the residual as a signed 9-b
 
 Plane pixels come from registers that are loaded with the block's clipped plane values when its edges are loaded, so they stay off the loop's path. ``intra_whole`` computes the per-component parameters with one adder chain instead of a tree. The chain runs for chroma too, for the DC value, and its chroma gradients are not used. In 16 cycles it picks the pixel pairs of the above and then the left edge, adding each pair one cycle later into the gradient and the edge sum. It then scales the gradients and forms the DC value, weighs the gradients for the origin, and sets the plane origin, a cycle each.
 
+Clock gates (release 1.2)
+-------------------------
+
+The whole-block predictor's edge-step registers, running sums, above-edge copies, plane weights and block bases each load only in their own steps of ``step_q``, and the bases also on ``load``. They had those enables as multiplexers before; release 1.2 makes each a gate of the wrapper ``clock_gate``.
+
 Verification
 ------------
 

@@ -118,6 +118,11 @@ For an MB that is not intra 16x16 the first slot starts two cycles after ``step_
 
 A synthesis of the unit alone, with the project's synthesis script and this module as the top, at the slow corner (1.08 V, 125 C) gives about 9,200 cells, 1,782 of them registers, and meets the 7.5 ns clock with about 0.05 ns to spare by the synthesis step's own wire estimate. The output buffer, the first-pass array and the DC results are more than half of the registers. The latest path runs from the pipeline tag through the butterfly's input select and first half. These figures are estimates from a unit run, before layout.
 
+Clock gates (release 1.2)
+-------------------------
+
+The pipeline's data registers are clocked only when a word of a slot enters their stage: the read-data capture of the bank that was read (coded words only), the lane scale, the products and the dequantized words with the held half row, each by its stage's tag valid bit. The butterfly register loads only for a row or a column, the column results only for a column, and each of the 16 elements of the first-pass array only when its row (even blocks) or column (odd blocks) lands. ``dc_value`` loads when a slot issues. The tags, the valid bits and the scales of the MB, which are read in every cycle, stay on the free clock. The specification's clock gates for power list each gate with its enable. The lane scale loads for uncoded words too, because a zero level times an unloaded scale is unknown in the four-state simulator.
+
 Verification
 ------------
 

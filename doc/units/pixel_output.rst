@@ -20,3 +20,8 @@ While ``pix_tready`` is low the port register keeps its beat unchanged, the queu
 Note that ``pix_tready`` reaches the enables of the port register and the queue in the same cycle instead of passing through a register first. The port register must advance exactly in the cycle of a transfer, and a registered ``pix_tready`` would send a beat twice whenever the receiver stays ready. The path from the port is a few gates deep, which fits the 60% of the period that the port budget leaves inside the block.
 
 The unit has no ``scan_en`` input, so its registers use plain enables and no clock gates.
+
+Clock gates (release 1.2)
+-------------------------
+
+The output queue and ``pix_tdata`` load on the handshake with ``pix_tready``, an input port. A gate's enable must not depend on an input port in the same cycle, because the gate's clock leads its registers and the port's budget would then be shorter than the port report shows, so both keep their multiplexer enables.

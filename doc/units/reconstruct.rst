@@ -49,6 +49,11 @@ Every row write, intra or inter, also feeds two collectors. Row 3 of blocks 12 t
 
 A step with ``rec_active`` low raises ``rec_done`` in its first cycle.
 
+Clock gates (release 1.2)
+-------------------------
+
+The capture registers of the MB buffers load only in the cycle after this unit's inter read of the buffer that it owns, and those of the above-row buffers in the cycle after any access, since that is when the macro's output changes. The MB buffer port's address, data and mask load only in a cycle that raises the port's enable; the sum row only when an inter read lands; the above-row write data only when an above-row write is issued. Each byte of the right columns kept for the next MB has its own gate, opened by the row write that lands in it, so a bank of 8 registers is clocked once an MB. The unit reads the above row of every MB that has one from the macros at the MB's start and keeps no word across MBs in place of a read, so the writes of the MB above, in a picture one or two MBs wide, are always seen. The unit bench's pictures ``1x4`` and ``2x4``, all intra, check that: with the above-row read left out in pictures up to two MBs wide, the bench fails with 279 errors.
+
 Verification
 ------------
 

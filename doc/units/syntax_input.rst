@@ -71,6 +71,11 @@ The longest path runs from the skid buffer state through the take decision to th
 
 A synthesis of the unit alone at the slow corner, with the project's synthesis script and this module as the top, gives about 1,600 cells, 645 of them registers (most of them the record and the skid buffer), with about 2.1 ns to spare at 7.5 ns. These are estimates before layout.
 
+Clock gates (release 1.2)
+-------------------------
+
+The port and skid registers load on ``syn_tvalid``, an input port, and keep their multiplexer enables, because no input port may reach a gate's enable in the same cycle. The header registers had gates already.
+
 Verification
 ------------
 
