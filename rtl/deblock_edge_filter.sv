@@ -4,6 +4,7 @@ module deblock_edge_filter
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Parameters of the two segments that can be in the lane, by tag
   input  logic [1:0][3:0][8:0] alpha_limit,
@@ -103,10 +104,55 @@ module deblock_edge_filter
     return difference < 0 ? 12'(-difference) : 12'(difference);
   endfunction
 
+  // Clock gates of the pipeline: each stage's registers are clocked only when a line enters it
+  logic       sum_stage_valid;
+  logic [1:0] sum_stage_index;
+  logic [4:0] stage_valid;
+  logic       sum_stage_clk;
+  logic       total_clk;
+  logic       decision_clk;
+  logic       line_0_clk;
+  logic [3:0] stage_clk;
+
+  clock_gate u_sum_stage_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_stage_clk)
+  );
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (sum_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (sum_stage_valid & (sum_stage_index == 2'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  clock_gate u_line_0_gate (
+    .clk         (clk),
+    .enable      (line_valid),
+    .test_enable (scan_en),
+    .gated_clk   (line_0_clk)
+  );
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
   // Sums over the four lines of the first pass
-  logic               sum_stage_valid;
   logic               sum_stage_tag;
-  logic [1:0]         sum_stage_index;
   logic [7:0][7:0]    sum_stage_line;
   logic signed [11:0] total_p1p0;
   logic signed [11:0] total_q1q0;
@@ -121,8 +167,8 @@ module deblock_edge_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
+  always_ff @(posedge sum_stage_clk) begin
+    begin
       sum_stage_tag <= sum_tag;
       sum_stage_index <= sum_index;
       sum_stage_line <= sum_line;
@@ -149,8 +195,8 @@ module deblock_edge_filter
     next_q1q2 = carry_q1q2 + widen(sum_stage_line[5]) - widen(sum_stage_line[6]);
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_stage_valid) begin
+  always_ff @(posedge total_clk) begin
+    begin
       total_p1p0 <= next_p1p0;
       total_q1q0 <= next_q1q0;
       total_p1p2 <= next_p1p2;
@@ -167,7 +213,7 @@ module deblock_edge_filter
   logic [1:0][3:0] clip_p;
   logic [1:0][3:0] clip_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     logic signed [11:0] bound;
     logic signed [11:0] bound2;
     logic               pass_p;
@@ -184,7 +230,7 @@ module deblock_edge_filter
     pass_p2 = (next_p1p2 < bound2) && (next_p1p2 > -bound2);
     pass_q2 = (next_q1q2 < bound2) && (next_q1q2 > -bound2);
     limit_all = 4'(pass_p) + 4'(pass_q) + 4'((5'(lim_p[tag]) + 5'(lim_q[tag])) >> 1) + 4'd1;
-    if (sum_stage_valid && sum_stage_index == 2'd3) begin
+    begin
       filter_p[tag] <= pass_p;
       filter_q[tag] <= pass_q;
       use_strong[tag] <= strong_mode[tag] && pass_p && pass_q && pass_p2 && pass_q2;
@@ -196,7 +242,6 @@ module deblock_edge_filter
   end
 
   // Stage valid, tag and line index of the second pass
-  logic [4:0]      stage_valid;
   logic [4:0]      stage_tag;
   logic [4:0][1:0] stage_index;
 
@@ -216,8 +261,8 @@ module deblock_edge_filter
   // Stage 0: the line
   logic [7:0][7:0] line_0;
 
-  always_ff @(posedge clk) begin
-    if (line_valid) begin
+  always_ff @(posedge line_0_clk) begin
+    begin
       line_0 <= line;
     end
   end
@@ -238,7 +283,7 @@ module deblock_edge_filter
   logic [14:0]        base2_p_1;
   logic [14:0]        base2_q_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     logic               tag;
     logic [7:0]         p3;
     logic [7:0]         p2;
@@ -255,7 +300,7 @@ module deblock_edge_filter
     {q3, q2, q1, q0, p0, p1, p2, p3} = line_0;
     dither_index = dither[tag] + {2'd0, stage_index[0]};
     step_magnitude = magnitude(q0, p0);
-    if (stage_valid[0]) begin
+    begin
       pixels_1 <= line_0[6:1];
       for (int m = 0; m < 4; m++) begin
         alpha_pass_1[m] <= step_magnitude < {3'd0, alpha_limit[tag][m]};
@@ -299,14 +344,14 @@ module deblock_edge_filter
   logic [14:0]        base2_p_2;
   logic [14:0]        base2_q_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     logic       tag;
     logic [7:0] sum_p;
     logic [7:0] sum_q;
     tag = stage_tag[1];
     sum_p = 8'(sum0_p_1 >> 7);
     sum_q = 8'(sum0_q_1 >> 7);
-    if (stage_valid[1]) begin
+    begin
       pixels_2 <= pixels_1;
       alpha_pass_2 <= alpha_pass_1;
       nonzero_2 <= nonzero_1;
@@ -341,14 +386,14 @@ module deblock_edge_filter
   logic [14:0]     base2_p_3;
   logic [14:0]     base2_q_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     logic       tag;
     logic [7:0] sum_p;
     logic [7:0] sum_q;
     tag = stage_tag[2];
     sum_p = 8'((base1_p_2 + 15'd26 * 15'(strong_p0_2)) >> 7);
     sum_q = 8'((base1_q_2 + 15'd26 * 15'(strong_q0_2)) >> 7);
-    if (stage_valid[2]) begin
+    begin
       pixels_3 <= pixels_2;
       alpha_pass_3 <= alpha_pass_2;
       nonzero_3 <= nonzero_2;
@@ -368,7 +413,7 @@ module deblock_edge_filter
   end
 
   // Stage 4: strong p2 and q2, final choice of every pixel
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     logic            tag;
     logic            weak_line;
     logic            strong_line;
@@ -397,7 +442,7 @@ module deblock_edge_filter
         values[5] = clip255(widen(pixels_3[4]) - side_q_3);
       end
     end
-    if (stage_valid[3]) begin
+    begin
       result <= values;
     end
   end

@@ -95,7 +95,6 @@ module deblocking_filter
   typedef struct packed {
     logic                 valid;
     logic [2:0]           bank;
-    logic [1:0]           source_half_unused;
     destination_t [1:0]   slot;
     logic                 transfer;
     logic                 transfer_high;
@@ -728,16 +727,76 @@ module deblocking_filter
     store_tag.transfer_address = store_address;
   end
 
-  // Track reads until their data lands
+  // Track reads until their data lands. The valid bits and the first stage load in every cycle; the
+  // later stages' fields are clocked only when a valid tag moves into them, and are read only with
+  // their stage's valid bit
+  read_tag_t [2:0] mb_stage;
+  read_tag_t [2:0] line_stage;
+  logic [2:0]      mb_stage_valid;
+  logic [2:0]      line_stage_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mb_pipe <= '0;
-      line_pipe <= '0;
+      mb_stage[0] <= '0;
+      line_stage[0] <= '0;
+      mb_stage_valid <= '0;
+      line_stage_valid <= '0;
     end else begin
-      mb_pipe <= {mb_pipe[1:0], store_read ? store_tag : mb_issue_tag};
-      line_pipe <= {line_pipe[1:0], line_issue_tag};
+      mb_stage[0] <= store_read ? store_tag : mb_issue_tag;
+      line_stage[0] <= line_issue_tag;
+      mb_stage_valid <= {mb_stage_valid[1:0], store_read || mb_issue_tag.valid};
+      line_stage_valid <= {line_stage_valid[1:0], line_issue_tag.valid};
     end
   end
+
+  for (genvar stage = 1; stage < 3; stage++) begin : g_pipe_stage
+    logic mb_stage_clk;
+    logic line_stage_clk;
+
+    clock_gate u_mb_gate (
+      .clk         (clk),
+      .enable      (mb_stage_valid[stage-1]),
+      .test_enable (scan_en),
+      .gated_clk   (mb_stage_clk)
+    );
+
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (line_stage_valid[stage-1]),
+      .test_enable (scan_en),
+      .gated_clk   (line_stage_clk)
+    );
+
+    always_ff @(posedge mb_stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mb_stage[stage] <= '0;
+      end else begin
+        mb_stage[stage] <= mb_stage[stage-1];
+      end
+    end
+
+    always_ff @(posedge line_stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_stage[stage] <= '0;
+      end else begin
+        line_stage[stage] <= line_stage[stage-1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int stage = 0; stage < 3; stage++) begin
+      mb_pipe[stage] = mb_stage[stage];
+      mb_pipe[stage].valid = mb_stage_valid[stage];
+      line_pipe[stage] = line_stage[stage];
+      line_pipe[stage].valid = line_stage_valid[stage];
+    end
+  end
+
+  // A landing transfer comes from the line channel only when that channel's last stage is valid
+  logic line_transfer;
+
+  assign line_transfer = line_pipe[2].valid && line_pipe[2].transfer;
 
   // Read data captured straight from the macros
   logic [63:0]      mb_capture0;
@@ -925,8 +984,8 @@ module deblocking_filter
         line_we[bank] <= 1'b0;
       end
       if (transfer_write) begin
-        line_en[line_pipe[2].transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank] <= 1'b1;
-        line_we[line_pipe[2].transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank] <= 1'b1;
+        line_en[line_transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank] <= 1'b1;
+        line_we[line_transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank] <= 1'b1;
       end else if (record_write) begin
         line_en[{2'b10, record_bank}] <= 1'b1;
         line_we[{2'b10, record_bank}] <= 1'b1;
@@ -955,10 +1014,10 @@ module deblocking_filter
       mbd_addr <= item_word[issue_mb[1]].address[5:0];
     end
     if (transfer_write) begin
-      line_addr[line_pipe[2].transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank]
-        <= line_pipe[2].transfer ? line_pipe[2].transfer_address : mb_pipe[2].transfer_address;
-      line_wdata <= line_pipe[2].transfer ? line_landed_word : mb_landed_word;
-      mask = (line_pipe[2].transfer ? line_pipe[2].transfer_high : mb_pipe[2].transfer_high) ? 8'hF0 : 8'hFF;
+      line_addr[line_transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank]
+        <= line_transfer ? line_pipe[2].transfer_address : mb_pipe[2].transfer_address;
+      line_wdata <= line_transfer ? line_landed_word : mb_landed_word;
+      mask = (line_transfer ? line_pipe[2].transfer_high : mb_pipe[2].transfer_high) ? 8'hF0 : 8'hFF;
       for (int n = 0; n < 8; n++) begin
         line_wmask[8 * n +: 8] <= {8{mask[n]}};
       end
@@ -1113,6 +1172,7 @@ module deblocking_filter
   deblock_edge_filter u_edge_filter (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .alpha_limit  (lane_alpha),
     .beta         (lane_beta),
     .beta2        (lane_beta2),
@@ -1171,10 +1231,19 @@ module deblocking_filter
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (feed_start && feed_parity == 1'(w)) begin
-        buffer_segment[w] <= feed_segment;
-      end
+    // The segment is read only while the buffer is busy, so it may load in every cycle of the filter
+    // phase before the start that makes it busy: a start needs the buffer free and its parity due
+    logic segment_clk;
+
+    clock_gate u_segment_gate (
+      .clk         (clk),
+      .enable      (phase == PHASE_FILTER && feed_parity == 1'(w) && !buffer_busy[w]),
+      .test_enable (scan_en),
+      .gated_clk   (segment_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
+      buffer_segment[w] <= feed_segment;
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_lines
@@ -1234,14 +1303,28 @@ module deblocking_filter
       end
     end
 
+    // Kind, segment and tile row are read only while the slot is busy, so they may load in every cycle in
+    // which the slot is free and due to open; the opening cycle is one of them
+    logic open_clk;
+
+    clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      ((phase == PHASE_FILTER || phase == PHASE_TILE) && open_parity == 1'(s) && !slot_busy[s]),
+      .test_enable (scan_en),
+      .gated_clk   (open_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+      slot_kind[s] <= phase == PHASE_TILE ? tile_kind : (step_segment.vertical ? SLOT_VERTICAL : SLOT_HORIZONTAL);
+      slot_segment[s] <= step_segment;
+      if (phase == PHASE_TILE) begin
+        slot_segment[s].plane <= tile_plane;
+      end
+      slot_tile_row[s] <= tile_first_row;
+    end
+
     always_ff @(posedge clk) begin
       if (slot_open[s]) begin
-        slot_kind[s] <= phase == PHASE_TILE ? tile_kind : (step_segment.vertical ? SLOT_VERTICAL : SLOT_HORIZONTAL);
-        slot_segment[s] <= step_segment;
-        if (phase == PHASE_TILE) begin
-          slot_segment[s].plane <= tile_plane;
-        end
-        slot_tile_row[s] <= tile_first_row;
         // Writes already returned to a buffer will not reach this slot, so its reads wait for them
         for (int w = 0; w < 2; w++) begin
           slot_wait_buffer[s][w] <= buffer_busy[w] && (buffer_returned[w] != 3'd0 || (result_valid && result_tag == 1'(w)));

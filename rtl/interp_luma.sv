@@ -94,6 +94,9 @@ module interp_luma
 
   assign h_issue = row_control;
 
+  // Row control delayed by the lane latency
+  row_control_t [LATENCY-1:0] h_delay;
+
   // Horizontal lanes
   logic             pair_h;
   logic [1:0]       h_mode;
@@ -117,7 +120,10 @@ module interp_luma
     end
 
     interp_six_tap u_lane (
-      .clk    (clk),
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .stage_1_enable (h_issue.valid),
+      .stage_2_enable (h_delay[0].valid),
       .mode   (h_mode),
       .frac   (h_issue.frac_x),
       .taps   (taps),
@@ -126,7 +132,6 @@ module interp_luma
   end
 
   // Delay the row control by the lane latency
-  row_control_t [LATENCY-1:0] h_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,10 +153,17 @@ module interp_luma
   // Keep the first phase of a row until the second one arrives
   logic [LANES-1:0][8:0] h_part;
 
-  always_ff @(posedge clk) begin
-    if (h_done.valid && !h_done.phase) begin
-      h_part <= h_result;
-    end
+  logic h_part_clk;
+
+  clock_gate u_h_part_gate (
+    .clk         (clk),
+    .enable      (h_done.valid & ~h_done.phase),
+    .test_enable (scan_en),
+    .gated_clk   (h_part_clk)
+  );
+
+  always_ff @(posedge h_part_clk) begin
+    h_part <= h_result;
   end
 
   logic [7:0][8:0] h_row;
@@ -202,6 +214,16 @@ module interp_luma
     end
   end
 
+  // Output rows keep no filter positions
+  typedef struct packed {
+    logic       valid;
+    logic       phase;
+    logic [3:0] row;
+    logic [3:0] tag;
+  } out_control_t;
+
+  out_control_t [LATENCY-1:0] v_delay;
+
   // Vertical lanes
   logic             pair_v;
   logic [1:0]       v_mode;
@@ -224,7 +246,10 @@ module interp_luma
     end
 
     interp_six_tap u_lane (
-      .clk    (clk),
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .stage_1_enable (window_control.valid),
+      .stage_2_enable (v_delay[0].valid),
       .mode   (v_mode),
       .frac   (window_control.frac_y),
       .taps   (taps),
@@ -232,15 +257,6 @@ module interp_luma
     );
   end
 
-  // Output rows keep no filter positions
-  typedef struct packed {
-    logic       valid;
-    logic       phase;
-    logic [3:0] row;
-    logic [3:0] tag;
-  } out_control_t;
-
-  out_control_t [LATENCY-1:0] v_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,11 +280,18 @@ module interp_luma
 
   logic [LANES-1:0][7:0] v_part;
 
-  always_ff @(posedge clk) begin
-    if (v_done.valid && !v_done.phase) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        v_part[lane] <= v_result[lane][7:0];
-      end
+  logic v_part_clk;
+
+  clock_gate u_v_part_gate (
+    .clk         (clk),
+    .enable      (v_done.valid & ~v_done.phase),
+    .test_enable (scan_en),
+    .gated_clk   (v_part_clk)
+  );
+
+  always_ff @(posedge v_part_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      v_part[lane] <= v_result[lane][7:0];
     end
   end
 

@@ -3,6 +3,10 @@
 module interp_six_tap
 (
   input  logic            clk,
+  input  logic            scan_en,
+  // A row phase enters stage 1 (taps valid), and leaves stage 1 for stage 2
+  input  logic            stage_1_enable,
+  input  logic            stage_2_enable,
 
   // Tap 2 is the pixel at or left of (above) the output position
   input  logic [1:0]      mode,
@@ -16,6 +20,24 @@ module interp_six_tap
   localparam logic [1:0] MODE_PAIR_SUM  = 2'd2;
   localparam logic [1:0] MODE_PAIR_MEAN = 2'd3;
 
+  // Each stage is clocked only when a row phase enters it
+  logic stage_1_clk;
+  logic stage_2_clk;
+
+  clock_gate u_stage_1_gate (
+    .clk         (clk),
+    .enable      (stage_1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_1_clk)
+  );
+
+  clock_gate u_stage_2_gate (
+    .clk         (clk),
+    .enable      (stage_2_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_2_clk)
+  );
+
   // Stage 1: symmetric pair sums
   logic [1:0] mode_1;
   logic [1:0] frac_1;
@@ -25,7 +47,7 @@ module interp_six_tap
   logic [7:0] boost_1;
   logic [8:0] copy_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_1_clk) begin
     mode_1   <= mode;
     frac_1   <= frac;
     outer_1  <= {1'b0, taps[0]} + {1'b0, taps[5]};
@@ -57,7 +79,7 @@ module interp_six_tap
                     + boost_s + rounding;
   assign shifted  = (frac_1 == 2'd2) ? (total >>> 5) : (total >>> 6);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_2_clk) begin
     case (mode_1)
       MODE_SIX_TAP: begin
         if (shifted < 0) begin

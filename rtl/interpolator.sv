@@ -278,18 +278,46 @@ module interpolator
     end
   end
 
-  // Follow each read through the store's port registers and the macro
+  // Follow each read through the store's port registers and the macro. The valid bits and the first
+  // stage load in every cycle; the later stages' fields are clocked only when a valid read moves into
+  // them, and are read only with their stage's valid bit
   read_tag_t [3:0] tag_delay;
+  read_tag_t [3:0] tag_stage;
+  logic [3:0]      tag_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_delay <= '0;
+      tag_stage[0] <= '0;
+      tag_valid    <= '0;
     end else begin
-      tag_delay[0]       <= request_tag;
-      tag_delay[0].valid <= state == READ && !picture_start;
-      tag_delay[1]       <= tag_delay[0];
-      tag_delay[2]       <= tag_delay[1];
-      tag_delay[3]       <= tag_delay[2];
+      tag_stage[0] <= request_tag;
+      tag_valid    <= {tag_valid[2:0], state == READ && !picture_start};
+    end
+  end
+
+  for (genvar stage = 1; stage < 4; stage++) begin : g_tag_stage
+    logic stage_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_valid[stage-1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_stage[stage] <= '0;
+      end else begin
+        tag_stage[stage] <= tag_stage[stage-1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int stage = 0; stage < 4; stage++) begin
+      tag_delay[stage] = tag_stage[stage];
+      tag_delay[stage].valid = tag_valid[stage];
     end
   end
 

@@ -131,27 +131,50 @@ module intra_whole
   logic signed [15:0] gradient_above_q;
   logic [11:0]        sum_above_q;
 
-  always_ff @(posedge clk) begin
-    if (step_q < 5'd16) begin
-      difference_q <= $signed({1'b0, far_pixel}) - $signed({1'b0, near_pixel});
-      pair_q       <= {1'b0, far_pixel} + (corner_step ? 9'd0 : {1'b0, near_pixel});
-      centre_q     <= centre_pixel;
-      first_q      <= first_step;
-    end
+  // Edge steps, running sums and the above-edge copies, each clocked only in its own steps
+  logic edge_step_clk;
+  logic sum_step_clk;
+  logic above_step_clk;
+
+  clock_gate u_edge_step_gate (
+    .clk         (clk),
+    .enable      (step_q < 5'd16),
+    .test_enable (scan_en),
+    .gated_clk   (edge_step_clk)
+  );
+
+  clock_gate u_sum_step_gate (
+    .clk         (clk),
+    .enable      (step_q >= 5'd1 && step_q <= 5'd16),
+    .test_enable (scan_en),
+    .gated_clk   (sum_step_clk)
+  );
+
+  clock_gate u_above_step_gate (
+    .clk         (clk),
+    .enable      (step_q == 5'd9),
+    .test_enable (scan_en),
+    .gated_clk   (above_step_clk)
+  );
+
+  always_ff @(posedge edge_step_clk) begin
+    difference_q <= $signed({1'b0, far_pixel}) - $signed({1'b0, near_pixel});
+    pair_q       <= {1'b0, far_pixel} + (corner_step ? 9'd0 : {1'b0, near_pixel});
+    centre_q     <= centre_pixel;
+    first_q      <= first_step;
   end
 
   assign partial_next = (first_q ? 12'sd0 : partial_q) + 12'(difference_q);
 
-  always_ff @(posedge clk) begin
-    if (step_q >= 5'd1 && step_q <= 5'd16) begin
-      partial_q  <= partial_next;
-      gradient_q <= (first_q ? 16'sd0 : gradient_q) + 16'(partial_next);
-      edge_sum_q <= (first_q ? {4'd0, centre_q} : edge_sum_q) + {3'd0, pair_q};
-    end
-    if (step_q == 5'd9) begin
-      gradient_above_q <= gradient_q;
-      sum_above_q      <= edge_sum_q;
-    end
+  always_ff @(posedge sum_step_clk) begin
+    partial_q  <= partial_next;
+    gradient_q <= (first_q ? 16'sd0 : gradient_q) + 16'(partial_next);
+    edge_sum_q <= (first_q ? {4'd0, centre_q} : edge_sum_q) + {3'd0, pair_q};
+  end
+
+  always_ff @(posedge above_step_clk) begin
+    gradient_above_q <= gradient_q;
+    sum_above_q      <= edge_sum_q;
   end
 
   // Scale the luma gradients and form the DC value. Chroma has DC and no plane, so its gradients go unused.
@@ -210,12 +233,30 @@ module intra_whole
 
   assign last_column = block[1:0] == 2'd3;
 
-  always_ff @(posedge clk) begin
-    if (step_q == STEP_WEIGHT) begin
-      slope_weight_q <= (slope_sum <<< 3) - slope_sum;
-      slope_h3_q     <= (15'(slope_h_q) <<< 1) + 15'(slope_h_q);
-      slope_v3_q     <= (15'(slope_v_q) <<< 1) + 15'(slope_v_q);
-    end
+  logic weight_clk;
+  logic base_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (step_q == STEP_WEIGHT),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      ((step_q == STEP_ORIGIN) | load),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    slope_weight_q <= (slope_sum <<< 3) - slope_sum;
+    slope_h3_q     <= (15'(slope_h_q) <<< 1) + 15'(slope_h_q);
+    slope_v3_q     <= (15'(slope_v_q) <<< 1) + 15'(slope_v_q);
+  end
+
+  always_ff @(posedge base_clk) begin
     if (step_q == STEP_ORIGIN) begin
       block_base_q <= origin;
       row_base_q   <= origin;

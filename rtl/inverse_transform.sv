@@ -244,11 +244,18 @@ module inverse_transform
   assign coef_rd_en   = read_enable;
   assign coef_rd_addr = {slot_block, slot_word};
 
-  // Select the DC of the next luma block
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      dc_value <= dc_register[{next_block[1:0], next_block[3:2]} * 16 +: 16];
-    end
+  // Select the DC of the next luma block, clocked only when a slot issues
+  logic dc_value_clk;
+
+  clock_gate u_dc_value_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (dc_value_clk)
+  );
+
+  always_ff @(posedge dc_value_clk) begin
+    dc_value <= dc_register[{next_block[1:0], next_block[3:2]} * 16 +: 16];
   end
 
   // Tag pipeline: address, macro access, read capture, multiply, sum
@@ -281,12 +288,34 @@ module inverse_transform
     end
   end
 
-  // Capture the read data of both banks
+  // Capture the read data of the bank that was read, in the cycle after a coded word's read
   logic [31:0] bank0_word;
   logic [31:0] bank1_word;
+  logic        capture_enable;
+  logic [1:0]  bank_clk;
+  logic        scale_clk;
 
-  always_ff @(posedge clk) begin
+  assign capture_enable = tag_access.valid & tag_access.coded;
+
+  clock_gate u_bank0_gate (
+    .clk         (clk),
+    .enable      (capture_enable & ~rec_coef_bank),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[0])
+  );
+
+  clock_gate u_bank1_gate (
+    .clk         (clk),
+    .enable      (capture_enable & rec_coef_bank),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[1])
+  );
+
+  always_ff @(posedge bank_clk[0]) begin
     bank0_word <= coef_bank0_rdata;
+  end
+
+  always_ff @(posedge bank_clk[1]) begin
     bank1_word <= coef_bank1_rdata;
   end
 
@@ -303,7 +332,15 @@ module inverse_transform
                          (tag_access.kind == KIND_CHROMA) ? scale_chroma_dc : scale_luma;
   assign scale_regular = (tag_access.kind == KIND_CHROMA) ? scale_chroma_ac : scale_luma;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (tag_access.valid),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  // Every word of a slot loads its scale, so that an uncoded word's zero level meets a known scale
+  always_ff @(posedge scale_clk) begin
     lane_scale[0] <= lane0_special ? scale_special : scale_regular;
     lane_scale[1] <= lane1_special ? scale_special : scale_regular;
   end
@@ -322,7 +359,17 @@ module inverse_transform
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Products load only for a word in the slot; an uncoded word loads zero
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (tag_capture.valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       product_low[lane]  <= 23'(level[lane] * $signed({1'b0, lane_scale[lane][5:0]}));
       product_high[lane] <= 23'(level[lane] * $signed({1'b0, lane_scale[lane][11:6]}));
@@ -342,7 +389,17 @@ module inverse_transform
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Dequantized words and the held half row load only for a word in the slot
+  logic dequantized_clk;
+
+  clock_gate u_dequantized_gate (
+    .clk         (clk),
+    .enable      (tag_multiply.valid),
+    .test_enable (scan_en),
+    .gated_clk   (dequantized_clk)
+  );
+
+  always_ff @(posedge dequantized_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (shifted[lane] > 25'sd32767) begin
         dequantized[lane] <= 16'sd32767;
@@ -409,8 +466,21 @@ module inverse_transform
   logic              arm_parity;
   logic [1:0]        arm_kind;
 
+  // The butterfly register loads only for a row or a column; its tag loads in every cycle
+  logic partial_clk;
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (row_valid | column_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial <= butterfly_out;
+  end
+
   always_ff @(posedge clk) begin
-    partial              <= butterfly_out;
     partial_row_index    <= row_index;
     partial_parity       <= tag_sum.parity;
     partial_kind         <= tag_sum.kind;
@@ -459,15 +529,20 @@ module inverse_transform
   assign butterfly_sum[2] = 28'(partial[1]) - 28'(partial[2]);
   assign butterfly_sum[3] = 28'(partial[0]) - 28'(partial[3]);
 
-  // Store rows, as rows or as columns on alternate blocks
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      for (int k = 0; k < 4; k++) begin
-        if (partial_row && !partial_parity && partial_row_index == 2'(j)) begin
-          transpose[j][k] <= 22'(butterfly_sum[k]);
-        end else if (partial_row && partial_parity && partial_row_index == 2'(k)) begin
-          transpose[j][k] <= 22'(butterfly_sum[j]);
-        end
+  // Store rows, as rows or as columns on alternate blocks: element (j, k) is clocked only when its row or column lands
+  for (genvar j = 0; j < 4; j++) begin : g_transpose_row
+    for (genvar k = 0; k < 4; k++) begin : g_transpose_column
+      logic element_clk;
+
+      clock_gate u_element_gate (
+        .clk         (clk),
+        .enable      (partial_row & (partial_parity ? partial_row_index == 2'(k) : partial_row_index == 2'(j))),
+        .test_enable (scan_en),
+        .gated_clk   (element_clk)
+      );
+
+      always_ff @(posedge element_clk) begin
+        transpose[j][k] <= 22'(partial_parity ? butterfly_sum[j] : butterfly_sum[k]);
       end
     end
   end
@@ -478,8 +553,21 @@ module inverse_transform
   logic [1:0]        result_index;
   logic [1:0]        result_kind;
 
+  // Column results load only for a column; their tag loads in every cycle
+  logic column_sum_clk;
+
+  clock_gate u_column_sum_gate (
+    .clk         (clk),
+    .enable      (partial_column),
+    .test_enable (scan_en),
+    .gated_clk   (column_sum_clk)
+  );
+
+  always_ff @(posedge column_sum_clk) begin
+    column_sum <= butterfly_sum;
+  end
+
   always_ff @(posedge clk) begin
-    column_sum   <= butterfly_sum;
     result_index <= partial_column_index;
     result_kind  <= column_kind;
   end

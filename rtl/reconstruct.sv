@@ -96,16 +96,74 @@ module reconstruct
   logic        last_write;
   logic        last_write_issued;
 
-  // Read data of the macros, registered with no logic in front
+  // Read data of the macros, registered with no logic in front. Each register is clocked only in the
+  // cycle after a read of its own: an MB buffer after this unit's inter read of the buffer that it owns,
+  // an above-row buffer after any access (its output changes only then)
   logic [63:0] mb_buffer0_q;
   logic [63:0] mb_buffer1_q;
   logic [63:0] above_luma_q;
   logic [63:0] above_chroma_q;
+  logic        read_valid_a;
+  logic        read_valid_b;
+  logic        read_valid_c;
+  logic        above_luma_access_q;
+  logic        above_chroma_access_q;
+  logic        mb_buffer0_clk;
+  logic        mb_buffer1_clk;
+  logic        above_luma_clk;
+  logic        above_chroma_clk;
 
-  always_ff @(posedge clk) begin
-    mb_buffer0_q   <= mb_buffer0_rdata;
-    mb_buffer1_q   <= mb_buffer1_rdata;
-    above_luma_q   <= above_luma_rdata;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_luma_access_q   <= 1'b0;
+      above_chroma_access_q <= 1'b0;
+    end else begin
+      above_luma_access_q   <= above_luma_en;
+      above_chroma_access_q <= above_chroma_en;
+    end
+  end
+
+  clock_gate u_mb_buffer0_gate (
+    .clk         (clk),
+    .enable      (read_valid_b & ~rec_mb_buffer),
+    .test_enable (scan_en),
+    .gated_clk   (mb_buffer0_clk)
+  );
+
+  clock_gate u_mb_buffer1_gate (
+    .clk         (clk),
+    .enable      (read_valid_b & rec_mb_buffer),
+    .test_enable (scan_en),
+    .gated_clk   (mb_buffer1_clk)
+  );
+
+  clock_gate u_above_luma_gate (
+    .clk         (clk),
+    .enable      (above_luma_access_q),
+    .test_enable (scan_en),
+    .gated_clk   (above_luma_clk)
+  );
+
+  clock_gate u_above_chroma_gate (
+    .clk         (clk),
+    .enable      (above_chroma_access_q),
+    .test_enable (scan_en),
+    .gated_clk   (above_chroma_clk)
+  );
+
+  always_ff @(posedge mb_buffer0_clk) begin
+    mb_buffer0_q <= mb_buffer0_rdata;
+  end
+
+  always_ff @(posedge mb_buffer1_clk) begin
+    mb_buffer1_q <= mb_buffer1_rdata;
+  end
+
+  always_ff @(posedge above_luma_clk) begin
+    above_luma_q <= above_luma_rdata;
+  end
+
+  always_ff @(posedge above_chroma_clk) begin
     above_chroma_q <= above_chroma_rdata;
   end
 
@@ -250,10 +308,18 @@ module reconstruct
     end
   end
 
-  // Write data of the above rows, registered with the address
+  // Write data of the above rows, registered with the address, clocked only for an above-row write
   logic [31:0] write_pixels_q;
+  logic        write_pixels_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_write_pixels_gate (
+    .clk         (clk),
+    .enable      (write_bottom & write_block[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_pixels_clk)
+  );
+
+  always_ff @(posedge write_pixels_clk) begin
     write_pixels_q <= write_pixels;
   end
 
@@ -340,16 +406,46 @@ module reconstruct
     ctx_left_cr         <= next_left_cr;
   end
 
-  // Right columns of the MB, kept for the next MB
-  always_ff @(posedge clk) begin
-    if (write_valid && !write_block[4] && write_block[1:0] == 2'd3) begin
-      next_left_luma[{write_block[3:2], write_row}] <= write_pixels[3];
+  // Right columns of the MB, kept for the next MB: each row's byte is clocked only when that row is written
+  for (genvar row = 0; row < 16; row++) begin : g_next_left_luma
+    logic row_clk;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (write_valid & ~write_block[4] & (write_block[1:0] == 2'd3) & ({write_block[3:2], write_row} == 4'(row))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      next_left_luma[row] <= write_pixels[3];
     end
-    if (write_valid && write_block[4] && !write_block[2] && write_block[0]) begin
-      next_left_cb[{write_block[1], write_row}] <= write_pixels[3];
+  end
+
+  for (genvar row = 0; row < 8; row++) begin : g_next_left_chroma
+    logic cb_clk;
+    logic cr_clk;
+
+    clock_gate u_cb_gate (
+      .clk         (clk),
+      .enable      (write_valid & write_block[4] & ~write_block[2] & write_block[0] & ({write_block[1], write_row} == 3'(row))),
+      .test_enable (scan_en),
+      .gated_clk   (cb_clk)
+    );
+
+    clock_gate u_cr_gate (
+      .clk         (clk),
+      .enable      (write_valid & write_block[4] & write_block[2] & write_block[0] & ({write_block[1], write_row} == 3'(row))),
+      .test_enable (scan_en),
+      .gated_clk   (cr_clk)
+    );
+
+    always_ff @(posedge cb_clk) begin
+      next_left_cb[row] <= write_pixels[3];
     end
-    if (write_valid && write_block[4] && write_block[2] && write_block[0]) begin
-      next_left_cr[{write_block[1], write_row}] <= write_pixels[3];
+
+    always_ff @(posedge cr_clk) begin
+      next_left_cr[row] <= write_pixels[3];
     end
   end
 
@@ -469,9 +565,6 @@ module reconstruct
   end
 
   // Read, data and add stages of the inter pass
-  logic       read_valid_a;
-  logic       read_valid_b;
-  logic       read_valid_c;
   logic [4:0] read_block_a;
   logic [4:0] read_block_b;
   logic [4:0] read_block_c;
@@ -535,7 +628,17 @@ module reconstruct
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sum row loads only when a read lands
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (read_valid_c),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_q     <= sum;
     sum_block <= read_block_c;
     sum_row   <= read_row_c;
@@ -578,7 +681,17 @@ module reconstruct
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address, data and mask load only in a cycle that sets the macro's enable
+  logic mbr_clk;
+
+  clock_gate u_mbr_gate (
+    .clk         (clk),
+    .enable      (write_valid | read_issue | pred_wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (mbr_clk)
+  );
+
+  always_ff @(posedge mbr_clk) begin
     if (write_valid) begin
       mbr_addr  <= block_word(write_block[4:1], write_row);
       mbr_wdata <= {write_pixels, write_pixels};

@@ -445,6 +445,9 @@ module reconstruct_tb;
     run_picture(3, 2, 100, 1'b0);
     run_picture(4, 3, 0, 1'b0);
     run_picture(MAX_W, 2, 50, 1'b0);
+    // Intra pictures 1 and 2 MBs wide: each MB's above row is the one that the MB above has just written
+    run_picture(1, MAX_H, 100, 1'b0);
+    run_picture(2, MAX_H, 100, 1'b1);
 
     $display("FIGURE inter_pass_cycles %0d", inter_cycles_max);
     $display("FIGURE intra_mb_cycles %0d", intra_cycles_max);
