@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Compare the core clock tree of the ECO revision with the base, from two clock-tree check logs."""
+"""Compare the core clock tree of the ECO revision with the base, from two clock-tree check logs.
+
+With --against-release LABEL the first log is a release's and the second a new base's: then only what the chip
+balances to is held to the release (the insertion delay at each mode and corner, and the mean arrival at each
+interface's port registers, within 0.1 ns), while skew is held to its limit and the rest is shown."""
 
 import argparse
 import re
@@ -57,7 +61,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base_log")
     parser.add_argument("eco_log")
+    parser.add_argument("--against-release", metavar="LABEL",
+                        help="the first log is this release's; judge insertion delay and mean arrivals only")
     args = parser.parse_args()
+    release = args.against_release
+    old_name, new_name = (f"release {release}", "new base") if release else ("base", "ECO")
 
     # Read both checks
     print(f"clock compare: reading {args.base_log} and {args.eco_log}")
@@ -84,6 +92,8 @@ def main():
             failures += 1
 
     # Compare the insertion delay and skew of each mode and corner
+    if release:
+        print(f"columns: {old_name} first, {new_name} second")
     print(f"{'mode':6} {'corner':8} {'quantity':10} {'base':>8} {'ECO':>8} {'change':>8}")
     expected = {(mode, corner) for mode in MODES for corner in CORNERS}
     for key in in_order(expected | set(base_tree) | set(eco_tree)):
@@ -96,7 +106,7 @@ def main():
             after = eco_tree[key][quantity]
             change = after - before
             verdict = "pass"
-            if after > LIMITS[quantity] or abs(change) > MATCH_NS:
+            if after > LIMITS[quantity] or (abs(change) > MATCH_NS and not (release and quantity == "skew")):
                 verdict = "FAIL"
                 failures += 1
             print(f"{key[0]:6} {key[1]:8} {quantity:10} {before:8.3f} {after:8.3f} {change:+8.3f}  {verdict}")
@@ -119,7 +129,11 @@ def main():
         mean_change = after["mean"] - before["mean"]
         latest_change = after["latest"] - before["latest"]
         verdict = "pass"
-        if abs(mean_change) > MATCH_NS or abs(latest_change) > MATCH_NS or before["count"] != after["count"]:
+        if release:
+            if abs(mean_change) > MATCH_NS:
+                verdict = "FAIL"
+                failures += 1
+        elif abs(mean_change) > MATCH_NS or abs(latest_change) > MATCH_NS or before["count"] != after["count"]:
             verdict = "FAIL"
             failures += 1
         registers = f"{before['count']}" if before["count"] == after["count"] else f"{before['count']}/{after['count']}"
@@ -130,10 +144,14 @@ def main():
     # Give the verdict
     if failures:
         print(f"clock compare: FAIL, {failures} items missing, unparsed, outside the limits or more than {MATCH_NS} ns "
-              "from the base")
+              f"from the {old_name}")
         sys.exit(1)
-    print(f"clock compare: PASS, every insertion delay and skew within its limit, and every figure and port-register "
-          f"arrival within {MATCH_NS} ns of the base")
+    if release:
+        print(f"clock compare: PASS, every insertion delay and skew within its limit, and every insertion delay and "
+              f"mean port-register arrival within {MATCH_NS} ns of {old_name}'s")
+    else:
+        print(f"clock compare: PASS, every insertion delay and skew within its limit, and every figure and port-register "
+              f"arrival within {MATCH_NS} ns of the base")
 
 
 if __name__ == "__main__":

@@ -84,33 +84,38 @@ def read_activity(path):
 
 
 def trace_clocks(instances):
-    """Return (clock-tree instances, {flip-flop: gated}, {net: gated})."""
+    """Return (clock-tree instances, {flip-flop: gated}, {net: gated}, {flip-flop: clock port})."""
     loads = defaultdict(list)
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
             loads[net].append((name, cell, pin))
     gated_net = {port: False for port in CLOCK_PORTS}
+    root = {port: port for port in CLOCK_PORTS}
     frontier = list(CLOCK_PORTS)
     tree = set()
     flops = {}
+    flop_root = {}
     while frontier:
         net = frontier.pop()
         for name, cell, pin in loads.get(net, []):
             if FLOP.match(cell) and pin == "CLK":
                 flops[name] = gated_net[net]
+                flop_root[name] = root[net]
             elif GATE.match(cell) and pin == "CLK":
                 tree.add(name)
                 out = instances[name][1].get("GCLK")
                 if out and out not in gated_net:
                     gated_net[out] = True
+                    root[out] = root[net]
                     frontier.append(out)
             elif BUFFER.match(cell) and pin == "A":
                 tree.add(name)
                 out = instances[name][1].get("X") or instances[name][1].get("Y")
                 if out and out not in gated_net:
                     gated_net[out] = gated_net[net]
+                    root[out] = root[net]
                     frontier.append(out)
-    return tree, flops, gated_net
+    return tree, flops, gated_net, flop_root
 
 
 def unit_of(name):
@@ -127,7 +132,7 @@ def main():
     table = f"{args.run}/power/instances.tsv"
     instances = read_netlist(f"{args.run}/layout/final.v")
     activity = read_activity(f"{args.run}/activity/activity.tcl")
-    tree, flops, _ = trace_clocks(instances)
+    tree, flops, _, flop_root = trace_clocks(instances)
     clock_rate = activity.get("clk", (0.0, 0.0))[0]
     if clock_rate <= 0:
         fail("no activity on the clock port clk")
@@ -157,7 +162,10 @@ def main():
                 fail(f"flip-flop {name} has no traced clock")
             group = "flip-flops, gated" if flops[name] else "flip-flops, clocked every cycle"
             if not flops[name]:
-                free_clock_rates.append(activity.get(f"{name}.CLK", (0.0, 0.0))[0] / clock_rate)
+                port_rate = activity.get(flop_root[name], (0.0, 0.0))[0]
+                if port_rate <= 0:
+                    fail(f"no activity on the clock port {flop_root[name]}")
+                free_clock_rates.append(activity.get(f"{name}.CLK", (0.0, 0.0))[0] / port_rate)
         elif name in tree:
             group = "clock gates" if GATE.match(cell) else "clock-tree buffers"
         else:
@@ -208,7 +216,7 @@ def main():
     if free_clock_rates:
         low = sum(1 for r in free_clock_rates if r < 0.99)
         print(f"\nCross-check: {len(free_clock_rates)} ungated flip-flops, {low} with a clock pin toggling"
-              f" below 99% of the clock port's rate")
+              f" below 99% of their clock port's rate")
         if low:
             fail("an ungated flip-flop's clock pin does not toggle at the clock rate")
     if args.json:
