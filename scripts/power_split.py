@@ -8,7 +8,7 @@ layout/final.v and activity/activity.tcl) and prints, in reStructuredText:
   them and the clock port), gated flip-flops, clock tree (buffers, inverters
   and clock gates on a clock net), SRAMs by macro, logic;
 - power by unit (the first level of the hierarchy) and group;
-- the SRAMs' enable duty from the workload's activity, as accesses a cycle.
+- the share of cycles in which each SRAM's enable is high, from the workload's activity.
 
 The groups come from the netlist: the clock network is traced from the clock
 ports through buffers, inverters and clock gates. The activity of each
@@ -202,17 +202,16 @@ def main():
     print(rule)
     print()
     cycles = clock_rate / 2
-    print("SRAMs: power and enable duty on the workload (accesses a cycle)\n")
-    print("=" * 22 + " " + "=" * 8 + " " + "=" * 8 + " " + "=" * 8)
-    print(f"{'macro':22} {'mW':>8} {'enable':>8} {'write':>8}")
-    print("=" * 22 + " " + "=" * 8 + " " + "=" * 8 + " " + "=" * 8)
+    print("SRAMs: power and the share of cycles with the enable high on the workload\n")
+    print("=" * 22 + " " + "=" * 8 + " " + "=" * 8)
+    print(f"{'macro':22} {'mW':>8} {'enable':>8}")
+    print("=" * 22 + " " + "=" * 8 + " " + "=" * 8)
     for name in sorted(macros):
         enable = activity.get(f"{name}.A_MEN")
-        write = activity.get(f"{name}.A_WEN")
-        if enable is None or write is None:
-            fail(f"no activity on {name}.A_MEN or A_WEN")
-        print(f"{name.split('.')[0]:22} {macros[name] * 1e3:8.2f} {enable[1]:8.3f} {write[1]:8.3f}")
-    print("=" * 22 + " " + "=" * 8 + " " + "=" * 8 + " " + "=" * 8)
+        if enable is None:
+            fail(f"no activity on {name}.A_MEN")
+        print(f"{name.split('.')[0]:22} {macros[name] * 1e3:8.2f} {enable[1]:8.3f}")
+    print("=" * 22 + " " + "=" * 8 + " " + "=" * 8)
     if free_clock_rates:
         low = sum(1 for r in free_clock_rates if r < 0.99)
         print(f"\nCross-check: {len(free_clock_rates)} ungated flip-flops, {low} with a clock pin toggling"
