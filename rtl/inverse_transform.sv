@@ -421,7 +421,8 @@ module inverse_transform
   logic [1:0]        column_kind;
   logic              column_valid;
   logic [1:0]        column_index;
-  logic signed [21:0] transpose [4][4];
+  // Packed, because each element has its own gated clock and an unpacked array would read as a memory with 16 write clocks
+  logic [3:0][3:0][21:0] transpose;
   logic signed [21:0] butterfly_in [4];
   logic signed [26:0] butterfly_out [4];
 
