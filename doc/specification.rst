@@ -140,7 +140,7 @@ Every clock has 200 ps of setup and 50 ps of hold uncertainty in every mode, and
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released by the wrapper ``reset_synchronizer`` (two flip-flops) in their own domains. With ``test_mode`` at 1 the wrapper passes the port straight through, so that the tester controls every flip-flop's reset. What each reset does alone and its minimum length are stated in the interface document. The minimum length of 8 periods of the slower clock covers the reset synchronizer of the other domain (2 cycles), the peer-reset synchronizer (2 cycles) and the abort of a handshake in flight (2 more), with margin.
 
-The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with more than 8 that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. The tree builder holds its sink clusters to a span of 80 um, less than a strip with its halos, and its cells to 400 um apart, so that no cluster takes in registers on both sides of a strip (release 1.1). After the tree is built, registers that a leaf still reaches across an SRAM strip get a leaf buffer of their own on their side of the strip where that brings them earlier on the placement estimates, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``).
+The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with 8 or more that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. A group is halved along its wider side until it holds at most 64 registers within 350 um, or fewer than 8; so a copy can serve as few as 4 registers where they are spread. Release 1.1 left groups of 8 whole however far they spread; with release 1.2's gates, eight capture registers of one line bank spread over 900 um left a five-level tree below their copy and the latest sinks 0.27 ns later than 1.1's. The tree builder holds its sink clusters to a span of 80 um, less than a strip with its halos, and its cells to 400 um apart, so that no cluster takes in registers on both sides of a strip (release 1.1). After the tree is built, registers that a leaf still reaches across an SRAM strip get a leaf buffer of their own on their side of the strip where that brings them earlier on the placement estimates, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``).
 
 Clock-domain crossings
 ----------------------
@@ -172,7 +172,7 @@ Clock gates for power (release 1.2)
 
 Release 1.1 drew 73.5 mW on the workload run, 28.3 mW of it in 5,379 flip-flops that were clocked in every cycle and 16.9 mW in the clock tree (run ``power_1_1``). Release 1.2 gives every register bank that holds its value between loads a clock gate, so that the bank and the leaf buffers below its gate stop while the bank holds. The rules:
 
-- Every gate is an instance of the wrapper ``clock_gate`` in the RTL with ``scan_en`` on its test enable, as every gate of releases 1.0 and 1.1 is, so that scan shift clocks every chain. Synthesis infers no gate of its own. A gate serves at least 8 registers.
+- Every gate is an instance of the wrapper ``clock_gate`` in the RTL with ``scan_en`` on its test enable, as every gate of releases 1.0 and 1.1 is, so that scan shift clocks every chain. Synthesis infers no gate of its own. A gate in the RTL serves at least 8 registers, since a gate's own clock power is about half a flip-flop's; the layout's copies of a gate follow its registers' locations (see Clocks and resets).
 - A gate's enable comes from a register or from a few levels of logic. Where the exact load condition is deep (a hazard check, the step decoder's enable), the gate takes a wider condition from registers, and the specification names the cycles in which the bank loads a value that nothing reads.
 - No input port reaches a gate's enable in the same cycle. The registers that load on a port's handshake keep their multiplexer enable: the pixel output queue and ``pix_tdata`` (``pix_tready``), the syntax input's port and skid registers (``syn_tvalid``), the reference input's port registers (``ref_tvalid``) and the APB registers.
 - A pipeline stage's data registers are clocked only when a valid item enters the stage, and are read only with that stage's valid bit. The valid bits themselves, which are reset, load in every cycle.
@@ -285,7 +285,7 @@ The two wider enables load values that nothing reads: ``buffer_segment[w]`` is r
 
 The transform's lane scale loads for every word of a slot, coded or not, so that an uncoded word's zero level never meets a scale that has not been loaded. In the four-state simulator a multiplication by an unknown gives an unknown even where the other operand is zero, and the locked top-level runs failed on that in a first version that loaded the scale only for coded words.
 
-The gates' enables are new setup checks at the gate, whose clock leads its registers' clock by the gate and the leaf buffers below it. The split of the gates (copies of at most 64 registers within 350 um) stays as in release 1.1, so that the leaf buffers below a closed gate stop too. The clock tree is built under its limits of 3.0 ns insertion delay and 0.6 ns skew, and the insertion delay at each corner and the mean arrival at the port registers are held within 0.1 ns of release 1.1's (``make clock-compare-1-1``).
+The gates' enables are new setup checks at the gate, whose clock leads its registers' clock by the gate and the leaf buffers below it. The split of the gates (copies of at most 64 registers within 350 um) stays, so that the leaf buffers below a closed gate stop too, and now also halves a spread group of 8, which release 1.1 kept whole. The clock tree is built under its limits of 3.0 ns insertion delay and 0.6 ns skew, and the insertion delay at each mode and corner and the mean arrival at each interface's port registers are held within 0.1 ns of release 1.1's (``make clock-compare-release``, part of ``make signoff``).
 
 SRAM accesses
 ~~~~~~~~~~~~~

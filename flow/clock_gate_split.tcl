@@ -3,7 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# A group holds at most this many registers, and spans at most this far in either direction (um)
+# A group holds at most this many registers, and spans at most this far in either direction (um). A group of 8 or
+# more that spans farther is halved; one of fewer than 8 is left whole. In release 1.2, eight capture registers of one
+# gate spread over 900 um had left a five-level tree below their copy and the latest sinks 0.27 ns late.
 set ::gate_group_size 64
 set ::gate_group_span 350.0
 
@@ -14,7 +16,7 @@ proc gate_groups {pins} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set span [expr {max($width, $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  if {[llength $pins] <= $::gate_group_size && ($span <= $::gate_group_span || [llength $pins] <= 8)} {
+  if {[llength $pins] <= $::gate_group_size && ($span <= $::gate_group_span || [llength $pins] < 8)} {
     return [list $pins]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
