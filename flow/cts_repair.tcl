@@ -274,5 +274,9 @@ set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD
 detailed_placement
 estimate_parasitics -placement
 clock_summary repaired
+
+# Hold the port buffers through the repairs of the later stages
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+protect_port_buffers
 puts [format "cts: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns after repair" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

@@ -9,6 +9,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_thread_count $::env(NUM_CORES)
+
+# The base held its port buffers through its repairs; the ECO moves pins and buffers ports, so it releases them
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+release_port_buffers
 set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Report the worst setup slack of each moved or tightened interface
