@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1, a review of the signed-off layouts added cases C1 to C3, and the layouts that fixed them added case C4. The area recovery of the deblocking filter was reviewed the same way and added cases R12 and R13. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
+The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1, a review of the signed-off layouts added cases C1 to C3, and the layouts that fixed them added case C4. The area recovery of the deblocking filter was reviewed the same way and added cases R12 and R13, and the power plan of release 1.2 added cases R14 to R18. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,28 @@ The plan was reviewed against the requirements before design work started, by re
      - high
      - The line banks take a bit mask from a register, and each write-back writes only the pixels that its segment can change.
      - Unit case ``w3h3_deferred`` (every deferred corner with both segments filtered) and the top-level P and B picture runs; with the mask forced high the unit bench fails.
+   * - R14
+     - The chip balances its neighbors' trees to this block's clock arrivals. Newly gated banks and their copies rebuild the tree, and a rise of 0.3 ns in the mean arrival at the port registers leaves the pixel outputs 0.3 ns late at the neighbor while the block's own sign-off, which counts budgets from its new mean, still passes.
+     - high
+     - The core clock's insertion delay at each mode and corner and the mean arrival at each interface's port registers stay within 0.1 ns of release 1.1's.
+     - ``make clock-compare-release`` in ``make signoff`` (the base's clock-tree check against release 1.1's, kept in ``tests/cases/clock_tree_release_1_1.log``), beside the ECO's comparison with the new base.
+   * - R15
+     - A word held for reuse goes stale when another unit writes it. In a picture 1 MB wide, intra MB (0,1) reads above-row word 0, the reconstruction unit then writes MB (0,1)'s bottom row there, and intra MB (0,2) predicts from MB (0,0)'s row if the read is skipped.
+     - medium
+     - No unit holds an SRAM word in place of a read; the reconstruction unit reads each MB's above row at the MB's start. The specification states this under SRAM accesses.
+     - The reconstruction unit bench's intra pictures ``1x4`` and ``2x4``; with the above-row read left out for pictures up to two MBs wide, the bench fails with 279 errors. The locked top-level runs.
+   * - R16
+     - Gates inferred by synthesis would not be the ``clock_gate`` wrapper, and a test enable tied low lets a gated bank of 140 segment registers hold during shift on a cycle where its enable logic gives 0, so the chain loses bits.
+     - medium
+     - Every new gate is an instance of ``clock_gate`` in the RTL with ``scan_en`` on its test enable, and synthesis infers none. The specification lists each gate with its registers and enable.
+     - The scan shift simulation through every chain (``make scan-shift``), and the clock-tree check's items that every gate cell is a wrapper's cell or its split copy and that every gate's test enable comes from ``scan_en``.
+   * - R17
+     - The pixel output queue loads on ``pix_tready``. Gated by that condition, it puts a port on a gate's enable, whose clock leads the registers by the gate and its leaf buffers, inside the ECO's 50% budget and outside the port report.
+     - medium
+     - No input port reaches a gate's enable in the same cycle. The pixel output queue, ``pix_tdata``, the syntax and reference port registers and the APB registers keep their multiplexer enables.
+     - The port budgets of both revisions in sign-off, and the interface report (``make interfaces``), which lists each port's first register.
+   * - R18
+     - Energy tied only to release 1.1 by a factor lets a slower workload meet the power figure.
+     - low
+     - The goals are at most 60 mW and at most 7,880 nJ on the locked workload run (1.1: 73.5 mW, 9,648 nJ, 131,294 ns, 672 cycles an MB).
+     - The sign-off goals ``power_mw`` and ``workload_energy_nj`` in both revisions, and ``bench_mb_cycles``.

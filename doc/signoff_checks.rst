@@ -12,15 +12,23 @@ make target                 scripts                                target checke
                             ``tb/scan_shift_tb.sv``
 ``clock-tree``              ``scripts/check_clock_tree.tcl``       insertion delay, skew and clock-path slew of
                                                                    the core clock tree, in both modes at three
-                                                                   corners
+                                                                   corners; every clock gate a ``clock_gate``
+                                                                   wrapper's cell or its split copy, with its
+                                                                   test enable driven from ``scan_en``
+``clock-compare-release``   ``scripts/compare_clock_trees.py``     insertion delay at each mode and corner and
+                            with ``--against-release 1.1`` and     mean arrival at each interface's port
+                            ``tests/cases/clock_tree_release_1_1   registers within 0.1 ns of release 1.1's, and
+                            .log``                                 skew within its limit
 ``check-floorplan-final``   ``scripts/check_floorplan.tcl``        outline, utilization and pin sides of the
                             with ``STAGE=final``                   routed layout
 ``xcheck``                  ``tb/xcheck_tb.sv``                    no control output is unknown after reset, in
                                                                    a four-state simulation of the RTL
 ``interfaces``              ``scripts/report_interfaces.tcl``      worst setup and hold slack of each interface's
                                                                    inputs and outputs against the base and the ECO
-                                                                   budgets at the slow and fast corners. A report
-                                                                   that fails only when a session cannot run or
+                                                                   budgets at the slow and fast corners, and each
+                                                                   input port's first registers. It fails when an
+                                                                   input port reaches a clock gate's enable in the
+                                                                   same cycle, when a session cannot run or when
                                                                    the parasitics do not fit the layout
 ``enable-trees``            ``scripts/report_enable_trees.tcl``    depth, fanout, latest arrival and slew of the
                                                                    ``scan_en`` and reset trees, with the resets'
@@ -38,6 +46,14 @@ make target                 scripts                                target checke
 ==========================  =====================================  ==============================================
 
 Flat timing across a hierarchy does not apply, because the design is one flat level.
+
+Three scripts measure rather than judge, and their figures go to the run records: ``scripts/power_split.py`` splits the sign-off power check's instance table by unit and by group (it fails on an unparsed line, an empty table or an ungated flip-flop whose clock pin does not toggle at its port's rate), ``scripts/congestion_summary.py`` counts the tracks over capacity at global route and finds the fullest gcell, and ``make sram-access`` counts each unit's SRAM reads and writes on the workload around the unchanged top-level bench.
+
+Each check added in release 1.2 was seen to fail on a bad input once, on the layout built from commit ec63d14, a copy of it, or a trial layout:
+
+- ``clock-tree``, on a copy of the final DEF with one gate cell renamed (``u_reconstruct.u_sum_icg``) and another gate's test enable taken off its net: FAIL in every mode and corner, with 1 gate that is no wrapper's cell and 1 test enable not from ``scan_en``.
+- ``clock-compare-release``, against a copy of release 1.1's lines with the slow insertion delay lowered by 0.2 ns and the reference registers' mean arrival by 0.2 ns: FAIL on both items.
+- ``interfaces``, on a trial layout whose ``pix_tdata`` register was clocked through a gate enabled by the pixel output's pop, which follows ``pix_tready`` in the same cycle: FAIL, with ``pix_tready`` reaching ``u_pixel_output.u_tdata_gate.u_cell/GATE``.
 
 Scan shift
 ----------

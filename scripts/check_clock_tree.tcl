@@ -272,6 +272,34 @@ if {$clock_limit eq ""} {
   puts "clock tree: $label: the constraints set no clock-path slew limit, so the kit's Liberty limits apply"
 }
 
+# Every clock gate is the RTL wrapper's cell or a copy that the flow's gate split made of it, and its test enable
+# comes from scan_en, so that scan shift clocks every register behind it
+set gates 0
+set foreign {}
+set untested {}
+set scan_port [sta::find_pin scan_en]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_*lgcp* $master]} continue
+  incr gates
+  set name [$inst getName]
+  if {![regexp {gate\.u_cell(_split[0-9]+)?$} $name]} { lappend foreign $name; continue }
+  if {![regexp {^sg13g2_slgcp_} $master]} { lappend foreign "$name ($master)"; continue }
+  set test [$inst findITerm SCE]
+  set found 0
+  if {$test ne "NULL" && [$test getNet] ne "NULL"} {
+    foreach start [get_fanin -to [sta::find_pin $name/SCE] -startpoints_only -trace_arcs all] {
+      if {[get_full_name $start] eq "scan_en"} { set found 1 }
+    }
+  }
+  if {!$found} { lappend untested $name }
+}
+check [expr {$gates > 0 && [llength $foreign] == 0}] \
+  "$gates clock gates, every one a clock_gate wrapper's cell or its split copy ([llength $foreign] others)"
+foreach name [lrange $foreign 0 9] { puts "clock tree: $label not a wrapper's gate: $name" }
+check [expr {[llength $untested] == 0}] "test enable of every clock gate driven from scan_en ([llength $untested] not)"
+foreach name [lrange $untested 0 9] { puts "clock tree: $label test enable not from scan_en: $name" }
+
 # Slew at every pin of the tree
 set over {}
 set worst_slew 0.0

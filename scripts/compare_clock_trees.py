@@ -144,7 +144,7 @@ def main():
     # Give the verdict
     if failures:
         print(f"clock compare: FAIL, {failures} items missing, unparsed, outside the limits or more than {MATCH_NS} ns "
-              f"from the {old_name}")
+              f"from {old_name + chr(39) + 's' if release else 'the base'}")
         sys.exit(1)
     if release:
         print(f"clock compare: PASS, every insertion delay and skew within its limit, and every insertion delay and "

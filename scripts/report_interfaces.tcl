@@ -56,15 +56,17 @@ if {![info exists ::env(INTERFACE_BUDGET)]} {
       set session [open |[list env INTERFACE_BUDGET=$budget INTERFACE_CORNER=$corner [info nameofexecutable] \
         -threads [thread_count] -exit [info script] 2>@ stderr]]
       set figures 0
+      set enables_clear [expr {!($budget eq "base_budget" && $corner eq "slow")}]
       while {[gets $session line] >= 0} {
         puts $line
+        if {[regexp {^interface: port enables: 0 } $line]} { set enables_clear 1 }
         if {[regexp {^interface: \S+ (\S+) (input|output) (setup|hold) \S+ (-?[0-9.]+|untimed)( |$)} $line \
               -> interface direction check slack]} {
           dict set results "$interface $direction" "$budget $check" $slack
           incr figures
         }
       }
-      if {[catch {close $session}] || $figures != 2 * [dict size $interfaces]} {
+      if {[catch {close $session}] || $figures != 2 * [dict size $interfaces] || !$enables_clear} {
         lappend failed "$budget/$corner"
       }
     }
@@ -154,5 +156,34 @@ foreach {interface patterns} $interfaces {
     puts [format "interface: %s %s %s %s %s %.3f ns from %s to %s" $budget $interface $direction $check $corner $slack \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
   }
+}
+
+# Each input port's first registers, once: no input port may reach a clock gate's enable in the same cycle, since the
+# gate's clock leads its registers' and the port's budget would be shorter than this report shows
+if {$budget eq "base_budget" && $corner eq "slow"} {
+  set reaching 0
+  foreach {interface patterns} $interfaces {
+    foreach port [get_ports -quiet $patterns] {
+      set name [get_full_name $port]
+      if {$name in $excluded || [get_property $port direction] ne "input"} continue
+      set registers {}
+      set enables {}
+      foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        if {[get_property $pin direction] ne "input"} continue
+        set master [get_property [get_property $pin instance] ref_name]
+        if {[string match sg13g2_*lgcp* $master]} {
+          if {[get_property $pin lib_pin_name] ne "SCE"} { lappend enables [get_full_name $pin] }
+        } else {
+          lappend registers [get_full_name $pin]
+        }
+      }
+      set first [expr {[llength $registers] ? [lindex [lsort $registers] 0] : "none"}]
+      puts [format "interface: first registers %s %s: %d, first %s; clock-gate enables %d%s" $interface $name \
+        [llength $registers] $first [llength $enables] [expr {[llength $enables] ? " ([lindex $enables 0])" : ""}]]
+      if {[llength $enables]} { incr reaching }
+    }
+  }
+  puts "interface: port enables: $reaching input ports reach a clock gate's enable in the same cycle"
+  if {$reaching} { exit 1 }
 }
 exit 0
