@@ -42,8 +42,8 @@ PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/port_registe
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_SDC) $(SHIFT_SDC) flow/config.mk flow/clock_trunk.tcl \
   flow/cts_repair.tcl flow/port_buffers.tcl tools/tools.mk
 GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl
-ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl
-LIMIT_ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl
+ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl flow/kit_cuts.tcl
+LIMIT_ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl flow/kit_cuts.tcl
 FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/stage_summary.tcl
 
 # Hash the content of a stage's inputs, and touch the stamp only when it changes
@@ -169,7 +169,7 @@ ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO_BUILD)/orfs \
   PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(ECO_BUILD) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
   ECO_SDC=$(PROJECT_DIR)/$(ECO_SDC)
-ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/eco_revision.tcl flow/port_buffers.tcl \
+ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/eco_revision.tcl flow/port_buffers.tcl flow/kit_cuts.tcl \
   $(ECO_SDC)
 
 eco-revision: $(ECO_STAMPS)/final.done

@@ -12,6 +12,8 @@ set_thread_count $::env(NUM_CORES)
 # are repaired here against limits less a margin of 15%. The routed repair calls its design repair
 # only where a limit is broken outright, so it leaves pins between 88% and 100% of their limit.
 set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+source $::env(PROJECT_DIR)/flow/kit_cuts.tcl
+use_kit_cut_resistances
 extract_parasitics -for_timing -ext_model_file $kit_rules
 set eco_cap_margin 15
 set eco_slew_margin 15

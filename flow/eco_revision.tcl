@@ -13,6 +13,10 @@ set_thread_count $::env(NUM_CORES)
 # The base held its port buffers through its repairs; the ECO moves pins and buffers ports, so it releases them
 source $::env(PROJECT_DIR)/flow/port_buffers.tcl
 release_port_buffers
+
+# Extract with the kit's cut resistances, as the base's routed stages do
+source $::env(PROJECT_DIR)/flow/kit_cuts.tcl
+use_kit_cut_resistances
 set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Report the worst setup slack of each moved or tightened interface
@@ -150,8 +154,16 @@ eco_report "new pins, placement estimate"
 # Buffer the long pin nets and repair hold
 # Only buffers can be added while the cells are held. Setup is left to a second round on extracted wires,
 # because a repair on the estimates of the new nets reworks thousands of cells whose extracted timing is met.
+# The placed cells are locked through the repairs as well, because a hold buffer otherwise shifts its neighbours by a
+# site to make room: in release 1.2 that moved six pixel-port cells, and no base cell may move
+proc eco_lock_placed {block base} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $base [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+}
+eco_lock_placed $block $base_cells
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down -skip_cell_moves
 
 # Legalise the new and resized cells alone, then route every net on a cell that changed or moved
 proc eco_place_and_route {block before nets} {
@@ -160,6 +172,10 @@ proc eco_place_and_route {block before nets} {
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
         [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+    } elseif {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] &&
+              [$inst getPlacementStatus] eq "LOCKED"} {
+      # A resized cell is placed again
+      $inst setPlacementStatus PLACED
     }
   }
   detailed_placement
@@ -209,9 +225,10 @@ eco_report "first round"
 # the router's next detours. Only new buffers are allowed, which leaves every placed cell where it is.
 set round_cells [eco_cell_states $block]
 global_route -start_incremental
+eco_lock_placed $block $base_cells
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1 -sequence buffer -skip_last_gasp -skip_cell_moves
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down -skip_cell_moves
 eco_place_and_route $block $round_cells {}
 
 # Count what the ECO added, resized and moved
