@@ -7,7 +7,11 @@ estimate_parasitics -global_routing
 puts [format "grt: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns before the second repair" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 global_route -start_incremental
-repair_design_helper
+# Slew keeps 40% in hand here. The router leads some nets round the east column, 3 mm for 0.5 mm, and sign-off's
+# extraction of such a net, with more via segments, gave 2.85 ns of slew where the flow's gave 1.78 ns (limit 2.507).
+# Buffered here, before detailed routing, the net is routed in pieces; repaired after routing, each reroute could
+# detour again.
+repair_design -slew_margin 40 -cap_margin 20 -verbose
 estimate_parasitics -global_routing
 repair_timing_helper
 detailed_placement
