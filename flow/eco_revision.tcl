@@ -17,6 +17,13 @@ release_port_buffers
 # Extract with the kit's cut resistances, as the base's routed stages do
 source $::env(PROJECT_DIR)/flow/kit_cuts.tcl
 use_kit_cut_resistances
+
+# The ECO routes a few dozen nets into a routed block, which needs a smaller reserve on the lower layers than the full
+# route's 65%; the incremental global route reports its overflow against the adjusted capacity with free tracks left.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Report the worst setup slack of each moved or tightened interface
@@ -162,7 +169,10 @@ proc eco_lock_placed {block base} {
   }
 }
 eco_lock_placed $block $base_cells
-repair_design -slew_margin 15 -cap_margin 15
+# The repairs keep 5% in hand, not the base's 15%: this extraction reads more resistance than the base flow's, so
+# with 15% the repair took in base nets that sign-off passes, and their reroute led one 3.9 mm round the east column,
+# where no later buffer could mend its slew
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down -skip_cell_moves
 
 # Legalise the new and resized cells alone, then route every net on a cell that changed or moved
@@ -226,10 +236,26 @@ eco_report "first round"
 set round_cells [eco_cell_states $block]
 global_route -start_incremental
 eco_lock_placed $block $base_cells
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.1 -sequence buffer -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down -skip_cell_moves
 eco_place_and_route $block $round_cells {}
+
+# Repair what the last routes broke, on a fresh extraction, for at most three rounds
+# A rerouted net can detour round the east column (3 mm for 0.5 mm in release 1.2), which only the routed wires show.
+for {set round 1} {$round <= 3} {incr round} {
+  eco_extract $kit_rules
+  set slew_slack [sta::max_slew_check_slack]
+  set cap_slack [sta::max_capacitance_check_slack]
+  if {$slew_slack >= 0 && $cap_slack >= 0} break
+  puts [format "eco: limit round %d, worst slew slack %.3f ns, worst capacitance slack %.4f pF" $round $slew_slack $cap_slack]
+  set round_cells [eco_cell_states $block]
+  global_route -start_incremental
+  eco_lock_placed $block $base_cells
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down -skip_cell_moves
+  eco_place_and_route $block $round_cells {}
+}
 
 # Count what the ECO added, resized and moved
 set added {}
