@@ -41,7 +41,7 @@ PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/port_registe
   flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/enable_trees.tcl flow/place_repair.tcl
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_SDC) $(SHIFT_SDC) flow/config.mk flow/clock_trunk.tcl \
   flow/cts_repair.tcl flow/port_buffers.tcl tools/tools.mk
-GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl
+GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/port_buffers.tcl flow/stage_summary.tcl
 ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl flow/kit_cuts.tcl
 LIMIT_ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl flow/kit_cuts.tcl
 FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/stage_summary.tcl

@@ -21,4 +21,10 @@ puts [format "grt: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns after the se
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Release the input port nets that the clock-tree stage held: the repairs that removed a port buffer are done, and
+# the antenna repair after detailed routing must be free to put a diode on a port's wire (pix_tready's, 1.8 mm round
+# the pixel pins, broke the Metal5 rule while it was held)
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
+release_port_buffers
+
 source $::env(PROJECT_DIR)/flow/stage_summary.tcl

@@ -2,8 +2,9 @@
 #
 # Placement buffers every data port, and sign-off wants a buffer between each port and the logic. The repairs at global
 # route read setup about 0.6 ns worse than after extraction, and in one run of release 1.2 they removed pix_tready's
-# input buffer and joined the port to an AND-OR gate. The port nets are held from the end of the clock-tree stage until
-# the ECO revision, which releases them before it moves pins, so that no repair removes a port buffer or hangs logic on
+# input buffer and joined the port to an AND-OR gate. The port nets are held from the end of the clock-tree stage to the
+# end of the global-route repair, and released for the antenna repair after detailed routing; the ECO releases them
+# again before it moves pins. No repair in between removes a port buffer or hangs logic on
 # a port. The buffers themselves may still be sized: held too, they left the repairs 0.4 ns short. Only input ports
 # are held: an output's buffer drives the port's wire, which the limit repairs must be free to size for.
 
