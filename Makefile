@@ -43,7 +43,7 @@ CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_SDC) $(SHIFT_SDC) f
   flow/cts_repair.tcl flow/port_buffers.tcl tools/tools.mk
 GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/port_buffers.tcl flow/stage_summary.tcl
 ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl flow/kit_cuts.tcl
-LIMIT_ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl flow/kit_cuts.tcl
+LIMIT_ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl flow/kit_cuts.tcl flow/port_clocks.tcl
 FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/stage_summary.tcl
 
 # Hash the content of a stage's inputs, and touch the stamp only when it changes

@@ -91,10 +91,12 @@ proc eco_place_and_route {block before label} {
   }
 }
 
-# Remove the fill, then repair the limits with the margins
+# Remove the fill, hold the port registers at the registers' mean arrival, then repair the limits with the margins
 remove_fillers
 set before [eco_cell_states $block]
 global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/port_clocks.tcl
+hold_port_registers_at_mean 0.03
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 eco_place_and_route $block $before "limits"
 

@@ -1,0 +1,83 @@
+# rv40_recon port registers held at the registers' mean clock arrival
+#
+# The chip balances its neighbours' trees to the block's arrivals, which must stay within 0.1 ns of release 1.1's.
+# Release 1.1's port registers arrived at about the registers' mean; in release 1.2's first release build the
+# reference interface's came 0.06 ns before the mean and 0.107 ns before 1.1's at the slow corner. The estimates
+# after the tree do not show that lead (there the same registers came 0.014 ns after the mean), so the routed
+# database is measured on its extracted wires. A group that leads the mean by more than the aim gets a buffer on
+# each of its leaf nets, which delays it by one stage; the caller places and routes the new buffers.
+
+# Clock pins of the registers that an interface's inputs reach or that drive its outputs
+proc ::port_register_clocks {patterns} {
+  set inputs [get_ports $patterns -filter "direction == input"]
+  set outputs [get_ports $patterns -filter "direction == output"]
+  set clocks {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_*dfr* [get_property $cell ref_name]]} continue
+    foreach clock [get_pins -of_objects $cell -filter "is_register_clock == 1"] { dict set clocks [get_full_name $clock] 1 }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_*dfr* [get_property $cell ref_name]]} continue
+    if {![get_property $pin is_register_clock]} continue
+    dict set clocks [get_full_name $pin] 1
+  }
+  return [dict keys $clocks]
+}
+
+# Mean arrival of the rising edge, midway between early and late
+# With the slow and fast corners loaded, the early value is the fast corner's and the late one the slow corner's, so
+# the figure lies between the corners; it serves only against the registers' mean taken the same way. In the release
+# build the reference registers led that mean by 0.034 ns here, and by 0.06 ns at the slow corner in sign-off.
+proc ::mean_clock_arrival {pins} {
+  set sum 0.0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc ::hold_port_registers_at_mean {aim} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
+    if {[lsearch -exact [get_property $pin clocks] [get_clocks core_clk]] < 0} continue
+    if {[string match */A_CLK [get_full_name $pin]]} continue
+    lappend registers [get_full_name $pin]
+  }
+  set mean [mean_clock_arrival $registers]
+  set added 0
+  foreach {interface patterns} {syntax {syn_*} reference {ref_*} pixels {pix_*}} {
+    set pins [port_register_clocks $patterns]
+    if {![llength $pins]} { utl::error FLW 941 "port clocks: no port registers found for $interface" }
+    set before [mean_clock_arrival $pins]
+    if {$before >= $mean - $aim} {
+      puts [format "port clocks: %s port registers (%d) at %.3f ns against the registers' mean %.3f ns, left" \
+        $interface [llength $pins] $before $mean]
+      continue
+    }
+    # One buffer for each leaf net, at the centre of its port registers
+    set leaves [dict create]
+    foreach name $pins { dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $name]]] $name }
+    dict for {net loads} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach name $loads {
+        lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] -location $location \
+        -buffer_name clock_port_delay -net_name clock_port_delay
+      incr added
+    }
+    puts [format "port clocks: %s port registers (%d) at %.3f ns against the registers' mean %.3f ns get %d leaf buffers" \
+      $interface [llength $pins] $before $mean [dict size $leaves]]
+  }
+  return $added
+}
