@@ -112,8 +112,8 @@ read_spef [input_file SPEF_DIR /[cell_corner $corner].spef]
 set_propagated_clock [all_clocks]
 
 # Stop where the parasitics do not fit the layout
-# A SPEF of another layout leaves nets without parasitics, which the timer only warns of. Input ports that drive
-# nothing carry no wire and are let pass.
+# A SPEF of another layout leaves nets without parasitics, which the timer only warns of. Input ports and cell
+# outputs that drive nothing carry no wire and are let pass.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
 set partial -1
@@ -123,6 +123,9 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [string match Found* $name]} continue
   set port [get_ports -quiet $name]
   if {[llength $port] == 1 && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} continue
+  # A cell output that drives nothing carries no wire either (a repair can leave such a buffer)
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] == 1} continue
   lappend unannotated $name
 }
 if {$partial < 0} { fail_run "$budget $corner: cannot read the parasitic annotation" }
