@@ -15,7 +15,9 @@ ports through buffers, inverters and clock gates. The activity of each
 flip-flop's clock pin is read as a cross-check: a flip-flop with no gate above
 it must toggle its clock pin at the clock port's rate.
 
-Usage: power_split.py RUN_FOLDER [--json OUT.json]
+With --compare OLD.json (the --json of an earlier run) it also prints both runs by group and by unit.
+
+Usage: power_split.py RUN_FOLDER [--json OUT.json] [--compare OLD.json]
 """
 
 import argparse
@@ -123,10 +125,51 @@ def unit_of(name):
     return first if first.startswith("u_") and "." in name else "top level"
 
 
+def compare(old, new):
+    """Print an earlier run beside this one, by group (SRAMs together) and by unit (macros together)."""
+    def groups(figures):
+        out = {}
+        for group, value in figures["groups"].items():
+            key = "SRAMs" if group.startswith("SRAM") else group
+            count, power = out.get(key, (0, 0.0))
+            out[key] = (count + value["instances"], power + value["mw"])
+        return out
+
+    def units(figures):
+        out = defaultdict(float)
+        for unit, values in figures["units"].items():
+            key = "SRAM macros" if unit.startswith(("u_coef_bank", "u_ref_bank", "u_mb_buffer", "u_line_bank", "u_above")) else unit
+            out[key] += sum(values.values())
+        return out
+
+    rule = "=" * 35 + ("  " + "=" * 9 + "  " + "=" * 7) * 2 + "  " + "=" * 7
+    print(f"\nBy group, the earlier run beside this one\n\n{rule}")
+    print(f"{'group':35}  {'cells':>9}  {'mW':>7}  {'cells':>9}  {'mW':>7}  {'change':>7}")
+    print(rule)
+    old_groups, new_groups = groups(old), groups(new)
+    for key in ["flip-flops, clocked every cycle", "flip-flops, gated", "clock-tree buffers", "clock gates", "SRAMs",
+                "logic and data buffers"]:
+        (old_count, old_power), (new_count, new_power) = old_groups.get(key, (0, 0.0)), new_groups.get(key, (0, 0.0))
+        print(f"{key:35}  {old_count:9,d}  {old_power:7.2f}  {new_count:9,d}  {new_power:7.2f}  {new_power - old_power:+7.2f}")
+    print(f"{'total':35}  {'':9}  {old['total_mw']:7.2f}  {'':9}  {new['total_mw']:7.2f}  "
+          f"{new['total_mw'] - old['total_mw']:+7.2f}")
+    print(rule)
+    rule = "=" * 25 + ("  " + "=" * 7) * 3
+    print(f"\nBy unit, the earlier run beside this one, mW\n\n{rule}")
+    print(f"{'unit':25}  {'before':>7}  {'after':>7}  {'change':>7}")
+    print(rule)
+    old_units, new_units = units(old), units(new)
+    for key in sorted(set(old_units) | set(new_units), key=lambda k: -old_units.get(k, 0.0)):
+        print(f"{key:25}  {old_units.get(key, 0.0):7.2f}  {new_units.get(key, 0.0):7.2f}  "
+              f"{new_units.get(key, 0.0) - old_units.get(key, 0.0):+7.2f}")
+    print(rule)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("run", help="sign-off run folder")
     parser.add_argument("--json", help="write the figures here too")
+    parser.add_argument("--compare", help="an earlier run's --json, to print beside this one")
     args = parser.parse_args()
 
     table = f"{args.run}/power/instances.tsv"
@@ -218,12 +261,14 @@ def main():
               f" below 99% of their clock port's rate")
         if low:
             fail("an ungated flip-flop's clock pin does not toggle at the clock rate")
+    figures = {"total_mw": total_mw,
+               "groups": {g: {"instances": v[0], "mw": v[1] * 1e3} for g, v in by_group.items()},
+               "units": {u: {g: p * 1e3 for g, p in gs.items()} for u, gs in by_unit.items()},
+               "macros_mw": {n: p * 1e3 for n, p in macros.items()}}
+    if args.compare:
+        compare(json.load(open(args.compare)), figures)
     if args.json:
-        json.dump({"total_mw": total_mw,
-                   "groups": {g: {"instances": v[0], "mw": v[1] * 1e3} for g, v in by_group.items()},
-                   "units": {u: {g: p * 1e3 for g, p in gs.items()} for u, gs in by_unit.items()},
-                   "macros_mw": {n: p * 1e3 for n, p in macros.items()}},
-                  open(args.json, "w"), indent=1, sort_keys=True)
+        json.dump(figures, open(args.json, "w"), indent=1, sort_keys=True)
 
 
 if __name__ == "__main__":
