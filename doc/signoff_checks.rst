@@ -115,24 +115,29 @@ The floorplan check of continuous integration (``make check-floorplan``) also ru
 Results on the current layout
 -----------------------------
 
-These figures come from run ``release_1_1`` (the build of commit 42a66bd), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
+These figures come from run ``release_1_2`` (the build of commit f71e0f1), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
 
 ===============  ==================================================  ===========================================
 check            input                                               result
 ===============  ==================================================  ===========================================
 scan shift       routed netlist, 15 chains of 779 or 780             PASS
                  flip-flops and one of 133
-clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.598 ns and skew
-                                                                     0.377 ns at slow, 1.653 and 0.283 ns at
-                                                                     typical, 1.160 and 0.263 ns at fast
-clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.233 ns at slow
+clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.615 ns and skew
+                                                                     0.398 ns at slow, 1.701 and 0.281 ns at
+                                                                     typical, 1.189 and 0.230 ns at fast; 412
+                                                                     clock gates, each a wrapper's cell or its
+                                                                     copy, with its test enable from scan_en
+clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.300 ns at slow
+against 1.1      the base's check against release 1.1's lines        PASS: insertion delay within +0.048 ns,
+                                                                     port registers within 0.054 ns
 outline          final DEF, ``STAGE=final``                          PASS: frozen outline, 3:2, utilization
-                                                                     52.7%
+                                                                     52.5%
 four-state       RTL after reset                                     PASS
-interfaces       final DEF, both budgets, slow and fast              PASS (report)
-enable trees     final DEF, both modes, slow and fast                PASS (report); removal in shift 0.432 ns
-                                                                     (core) and 0.379 ns (APB) at fast
-hand-off views   LEF, Liberty and SPEF of ``make views``             PASS: 15 of 15, worst arc 4.6 ps
+interfaces       final DEF, both budgets, slow and fast              PASS; no input port reaches a clock gate's
+                                                                     enable
+enable trees     final DEF, both modes, slow and fast                PASS (report); removal in shift 0.460 ns
+                                                                     (core) and 0.347 ns (APB) at fast
+hand-off views   LEF, Liberty and SPEF of ``make views``             PASS: 15 of 15, worst arc 5.2 ps
 ===============  ==================================================  ===========================================
 
-At the slow corner the registers spread from 2.260 to 2.598 ns, and the SRAM clock pins lie from 2.221 to 2.488 ns.
+At the slow corner the registers spread from 2.217 to 2.615 ns, and the SRAM clock pins lie from 2.321 to 2.512 ns.

@@ -1,7 +1,7 @@
 Specification of rv40_recon
 ===========================
 
-``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with 57,056 standard cells after synthesis against an estimate of about 32,000 (see Cell count) and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
+``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with 53,748 standard cells after synthesis in release 1.2 against an estimate of about 32,000 (see Cell count) and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
 
 Macroblock pipeline
 -------------------
@@ -140,7 +140,7 @@ Every clock has 200 ps of setup and 50 ps of hold uncertainty in every mode, and
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released by the wrapper ``reset_synchronizer`` (two flip-flops) in their own domains. With ``test_mode`` at 1 the wrapper passes the port straight through, so that the tester controls every flip-flop's reset. What each reset does alone and its minimum length are stated in the interface document. The minimum length of 8 periods of the slower clock covers the reset synchronizer of the other domain (2 cycles), the peer-reset synchronizer (2 cycles) and the abort of a handshake in flight (2 more), with margin.
 
-The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with 8 or more that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. A group is halved along its wider side until it holds at most 64 registers within 350 um, or fewer than 8; so a copy can serve as few as 4 registers where they are spread. Release 1.1 left groups of 8 whole however far they spread; with release 1.2's gates, eight capture registers of one line bank spread over 900 um left a five-level tree below their copy and the latest sinks 0.27 ns later than 1.1's. The tree builder holds its sink clusters to a span of 80 um, less than a strip with its halos, and its cells to 400 um apart, so that no cluster takes in registers on both sides of a strip (release 1.1). After the tree is built, registers that a leaf still reaches across an SRAM strip get a leaf buffer of their own on their side of the strip where that brings them earlier on the placement estimates, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``).
+The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with 8 or more that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. A group is halved along its wider side until it holds at most 64 registers within 350 um, or fewer than 8; so a copy can serve as few as 4 registers where they are spread. Release 1.1 left groups of 8 whole however far they spread; with release 1.2's gates, eight capture registers of one line bank spread over 900 um left a five-level tree below their copy and the latest sinks 0.27 ns later than 1.1's. The tree builder holds its sink clusters to a span of 80 um, less than a strip with its halos, and its cells to 400 um apart, so that no cluster takes in registers on both sides of a strip (release 1.1). After the tree is built, registers that a leaf still reaches across an SRAM strip get a leaf buffer of their own on their side of the strip where that brings them earlier on the placement estimates, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``). Since release 1.2 the limit ECO on the routed database measures each stream interface's port registers against the registers' mean arrival on extracted wires, and gives a group that leads it by more than 0.03 ns a buffer on each of its leaf nets (``flow/port_clocks.tcl``), so that the port registers stay where release 1.1 had them, which the chip balances its neighbours to.
 
 Clock-domain crossings
 ----------------------
@@ -178,7 +178,7 @@ Release 1.1 drew 73.5 mW on the workload run, 28.3 mW of it in 5,379 flip-flops 
 - A pipeline stage's data registers are clocked only when a valid item enters the stage, and are read only with that stage's valid bit. The valid bits themselves, which are reset, load in every cycle.
 - No unit reuses a held SRAM word in place of a read. Each register that captures a macro's read data is clocked in the cycle after that unit's own read of the macro, or after any access where the register stands for the macro's output.
 
-Each new gate, its registers and its enable follow. The enable must be high in every cycle in which the bank's old behavior loaded a value that is read later. Because each enable below is that load condition, or a wider one, it is high after a reset (the first valid item or the first step loads the bank before any read), after a stall (the gated pipelines never stall inside: the transform issues a slot only when its output buffer has room, and the filter's and interpolator's reads land a fixed number of cycles after their issue), at a picture start (``step_start`` clears the valid bits, and the first item of the picture loads the bank) and on the first beat after back-pressure (no gated bank loads on a port's handshake).
+Each new gate, its registers and its enable follow; the bits are the flip-flops behind each gate, its copies included, in the routed netlist of release 1.2. The enable must be high in every cycle in which the bank's old behavior loaded a value that is read later. Because each enable below is that load condition, or a wider one, it is high after a reset (the first valid item or the first step loads the bank before any read), after a stall (the gated pipelines never stall inside: the transform issues a slot only when its output buffer has room, and the filter's and interpolator's reads land a fixed number of cycles after their issue), at a picture start (``step_start`` clears the valid bits, and the first item of the picture loads the bank) and on the first beat after back-pressure (no gated bank loads on a port's handshake).
 
 .. list-table:: Clock gates added in release 1.2
    :header-rows: 1
@@ -198,7 +198,7 @@ Each new gate, its registers and its enable follow. The enable must be high in e
      - a word of a slot is in the access stage (``tag_access.valid``)
    * - ``u_inverse_transform.u_product_gate``
      - ``product_low``, ``product_high``
-     - 92
+     - 86
      - ``tag_capture.valid``
    * - ``u_inverse_transform.u_dequantized_gate``
      - ``dequantized``, ``half_row``
@@ -254,7 +254,7 @@ Each new gate, its registers and its enable follow. The enable must be high in e
      - ``tag_valid[n-1]``
    * - ``u_interpolator.u_luma.g_h_lane[l].u_lane.u_stage_1_gate``, ``u_stage_2_gate``, and ``g_v_lane``
      - stage 1 and stage 2 of each six-tap lane
-     - 51, 9
+     - 51 and 9 (horizontal), 50 and 8 (vertical)
      - a row phase enters the stage: ``h_issue.valid``, ``h_delay[0].valid``; ``window_control.valid``, ``v_delay[0].valid``
    * - ``u_interpolator.u_luma.u_h_part_gate``, ``u_v_part_gate``
      - ``h_part``, ``v_part``
@@ -262,23 +262,23 @@ Each new gate, its registers and its enable follow. The enable must be high in e
      - the first phase of a row leaves the lanes (``h_done.valid & ~h_done.phase``, and ``v_done``)
    * - ``u_intra_predictor.u_whole.u_edge_step_gate``, ``u_sum_step_gate``, ``u_above_step_gate``, ``u_weight_gate``, ``u_base_gate``
      - edge steps; running sums; above-edge copies; plane weights; block and row bases
-     - 28, 40, 28, 48, 36
+     - 27, 40, 28, 48, 36
      - ``step_q < 16``; ``1 <= step_q <= 16``; ``step_q == 9``; ``step_q == STEP_WEIGHT``; ``step_q == STEP_ORIGIN | load``
    * - ``u_deblocking_filter.g_pipe_stage[n].u_mb_gate``, ``u_line_gate``, stages 1 and 2
      - ``mb_stage[n]``, ``line_stage[n]``
-     - 43 each
+     - 39 and 43
      - ``mb_stage_valid[n-1]``, ``line_stage_valid[n-1]``
    * - ``u_deblocking_filter.g_buffers[w].u_segment_gate``
      - ``buffer_segment[w]``
-     - 35 each
+     - 70 each
      - wider than the load: filter phase, ``feed_parity == w`` and buffer ``w`` free
    * - ``u_deblocking_filter.g_slots[s].u_open_gate``
      - ``slot_kind[s]``, ``slot_segment[s]``, ``slot_tile_row[s]``
-     - 43 each
+     - 78 each
      - wider than the load: filter or tile phase, ``open_parity == s`` and slot ``s`` free
    * - ``u_deblocking_filter.u_edge_filter.u_sum_stage_gate``, ``u_total_gate``, ``u_decision_gate``, ``u_line_0_gate``, ``g_stage_gate[0..3]``
      - the lane's sum stage; totals; decision; line 0; stages 1 to 4
-     - 67, 48, 38, 64, 96 to 188
+     - 51, 48, 38, 64; 162, 165, 154, 64
      - ``sum_valid``; ``sum_stage_valid``; that and index 3; ``line_valid``; ``stage_valid[0]`` to ``stage_valid[3]``
 
 The two wider enables load values that nothing reads: ``buffer_segment[w]`` is read only while buffer ``w`` is busy (the hazard check, the lane's parameters and the write-back), and it loads in each free cycle of its parity up to and including the start that makes it busy, when it takes the same value as before. ``slot_kind``, ``slot_segment`` and ``slot_tile_row`` are read only while their slot is busy, and they load in each free cycle of their parity up to and including the opening, when they take the same values as before. The interpolator's and the filter's read tags are read only with their stage's valid bit; the one place where release 1.1 chose between the line and MB channels by the line tag's ``transfer`` field alone now also tests its valid bit.
@@ -298,75 +298,86 @@ Sizes and margins
 Cell count
 ~~~~~~~~~~
 
-The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen for release 1.1 at commit 30faa9c gives 57,056 (run ``release_1_1``). Release 1.0, frozen at commit 15048b3, gave 59,911 (run signoff_base); the 1.0 column of the table below is that synthesis. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields. Release 1.1 changes only the deblocking filter and the write masks of the MB and line buffers' wrappers; the other units' RTL is that of 1.0, and their counts differ from 1.0's by synthesis's own variation, at most 2%.
+The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen for release 1.2 at commit 71acbb5 gives 53,748 (run ``release_1_2``). Release 1.1, frozen at commit 30faa9c, gave 57,056 (run ``release_1_1``), and release 1.0, frozen at commit 15048b3, 59,911 (run signoff_base); the last two columns of the table below are those syntheses. Release 1.2 adds clock gates (see Clock gates for power): a register that holds now takes its clock through a gate instead of a multiplexer in front of it, so the logic falls by 3,313 cells while the flip-flops stay. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields. Release 1.1 changes only the deblocking filter and the write masks of the MB and line buffers' wrappers; the other units' RTL is that of 1.0, and their counts differ from 1.0's by synthesis's own variation, at most 2%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 8 8 8 48
+   :widths: 18 8 8 8 8 8 42
 
    * - instance
      - logic
      - flip-flops
      - cells
+     - cells in 1.1
      - cells in 1.0
      - what the flip-flops hold
    * - ``u_deblocking_filter``
-     - 16,547
-     - 3,343
+     - 14,602
+     - 3,346
+     - 17,948
      - 19,890
      - 22,902
      - Two window slots of four lines of 8 pixels (512) with a patch flag for each pixel (64), and two write buffers of four returned lines of 6 pixels (384); their segments (280). The pixels of a pass stay in the MB and line buffers, the left columns included (see the deblocking filter's structure). Read data of the eight macros that it reads (512), the one lane's pipeline (767), the registered address, data and byte mask of the MB and line buffer writes (324), read tags (252), tile beat (64), records (47) and control (137).
    * - ``u_intra_predictor``
-     - 9,153
+     - 9,057
      - 775
+     - 9,832
      - 9,928
      - 9,917
      - The above row of the current block row (16 pixels, 128) and the edges, corner, mode and DC of the block in the one-cycle loop (159), so that a block's pixels reach the next block within 3 cycles. The reconstructed block on its way out (134), the next block's plane prediction (128), the 16x16 plane and DC sums (220), control (6).
    * - ``u_interpolator``
-     - 6,727
+     - 6,621
      - 2,654
+     - 9,275
      - 9,381
      - 9,441
      - Forward prediction of one quadrant for the bi-predictive average (8 luma rows x 64 bits and 8 chroma rows x 32 bits with their slot tags, 792). The six newest filtered rows for the vertical pass (6 x 8 pixels x 9 bits, 432). Two register stages of each of the 4 horizontal and 4 vertical six-tap lanes (472). Window rows, phase results and the predicted row (381), chroma path (135), MB buffer write (142), store read data (128), read tags (80), pointers and control (92).
    * - ``u_inverse_transform``
-     - 7,247
+     - 6,604
      - 1,793
+     - 8,397
      - 9,040
      - 9,122
      - Output buffer of four residual blocks (4 x 16 x 9 bits, 576), so that the pipeline never stops. The first-pass array (4 x 4 x 22 bits, 352), written as rows by one block and read as columns by the next. The luma DC results of an intra 16x16 MB (16 x 16 bits, 256). Bank read data, products and butterfly stages (474), the MB's four scales (48), slots and tags (87).
    * - ``u_reconstruct``
-     - 2,208
-     - 1,741
+     - 1,633
+     - 1,743
+     - 3,376
      - 3,949
      - 3,887
      - The MB's intra context, which is its left columns (256) and its above row with the above-left and above-right pixels (376), and the right columns kept for the next MB (256). Read data of four macros (256), macro address, data and mask (220), one residual block (144), the intra block being written and the inter sum row (160), control (73).
    * - ``u_syntax_input``
-     - 876
+     - 879
      - 453
+     - 1,332
      - 1,329
      - 1,331
      - Port register and two-entry skid buffer (196), the MB header being decoded (163), coefficient bank write (41), beat count and control (53).
    * - ``u_reference_input``
-     - 434
+     - 433
      - 343
+     - 776
      - 777
      - 794
      - Port register and two-entry skid buffer (197), reference store write (84), the four-entry list of MB ends (47), write pointer and control (15).
    * - ``u_mb_sequencer``
-     - 554
+     - 564
      - 384
+     - 948
      - 938
      - 931
      - The fields of the reconstruction record (176) and the deblocking record (32) that the units read, status for the APB side (59), positions, counts and step state (113), synchronizers (4).
    * - ``u_pixel_output``
-     - 482
+     - 481
      - 203
+     - 684
      - 685
      - 687
      - Two-entry beat queue (2 x 66 bits, 132), port register (67), pointers (4).
    * - ``u_apb_registers``
-     - 267
+     - 270
      - 131
+     - 401
      - 398
      - 402
      - Read data (32), configuration (13), captured status, error MB and interrupt bits (66), synchronizers (6), handshake state (14).
@@ -375,34 +386,38 @@ The requirements estimate about 32,000 cells plus the macros. The synthesis of t
      - 4
      - 4
      - 4
+     - 4
      - Two synchronizer stages each.
    * - 14 SRAM wrappers
-     - 590
-     - 0
+     - 1,023
+     - 343
+     - 1,366
      - 590
      - 339
      - None. The logic is the port select of the shared macros, which synthesis placed under the wrapper names, and in 1.1 the byte masks of the MB buffers' writes (272 cells in each).
    * - top level
-     - 147
+     - 185
      - 0
+     - 185
      - 147
      - 154
      - None. Logic that synthesis moved across unit boundaries.
    * - total
-     - 45,232
-     - 11,824
+     - 41,919
+     - 11,829
+     - 53,748
      - 57,056
      - 59,911
      - Against the estimate of about 32,000.
 
-The estimate gives no split by unit, so only its total can be compared. The four datapath units take 48,239 cells, which is 1.5 times the whole estimate, and the deblocking filter alone takes 19,890. In release 1.0 the filter kept the pixels of every edge that a pass filters in 2,560 bits of block registers, each with the selects that bring a segment's blocks to fixed places, and it had two filter lanes. Release 1.1 keeps the pixels in the MB and line buffers, reads each segment into one of two window slots and filters it in one lane, with a hazard check against the segments in flight. That removes the block registers and their selects (9,262 cells in 1.0) and one lane, and adds the slots, the write buffers and their control. The filter misses the 12,000 cells that release 1.1 aimed at: its lane's three strong sums a side take most of its 6,989 cells, and the window slots 4,179. Run record filter_area gives the split of both releases and the three attempts, and ``filter_cells`` in ``signoff/pending`` keeps the miss open.
+The estimate gives no split by unit, so only its total can be compared. The four datapath units take 45,452 cells in release 1.2 (48,239 in 1.1), which is 1.4 times the whole estimate, and the deblocking filter alone takes 17,948 (19,890 in 1.1). In release 1.0 the filter kept the pixels of every edge that a pass filters in 2,560 bits of block registers, each with the selects that bring a segment's blocks to fixed places, and it had two filter lanes. Release 1.1 keeps the pixels in the MB and line buffers, reads each segment into one of two window slots and filters it in one lane, with a hazard check against the segments in flight. That removes the block registers and their selects (9,262 cells in 1.0) and one lane, and adds the slots, the write buffers and their control. The filter misses the 12,000 cells that release 1.1 aimed at: its lane's three strong sums a side take most of its 6,989 cells, and the window slots 4,179. Run record filter_area gives the split of both releases and the three attempts, and ``filter_cells`` in ``signoff/pending`` keeps the miss open.
 
-The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``release_1_1`` has 76,563 placed cells without fill and SRAMs, by the sign-off command's count (82,335 in release 1.0).
+The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``release_1_2`` has 74,999 placed cells without fill and SRAMs, by the sign-off command's count (76,563 in release 1.1 and 82,335 in release 1.0).
 
 SRAM read and write paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's slow-corner Liberty gives the macros' clock-to-data delay as up to 5.46 ns at the largest load and slew of its tables, and about 5.2 ns at the loads that a register beside the pins presents. With 200 ps of uncertainty and about 0.1 ns of register setup, a read leaves under 2 ns of the 7.5 ns period, which is less than the wire and cell delay of any useful logic, so read data goes straight into a register beside the macro. The SRAM clock pins are hung on a tap of their own, delayed so that they arrive with the earliest registers and ahead of the registers' mean (run ``release_1_1``: 2.221 to 2.488 ns against a mean of 2.405 ns at the slow corner). That lead adds to the read path, and it must stay within the 0.6 ns skew limit.
+The kit's slow-corner Liberty gives the macros' clock-to-data delay as up to 5.46 ns at the largest load and slew of its tables, and about 5.2 ns at the loads that a register beside the pins presents. With 200 ps of uncertainty and about 0.1 ns of register setup, a read leaves under 2 ns of the 7.5 ns period, which is less than the wire and cell delay of any useful logic, so read data goes straight into a register beside the macro. The SRAM clock pins are hung on a tap of their own, delayed so that they arrive within the registers' spread, close to their mean (run ``release_1_2``: 2.321 to 2.512 ns against a mean of 2.356 ns at the slow corner, with the registers from 2.217 to 2.615 ns; in release 1.1 the SRAMs led the mean). A lead adds to the read path, and the spread must stay within the 0.6 ns skew limit.
 
 The same Liberty asks for a hold time of up to 1.38 ns on the address and 1.22 ns on the data and mask inputs. A clock lead of the SRAMs of at most 0.6 ns cannot cover that, so hold repair puts delay cells on those inputs. They sit in the channels beside the pin edges, which is one reason for the channel height below.
 
@@ -456,7 +471,7 @@ The script works in this order:
 
 The sign-off configuration ``signoff/rv40_recon_eco.toml`` has the same limits and settings as the base, with the tighter port entries, and its ``[frozen]`` table holds logic, clock tree, placement, outline and pin order to the base's routed DEF. ``make eco-own-checks`` runs the project's checks on the ECO layout and compares its clock tree with the base's: insertion delay and skew must stay within their limits and within 0.1 ns of the base in both modes at every corner. ``make eco-equivalence`` proves the ECO's routed netlist equal to the frozen RTL.
 
-In run ``release_1_1`` the script added 133 cells (0.17% of the base's 76,577 instances without fill, the 14 SRAMs included), resized and moved none, and rerouted the nets of the moved pins and of every new cell. The ECO revision then met setup by 0.141 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's (latest sink 2.605 against 2.598 ns at the slow corner). In release 1.0 (run ``closure_final``) it added 90 cells.
+In run ``release_1_2`` the script added 98 cells (0.13% of the base's 75,013 instances without fill, the 14 SRAMs included), resized and moved none, and rerouted the nets of the moved pins and of every new cell. The ECO revision then met setup by 0.252 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's. Since release 1.2 the script locks the base's cells through its repairs, keeps 5% of each limit in hand, and repairs what its last routes broke for up to three rounds; in release 1.1 (run ``release_1_1``) it added 133 cells. In release 1.0 (run ``closure_final``) it added 90 cells.
 
 The ECO may only add buffers, and the path from ``pix_tready`` to the enables of the pixel output's registers lies in base cells alone. The base is therefore laid out with ``constraints/rv40_recon_flow.sdc``, the functional constraints with ``pix_tready`` at the ECO's 50% outside; sign-off, the hand-off views and the base's budgets remain those of the functional constraints.
 

@@ -166,3 +166,33 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - 1,382,943 cells, 52.7%
      - :doc:`release_1_1`
+   * - power_1_1
+     - 42a66bd (layout), 5f7de4b and ee7d50c (SRAM access count)
+     - release 1.1's workload power split by unit and group from its sign-off power table, and each unit's SRAM accesses an MB
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - 73.48 mW, 28.25 of it in 5,379 flip-flops clocked every cycle; 1,858 SRAM accesses an MB
+     - :doc:`power_1_1`
+   * - power_1_2
+     - ee7d50c (first layout) to f71e0f1 (release build)
+     - the gated RTL's power on its first layout (``signoff run --only power``) and on the release build, split by unit and group; the flow fixes that the new layouts needed
+     - as release_1_2
+     - as release_1_2
+     - as release_1_2
+     - as release_1_2
+     - as release_1_2
+     - 53.34 mW on the first layout, 53.91 mW on the release build; 1,856 flip-flops clocked every cycle
+     - :doc:`power_1_2`
+   * - release_1_2
+     - f71e0f1 (build), c8e2562 (release runs)
+     - release 1.2: ``make signoff`` from a clean checkout, both configurations SIGNOFF PASS, every own check passes; then ``signoff run --release`` on both configurations
+     - +0.404 (base), +0.252 (ECO budgets)
+     - 0
+     - +0.001
+     - 8,915 tracks over the adjusted capacity at global route
+     - 0
+     - 1,375,199 cells, 52.5%
+     - :doc:`release_1_2`
