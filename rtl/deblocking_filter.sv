@@ -28,7 +28,7 @@ module deblocking_filter
   output logic              mbd_we,
   output logic [5:0]        mbd_addr,
   output logic [63:0]       mbd_wdata,
-  output logic [63:0]       mbd_wmask,
+  output logic [7:0]        mbd_wmask,
   input  logic [63:0]       mb_buffer0_rdata,
   input  logic [63:0]       mb_buffer1_rdata,
 
@@ -37,7 +37,7 @@ module deblocking_filter
   output logic [5:0]        line_we,
   output logic [5:0][7:0]   line_addr,
   output logic [63:0]       line_wdata,
-  output logic [63:0]       line_wmask,
+  output logic [7:0]        line_wmask,
   input  logic [5:0][63:0]  line_rdata,
 
   // Tile beats to the pixel output
@@ -1005,9 +1005,7 @@ module deblocking_filter
       which = write_mb[1];
       mbd_addr <= drain_word[which].address[5:0];
       mbd_wdata <= drain_data[which];
-      for (int n = 0; n < 8; n++) begin
-        mbd_wmask[8 * n +: 8] <= {8{drain_mask[which][n]}};
-      end
+      mbd_wmask <= drain_mask[which];
     end else if (store_read) begin
       mbd_addr <= store_mb_address;
     end else if (issue_mb != 2'b00) begin
@@ -1018,9 +1016,7 @@ module deblocking_filter
         <= line_transfer ? line_pipe[2].transfer_address : mb_pipe[2].transfer_address;
       line_wdata <= line_transfer ? line_landed_word : mb_landed_word;
       mask = (line_transfer ? line_pipe[2].transfer_high : mb_pipe[2].transfer_high) ? 8'hF0 : 8'hFF;
-      for (int n = 0; n < 8; n++) begin
-        line_wmask[8 * n +: 8] <= {8{mask[n]}};
-      end
+      line_wmask <= mask;
     end else if (record_write) begin
       line_addr[{2'b10, record_bank}] <= record_address;
       line_wdata <= {48'd0, own_record_word};
@@ -1029,9 +1025,7 @@ module deblocking_filter
       which = write_line[1];
       line_addr[drain_word[which].bank] <= drain_word[which].address;
       line_wdata <= drain_data[which];
-      for (int n = 0; n < 8; n++) begin
-        line_wmask[8 * n +: 8] <= {8{drain_mask[which][n]}};
-      end
+      line_wmask <= drain_mask[which];
     end else if (record_read) begin
       line_addr[{2'b10, record_bank}] <= record_address;
     end else if (line_issue_tag.valid) begin

@@ -23,7 +23,7 @@ module interp_output
   output logic         pred_wr_en,
   output logic [5:0]   pred_wr_addr,
   output logic [63:0]  pred_wr_data,
-  output logic [63:0]  pred_wr_mask
+  output logic [7:0]   pred_wr_mask
 );
 
   // Mode 0 writes the row as it is
@@ -122,7 +122,7 @@ module interp_output
   logic        write_next;
   logic [5:0]  address_next;
   logic [63:0] data_next;
-  logic [63:0] mask_next;
+  logic [7:0]  mask_next;
   logic [1:0]  drain_quadrant;
 
   assign luma_write     = luma_valid && luma_tag[1:0] != OUT_STORE;
@@ -134,15 +134,15 @@ module interp_output
     if (fill_active) begin
       address_next = fill_address;
       data_next    = 64'd0;
-      mask_next    = {64{1'b1}};
+      mask_next    = 8'hFF;
     end else if (luma_write) begin
       address_next = {1'b0, luma_tag[3], luma_row, luma_tag[2]};
       data_next    = luma_result;
-      mask_next    = {64{1'b1}};
+      mask_next    = 8'hFF;
     end else begin
       address_next = {2'b10, drain_slot[2], drain_quadrant[1], drain_slot[1:0]};
       data_next    = {chroma_store[drain_slot], chroma_store[drain_slot]};
-      mask_next    = drain_quadrant[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      mask_next    = drain_quadrant[0] ? 8'hF0 : 8'h0F;
     end
   end
 

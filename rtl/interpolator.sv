@@ -36,7 +36,7 @@ module interpolator
   output logic              pred_wr_en,
   output logic [5:0]        pred_wr_addr,
   output logic [63:0]       pred_wr_data,
-  output logic [63:0]       pred_wr_mask
+  output logic [7:0]        pred_wr_mask
 );
 
   if (INTERP_LANES < 4 || INTERP_LANES > 8) begin : g_lanes_check

@@ -260,7 +260,8 @@ module intra_whole
     if (step_q == STEP_ORIGIN) begin
       block_base_q <= origin;
       row_base_q   <= origin;
-    end else if (load) begin
+    end else begin
+      // The gate opens only at STEP_ORIGIN or on load, so this branch is a load
       if (last_column) begin
         row_base_q   <= row_base_q + (18'(slope_v_q) <<< 2);
         block_base_q <= row_base_q + (18'(slope_v_q) <<< 2);

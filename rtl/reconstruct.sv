@@ -28,7 +28,7 @@ module reconstruct
   input  logic              pred_wr_en,
   input  logic [5:0]        pred_wr_addr,
   input  logic [63:0]       pred_wr_data,
-  input  logic [63:0]       pred_wr_mask,
+  input  logic [7:0]        pred_wr_mask,
 
   // Intra predictor
   output logic              intra_start,
@@ -62,7 +62,7 @@ module reconstruct
   output logic              mbr_we,
   output logic [5:0]        mbr_addr,
   output logic [63:0]       mbr_wdata,
-  output logic [63:0]       mbr_wmask,
+  output logic [7:0]        mbr_wmask,
   input  logic [63:0]       mb_buffer0_rdata,
   input  logic [63:0]       mb_buffer1_rdata,
 
@@ -695,7 +695,7 @@ module reconstruct
     if (write_valid) begin
       mbr_addr  <= block_word(write_block[4:1], write_row);
       mbr_wdata <= {write_pixels, write_pixels};
-      mbr_wmask <= write_block[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      mbr_wmask <= write_block[0] ? 8'hF0 : 8'h0F;
     end else if (read_issue) begin
       mbr_addr  <= block_word(engine_block[4:1], engine_slot[1:0]);
       mbr_wdata <= pred_wr_data;

@@ -143,7 +143,7 @@ module rv40_recon
   logic              pred_wr_en;
   logic [5:0]        pred_wr_addr;
   logic [63:0]       pred_wr_data;
-  logic [63:0]       pred_wr_mask;
+  logic [7:0]        pred_wr_mask;
   logic              intra_start;
   logic              avail_left;
   logic              avail_above;
@@ -175,12 +175,12 @@ module rv40_recon
   logic        mbr_we;
   logic [5:0]  mbr_addr;
   logic [63:0] mbr_wdata;
-  logic [63:0] mbr_wmask;
+  logic [7:0]  mbr_wmask;
   logic        mbd_en;
   logic        mbd_we;
   logic [5:0]  mbd_addr;
   logic [63:0] mbd_wdata;
-  logic [63:0] mbd_wmask;
+  logic [7:0]  mbd_wmask;
   logic [63:0] mb_buffer0_rdata;
   logic [63:0] mb_buffer1_rdata;
 
@@ -201,7 +201,7 @@ module rv40_recon
   logic [5:0]        line_we;
   logic [5:0][7:0]   line_addr;
   logic [63:0]       line_wdata;
-  logic [63:0]       line_wmask;
+  logic [7:0]        line_wmask;
   logic [5:0][63:0]  line_rdata;
 
   // Tile beats
@@ -545,7 +545,7 @@ module rv40_recon
     .write      (ref_bank_write[0]),
     .address    (ref_bank_address[0]),
     .write_data (ref_bank_write_data),
-    .write_mask ({64{1'b1}}),
+    .pixel_mask (8'hFF),
     .read_data  (ref_bank0_rdata)
   );
 
@@ -555,7 +555,7 @@ module rv40_recon
     .write      (ref_bank_write[1]),
     .address    (ref_bank_address[1]),
     .write_data (ref_bank_write_data),
-    .write_mask ({64{1'b1}}),
+    .pixel_mask (8'hFF),
     .read_data  (ref_bank1_rdata)
   );
 
@@ -566,7 +566,7 @@ module rv40_recon
     .write      (above_luma_we),
     .address    (above_luma_addr),
     .write_data (above_luma_wdata),
-    .write_mask ({64{1'b1}}),
+    .pixel_mask (8'hFF),
     .read_data  (above_luma_rdata)
   );
 
@@ -576,7 +576,7 @@ module rv40_recon
     .write      (above_chroma_we),
     .address    (above_chroma_addr),
     .write_data (above_chroma_wdata),
-    .write_mask ({64{1'b1}}),
+    .pixel_mask (8'hFF),
     .read_data  (above_chroma_rdata)
   );
 
@@ -587,7 +587,7 @@ module rv40_recon
     .write      (rec_mb_buffer == 1'b0 ? mbr_we : mbd_we),
     .address    (rec_mb_buffer == 1'b0 ? mbr_addr : mbd_addr),
     .write_data (rec_mb_buffer == 1'b0 ? mbr_wdata : mbd_wdata),
-    .write_mask (rec_mb_buffer == 1'b0 ? mbr_wmask : mbd_wmask),
+    .pixel_mask (rec_mb_buffer == 1'b0 ? mbr_wmask : mbd_wmask),
     .read_data  (mb_buffer0_rdata)
   );
 
@@ -597,7 +597,7 @@ module rv40_recon
     .write      (rec_mb_buffer == 1'b1 ? mbr_we : mbd_we),
     .address    (rec_mb_buffer == 1'b1 ? mbr_addr : mbd_addr),
     .write_data (rec_mb_buffer == 1'b1 ? mbr_wdata : mbd_wdata),
-    .write_mask (rec_mb_buffer == 1'b1 ? mbr_wmask : mbd_wmask),
+    .pixel_mask (rec_mb_buffer == 1'b1 ? mbr_wmask : mbd_wmask),
     .read_data  (mb_buffer1_rdata)
   );
 
@@ -608,7 +608,7 @@ module rv40_recon
     .write      (line_we[0]),
     .address    (line_addr[0]),
     .write_data (line_wdata),
-    .write_mask (line_wmask),
+    .pixel_mask (line_wmask),
     .read_data  (line_rdata[0])
   );
 
@@ -618,7 +618,7 @@ module rv40_recon
     .write      (line_we[1]),
     .address    (line_addr[1]),
     .write_data (line_wdata),
-    .write_mask (line_wmask),
+    .pixel_mask (line_wmask),
     .read_data  (line_rdata[1])
   );
 
@@ -628,7 +628,7 @@ module rv40_recon
     .write      (line_we[2]),
     .address    (line_addr[2]),
     .write_data (line_wdata),
-    .write_mask (line_wmask),
+    .pixel_mask (line_wmask),
     .read_data  (line_rdata[2])
   );
 
@@ -638,7 +638,7 @@ module rv40_recon
     .write      (line_we[3]),
     .address    (line_addr[3]),
     .write_data (line_wdata),
-    .write_mask (line_wmask),
+    .pixel_mask (line_wmask),
     .read_data  (line_rdata[3])
   );
 
@@ -648,7 +648,7 @@ module rv40_recon
     .write      (line_we[4]),
     .address    (line_addr[4]),
     .write_data (line_wdata),
-    .write_mask (line_wmask),
+    .pixel_mask (line_wmask),
     .read_data  (line_rdata[4])
   );
 
@@ -658,7 +658,7 @@ module rv40_recon
     .write      (line_we[5]),
     .address    (line_addr[5]),
     .write_data (line_wdata),
-    .write_mask (line_wmask),
+    .pixel_mask (line_wmask),
     .read_data  (line_rdata[5])
   );
 

@@ -7,9 +7,19 @@ module sram_64x64
   input  logic        write,
   input  logic [5:0]  address,
   input  logic [63:0] write_data,
-  input  logic [63:0] write_mask,
+  input  logic [7:0]  pixel_mask,
   output logic [63:0] read_data
 );
+
+  // One mask bit a pixel: bit n joins the 8 mask pins of byte n beside the pin edge,
+  // so that one net a pixel crosses the channel's mouth (release 1.3)
+  logic [63:0] bit_mask;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      bit_mask[8 * n +: 8] = {8{pixel_mask[n]}};
+    end
+  end
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -20,7 +30,7 @@ module sram_64x64
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
-    .A_BM        (write_mask),
+    .A_BM        (bit_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

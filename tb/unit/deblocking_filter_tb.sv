@@ -35,14 +35,14 @@ module deblocking_filter_tb;
   logic        mbd_we;
   logic [5:0]  mbd_addr;
   logic [63:0] mbd_wdata;
-  logic [63:0] mbd_wmask;
+  logic [7:0]  mbd_wmask;
   logic [63:0] mb_buffer0_rdata;
   logic [63:0] mb_buffer1_rdata;
   logic [5:0]        line_en;
   logic [5:0]        line_we;
   logic [5:0][7:0]   line_addr;
   logic [63:0]       line_wdata;
-  logic [63:0]       line_wmask;
+  logic [7:0]        line_wmask;
   logic [5:0][63:0]  line_rdata;
 
   // Bench side of the MB buffers, as the reconstruction stage
@@ -122,7 +122,7 @@ module deblocking_filter_tb;
     .write      (fill_buffer == 1'b0 ? fill_en : mbd_we),
     .address    (fill_buffer == 1'b0 ? fill_addr : mbd_addr),
     .write_data (fill_buffer == 1'b0 ? fill_data : mbd_wdata),
-    .write_mask (fill_buffer == 1'b0 ? {64{1'b1}} : mbd_wmask),
+    .pixel_mask (fill_buffer == 1'b0 ? 8'hFF : mbd_wmask),
     .read_data  (mb_buffer0_rdata)
   );
 
@@ -132,7 +132,7 @@ module deblocking_filter_tb;
     .write      (fill_buffer == 1'b1 ? fill_en : mbd_we),
     .address    (fill_buffer == 1'b1 ? fill_addr : mbd_addr),
     .write_data (fill_buffer == 1'b1 ? fill_data : mbd_wdata),
-    .write_mask (fill_buffer == 1'b1 ? {64{1'b1}} : mbd_wmask),
+    .pixel_mask (fill_buffer == 1'b1 ? 8'hFF : mbd_wmask),
     .read_data  (mb_buffer1_rdata)
   );
 
@@ -143,7 +143,7 @@ module deblocking_filter_tb;
       .write      (line_we[bank]),
       .address    (line_addr[bank]),
       .write_data (line_wdata),
-      .write_mask (line_wmask),
+      .pixel_mask (line_wmask),
       .read_data  (line_rdata[bank])
     );
   end

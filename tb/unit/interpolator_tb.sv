@@ -55,7 +55,15 @@ module interpolator_tb
   logic             pred_wr_en;
   logic [5:0]       pred_wr_addr;
   logic [63:0]      pred_wr_data;
-  logic [63:0]      pred_wr_mask;
+  logic [7:0]       pred_wr_mask;
+  logic [63:0]      pred_bit_mask;
+
+  // One mask bit a pixel, as the MB buffer's wrapper joins it to 8 mask pins
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      pred_bit_mask[8 * n +: 8] = {8{pred_wr_mask[n]}};
+    end
+  end
 
   reference_input u_reference_input (
     .clk                 (clk),
@@ -86,7 +94,7 @@ module interpolator_tb
     .write      (ref_bank_write[0]),
     .address    (ref_bank_address[0]),
     .write_data (ref_bank_write_data),
-    .write_mask ({64{1'b1}}),
+    .pixel_mask (8'hFF),
     .read_data  (ref_bank0_rdata)
   );
 
@@ -96,7 +104,7 @@ module interpolator_tb
     .write      (ref_bank_write[1]),
     .address    (ref_bank_address[1]),
     .write_data (ref_bank_write_data),
-    .write_mask ({64{1'b1}}),
+    .pixel_mask (8'hFF),
     .read_data  (ref_bank1_rdata)
   );
 
@@ -143,12 +151,12 @@ module interpolator_tb
         $error("write to unused MB buffer word %0d", pred_wr_addr);
         write_faults++;
       end else begin
-        if ((written[pred_wr_addr] & pred_wr_mask) != 64'd0) begin
+        if ((written[pred_wr_addr] & pred_bit_mask) != 64'd0) begin
           $error("MB buffer word %0d written twice", pred_wr_addr);
           write_faults++;
         end
-        written[pred_wr_addr] = written[pred_wr_addr] | pred_wr_mask;
-        shadow[pred_wr_addr] = (shadow[pred_wr_addr] & ~pred_wr_mask) | (pred_wr_data & pred_wr_mask);
+        written[pred_wr_addr] = written[pred_wr_addr] | pred_bit_mask;
+        shadow[pred_wr_addr] = (shadow[pred_wr_addr] & ~pred_bit_mask) | (pred_wr_data & pred_bit_mask);
       end
     end
     if (rst_n && ref_error) begin

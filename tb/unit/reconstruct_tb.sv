@@ -33,7 +33,7 @@ module reconstruct_tb;
   logic              pred_wr_en = 1'b0;
   logic [5:0]        pred_wr_addr = 6'd0;
   logic [63:0]       pred_wr_data = 64'd0;
-  logic [63:0]       pred_wr_mask = 64'd0;
+  logic [7:0]        pred_wr_mask = 8'd0;
   logic              intra_start;
   logic              avail_left;
   logic              avail_above;
@@ -65,7 +65,15 @@ module reconstruct_tb;
   logic              mbr_we;
   logic [5:0]        mbr_addr;
   logic [63:0]       mbr_wdata;
-  logic [63:0]       mbr_wmask;
+  logic [7:0]        mbr_wmask;
+  logic [63:0]       mbr_bit_mask;
+
+  // One mask bit a pixel, as the MB buffer's wrapper joins it to 8 mask pins
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      mbr_bit_mask[8 * n +: 8] = {8{mbr_wmask[n]}};
+    end
+  end
   logic [63:0]       mb_buffer0_rdata;
   logic [63:0]       mb_buffer1_rdata;
   logic              above_luma_en;
@@ -97,7 +105,7 @@ module reconstruct_tb;
   always @(posedge clk) begin
     if (mbr_en) begin
       if (mbr_we) begin
-        mb_memory[rec_mb_buffer][mbr_addr] <= (mb_memory[rec_mb_buffer][mbr_addr] & ~mbr_wmask) | (mbr_wdata & mbr_wmask);
+        mb_memory[rec_mb_buffer][mbr_addr] <= (mb_memory[rec_mb_buffer][mbr_addr] & ~mbr_bit_mask) | (mbr_wdata & mbr_bit_mask);
       end else if (rec_mb_buffer) begin
         mb_buffer1_rdata <= mb_memory[1][mbr_addr];
       end else begin
@@ -194,7 +202,7 @@ module reconstruct_tb;
           end
           pred_wr_en   <= 1'b1;
           pred_wr_addr <= 6'(word);
-          pred_wr_mask <= half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+          pred_wr_mask <= half ? 8'hF0 : 8'h0F;
           for (int byte_index = 0; byte_index < 8; byte_index++) begin
             pred_wr_data[8 * byte_index +: 8] <= ((byte_index / 4) == half) ? 8'(prediction[word][byte_index]) : 8'($urandom);
           end
