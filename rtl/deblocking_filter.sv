@@ -32,12 +32,12 @@ module deblocking_filter
   input  logic [63:0]       mb_buffer0_rdata,
   input  logic [63:0]       mb_buffer1_rdata,
 
-  // Line buffers, one write data and mask register for all six
+  // Line buffers, one write data and mask register for each pair of banks that face a channel
   output logic [5:0]        line_en,
   output logic [5:0]        line_we,
   output logic [5:0][7:0]   line_addr,
-  output logic [63:0]       line_wdata,
-  output logic [7:0]        line_wmask,
+  output logic [2:0][63:0]  line_wdata,
+  output logic [2:0][7:0]   line_wmask,
   input  logic [5:0][63:0]  line_rdata,
 
   // Tile beats to the pixel output
@@ -1000,7 +1000,6 @@ module deblocking_filter
 
   always_ff @(posedge clk) begin
     logic       which;
-    logic [7:0] mask;
     if (mb_write) begin
       which = write_mb[1];
       mbd_addr <= drain_word[which].address[5:0];
@@ -1014,22 +1013,56 @@ module deblocking_filter
     if (transfer_write) begin
       line_addr[line_transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank]
         <= line_transfer ? line_pipe[2].transfer_address : mb_pipe[2].transfer_address;
-      line_wdata <= line_transfer ? line_landed_word : mb_landed_word;
-      mask = (line_transfer ? line_pipe[2].transfer_high : mb_pipe[2].transfer_high) ? 8'hF0 : 8'hFF;
-      line_wmask <= mask;
     end else if (record_write) begin
       line_addr[{2'b10, record_bank}] <= record_address;
-      line_wdata <= {48'd0, own_record_word};
-      line_wmask <= '1;
     end else if (line_write) begin
       which = write_line[1];
       line_addr[drain_word[which].bank] <= drain_word[which].address;
-      line_wdata <= drain_data[which];
-      line_wmask <= drain_mask[which];
     end else if (record_read) begin
       line_addr[{2'b10, record_bank}] <= record_address;
     end else if (line_issue_tag.valid) begin
       line_addr[line_issue_tag.bank] <= item_word[issue_line[1] || (share_line[1] && !issue_line[0])].address;
+    end
+  end
+
+  // Write data and mask of the line banks, one register a pair of banks (release 1.3)
+  // Banks 2p and 2p+1 face one channel, and each pair's register loads only for a write to that pair, in the cycle
+  // that sets the bank's write enable, so that no write data net crosses a strip.
+  logic [2:0]  line_write_bank;
+  logic        line_write_any;
+  logic [63:0] line_write_data;
+  logic [7:0]  line_write_mask;
+
+  always_comb begin
+    line_write_any = transfer_write || record_write || line_write;
+    if (transfer_write) begin
+      line_write_bank = line_transfer ? line_pipe[2].transfer_bank : mb_pipe[2].transfer_bank;
+      line_write_data = line_transfer ? line_landed_word : mb_landed_word;
+      line_write_mask = (line_transfer ? line_pipe[2].transfer_high : mb_pipe[2].transfer_high) ? 8'hF0 : 8'hFF;
+    end else if (record_write) begin
+      line_write_bank = {2'b10, record_bank};
+      line_write_data = {48'd0, own_record_word};
+      line_write_mask = '1;
+    end else begin
+      line_write_bank = drain_word[write_line[1]].bank;
+      line_write_data = drain_data[write_line[1]];
+      line_write_mask = drain_mask[write_line[1]];
+    end
+  end
+
+  for (genvar pair = 0; pair < 3; pair++) begin : g_line_pair
+    logic pair_clk;
+
+    clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (line_write_any && line_write_bank[2:1] == 2'(pair)),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      line_wdata[pair] <= line_write_data;
+      line_wmask[pair] <= line_write_mask;
     end
   end
 

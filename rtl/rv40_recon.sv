@@ -200,8 +200,8 @@ module rv40_recon
   logic [5:0]        line_en;
   logic [5:0]        line_we;
   logic [5:0][7:0]   line_addr;
-  logic [63:0]       line_wdata;
-  logic [7:0]        line_wmask;
+  logic [2:0][63:0]  line_wdata;
+  logic [2:0][7:0]   line_wmask;
   logic [5:0][63:0]  line_rdata;
 
   // Tile beats
@@ -607,8 +607,8 @@ module rv40_recon
     .enable     (line_en[0]),
     .write      (line_we[0]),
     .address    (line_addr[0]),
-    .write_data (line_wdata),
-    .pixel_mask (line_wmask),
+    .write_data (line_wdata[0]),
+    .pixel_mask (line_wmask[0]),
     .read_data  (line_rdata[0])
   );
 
@@ -617,8 +617,8 @@ module rv40_recon
     .enable     (line_en[1]),
     .write      (line_we[1]),
     .address    (line_addr[1]),
-    .write_data (line_wdata),
-    .pixel_mask (line_wmask),
+    .write_data (line_wdata[0]),
+    .pixel_mask (line_wmask[0]),
     .read_data  (line_rdata[1])
   );
 
@@ -627,8 +627,8 @@ module rv40_recon
     .enable     (line_en[2]),
     .write      (line_we[2]),
     .address    (line_addr[2]),
-    .write_data (line_wdata),
-    .pixel_mask (line_wmask),
+    .write_data (line_wdata[1]),
+    .pixel_mask (line_wmask[1]),
     .read_data  (line_rdata[2])
   );
 
@@ -637,8 +637,8 @@ module rv40_recon
     .enable     (line_en[3]),
     .write      (line_we[3]),
     .address    (line_addr[3]),
-    .write_data (line_wdata),
-    .pixel_mask (line_wmask),
+    .write_data (line_wdata[1]),
+    .pixel_mask (line_wmask[1]),
     .read_data  (line_rdata[3])
   );
 
@@ -647,8 +647,8 @@ module rv40_recon
     .enable     (line_en[4]),
     .write      (line_we[4]),
     .address    (line_addr[4]),
-    .write_data (line_wdata),
-    .pixel_mask (line_wmask),
+    .write_data (line_wdata[2]),
+    .pixel_mask (line_wmask[2]),
     .read_data  (line_rdata[4])
   );
 
@@ -657,8 +657,8 @@ module rv40_recon
     .enable     (line_en[5]),
     .write      (line_we[5]),
     .address    (line_addr[5]),
-    .write_data (line_wdata),
-    .pixel_mask (line_wmask),
+    .write_data (line_wdata[2]),
+    .pixel_mask (line_wmask[2]),
     .read_data  (line_rdata[5])
   );
 

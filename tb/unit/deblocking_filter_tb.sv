@@ -41,8 +41,8 @@ module deblocking_filter_tb;
   logic [5:0]        line_en;
   logic [5:0]        line_we;
   logic [5:0][7:0]   line_addr;
-  logic [63:0]       line_wdata;
-  logic [7:0]        line_wmask;
+  logic [2:0][63:0]  line_wdata;
+  logic [2:0][7:0]   line_wmask;
   logic [5:0][63:0]  line_rdata;
 
   // Bench side of the MB buffers, as the reconstruction stage
@@ -142,8 +142,8 @@ module deblocking_filter_tb;
       .enable     (line_en[bank]),
       .write      (line_we[bank]),
       .address    (line_addr[bank]),
-      .write_data (line_wdata),
-      .pixel_mask (line_wmask),
+      .write_data (line_wdata[bank / 2]),
+      .pixel_mask (line_wmask[bank / 2]),
       .read_data  (line_rdata[bank])
     );
   end
