@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell sg13g2_buf_16
-set trunk_step 400.0
+set trunk_step 500.0
 
 # Find the core clock port and the die centre
 set core_port [lindex [get_property [get_clocks core_clk] sources] 0]
@@ -107,3 +107,32 @@ foreach buffer $trunk_insts {
   set_dont_touch $buffer
   set_dont_touch [get_nets [[[$inst findITerm A] getNet] getName]]
 }
+
+# Build the APB clock's tree on its own, ahead of the core clock's, and keep it
+# Its 133 sinks stand in the APB region beside the pin. Built with the core clock's settings, the tree took 3 to 4
+# levels and 0.39 to 0.59 ns at the slow corner from one placement to the next, against 0.35 ns in release 1.1, whose
+# arrivals the chip balances to; three levels of buffers took 0.46 ns. Here it is built of inverters, each stage about
+# 0.08 ns at slow against 0.12 to 0.15 ns for a buffer, as release 1.2's four inverter levels were (0.367 ns), in
+# clusters of 8 no wider than 60 um.
+set apb_port [lindex [get_property [get_clocks apb_clk] sources] 0]
+set apb_net [[$block findBTerm [get_full_name $apb_port]] getNet]
+clock_tree_synthesis -clk_nets [list [$apb_net getName]] -buf_list {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4} \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200
+set apb_nets [list $apb_net]
+set apb_buffers 0
+for {set index 0} {$index < [llength $apb_nets]} {incr index} {
+  set net [lindex $apb_nets $index]
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} { set output [$inst findITerm Y] }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set_dont_touch [get_cells [$inst getName]]
+    lappend apb_nets [$output getNet]
+    incr apb_buffers
+  }
+}
+puts "clock: APB tree of $apb_buffers buffers and inverters kept, [llength $apb_nets] nets"

@@ -49,12 +49,13 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 
 # Placement
-# The port registers are fixed beside their pins through global placement. After it the scan chains are stitched
+# The port registers and the strips' read capture and write registers are fixed beside their pins through global
+# placement, in channels that are closed to it. After it the scan chains are stitched
 # and the scan enable and reset trees are built.
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
@@ -87,7 +88,7 @@ export ROUTED_SETUP_MARGIN = 0.6
 export ROUTED_HOLD_MARGIN = 0.08
 
 # Final views
-export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/stage_summary.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_checks.tcl
 
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1

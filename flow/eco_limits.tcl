@@ -96,8 +96,13 @@ remove_fillers
 set before [eco_cell_states $block]
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/port_clocks.tcl
-hold_port_registers_at_mean 0.03
+source $::env(PROJECT_DIR)/flow/dangling_cells.tcl
+# A leaf buffer delays a group by about 0.1 ns in this measure (0.145 ns at the slow corner in sign-off), so only a
+# group that leads by more than half of that gets one: release 1.3's syntax registers led by 0.041 ns, and the buffers
+# put them 0.13 ns after release 1.1's arrival
+hold_port_registers_at_mean 0.05
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+remove_dangling_cells "limits"
 eco_place_and_route $block $before "limits"
 
 # Repair hold on the new wires, because a larger driver into an SRAM's pin can take away the delay that held it
@@ -109,6 +114,7 @@ foreach corner $::env(CORNERS) {
 set before [eco_cell_states $block]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down
+remove_dangling_cells "hold"
 eco_place_and_route $block $before "hold"
 
 # Fill again and connect the supplies

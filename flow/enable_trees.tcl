@@ -223,6 +223,47 @@ proc reset_net {unit} {
   return $best
 }
 
+# A delay cell in front of the core reset synchronizer's reset pins
+# In scan shift the reset pin reaches the synchronizer's flip-flops through its port buffer alone, against about
+# 1.2 ns of clock latency at the fast corner, so that removal met by 1 ps in release 1.2, by whatever the placement
+# left. One delay cell beside the synchronizer, held from the repairs, sets the margin (about 0.1 ns at fast); recovery
+# in the functional mode, which had 0.88 ns at slow, gives up about 0.3 ns of it.
+proc delay_synchronizer_reset {unit master} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![string match $unit.*_stage* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    lappend pins [$inst findITerm RESET_B]
+  }
+  if {[llength $pins] != 2} {
+    utl::error FLW 952 "reset delay: $unit has [llength $pins] synchronizer stages, not 2"
+  }
+  set net [[lindex $pins 0] getNet]
+  if {$net ne [[lindex $pins 1] getNet]} {
+    utl::error FLW 953 "reset delay: the stages of $unit take their reset from different nets"
+  }
+  set name [string map {u_ {}} $unit]_delay
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set delayed [odb::dbNet_create $block ${name}_out]
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $delayed
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $delay setLocation [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+  $delayed setDoNotTouch 1
+  puts "reset delay: $name ($master) between [$net getName] and the reset pins of $unit's two stages"
+}
+delay_synchronizer_reset u_core_reset sg13g2_dlygate4sd1_1
+
 # Scan enable from its pin, and each reset from its synchronizer
 # The scan enable tree takes about 0.7 ns at the slow corner, and gated clock branches reach their flip-flops up to
 # 1.1 ns after the mean arrival that the shift constraints count from, with no hold margin outside the pin. Two

@@ -9,10 +9,26 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # Margins of the plan, in um
+# Release 1.3 sizes the east column's channels from their wires and cells (specification, floorplan). A channel
+# between facing strips needs its mouth's nets over the usable horizontal tracks (Metal3 and Metal5 after the
+# router's adjustments of 50% and 15%, at 0.42 um) with 20% in hand, or its cells: a band of 8 rows beyond each pin
+# halo and one of 10 rows in its middle, whichever is more. Back gaps are the two back halos, except between
+# u_line_bank5 and u_mb_buffer0, where the room that the channels leave below the pixel window is a bay for the
+# deblocking filter's logic; the pixel window stays at 889.04 to 1009.04 um over the core's bottom, and the south
+# band under u_mb_buffer1 is 20 um.
 set north_band 60.0
-set facing_channel 100.0
-set back_gap 40.0
+set back_gap 10.0
 set pixel_window 120.0
+set pixel_window_bottom 889.04
+set south_band 20.0
+# Nets that cross the lower channels' mouths with the strips' registers beside their pins (scripts/channel_nets.py,
+# run record release_1_3): every read data bit's capture registers (two at each MB buffer pin, one for each unit that
+# reads it), the write registers' inputs, the scan chains and the enables
+set line_mouth_nets 310.0
+set mb_mouth_nets 589.0
+set usable_tracks_per_um [expr {(1.0 - 0.5) / 0.42 + (1.0 - 0.15) / 0.42}]
+set row_height 3.78
+set channel_cells [expr {2 * (10.0 + 8 * $row_height) + 10 * $row_height}]
 set coefficient_channel 500.0
 set interpolator_channel 250.0
 set reconstruction_channel 300.0
@@ -82,15 +98,31 @@ set west_east_end [expr {$core_x0 + [macro_width [find_macro *u_coef_bank0*]]}]
 
 # Place the east column flush with the east edge
 # Three pairs of line buffers and the MB buffers face shared channels, with the pixel window at mid-height.
+set line_height [macro_height [find_macro *u_line_bank0*]]
+set mb_height [macro_height [find_macro *u_mb_buffer0*]]
+set line_need [expr {max($line_mouth_nets / 0.8 / $usable_tracks_per_um, $channel_cells)}]
+set mb_need [expr {max($mb_mouth_nets / 0.8 / $usable_tracks_per_um, $channel_cells)}]
+set upper_free [expr {$top - ($core_y0 + $pixel_window_bottom + $pixel_window) - 4 * $line_height - $back_gap}]
+set upper_channel [expr {min($line_need, $upper_free / 2.0)}]
+set line_channel $line_need
+set mb_channel $mb_need
+set bay [expr {$pixel_window_bottom - 2 * $line_height - 2 * $mb_height - $line_channel - $mb_channel - $south_band}]
+puts [format "floorplan: channel needs %.2f um (line banks, %.2f by wires) and %.2f um (MB buffers, %.2f by wires)" \
+  $line_need [expr {$line_mouth_nets / 0.8 / $usable_tracks_per_um}] $mb_need [expr {$mb_mouth_nets / 0.8 / $usable_tracks_per_um}]]
+puts [format "floorplan: east channels %.2f, %.2f, %.2f and %.2f um, back gaps %.2f um, bay %.2f um, south band %.2f um" \
+  $upper_channel $upper_channel $line_channel $mb_channel $back_gap $bay $south_band]
+if {$upper_free - 2 * $upper_channel > 0.01} {
+  utl::error FLW 903 "floorplan: the upper channels leave room that no strip takes"
+}
 set east_x [expr {$core_x1 - [macro_width [find_macro *u_line_bank0*]]}]
 set east_bottom [stack_column $east_x $top [list \
-  *u_line_bank0* south $facing_channel \
+  *u_line_bank0* south $upper_channel \
   *u_line_bank1* north $back_gap \
-  *u_line_bank2* south $facing_channel \
+  *u_line_bank2* south $upper_channel \
   *u_line_bank3* north $pixel_window \
-  *u_line_bank4* south $facing_channel \
-  *u_line_bank5* north $back_gap \
-  *u_mb_buffer0* south $facing_channel \
+  *u_line_bank4* south $line_channel \
+  *u_line_bank5* north $bay \
+  *u_mb_buffer0* south $mb_channel \
   *u_mb_buffer1* north 0]]
 
 # Place the center column midway between the other two

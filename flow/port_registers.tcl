@@ -5,6 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set window_depth 150.0
 set window_overhang 150.0
+set pixel_window_depth 300.0
 set macro_halo 10.0
 set most_registers_per_input 4
 
@@ -136,7 +137,9 @@ foreach {interface patterns} {
   set x1 [tcl::mathfunc::max {*}$pins_x]
   set y0 [tcl::mathfunc::min {*}$pins_y]
   set y1 [tcl::mathfunc::max {*}$pins_y]
-  set depth [expr {int($window_depth * $dbu)}]
+  # The pixel window between u_line_bank3 and u_line_bank4 is 100 um tall once its halos are off, so its 203
+  # registers need a deeper window than the other interfaces
+  set depth [expr {int(($interface eq "pixels" ? $pixel_window_depth : $window_depth) * $dbu)}]
   set overhang [expr {int($window_overhang * $dbu)}]
   if {$x1 <= [$die xMin] + $dbu} {
     set window [list $x0 [expr {$y0 - $overhang}] [expr {$x0 + $depth}] [expr {$y1 + $overhang}]]
@@ -152,8 +155,24 @@ foreach {interface patterns} {
   # The macro step keeps the placer out of every channel between strips, the pixel window too, which left the
   # pixel registers and their output buffers over 1 mm from their pins. The rest of each channel stays blocked,
   # since logic drawn into the whole pixel window spread the deblocking filter and its gated clock branches.
-  set cleared 0
+  # Keep the window between the strips beside its pins: a window that reached past a strip put port registers and
+  # their buffers on the strip's far side, and their nets round its west end (release 1.2's pixel window)
   lassign $window wx0 wy0 wx1 wy1
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo_dbu [expr {int($macro_halo * $dbu)}]
+    if {$interface eq "pixels" || $interface eq "syntax"} {
+      if {[$box xMax] <= $wx0 || [$box xMin] >= $wx1} continue
+      if {[$box yMax] <= $y0} { set wy0 [expr {max($wy0, [$box yMax] + $halo_dbu)}] }
+      if {[$box yMin] >= $y1} { set wy1 [expr {min($wy1, [$box yMin] - $halo_dbu)}] }
+    }
+  }
+  set window [list $wx0 $wy0 $wx1 $wy1]
+  puts [format "ports: %s window %.2f to %.2f um by %.2f to %.2f um" $interface [expr {$wx0 / double($dbu)}] \
+    [expr {$wx1 / double($dbu)}] [expr {$wy0 / double($dbu)}] [expr {$wy1 / double($dbu)}]]
+
+  set cleared 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     set bx0 [$box xMin]

@@ -1,0 +1,7 @@
+# rv40_recon steps before global placement: the east column's channels, then the port registers and the strips'
+# registers fixed beside their pins
+
+source $::env(PROJECT_DIR)/flow/channels.tcl
+source $::env(PROJECT_DIR)/flow/port_registers.tcl
+source $::env(PROJECT_DIR)/flow/macro_registers.tcl
+source $::env(PROJECT_DIR)/flow/apb_region.tcl
