@@ -21,7 +21,7 @@ GRT_OVERFLOW_MESSAGE := GRT-9010
 DRT_VIOLATION_MESSAGE := DRT-0199
 
 # Clock tree options and the routed repair hook of the layout tool
-CTS_TOOL_ARGS := -max_skew 0.5 -sink_clustering_max_diameter 80 -distance_between_buffers 400
+CTS_TOOL_ARGS := -max_skew 0.5 -sink_clustering_max_diameter 80 -distance_between_buffers 800
 ROUTE_REPAIR_HOOK := $(PROJECT_DIR)/tools/route_repair.tcl
 
 # Layout steps outside the stock flow
