@@ -64,10 +64,11 @@ foreach inst $column {
         break
       }
     }
-    # A bay between two backs stays open: no strip pin faces it; the pixel window is one, with the pixel pins at its
-    # east end
+    # The bay between two backs below the pixel window stays open: no strip pin faces it. The pixel window does not:
+    # open, it drew the deblocking filter's read selects under u_line_bank3, east of the strips' west ends, and their
+    # nets from the capture registers above ran round the strip (run record release_1_3)
     set index [lsearch -exact $column $inst]
-    if {$index > 0 && [$inst getOrient] eq "MX" && [[lindex $column [expr {$index - 1}]] getOrient] eq "R0" \
+    if {!$pins && $index > 0 && [$inst getOrient] eq "MX" && [[lindex $column [expr {$index - 1}]] getOrient] eq "R0" \
         && [$box yMin] - $below > int(4 * $pin_halo * $dbu)} {
       puts [format "channels: the bay of %.2f um below %s stays open" [expr {([$box yMin] - $below) / double($dbu)}] \
         [$inst getName]]
