@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(FINAL)/$(DESIGN).v
 FINAL_DEF ?= $(FINAL)/$(DESIGN).def
 FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
-.PHONY: ci own-checks clock-compare-release clock-tree-reference scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees leakage \
+.PHONY: ci own-checks clock-compare-release clock-tree-reference pin-reference scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees leakage \
   antenna-strict antenna-strict-bad views-check views-check-bad ir-report
 ci:
 	cd $(PROJECT_DIR) && scripts/ci.sh
@@ -44,10 +44,19 @@ clock-tree:
 	  | tee $(OWN_CHECKS)/clock_tree.log
 	@tail -1 $(OWN_CHECKS)/clock_tree.log | grep -qx 'clock tree: PASS'
 
+# Write the pin positions of a routed layout (FINAL_DEF) as the reference of the pin check
+pin-reference:
+	@test -n "$(PIN_FILE)" || { echo "pin-reference: give PIN_FILE"; exit 1; }
+	cd $(PROJECT_DIR) && DEF=$(FINAL_DEF) LEFS="$(TECH_LEF) $(SYNTH_LEFS)" CONFIG=flow/config.mk STAGE=final REVISION=$(REVISION) \
+	  WRITE_PINS=$(PIN_FILE) PIN_SOURCE="$(PIN_SOURCE)" $(LAYOUT_RUN) scripts/check_floorplan.tcl > /dev/null 2>&1; test -s $(PIN_FILE)
+
 # Outline, utilization and pin sides of the routed layout
+# Pin positions against release 1.2's, whose abstract the chip holds; written by make pin-reference from its build
+PIN_REFERENCE ?= tests/cases/pins_release_1_2_$(REVISION).txt
 check-floorplan-final:
 	mkdir -p $(OWN_CHECKS)
 	cd $(PROJECT_DIR) && DEF=$(FINAL_DEF) LEFS="$(TECH_LEF) $(SYNTH_LEFS)" CONFIG=flow/config.mk STAGE=final REVISION=$(REVISION) \
+	  PIN_REFERENCE=$(PIN_REFERENCE) \
 	  $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(OWN_CHECKS)/check_floorplan_final.log
 	@tail -1 $(OWN_CHECKS)/check_floorplan_final.log | grep -qx 'check: PASS'
 
