@@ -37,15 +37,16 @@ SYNTH_INPUTS := $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/global_place_pre.tcl flow/channels.tcl \
+PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/global_place_pre.tcl flow/pin_positions.tcl \
+  tests/cases/pins_release_1_2_base.txt flow/channels.tcl \
   flow/port_registers.tcl flow/macro_registers.tcl flow/apb_region.tcl flow/global_place_post.tcl flow/channel_ties.tcl \
   flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/enable_trees.tcl flow/place_repair.tcl
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_SDC) $(SHIFT_SDC) flow/config.mk flow/clock_trunk.tcl \
-  flow/cts_repair.tcl flow/port_buffers.tcl tools/tools.mk
-GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/port_buffers.tcl flow/stage_summary.tcl
+  flow/cts_repair.tcl tools/tools.mk
+GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl
 ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl flow/kit_cuts.tcl
 LIMIT_ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl flow/kit_cuts.tcl flow/port_clocks.tcl \
-  flow/dangling_cells.tcl
+  flow/dangling_cells.tcl tests/cases/clock_tree_release_1_1.log
 FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/stage_summary.tcl flow/final_checks.tcl flow/dangling_cells.tcl
 
 # Hash the content of a stage's inputs, and touch the stamp only when it changes
@@ -171,7 +172,7 @@ ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO_BUILD)/orfs \
   PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(ECO_BUILD) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
   ECO_SDC=$(PROJECT_DIR)/$(ECO_SDC)
-ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/eco_revision.tcl flow/port_buffers.tcl flow/kit_cuts.tcl \
+ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/eco_revision.tcl flow/kit_cuts.tcl \
   $(ECO_SDC)
 
 eco-revision: $(ECO_STAMPS)/final.done

@@ -275,8 +275,8 @@ detailed_placement
 estimate_parasitics -placement
 clock_summary repaired
 
-# Hold the port buffers through the repairs of the later stages
-source $::env(PROJECT_DIR)/flow/port_buffers.tcl
-protect_port_buffers
+# Release 1.2 held the input port nets from here to the end of the global-route repair, after a repair there took
+# pix_tready's port buffer away on a net that the router led round the east column. Release 1.3's layout needs no
+# hold: without it no repair removed a port buffer or joined logic to a functional port (run record release_1_3).
 puts [format "cts: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns after repair" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

@@ -10,10 +10,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_thread_count $::env(NUM_CORES)
 
-# The base held its port buffers through its repairs; the ECO moves pins and buffers ports, so it releases them
-source $::env(PROJECT_DIR)/flow/port_buffers.tcl
-release_port_buffers
-
 # Extract with the kit's cut resistances, as the base's routed stages do
 source $::env(PROJECT_DIR)/flow/kit_cuts.tcl
 use_kit_cut_resistances

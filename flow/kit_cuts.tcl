@@ -3,6 +3,8 @@
 # The platform's RC settings give each via 2 ohm, a tenth of the technology LEF's 20 ohm. On a net that the router
 # led 3.1 mm round the east column, with 139 segments, that left the routed repairs reading a slew of 0.98 ns where the
 # kit's resistances give 3.68 ns against a limit of 2.507. The routed stages therefore extract with the LEF's values.
+# Release 1.3's layout has no such detour, but its routed repairs still need them: without them sign-off's setup slack
+# fell from 0.19 to 0.034 ns, since every via of every net reads a tenth of its resistance (run record release_1_3).
 
 proc use_kit_cut_resistances {} {
   set tech [ord::get_db_tech]
