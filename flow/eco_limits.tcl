@@ -97,10 +97,9 @@ set before [eco_cell_states $block]
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/port_clocks.tcl
 source $::env(PROJECT_DIR)/flow/dangling_cells.tcl
-# A leaf buffer delays a group by about 0.1 ns in this measure (0.145 ns at the slow corner in sign-off), so only a
-# group that leads by more than half of that gets one: release 1.3's syntax registers led by 0.041 ns, and the buffers
-# put them 0.13 ns after release 1.1's arrival
-hold_port_registers_at_mean 0.05
+# Port registers held at release 1.1's arrivals at the slow corner, by leaf buffers where a group leads by more than
+# half a buffer's delay (flow/port_clocks.tcl)
+hold_port_registers_at_release $::env(PROJECT_DIR)/tests/cases/clock_tree_release_1_1.log 1.05 0.07
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 remove_dangling_cells "limits"
 eco_place_and_route $block $before "limits"

@@ -81,3 +81,62 @@ proc ::hold_port_registers_at_mean {aim} {
   }
   return $added
 }
+
+# Port registers held at release 1.1's arrivals, which the chip balances its neighbours to
+# Release 1.3's tree brought the port registers up to 0.103 ns before release 1.1's arrivals at the slow corner while
+# they stayed within 0.05 ns of the registers' mean, so the aim is 1.1's own figure (the clock-tree check's lines of
+# its release build in tests/cases). The slow corner's late arrival carries the functional constraints' late derate of
+# 1.05, so the nominal arrival that sign-off's check takes midway between early and late is the late one over 1.05. A
+# group that leads by more than half of a leaf buffer's 0.145 ns gets one on each of its leaf nets.
+proc ::release_port_arrivals {path} {
+  set found [dict create]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^clock tree: func slow port registers (\w+): \d+, mean ([0-9.]+) ns} $line -> interface mean]} {
+      dict set found $interface $mean
+    }
+  }
+  close $file
+  foreach interface {syntax reference pixels} {
+    if {![dict exists $found $interface]} { utl::error FLW 943 "port clocks: no $interface arrival in $path" }
+  }
+  return $found
+}
+
+proc ::hold_port_registers_at_release {path late_derate aim} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set targets [release_port_arrivals $path]
+  set added 0
+  foreach {interface patterns} {syntax {syn_*} reference {ref_*} pixels {pix_*}} {
+    set pins [port_register_clocks $patterns]
+    if {![llength $pins]} { utl::error FLW 941 "port clocks: no port registers found for $interface" }
+    set sum 0.0
+    foreach name $pins { set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise] / $late_derate}] }
+    set before [expr {$sum / [llength $pins]}]
+    set target [dict get $targets $interface]
+    if {$before >= $target - $aim} {
+      puts [format "port clocks: %s port registers (%d) at %.3f ns against release 1.1's %.3f ns at slow, left" \
+        $interface [llength $pins] $before $target]
+      continue
+    }
+    set leaves [dict create]
+    foreach name $pins { dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $name]]] $name }
+    dict for {net loads} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach name $loads {
+        lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] -location $location \
+        -buffer_name clock_port_delay -net_name clock_port_delay
+      incr added
+    }
+    puts [format "port clocks: %s port registers (%d) at %.3f ns against release 1.1's %.3f ns at slow get %d leaf buffers" \
+      $interface [llength $pins] $before $target [dict size $leaves]]
+  }
+  return $added
+}
