@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1, a review of the signed-off layouts added cases C1 to C3, and the layouts that fixed them added case C4. The area recovery of the deblocking filter was reviewed the same way and added cases R12 and R13, and the power plan of release 1.2 added cases R14 to R18. Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
+The plan was reviewed against the requirements before design work started, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added case S1, a review of the signed-off layouts added cases C1 to C3, and the layouts that fixed them added case C4. The area recovery of the deblocking filter was reviewed the same way and added cases R12 and R13, the power plan of release 1.2 added cases R14 to R18, and the plan of release 1.3 for the east column's routing room added cases R19 to R21, with the findings of the release 1.2 layout's review (F1 to F3). Each row gives the failing case, its severity, the change that the design carries, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,33 @@ The plan was reviewed against the requirements before design work started, by re
      - low
      - The goals are at most 60 mW and at most 7,880 nJ on the locked workload run (1.1: 73.5 mW, 9,648 nJ, 131,294 ns, 672 cycles an MB).
      - The sign-off goals ``power_mw`` and ``workload_energy_nj`` in both revisions, and ``bench_mb_cycles``.
+   * - R19
+     - The plan counted about 400 nets at a line-bank channel's mouth from two strips' pins, but the six line banks share one write data and one mask register, so a mouth carries 278 distinct nets, and taller channels alone would leave the overflow at the closed east ends, where only a few pins' nets run. Nets with loads on both sides of a strip must be routed round its west end.
+     - high
+     - Before any strip moved, run record wires_1_2 read the usage by layer at the router's tightest areas, the mouths and the strips' east ends, and listed the nets through the fullest gcells with their pins and drivers (``scripts/channel_nets.py``). It found the MB buffers' capture and write registers and selects, and the pixel port buffers, on the far side of a strip. Release 1.3 fixes each strip's read capture and write registers and the MB buffers' selects beside their pins, keeps the channels closed to other logic through global placement, moves tie cells beside their pins, keeps the pixel port registers between their strips, and gives each pair of line banks its own write data and mask register (a driver on each side). The masks are one bit a pixel.
+     - Run records wires_1_2 and release_1_3: the net counts at each mouth and strip end, the hotspot net lists, the router's overflow and the congestion summary before and after, and the longest detours before and after.
+   * - R20
+     - With four 180 um channels the pixel window would move down 131 um: either the 68 pixel pins move, which changes the abstract that the chip holds, or their nets detour about 1.6 mm round ``u_line_bank3``.
+     - medium
+     - The pixel window stays at 889.04 to 1009.04 um over the core's bottom, the upper channels take the 115 um each that is left above it, and every pin takes its release 1.2 position from a committed list.
+     - The floorplan check's pin positions against release 1.2's lists (``tests/cases/pins_release_1_2_base.txt`` and ``_eco.txt``, both revisions), which failed on release 1.3's first floorplan with the 67 syntax pins 33.6 um off; the view check of the abstract (``make views-check``).
+   * - R21
+     - The plan's fallback moved the MB pair to the south end of the deblocking datapath, where a 784 um strip, only mirrored, would cover the clock pin at the middle of the south edge.
+     - low
+     - The fallback is dropped. The MB buffers stay at the foot of the east column and get their channel height from the count (229.06 um).
+     - The floorplan log of strip positions (``floorplan:`` lines of every build), and the clock-tree comparison with release 1.1 (``make clock-compare-release``).
+   * - F1
+     - Release 1.2's layout kept one buffer whose output drives nothing (``rebuffer27718``).
+     - low
+     - The ECO-limits stage removes every standard cell whose outputs drive nothing after each of its repairs, and the final stage stops on any that is left (``flow/dangling_cells.tcl``).
+     - ``dangling:`` lines of the base and ECO builds; the final stage's check stops on a probe buffer added to a copy of the routed layout (check list of the verification plan).
+   * - F2
+     - Removal at the core reset synchronizer in scan shift met by 1 ps at the fast corner, by what the placement left: the reset pin reached the synchronizer through its port buffer alone, against about 1.2 ns of clock latency.
+     - medium
+     - A delay cell (``sg13g2_dlygate4sd1_1``, held from the repairs) stands beside the synchronizer in front of both stages' reset pins, so that the design sets the margin.
+     - The sign-off command's removal and recovery items at every corner, in run record release_1_3.
+   * - F3
+     - The strict antenna deck and the layout's own IR report ran on the base only.
+     - low
+     - Both run on both revisions' release GDS and layouts.
+     - ``make antenna-strict`` and ``make ir-report`` on the base and the ECO revision of the release build, in run record release_1_3.

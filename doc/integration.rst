@@ -6,7 +6,7 @@ Integration notes
 Revisions
 ---------
 
-The block is delivered in two revisions, and the chip takes one of them. The base revision keeps the reference pins in the west third of the north edge. The ECO revision serves a chip that moves the fetch engine. It puts the reference pins on the east third of the north edge and tightens the budgets of the reference and pixel streams. It was made by a script on the routed base, which added 98 cells (buffers, delay cells and antenna diodes, run ``release_1_2``; 133 in release 1.1) and left the clock tree, the macros and the placed cells of the base where they were. Both revisions have the same outline, function and clock tree.
+The block is delivered in two revisions, and the chip takes one of them. The base revision keeps the reference pins in the west third of the north edge. The ECO revision serves a chip that moves the fetch engine. It puts the reference pins on the east third of the north edge and tightens the budgets of the reference and pixel streams. It was made by a script on the routed base, which added 48 cells (buffers, delay cells and antenna diodes, run ``release_1_3``; 98 in release 1.2, 133 in release 1.1) and left the clock tree, the macros and the placed cells of the base where they were. Both revisions have the same outline, function and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Outline and pins
 
 The die is 2696.16 by 1806.84 um, with the core (2676.00 by 1784.16 um) about 10 um inside it (releases 1.1 and 1.2; release 1.0 had a die of 2722.56 by 1825.74 um). The outline is a rectangle of 3:2 and is fixed at RTL freeze, so both revisions have the same one.
 
-Signal pins lie at the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. Each pin is 0.2 um wide and reaches 0.72 um into the die. The floorplan script (``flow/pins.tcl``) gives each group a window along its edge, found from the macros beside it or from the die's width, and the pin placer sets the group in bus order at a pitch of two routing tracks inside that window. The table gives the spans as they stand in the routed layouts of both revisions of release 1.1 (run ``release_1_1``). A span runs from the first pin's centre to the last pin's centre, in um from the lower-left corner of the die, measured along x on the north and south edges and along y on the west and east edges. The pins of a group are listed from the lower end of the span, which is the south end of a west or east edge and the west end of a north or south edge, so bit 0 of each bus lies at that end.
+Signal pins lie at the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. Each pin is 0.2 um wide and reaches 0.72 um into the die. The floorplan script (``flow/pins.tcl``) gives each group a window along its edge, found from the macros beside it or from the die's width, and the pin placer sets the group in bus order at a pitch of two routing tracks inside that window. The table gives the spans as they stand in the routed layouts of both revisions of release 1.1 (run ``release_1_1``). Releases 1.2 and 1.3 keep every pin where release 1.2 put it: release 1.3 places each pin from release 1.2's list, and the floorplan check holds both revisions to it. A span runs from the first pin's centre to the last pin's centre, in um from the lower-left corner of the die, measured along x on the north and south edges and along y on the west and east edges. The pins of a group are listed from the lower end of the span, which is the south end of a west or east edge and the west end of a north or south edge, so bit 0 of each bus lies at that end.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ Clocks and resets
 
 ``clk`` and ``apb_pclk`` enter at the south edge, ``clk`` at the middle beside ``rst_n`` and ``apb_pclk`` at the west end of the APB group. Each drives a buffered tree inside the block, and the two clocks are asynchronous to each other. The trees were timed with an ``sg13g2_buf_2`` driving each clock pin. The core tree is held to an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns over all of its sinks, the clock pins of the 14 SRAMs included. The ECO revision kept the base's tree, and its insertion delay and skew must stay within 0.1 ns of the base's at every corner.
 
-The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``release_1_2`` (the build of commit f71e0f1). Release 1.2 holds the insertion delay at each corner and the mean arrival at each interface's port registers within 0.1 ns of release 1.1's (``make clock-compare-release``): the largest changes are +0.048 ns in insertion delay (typical corner) and 0.054 ns at the syntax port registers (slow corner), and the core registers' mean arrival at the slow corner is 0.049 ns earlier than 1.1's. The shift mode uses the same trees, and the clock-tree check reports it as well.
+The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``release_1_3`` (the build of commit 445b1ab); the ECO revision keeps the base's tree. Release 1.3 holds the insertion delay at each corner and the mean arrival at each interface's port registers within 0.1 ns of release 1.1's (``make clock-compare-release``): the largest changes are +0.068 ns in insertion delay (typical corner) and +0.069 ns at the pixel port registers (fast corner); the APB tree is built of inverters, as release 1.2's was, and arrives within 0.003 ns of release 1.1's. The shift mode uses the same trees, and the clock-tree check reports it as well.
 
 .. list-table:: Core clock tree (``clk``), functional mode
    :header-rows: 1
@@ -120,48 +120,48 @@ The chip balances its neighbours' trees to the block's mean clock arrival at eac
      - limit (ns)
    * - slow (1.08 V, 125 C)
      - mean arrival at the registers
-     - 2.356
-     - 2.356
+     - 2.329
+     - 2.329
      -
    * -
      - latest sink
-     - 2.615
-     - 2.610
+     - 2.630
+     - 2.630
      - 3.0
    * -
      - skew over all sinks
-     - 0.398
-     - 0.393
+     - 0.444
+     - 0.444
      - 0.6
    * - typical (1.20 V, 25 C)
      - mean arrival at the registers
-     - 1.509
-     - 1.508
+     - 1.517
+     - 1.517
      -
    * -
      - latest sink
-     - 1.701
-     - 1.706
+     - 1.721
+     - 1.721
      - 3.0
    * -
      - skew over all sinks
-     - 0.281
-     - 0.286
+     - 0.306
+     - 0.306
      - 0.6
    * - fast (1.32 V, -40 C)
      - mean arrival at the registers
-     - 1.038
-     - 1.037
+     - 1.060
+     - 1.060
      -
    * -
      - latest sink
-     - 1.189
-     - 1.193
+     - 1.204
+     - 1.204
      - 3.0
    * -
      - skew over all sinks
-     - 0.230
-     - 0.234
+     - 0.262
+     - 0.262
      - 0.6
 
 .. list-table:: APB clock tree (``apb_pclk``), functional mode
@@ -174,40 +174,40 @@ The chip balances its neighbours' trees to the block's mean clock arrival at eac
      - ECO (ns)
    * - slow (1.08 V, 125 C)
      - mean arrival at the registers
-     - 0.365
-     - 0.365
+     - 0.349
+     - 0.349
    * -
      - earliest at the APB port registers
-     - 0.361
-     - 0.361
+     - 0.343
+     - 0.343
    * -
      - latest at the APB port registers
-     - 0.371
-     - 0.371
+     - 0.352
+     - 0.352
    * - typical (1.20 V, 25 C)
      - mean arrival at the registers
-     - 0.238
-     - 0.238
+     - 0.227
+     - 0.227
    * -
      - earliest at the APB port registers
-     - 0.236
-     - 0.236
+     - 0.223
+     - 0.223
    * -
      - latest at the APB port registers
-     - 0.242
-     - 0.242
+     - 0.230
+     - 0.230
    * - fast (1.32 V, -40 C)
      - mean arrival at the registers
-     - 0.168
-     - 0.168
+     - 0.159
+     - 0.159
    * -
      - earliest at the APB port registers
-     - 0.166
-     - 0.166
+     - 0.155
+     - 0.155
    * -
      - latest at the APB port registers
-     - 0.171
-     - 0.171
+     - 0.162
+     - 0.162
 
 Each arrival is the rising edge's arrival at a clock pin, taken midway between its early and late value, so the on-chip-variation derates cancel. The figures come from two places:
 
@@ -301,7 +301,7 @@ For the block's figure to hold, the chip must provide:
 
 The block's analysis places an ideal supply at each crossing. ``scripts/feed_points.py`` writes the points from the routed DEF into ``signoff/rv40_recon.power.toml`` (``make feed-points``), and both revisions use the same points. If your straps are wider apart, the block's drop rises, and the analysis must be run again with your pitch.
 
-The static IR-drop limit of 2% of the supply is shared between the block and the chip, because their drops add. The block takes 0.53% of it (the worst drop of VSS at the workload in the layout's own analysis with the sign-off parasitics, ``make ir-report`` on the layout of run ``release_1_2``, method in run record ir_drop; 0.40% on VDD; 0.52% in release 1.1), and leaves 1.47% to your grid from the bumps down to the TopVia2 arrays. The sign-off command's own analysis of the same layout gives 0.108% on VDD and 0.068% on VSS; the two analyses were not reconciled, and the block's share is the higher figure.
+The static IR-drop limit of 2% of the supply is shared between the block and the chip, because their drops add. The block takes 0.65% of it (the worst drop of VSS at the workload in the layout's own analysis with the sign-off parasitics, ``make ir-report`` on both revisions of run ``release_1_3``, method in run record ir_drop; 0.32% on VDD; 0.53% in release 1.2), and leaves 1.35% to your grid from the bumps down to the TopVia2 arrays. The sign-off command's own analysis of the same layout gives 0.083% on VDD and 0.108% on VSS; the two analyses were not reconciled, and the block's share is the higher figure.
 
 Power on the workload
 ---------------------
@@ -314,18 +314,18 @@ Power on the workload
      - base
      - ECO
    * - power on the bench workload (mW)
-     - 53.9
-     - 53.9
+     - 51.3
+     - 51.3
    * - energy of the workload run of 131,294 ns (nJ)
-     - 7,078
-     - 7,080
+     - 6,731
+     - 6,732
    * - static IR drop, worse of VDD and VSS (% of the supply)
      - 0.108
      - 0.108
 
-The figures come from run ``release_1_2`` (the build of commit f71e0f1). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. Release 1.0 drew 60.7 mW on the same run and release 1.1 73.5 mW. Release 1.2 clocks the registers that hold through gates, so that 1,856 flip-flops run in every cycle against 5,379 in 1.1; the SRAMs take 15.5 mW of the 53.9 mW (run record power_1_2).
+The figures come from run ``release_1_3`` (the build of commit 445b1ab). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. Release 1.0 drew 60.7 mW on the same run and release 1.1 73.5 mW. Release 1.2 clocks the registers that hold through gates, so that 1,856 flip-flops run in every cycle against 5,379 in 1.1 (53.9 mW, run record power_1_2). Release 1.3 draws 51.3 mW (ECO 51.3 mW): 1,672 flip-flops run in every cycle and the SRAMs take 14.9 mW (run record release_1_3).
 
-The IR drop is the sign-off command's static analysis at that power, with ideal supplies at the 420 VDD and 396 VSS feed points of the configuration's power sources on the TopMetal1 straps. The layout's own analysis at the same activity, with the same parasitics and feed points, gives 0.40% on VDD and 0.53% on VSS on the base of release 1.2 (``make ir-report``; method in run record ir_drop), and at its default activity, as the flow's final report prints it, about 2%. The block's share of the limit is the higher workload figure (see Power and layers).
+The IR drop is the sign-off command's static analysis at that power, with ideal supplies at the 420 VDD and 396 VSS feed points of the configuration's power sources on the TopMetal1 straps. The layout's own analysis at the same activity, with the same parasitics and feed points, gives 0.32% on VDD and 0.65% on VSS on both revisions of release 1.3 (``make ir-report``; method in run record ir_drop), and at its default activity, as the flow's final report prints it, about 2%. The block's share of the limit is the higher workload figure (see Power and layers).
 
 The figure leaves out the following:
 
@@ -338,7 +338,7 @@ The figure leaves out the following:
 Scan and test
 -------------
 
-The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``release_1_2``:
+The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``release_1_3``:
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +348,10 @@ The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k
      - chains 0 to 14 (flip-flops each)
      - chain 15 (flip-flops)
    * - base
-     - 779 or 780
+     - 774 or 775
      - 133
    * - ECO
-     - 779 or 780
+     - 774 or 775
      - 133
 
 In shift mode ``test_mode`` is 1, and both clocks run at 25 MHz from the tester. ``scan_en`` is 1 while the chains shift and 0 for a capture cycle. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` reach the flip-flops directly, and the tester holds both high while the chains shift and capture. Every clock gate takes ``scan_en`` on its test enable, so all flip-flops are clocked during shift.
@@ -376,7 +376,7 @@ Every view is written from the routed database of its revision. ``make views`` b
    * - ``rv40_recon.gds``
      - the layout, with the cells and SRAMs merged in
      - copied from the final step of the flow
-     - the sign-off command's DRC and LVS checks, which read the GDS that this file copies. DRC runs without the kit's extra rules and density rules. The strict antenna deck (``make antenna-strict``) found no marker in either revision of release 1.0 (run ``release_1_0``) and none in the base of release 1.2 (run ``release_1_2``); it was not run on release 1.1 or on the ECO revision of 1.2
+     - the sign-off command's DRC and LVS checks, which read the GDS that this file copies. DRC runs without the kit's extra rules and density rules. The strict antenna deck (``make antenna-strict``) found no marker in either revision of release 1.0 (run ``release_1_0``), none in the base of release 1.2 (run ``release_1_2``) and none in either revision of release 1.3 (run ``release_1_3``); it was not run on release 1.1 or on the ECO revision of 1.2
    * - ``rv40_recon.lef``
      - the abstract, with outline, pins and obstructions
      - written from the routed database

@@ -55,6 +55,14 @@ Each check added in release 1.2 was seen to fail on a bad input once, on the lay
 - ``clock-compare-release``, against a copy of release 1.1's lines with the slow insertion delay lowered by 0.2 ns and the reference registers' mean arrival by 0.2 ns: FAIL on both items.
 - ``interfaces``, on a trial layout whose ``pix_tdata`` register was clocked through a gate enabled by the pixel output's pop, which follows ``pix_tready`` in the same cycle: FAIL, with ``pix_tready`` reaching ``u_pixel_output.u_tdata_gate.u_cell/GATE``.
 
+
+Release 1.3 adds three checks and a measure, each seen to fail on a bad input once:
+
+- The floorplan check's pin positions (``make check-floorplan-final``, against ``tests/cases/pins_release_1_2_base.txt`` or ``_eco.txt``, which ``make pin-reference`` wrote from the release 1.2 build): a pin counts as moved beyond 0.01 um, or on another layer, and an unparsed line of the list fails. It failed on release 1.3's first floorplan with the 67 syntax pins 33.6 um off; the release build has 0 moved in both revisions.
+- The final stage's check of cells whose outputs drive nothing (``flow/dangling_cells.tcl``, in the flow's final report of both revisions): it stops the stage on such a cell, as it did on a copy of the routed base with a probe buffer added on ``rst_n``'s net (``probe_dangling drives nothing``).
+- The floorplan check's utilization item now prints two places; release 1.3's 51.88% stands as an open item (``check_floorplan_utilization`` in ``signoff/pending``), which the check reads and reports as ``open``.
+- ``scripts/channel_nets.py`` measures the nets at the east column's channels, the layer usage at the hotspots and the longest detours (run records wires_1_2 and release_1_3). It fails on an unparsed line of its dump (seen with a line ``x,1,2``), on a dump with no die, core, macros or nets, and on a net whose pin count differs from its listed pins.
+
 Scan shift
 ----------
 
@@ -115,29 +123,29 @@ The floorplan check of continuous integration (``make check-floorplan``) also ru
 Results on the current layout
 -----------------------------
 
-These figures come from run ``release_1_2`` (the build of commit f71e0f1), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
+These figures come from run ``release_1_3`` (the build of commit 445b1ab), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
 
 ===============  ==================================================  ===========================================
 check            input                                               result
 ===============  ==================================================  ===========================================
-scan shift       routed netlist, 15 chains of 779 or 780             PASS
+scan shift       routed netlist, 15 chains of 774 or 775             PASS
                  flip-flops and one of 133
-clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.615 ns and skew
-                                                                     0.398 ns at slow, 1.701 and 0.281 ns at
-                                                                     typical, 1.189 and 0.230 ns at fast; 412
+clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.630 ns and skew
+                                                                     0.444 ns at slow, 1.721 and 0.306 ns at
+                                                                     typical, 1.204 and 0.262 ns at fast; 389
                                                                      clock gates, each a wrapper's cell or its
                                                                      copy, with its test enable from scan_en
-clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.300 ns at slow
-against 1.1      the base's check against release 1.1's lines        PASS: insertion delay within +0.048 ns,
-                                                                     port registers within 0.054 ns
-outline          final DEF, ``STAGE=final``                          PASS: frozen outline, 3:2, utilization
-                                                                     52.5%
+clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.363 ns at slow
+against 1.1      the base's check against release 1.1's lines        PASS: insertion delay within +0.068 ns,
+                                                                     port registers within 0.069 ns
+outline          final DEF, ``STAGE=final``                          PASS: frozen outline, 3:2, pins at release
+                                                                     1.2's positions; utilization 51.88% open
 four-state       RTL after reset                                     PASS
 interfaces       final DEF, both budgets, slow and fast              PASS; no input port reaches a clock gate's
                                                                      enable
-enable trees     final DEF, both modes, slow and fast                PASS (report); removal in shift 0.460 ns
-                                                                     (core) and 0.347 ns (APB) at fast
-hand-off views   LEF, Liberty and SPEF of ``make views``             PASS: 15 of 15, worst arc 5.2 ps
+enable trees     final DEF, both modes, slow and fast                PASS (report); removal in shift 0.503 ns
+                                                                     (core) and 0.408 ns (APB) at fast
+hand-off views   LEF, Liberty and SPEF of ``make views``             PASS: 15 of 15, worst arc 3.1 ps
 ===============  ==================================================  ===========================================
 
-At the slow corner the registers spread from 2.217 to 2.615 ns, and the SRAM clock pins lie from 2.321 to 2.512 ns.
+At the slow corner the registers spread from 2.186 to 2.630 ns, and the SRAM clock pins lie from 2.267 to 2.527 ns.

@@ -1,7 +1,7 @@
 Specification of rv40_recon
 ===========================
 
-``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with 53,748 standard cells after synthesis in release 1.2 against an estimate of about 32,000 (see Cell count) and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
+``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with 52,652 standard cells after synthesis in release 1.3 against an estimate of about 32,000 (see Cell count) and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
 
 Macroblock pipeline
 -------------------
@@ -62,7 +62,7 @@ The left context exists for ``x > 0``, the above context for ``y > 0``, the abov
 Memories
 --------
 
-All memories are single-port IHP macros behind the wrappers ``sram_256x64``, ``sram_256x32`` and ``sram_64x64``. The wrappers tie the BIST pins inactive and A_DLY to 1. The bit mask is a port of ``sram_64x64`` and ``sram_256x64``: the MB buffers take it from the unit that writes them, the six line banks from the deblocking filter's byte-mask register ``line_wmask`` (release 1.1), and the other 256x64 instances tie it high. ``sram_256x32`` ties it high. A read's data appears after the clock edge that samples the address, about 5.2 ns later at the slow corner, and is captured in a register with no logic ahead of it. So a read issued by a unit's registers in cycle t is usable from cycle t+2 on. The address, data and enables of every macro come from registers, through at most a two-way select by a bank or buffer number that is static during a step.
+All memories are single-port IHP macros behind the wrappers ``sram_256x64``, ``sram_256x32`` and ``sram_64x64``. The wrappers tie the BIST pins inactive and A_DLY to 1. The bit mask is a port of ``sram_64x64`` and ``sram_256x64`` with one bit a pixel (``pixel_mask``, 8 bits, release 1.3): the wrapper joins bit n to the 8 mask pins of byte n beside the pin edge, since a write changes whole pixels only. The MB buffers take it from the unit that writes them (``mbr_wmask``, ``mbd_wmask``), the six line banks from the deblocking filter's mask registers ``line_wmask``, one for each pair of banks (release 1.1, a pair each in 1.3), and the other 256x64 instances tie it high. ``sram_256x32`` ties it high. A read's data appears after the clock edge that samples the address, about 5.2 ns later at the slow corner, and is captured in a register with no logic ahead of it. So a read issued by a unit's registers in cycle t is usable from cycle t+2 on. The address, data and enables of every macro come from registers, through at most a two-way select by a bank or buffer number that is static during a step.
 
 ====================================  ===============================  =====================================================================
 instances                             macro                            content
@@ -298,7 +298,7 @@ Sizes and margins
 Cell count
 ~~~~~~~~~~
 
-The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen for release 1.2 at commit 71acbb5 gives 53,748 (run ``release_1_2``). Release 1.1, frozen at commit 30faa9c, gave 57,056 (run ``release_1_1``), and release 1.0, frozen at commit 15048b3, 59,911 (run signoff_base); the last two columns of the table below are those syntheses. Release 1.2 adds clock gates (see Clock gates for power): a register that holds now takes its clock through a gate instead of a multiplexer in front of it, so the logic falls by 3,313 cells while the flip-flops stay. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields. Release 1.1 changes only the deblocking filter and the write masks of the MB and line buffers' wrappers; the other units' RTL is that of 1.0, and their counts differ from 1.0's by synthesis's own variation, at most 2%.
+The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen for release 1.3 at commit 19c13ba gives 52,652 (run ``release_1_3``): one mask bit a pixel takes 227 flip-flops and 112 select cells out, and a write data and mask register for each pair of line banks adds 144 gated flip-flops. Its placed timing at the slow corner is -1.385 ns, in the deblocking filter alone (see the pending list's ``placed_timing``); the routed layout meets timing with +0.248 ns. The synthesis of the RTL frozen for release 1.2 at commit 71acbb5 gives 53,748 (run ``release_1_2``). Release 1.1, frozen at commit 30faa9c, gave 57,056 (run ``release_1_1``), and release 1.0, frozen at commit 15048b3, 59,911 (run signoff_base); the last two columns of the table below are those syntheses. Release 1.2 adds clock gates (see Clock gates for power): a register that holds now takes its clock through a gate instead of a multiplexer in front of it, so the logic falls by 3,313 cells while the flip-flops stay. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields. Release 1.1 changes only the deblocking filter and the write masks of the MB and line buffers' wrappers; the other units' RTL is that of 1.0, and their counts differ from 1.0's by synthesis's own variation, at most 2%.
 
 .. list-table::
    :header-rows: 1
@@ -412,12 +412,12 @@ The requirements estimate about 32,000 cells plus the macros. The synthesis of t
 
 The estimate gives no split by unit, so only its total can be compared. The four datapath units take 45,452 cells in release 1.2 (48,239 in 1.1), which is 1.4 times the whole estimate, and the deblocking filter alone takes 17,948 (19,890 in 1.1). In release 1.0 the filter kept the pixels of every edge that a pass filters in 2,560 bits of block registers, each with the selects that bring a segment's blocks to fixed places, and it had two filter lanes. Release 1.1 keeps the pixels in the MB and line buffers, reads each segment into one of two window slots and filters it in one lane, with a hazard check against the segments in flight. That removes the block registers and their selects (9,262 cells in 1.0) and one lane, and adds the slots, the write buffers and their control. The filter misses the 12,000 cells that release 1.1 aimed at: its lane's three strong sums a side take most of its 6,989 cells, and the window slots 4,179. Run record filter_area gives the split of both releases and the three attempts, and ``filter_cells`` in ``signoff/pending`` keeps the miss open.
 
-The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``release_1_2`` has 74,999 placed cells without fill and SRAMs, by the sign-off command's count (76,563 in release 1.1 and 82,335 in release 1.0).
+The intra predictor is nearly all logic, because the requirements fix its 4x4 loop of neighbor select, smoothing, mode select, add and clip at one cycle for a whole block. The interpolator is built at 4 lanes, the narrowest width that the requirements accept, so the parameter that they name for the size is already at its low end. Its lanes hold only 472 of its flip-flops, and the window and the forward store do not shrink with the width. The inverse transform has the 1,793 flip-flops of its first synthesis. The outline is derived from the synthesized cell area, not from the estimate (see Outline and channels), and the routed layout of run ``release_1_3`` has 72,286 placed cells without fill and SRAMs, by the unit picture's count (74,999 in release 1.2 by the sign-off command's count, 76,563 in release 1.1 and 82,335 in release 1.0).
 
 SRAM read and write paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's slow-corner Liberty gives the macros' clock-to-data delay as up to 5.46 ns at the largest load and slew of its tables, and about 5.2 ns at the loads that a register beside the pins presents. With 200 ps of uncertainty and about 0.1 ns of register setup, a read leaves under 2 ns of the 7.5 ns period, which is less than the wire and cell delay of any useful logic, so read data goes straight into a register beside the macro. The SRAM clock pins are hung on a tap of their own, delayed so that they arrive within the registers' spread, close to their mean (run ``release_1_2``: 2.321 to 2.512 ns against a mean of 2.356 ns at the slow corner, with the registers from 2.217 to 2.615 ns; in release 1.1 the SRAMs led the mean). A lead adds to the read path, and the spread must stay within the 0.6 ns skew limit.
+The kit's slow-corner Liberty gives the macros' clock-to-data delay as up to 5.46 ns at the largest load and slew of its tables, and about 5.2 ns at the loads that a register beside the pins presents. With 200 ps of uncertainty and about 0.1 ns of register setup, a read leaves under 2 ns of the 7.5 ns period, which is less than the wire and cell delay of any useful logic, so read data goes straight into a register beside the macro. The SRAM clock pins are hung on a tap of their own, delayed so that they arrive within the registers' spread, close to their mean (run ``release_1_3``: 2.267 to 2.527 ns against a mean of 2.329 ns at the slow corner, with the registers from 2.186 to 2.630 ns; in release 1.1 the SRAMs led the mean). A lead adds to the read path, and the spread must stay within the 0.6 ns skew limit.
 
 The same Liberty asks for a hold time of up to 1.38 ns on the address and 1.22 ns on the data and mask inputs. A clock lead of the SRAMs of at most 0.6 ns cannot cover that, so hold repair puts delay cells on those inputs. They sit in the channels beside the pin edges, which is one reason for the channel height below.
 
@@ -455,6 +455,37 @@ The floorplan check holds every stage of the layout to these figures.
 
 A channel between two facing 256x64 strips holds the registers of both pin edges (about 280 with their scan muxes), the hold delay cells of both (about 150) and their clock buffers, about 21,000 to 24,000 um2. At a 10 um halo on the pin edges a 100 um channel gives about 62,000 um2 of rows over the 784 um strip length, which leaves room at the density of the rest of the core. Because Metal5 is horizontal and TopMetal1 carries the grid, no signal crosses a strip from north to south, so every strip has a vertical channel of at least 50 um at each end that is not flush with the core edge.
 
+
+Channels from wires (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's global route ended with about 9,100 tracks over capacity, most of them round the line banks (run record wires_1_2). The channels were sized for their cells, about 100 um, not for their wires. Release 1.3 derives each facing channel's height in the east column from the nets at its mouth and from the cells that it holds, whichever needs more, on release 1.1's outline and with every pin where release 1.2 put it.
+
+*Wires.* A mouth's usable horizontal tracks are Metal3's and Metal5's at 0.42 um, less the router's adjustments of 50% and 15%: 1.190 + 2.024 = 3.214 tracks an um. With 20% in hand, a channel needs nets / 0.8 / 3.214 um. The nets are counted by ``scripts/channel_nets.py``, structurally (the distinct register-to-pin nets of the pin edges that face the channel) and as placed (the nets with a pin inside the channel and one outside it):
+
+=============================  ===============  =================  =================  ==========
+channel                        structural, 1.2  structural, 1.3    placed, 1.3 plan   height
+=============================  ===============  =================  =================  ==========
+``u_line_bank0``/``1``          278              222                274                115.00 um
+``u_line_bank2``/``3``          278              222                326                115.00 um
+``u_line_bank4``/``5``          278              222                310                120.56 um
+``u_mb_buffer0``/``1``          402              290                589                229.06 um
+=============================  ===============  =================  =================  ==========
+
+The structural count of a line-bank channel is the pair's write data (64) and mask (8 after release 1.3) and each bank's read data (64), address (8) and enables (3); of the MB channel, each buffer's own write data, mask, address (6), enables and read data. As placed, with the strips' registers beside their pins, the nets that cross a mouth are the registers' inputs and outputs, the scan chains and the enables: at the MB buffers every read data bit has two capture registers, one in each unit that reads the buffer, so the placed count is about twice the structural one. The placed counts of the table come from the first layout of release 1.3's channel structure (run record release_1_3) and set the heights of the two lower channels: 310 / 0.8 / 3.214 = 120.56 um and 589 / 0.8 / 3.214 = 229.06 um. The upper two channels take the 115 um each that is left above the pixel window with back gaps at the halos: the first needs 106.6 um and has 26% in hand; the second needs 126.8 um by its placed count and has 12%.
+
+*Cells.* A channel keeps a band of 8 rows (30.24 um) beyond each 10 um pin halo, where the read capture registers, the write registers of one strip, the tie cells and the hold cells stand, and a band of 10 rows in its middle for the registers of both strips (the line banks' pair registers, the MB buffers' two units' write registers). That is 118.28 um, which the two lower channels keep; in the upper ones the bands meet.
+
+*Placement in the column.* From the top: ``u_line_bank0`` (pins south), a 115 um channel, ``u_line_bank1`` (north), a 10 um back gap, ``u_line_bank2`` (south), 115 um, ``u_line_bank3`` (north), the pixel window of 120 um at 889.04 to 1009.04 um over the core's bottom, ``u_line_bank4`` (south), 120.56 um, ``u_line_bank5`` (north), a bay of 153.15 um, ``u_mb_buffer0`` (south), 229.06 um, ``u_mb_buffer1`` (north) and a south band of 20 um. The bay between two backs faces no pin: it stays open to the deblocking filter's logic, which otherwise fills the 345 um between the centre and east columns (design review R19). The MB buffers stay at the foot of the column (R21).
+
+*What stands in a channel.* Before global placement the flow fixes each strip's read capture registers (the registers whose data input is a read data pin, through buffers) and write registers (behind each write pin, through buffers and the MB buffers' two-way select, which is fixed too) beside their pins: a cell of one strip a few rows off its pin edge at its pins' x, a register of both strips in the middle band from the channel's west end, so that its input net, which can reach the other pairs' channels, stays west of the strips. Every channel, the pixel window west of its port registers and the south band are closed to global placement; afterwards logic that global placement left in a channel moves to the column's west side, the channels open to legalization and the repairs, and each tie cell of a strip's pin moves beside its pin. The bay stays open throughout. The pixel port registers keep to the window between their strips. Release 1.2's pixel register window reached 150 um past the pins, into the channel under ``u_line_bank4``, and its output buffers' nets ran round the strip.
+
+*Nets across a strip (R19).* A net with loads on both sides of a strip gets a driver on each side or its cells on one side. The six line banks' write data and mask come from one register a pair of banks, each loaded only for a write to its pair, so no write data or mask net leaves its channel. The MB buffers' registers and selects stand in their own channel, and their inputs come in through its mouth.
+
+*Pins (R20).* Every pin takes the layer and centre that it has in release 1.2's routed layout, from ``tests/cases/pins_release_1_2_base.txt``, before global placement; the floorplan check holds both revisions' routed pins to release 1.2's lists. The flow's pin placer had moved the 67 syntax pins by 33.6 um on the first floorplan.
+
+*Targets.* The router's own report ends global routing and its repair without overflow, and the congestion summary's tracks over capacity around the line banks are at most release 1.0's 1,511. Release 1.3 meets the second and not the first (run record release_1_3, and ``global_route_overflow`` in the pending list).
+
 ECO revision
 ~~~~~~~~~~~~
 
@@ -471,7 +502,7 @@ The script works in this order:
 
 The sign-off configuration ``signoff/rv40_recon_eco.toml`` has the same limits and settings as the base, with the tighter port entries, and its ``[frozen]`` table holds logic, clock tree, placement, outline and pin order to the base's routed DEF. ``make eco-own-checks`` runs the project's checks on the ECO layout and compares its clock tree with the base's: insertion delay and skew must stay within their limits and within 0.1 ns of the base in both modes at every corner. ``make eco-equivalence`` proves the ECO's routed netlist equal to the frozen RTL.
 
-In run ``release_1_2`` the script added 98 cells (0.13% of the base's 75,013 instances without fill, the 14 SRAMs included), resized and moved none, and rerouted the nets of the moved pins and of every new cell. The ECO revision then met setup by 0.252 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's. Since release 1.2 the script locks the base's cells through its repairs, keeps 5% of each limit in hand, and repairs what its last routes broke for up to three rounds; in release 1.1 (run ``release_1_1``) it added 133 cells. In release 1.0 (run ``closure_final``) it added 90 cells.
+In run ``release_1_3`` the script added 48 cells (0.07% of the base's 72,300 instances without fill), resized and moved none, and its tree and port-register arrivals stayed within 0.1 ns of the base's; in run ``release_1_2`` it added 98 cells (0.13% of the base's 75,013 instances without fill, the 14 SRAMs included), resized and moved none, and rerouted the nets of the moved pins and of every new cell. The ECO revision then met setup by 0.252 ns at the ECO budgets, and its insertion delay, skew and port-register arrivals stayed within 0.1 ns of the base's. Since release 1.2 the script locks the base's cells through its repairs, keeps 5% of each limit in hand, and repairs what its last routes broke for up to three rounds; in release 1.1 (run ``release_1_1``) it added 133 cells. In release 1.0 (run ``closure_final``) it added 90 cells.
 
 The ECO may only add buffers, and the path from ``pix_tready`` to the enables of the pixel output's registers lies in base cells alone. The base is therefore laid out with ``constraints/rv40_recon_flow.sdc``, the functional constraints with ``pix_tready`` at the ECO's 50% outside; sign-off, the hand-off views and the base's budgets remain those of the functional constraints.
 

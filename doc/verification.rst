@@ -164,22 +164,24 @@ The sign-off's coverage and mutant checks run the twelve runs above::
     signoff run signoff/rv40_recon.toml --only coverage --out build/signoff_coverage
     signoff run signoff/rv40_recon.toml --only mutants --out build/signoff_mutants
 
-=====================  ==========================  ==========================  ===========  =========
-figure                 release 1.2                 release 1.1                 release 1.0  required
-=====================  ==========================  ==========================  ===========  =========
-lines                  99.77 % (3,037 of 3,044)    99.77 % (3,002 of 3,009)    99.7 %       90 %
-branches               99.61 % (1,271 of 1,276)    99.69 % (1,301 of 1,305)    99.7 %       90 %
-mutants, all           29 of 30                    28 of 30                    29 of 30     26 of 30
-mutants, control       19 of 20                    19 of 20                    19 of 20     14 of 20
-=====================  ==========================  ==========================  ===========  =========
+=====================  ==========================  ==========================  ==========================  ===========  =========
+figure                 release 1.3                 release 1.2                 release 1.1                 release 1.0  required
+=====================  ==========================  ==========================  ==========================  ===========  =========
+lines                  99.77 % (3,050 of 3,057)    99.77 % (3,037 of 3,044)    99.77 % (3,002 of 3,009)    99.7 %       90 %
+branches               99.69 % (1,276 of 1,280)    99.61 % (1,271 of 1,276)    99.69 % (1,301 of 1,305)    99.7 %       90 %
+mutants, all           29 of 30                    29 of 30                    28 of 30                    29 of 30     26 of 30
+mutants, control       19 of 20                    19 of 20                    19 of 20                    19 of 20     14 of 20
+=====================  ==========================  ==========================  ==========================  ===========  =========
 
-The release 1.2 figures come from the sign-off run of the release build (run ``release_1_2``, RTL frozen at commit 71acbb5), and the release 1.1 figures from that of a clean build of commit 30faa9c. The draw is the command's own and changes with the RTL, so the draws of the three releases are not the same mutants.
+The release 1.3 figures come from the sign-off run of the release build (run ``release_1_3``, RTL frozen at commit 19c13ba), the release 1.2 figures from that of run ``release_1_2`` (RTL frozen at commit 71acbb5), and the release 1.1 figures from that of a clean build of commit 30faa9c. The draw is the command's own and changes with the RTL, so the draws of the releases are not the same mutants.
 
-Release 1.2's branch coverage is below 1.1's. It misses 1.1's four points and one of its own: the block-base update of the intra predictor's whole-block unit is clocked through a gate whose enable is the two conditions that load it (``STEP_ORIGIN`` or ``load``), so the implicit ``else`` of ``if (step_q == STEP_ORIGIN) ... else if (load)`` in ``rtl/intra_whole.sv`` cannot run. The design also has 29 branches fewer than 1.1 (1,276 against 1,305), most of them the multiplexer enables that the gates replace, so the same misses weigh more. The RTL is frozen with that branch, and the miss stays listed.
+Release 1.3 takes out the branch that release 1.2's gate made unreachable: the block-base update of the intra predictor's whole-block unit is clocked only at ``STEP_ORIGIN`` or on ``load``, so ``else if (load)`` became ``else`` in ``rtl/intra_whole.sv``. Its branch coverage, 99.688%, misses only the four points that release 1.1 misses; with 1,280 branches against 1.1's 1,305 they weigh a little more than 1.1's 99.693%, and both read 99.69% at two places. The top-level bench is a frozen copy, so no run can be added for those points.
+
+Release 1.2's branch coverage was below 1.1's. It missed 1.1's four points and one of its own: the block-base update of the intra predictor's whole-block unit is clocked through a gate whose enable is the two conditions that load it (``STEP_ORIGIN`` or ``load``), so the implicit ``else`` of ``if (step_q == STEP_ORIGIN) ... else if (load)`` in ``rtl/intra_whole.sv`` cannot run. The design also has 29 branches fewer than 1.1 (1,276 against 1,305), most of them the multiplexer enables that the gates replace, so the same misses weigh more. The RTL is frozen with that branch, and the miss stays listed.
 
 No input reaches the four points that coverage leaves open in releases 1.1 and 1.2 alike. The interpolator turns a chroma position of (3, 3) into (2, 2) before the chroma filter, so the filter's (3, 3) bias is never selected. The syntax input replaces 4x4 modes 9 to 15 by DC before the intra predictor reads them, the interpolator's state register holds only its five named states, and the sequencer cannot reach its size check with the discard flag set, because an APB reset during the confirmation returns it to idle.
 
-Two mutants survive in release 1.2's draw, numbers 18 and 108, which are the two that have survived since release 1.0 (the APB reset synchronizer and the context handshake, described below). Release 1.1's draw had a third, number 29, which sets the plane compare of slot 1's wait on write buffer 1 to 0 in the deblocking filter (``item_blocked``). A slot whose fill reads meet a write that has already returned to a buffer must wait for that buffer, and for slot 1 and buffer 1 the wait is needed only when slot 1 reopens while buffer 1 still holds the returned lines of the segment before, and a later fill read of the new segment takes a word that that segment writes. None of the frozen bench's pictures has that timing, so every run passes with the mutant. The unit testbench catches it: its pictures ``w7h2_reopen`` (a B picture as the block decodes it) and ``w3h2_reopen`` (a fixed draw of the inter case) give a wrong pixel with the wait of slot 1 on buffer 1 taken out and with that of slot 0 on buffer 0 taken out, one each, and all 15 pictures pass with the RTL (``make unit-deblocking_filter``). The top-level bench and its cases are frozen copies, so the better test cannot go there, and that mutant stayed a survivor of 1.1's draw. Both bars were met with it. No mutant of release 1.2's draw survives in the filter.
+Two mutants survive in release 1.3's draw as in release 1.2's, numbers 18 and 108, which are the two that have survived since release 1.0 (the APB reset synchronizer and the context handshake, described below). Release 1.1's draw had a third, number 29, which sets the plane compare of slot 1's wait on write buffer 1 to 0 in the deblocking filter (``item_blocked``). A slot whose fill reads meet a write that has already returned to a buffer must wait for that buffer, and for slot 1 and buffer 1 the wait is needed only when slot 1 reopens while buffer 1 still holds the returned lines of the segment before, and a later fill read of the new segment takes a word that that segment writes. None of the frozen bench's pictures has that timing, so every run passes with the mutant. The unit testbench catches it: its pictures ``w7h2_reopen`` (a B picture as the block decodes it) and ``w3h2_reopen`` (a fixed draw of the inter case) give a wrong pixel with the wait of slot 1 on buffer 1 taken out and with that of slot 0 on buffer 0 taken out, one each, and all 15 pictures pass with the RTL (``make unit-deblocking_filter``). The top-level bench and its cases are frozen copies, so the better test cannot go there, and that mutant stayed a survivor of 1.1's draw. Both bars were met with it. No mutant of release 1.2's draw survives in the filter.
 
 The other two change no output. The lost reset of the first stage of the sequencer's APB reset synchronizer only lets ``apb_in_reset`` rise one cycle earlier after a core reset, while the sequencer is idle and its synchronized request is still 0, so the discard flag that it sets is cleared by the next configuration anyway. The reconstruction stage's ``context_ready`` set in the first cycle of a step instead of the sixth is never used early. The inverse transform hands over its first residual block of a step no earlier than 25 cycles after ``step_start``, after the eight reads of its slot and the transform pipeline, and the residual that the reconstruction stage holds is empty at every ``step_start``. That second condition is an assertion in the reconstruction stage, which every bench run checks. It held in all 12 runs, and a copy with the condition inverted failed at the first step of run ``apb`` and in the unit testbench. A trace of every output in all 12 runs, from zeros, ones and three random starts, was the same with either mutant on as without (a run not kept as a record). No port test can therefore catch them.
 

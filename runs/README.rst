@@ -196,3 +196,23 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - 1,375,199 cells, 52.5%
      - :doc:`release_1_2`
+   * - wires_1_2
+     - f71e0f1 (release 1.2's build)
+     - where the wires of release 1.2's east column are: net counts at each channel's mouth and strip end, layer usage at the hotspots, the nets through the fullest gcells, the longest detours (``scripts/channel_nets.py``)
+     - as release_1_2
+     - as release_1_2
+     - as release_1_2
+     - 8,915 tracks, 8,206 around the line banks; fullest gcell 139% at the west end of ``u_mb_buffer1``
+     - as release_1_2
+     - as release_1_2
+     - :doc:`wires_1_2`
+   * - release_1_3
+     - 445b1ab (build), 861681d (release runs)
+     - release 1.3: channels from their wires; ``make signoff`` from a clean checkout, both configurations SIGNOFF PASS, every own check passes; then ``signoff run --release`` on both configurations
+     - +0.248 (base and ECO)
+     - 0
+     - +0.059
+     - 1,584 tracks over the adjusted capacity after repair, 918 around the line banks
+     - 0
+     - 1,345,300 cells, 51.88%
+     - :doc:`release_1_3`

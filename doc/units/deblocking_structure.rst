@@ -65,7 +65,7 @@ A write buffer writes back only the pixels that its segment can change, each as 
 - a horizontal segment writes one half-row for each changed row (four, or six for a luma segment in the strong mode), once its fourth line has returned;
 - a vertical segment writes each row as soon as its line has returned, the p block's half-word and the q block's half-word, or one word with both halves where the two blocks share it.
 
-The line banks take their bit mask from a register (``line_wmask``), loaded with the write data (``line_wdata``), which all six banks share. Two segments in flight can change different pixels of one word, as the left segment of block ``(3, 0)`` and the bottom segment of block ``(3, 1)`` of a deferred iteration do in word ``2x`` of banks 0 to 3, and each writes only its own pixels (design review R13). A buffer is free once its last write is done.
+The line banks take their bit mask from a register (``line_wmask``, one bit a pixel since release 1.3), loaded with the write data (``line_wdata``). Since release 1.3 each pair of banks that faces one channel (0 and 1, 2 and 3, 4 and 5) has its own write data and mask register, loaded behind its own clock gate only for a write to that pair, in the cycle that sets the bank's write enable, so that no write net runs from one channel to another round a strip (specification, Channels from wires). Two segments in flight can change different pixels of one word, as the left segment of block ``(3, 0)`` and the bottom segment of block ``(3, 1)`` of a deferred iteration do in word ``2x`` of banks 0 to 3, and each writes only its own pixels (design review R13). A buffer is free once its last write is done.
 
 Hazards
 -------

@@ -112,7 +112,7 @@ If the listed end differs from the MB's expected end, the interpolator raises ``
 MB buffer writes
 ----------------
 
-The prediction goes out on ``pred_wr_en``, ``pred_wr_addr``, ``pred_wr_data`` and ``pred_wr_mask``, which all come from registers, in the MB buffer map of the specification. Every inter MB makes exactly 64 writes, 16 a quadrant, and writes every byte of words 0 to 47 exactly once:
+The prediction goes out on ``pred_wr_en``, ``pred_wr_addr``, ``pred_wr_data`` and ``pred_wr_mask`` (one bit a pixel, 8 bits, since release 1.3), which all come from registers, in the MB buffer map of the specification. Every inter MB makes exactly 64 writes, 16 a quadrant, and writes every byte of words 0 to 47 exactly once:
 
 ==============  ======================  ==============================  ==================
 rows            address                 data                            mask

@@ -24,7 +24,7 @@ output                 high when
 Intra MBs
 ---------
 
-Residual blocks 0 to 23 are taken into one block register and offered to the intra predictor in order. Each reconstructed block is written to the MB buffer as four half-word writes with a byte mask, one row a cycle, so a block takes 4 cycles and ``irec_ready`` is high in the cycle of the fourth write and whenever no block is being written.
+Residual blocks 0 to 23 are taken into one block register and offered to the intra predictor in order. Each reconstructed block is written to the MB buffer as four half-word writes with a pixel mask (``mbr_wmask``, one bit a pixel since release 1.3), one row a cycle, so a block takes 4 cycles and ``irec_ready`` is high in the cycle of the fourth write and whenever no block is being written.
 
 Inter MBs
 ---------
