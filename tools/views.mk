@@ -11,7 +11,8 @@ sram_corner = $(subst _m40C,_m55C,$(1))
 corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_$(call sram_corner,$(1)).lib)
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v _pins.txt _func.sdc _shift.sdc) \
+VIEWS_PLAN ?= $(ORFS_RESULTS)/spare_plan.txt
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v _pins.txt _func.sdc _shift.sdc _spares.csv) \
   $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(c).lib $(VIEWS)/$(DESIGN)_$(c).spef)
 VIEWS_INPUTS := $(VIEWS_DB) flow/views.tcl $(VIEWS_SDC) $(FUNC_SDC) tools/views.mk
 
@@ -51,3 +52,8 @@ $(VIEWS)/$(DESIGN)_func.sdc: $(PROJECT_DIR)/$(FUNC_SDC)
 $(VIEWS)/$(DESIGN)_shift.sdc: $(PROJECT_DIR)/$(SHIFT_SDC)
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# The spare cells, from the routed DEF beside the database and the plan of the groups
+$(VIEWS)/$(DESIGN)_spares.csv: $(STAMPS)/views.hash
+	mkdir -p $(VIEWS)
+	cd $(PROJECT_DIR) && python3 scripts/spare_list.py $(VIEWS_DB:.odb=.def) $(VIEWS_PLAN) $@
