@@ -40,14 +40,18 @@ FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(FLOW_SDC) flow/conf
 PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/global_place_pre.tcl flow/pin_positions.tcl \
   tests/cases/pins_release_1_2_base.txt flow/channels.tcl \
   flow/port_registers.tcl flow/macro_registers.tcl flow/apb_region.tcl flow/global_place_post.tcl flow/channel_ties.tcl \
-  flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/enable_trees.tcl flow/place_repair.tcl
+  flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/enable_trees.tcl flow/place_repair.tcl flow/reset_nets.tcl \
+  flow/spare_cells.tcl flow/spare_list.tcl scripts/spare_groups.py flow/channel_cells.tcl flow/detail_place_post.tcl
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_SDC) $(SHIFT_SDC) flow/config.mk flow/clock_trunk.tcl \
-  flow/cts_repair.tcl tools/tools.mk
-GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl
+  flow/cts_repair.tcl tools/tools.mk flow/channel_cells.tcl flow/spare_check.tcl flow/spare_list.tcl
+GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl \
+  flow/channel_cells.tcl flow/spare_check.tcl flow/spare_list.tcl
 ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk tools/route_repair.tcl flow/kit_cuts.tcl
 LIMIT_ECO_INPUTS := $(ORFS_RESULTS)/5_3_fillcell.odb flow/config.mk flow/eco_limits.tcl flow/kit_cuts.tcl flow/port_clocks.tcl \
-  flow/dangling_cells.tcl tests/cases/clock_tree_release_1_1.log
-FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/stage_summary.tcl flow/final_checks.tcl flow/dangling_cells.tcl
+  flow/dangling_cells.tcl tests/cases/clock_tree_release_1_1.log scripts/extract_spef.tcl scripts/check_clock_tree.tcl $(FUNC_SDC) \
+  flow/channel_cells.tcl
+FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/stage_summary.tcl flow/final_checks.tcl flow/dangling_cells.tcl \
+  flow/spare_check.tcl flow/spare_list.tcl flow/channel_cells.tcl
 
 # Hash the content of a stage's inputs, and touch the stamp only when it changes
 define hash_inputs
@@ -63,7 +67,7 @@ timed = start=$$(date +%s); $(2) || exit 1; \
 
 .PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan \
   picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff feed-points eco-revision eco-equivalence eco-picture eco-views \
-  unit-picture congestion-map
+  unit-picture congestion-map metal-eco metal-eco-picture spare-reach
 .DEFAULT_GOAL := all
 all: final
 
@@ -181,7 +185,7 @@ $(ECO_STAMPS)/eco.hash: $(STAMPS)/eco.done FORCE
 	$(call hash_inputs,$(ECO_INPUTS))
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash
 	rm -rf $(ECO_BUILD)/orfs && mkdir -p $(ECO_RESULTS)
-	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(ORFS_RESULTS)/spare_plan.txt $(ECO_RESULTS)/
 	@$(call timed,eco_revision,$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_revision.tcl RUN_LOG_NAME_STEM=5_5_eco_revision)
 	grep -h '^eco:' $(ECO_LOGS)/5_5_eco_revision.log | grep -v '^eco: resized'
 	grep -q '^eco: after' $(ECO_LOGS)/5_5_eco_revision.log
@@ -197,6 +201,43 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/eco.done
 	grep -h '^summary:' $(ECO_LOGS)/6_report.log
 	touch $@
 
+# Trial metal-only change on a copy of the routed ECO revision: a spare buf_4 into one net, wires only
+TRIAL_BUILD := $(ECO_BUILD)/trial
+TRIAL_STAMPS := $(TRIAL_BUILD)/stamps
+TRIAL_RESULTS := $(TRIAL_BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+TRIAL_LOGS := $(TRIAL_BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
+TRIAL_FINAL := $(TRIAL_BUILD)/final
+ORFS_TRIAL = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(TRIAL_BUILD)/orfs \
+  PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(TRIAL_BUILD) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
+TRIAL_INPUTS := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc flow/config.mk flow/metal_eco.tcl flow/kit_cuts.tcl \
+  flow/final_checks.tcl flow/spare_check.tcl flow/spare_list.tcl
+
+metal-eco: $(TRIAL_STAMPS)/final.done
+$(TRIAL_STAMPS)/trial.hash: $(ECO_STAMPS)/final.done FORCE
+	@mkdir -p $(TRIAL_STAMPS)
+	$(call hash_inputs,$(TRIAL_INPUTS))
+$(TRIAL_STAMPS)/final.done: $(TRIAL_STAMPS)/trial.hash
+	rm -rf $(TRIAL_BUILD)/orfs && mkdir -p $(TRIAL_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/spare_plan.txt $(TRIAL_RESULTS)/
+	cp $(ECO_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/5_route.sdc
+	@$(call timed,metal_eco,$(ORFS_TRIAL) run RUN_SCRIPT=$(PROJECT_DIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco)
+	grep -h '^trial:' $(TRIAL_LOGS)/6_0_metal_eco.log
+	grep -q '^trial: after, written' $(TRIAL_LOGS)/6_0_metal_eco.log
+	@$(call timed,trial_final_report,$(ORFS_TRIAL) do-6_final.sdc do-6_report)
+	@$(call timed,trial_gds,$(ORFS_TRIAL) do-gds)
+	mkdir -p $(TRIAL_FINAL)
+	cp $(TRIAL_RESULTS)/6_final.odb $(TRIAL_FINAL)/$(DESIGN).odb
+	cp $(TRIAL_RESULTS)/6_final.def $(TRIAL_FINAL)/$(DESIGN).def
+	cp $(TRIAL_RESULTS)/6_final.v $(TRIAL_FINAL)/$(DESIGN).v
+	cp $(TRIAL_RESULTS)/6_final.gds $(TRIAL_FINAL)/$(DESIGN).gds
+	cp $(TRIAL_RESULTS)/trial_change.txt $(TRIAL_FINAL)/
+	grep -h '^summary:' $(TRIAL_LOGS)/6_report.log
+	touch $@
+metal-eco-picture: $(TRIAL_STAMPS)/final.done
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(TRIAL_FINAL)/$(DESIGN).def IMAGE=$(TRIAL_FINAL)/$(DESIGN).png \
+	  LEFS="$(TECH_LEF) $(SYNTH_LEFS)" openroad -exit flow/picture.tcl
+
 # ECO revision: proof against the frozen RTL, picture and hand-off views
 eco-equivalence: $(ECO_STAMPS)/final.done
 	$(call run_equivalence,$(ECO_BUILD)/equivalence,$(ECO_FINAL)/$(DESIGN).v,$(BUILD)/synth/stages,$$(cat $(BUILD)/synth/rtl.f))
@@ -204,7 +245,8 @@ eco-picture: $(ECO_STAMPS)/final.done
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL)/$(DESIGN).def IMAGE=$(ECO_FINAL)/$(DESIGN).png \
 	  LEFS="$(TECH_LEF) $(SYNTH_LEFS)" openroad -exit flow/picture.tcl
 eco-views: $(ECO_STAMPS)/final.done
-	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD)/handoff VIEWS_DB=$(ECO_FINAL)/$(DESIGN).odb FUNC_SDC=$(ECO_SDC)
+	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD)/handoff VIEWS_DB=$(ECO_FINAL)/$(DESIGN).odb FUNC_SDC=$(ECO_SDC) \
+	  VIEWS_PLAN=$(ECO_RESULTS)/spare_plan.txt
 
 # Routed layout picture
 final-picture: $(STAMPS)/final.done
@@ -230,14 +272,17 @@ congestion-map: $(STAMPS)/grt.done
 SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_full
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_eco
+TRIAL_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_trial
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory final final-picture unit-picture congestion-map views eco-revision eco-picture eco-views
+	$(MAKE) --no-print-directory final final-picture unit-picture congestion-map views eco-revision eco-picture eco-views \
+	  metal-eco metal-eco-picture
 	cd $(PROJECT_DIR) && status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory -k eco-own-checks eco-equivalence || status=1; \
+	  signoff run signoff/$(DESIGN)_trial.toml -j $(THREADS) --out $(TRIAL_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  exit $$status
 
 # Supply feed points for the IR analysis, generated from the routed DEF

@@ -13,6 +13,17 @@ create_clock -name apb_clk -period $apb_period [get_ports apb_pclk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Time the spare groups as a metal-only change that uses one would clock it
+# Each spare group's clock gate has its enable tied low, so the timer sees no clock at its two flip-flops (in scan shift
+# too, where the test enable passes the clock on silicon), and the next flip-flop of their scan chain has an
+# unconstrained scan input. Held high here, the enables give those flip-flops their gate's clock branch: their scan
+# links, resets and clock pins are timed (setup, hold, recovery, removal) like every other flip-flop's. Their D inputs
+# are tied, so no other path is added. The pins exist once the layout has made the groups.
+set spare_enables [get_pins -quiet spare_g*_gate/GATE]
+if {[llength $spare_enables]} {
+  set_case_analysis 1 $spare_enables
+}
+
 # Clock margins
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -48,6 +48,28 @@ foreach interior $::channel_interiors {
 }
 puts "channels: $evacuated cells of other logic moved out of the channels, $interiors closed interiors between their bands"
 
+# Close the bay beyond its first 200 um from the column's west edge
+# Global placement spreads the deblocking filter's logic up to 400 um into the bay, and legalization put repair buffers
+# there too, on nets that start and end west of the column: a path of release 1.4's first layout ran from x 1853 to
+# 2255, 1876, 2311 and 1871 um and lost 1.7 ns to those wires. No pin faces the bay, so nothing needs its depth.
+if {[llength $::channel_bay]} {
+  lassign $::channel_bay bx0 bx1 by0 by1
+  set deep [expr {$bx0 + int($::bay_open * $dbu)}]
+  set moved_bay 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [dict exists $keep [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $deep && $x < $bx1 && $y >= $by0 && $y < $by1} {
+      $inst setLocation [expr {$column_west - [$master getWidth]}] $y
+      incr moved_bay
+    }
+  }
+  odb::dbBlockage_create $block $deep $by0 $bx1 $by1
+  puts [format "channels: the bay closed beyond %.2f um, %d cells moved to the column's west side" \
+    [expr {$deep / double($dbu)}] $moved_bay]
+}
+
 set row_box [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
 set core [$block getCoreArea]

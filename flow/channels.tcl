@@ -49,6 +49,9 @@ set below [$core yMin]
 set ::channel_blockages {}
 set ::channel_bands {}
 set ::channel_interiors {}
+set ::channel_bay {}
+# The bay is open to global placement, and beyond its first 300 um it closes after it (flow/channel_ties.tcl)
+set ::bay_open 300.0
 set row_box [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
 foreach inst $column {
@@ -70,6 +73,7 @@ foreach inst $column {
     set index [lsearch -exact $column $inst]
     if {!$pins && $index > 0 && [$inst getOrient] eq "MX" && [[lindex $column [expr {$index - 1}]] getOrient] eq "R0" \
         && [$box yMin] - $below > int(4 * $pin_halo * $dbu)} {
+      set ::channel_bay [list [expr {$west - $margin}] [$core xMax] $below [$box yMin]]
       puts [format "channels: the bay of %.2f um below %s stays open" [expr {([$box yMin] - $below) / double($dbu)}] \
         [$inst getName]]
       set below [$box yMax]

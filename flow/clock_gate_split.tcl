@@ -1,5 +1,7 @@
 # rv40_recon clock gates split by location
 
+source $::env(PROJECT_DIR)/flow/channel_cells.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -24,9 +26,10 @@ proc gate_groups {pins} {
   concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]]] [gate_groups [lrange $sorted $half end]]
 }
 
-# Find the clock gates by their gated-clock output
+# Find the clock gates by their gated-clock output; the spare groups' gates stay in their groups
 set gates {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set output [$inst findITerm GCLK]
   if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend gates $inst }
 }
@@ -46,7 +49,14 @@ foreach gate $gates {
     lappend pins [list $iterm $x $y]
   }
   if {[llength $pins] == 0} continue
-  set groups [gate_groups $pins]
+  # Registers in different gaps of the east column never share a copy, whose gated net would run round a strip
+  ::channel_zones
+  set by_zone [dict create]
+  foreach pin $pins {
+    dict lappend by_zone [::channel_zone [lindex $pin 1] [lindex $pin 2]] $pin
+  }
+  set groups {}
+  dict for {zone members} $by_zone { set groups [concat $groups [gate_groups $members]] }
 
   # The gate keeps the first group, and each other group gets a copy of its own
   set index 0

@@ -59,6 +59,7 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_pre.tcl
 export PIN_POSITIONS = $(PROJECT_DIR)/tests/cases/pins_release_1_2_base.txt
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
 
 # Clock tree
 # The trunk hook buffers the way from the clock port to the die centre and gives the SRAMs a tap of their own there.

@@ -9,7 +9,8 @@ proc ::clock_summary {stage} {
   set latest_pin ""
   foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} continue
+    # The spare groups' flip-flops have no clock in the functional mode: their gates' enables are tied low
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
     if {$arrival > $latest_arrival} {
       set latest_arrival $arrival
       set latest_pin [get_full_name $pin]
@@ -80,11 +81,58 @@ proc ::sram_arrivals {} {
   foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
     if {[lsearch -exact [get_property $pin clocks] [get_clocks core_clk]] < 0} continue
     set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
     if {[string match */A_CLK [get_full_name $pin]]} { lappend sram $arrival } else { lappend register $arrival }
   }
   list [tcl::mathfunc::min {*}$sram] [expr {[tcl::mathop::+ {*}$sram] / [llength $sram]}] \
     [tcl::mathfunc::min {*}$register] [tcl::mathfunc::max {*}$register]
 }
+# Delay the register tap until the registers' mean arrival is release 1.3's
+# The chip balances its neighbours' trees to release 1.1's arrivals (within 0.1 ns). Release 1.3's tree had its
+# registers' mean arrival at 2.441 ns in this stage's estimate and signed off within 0.069 ns of release 1.1 at every
+# corner. Release 1.4's first tree with the spare groups' gates among the sinks came out with its registers from 2.239
+# to 2.450 ns here and 0.21 to 0.30 ns before release 1.1's port-register arrivals at sign-off's slow corner. Buffers
+# at the register tap's input delay every register alike, until the mean is within half a buffer of 1.3's.
+proc ::register_mean {} {
+  set register {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
+    if {[lsearch -exact [get_property $pin clocks] [get_clocks core_clk]] < 0} continue
+    if {[string match */A_CLK [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    lappend register $arrival
+  }
+  expr {[tcl::mathop::+ {*}$register] / [llength $register]}
+}
+proc ::delay_register_tap {target} {
+  set block [ord::get_db_block]
+  set tap ""
+  foreach inst [$block getInsts] {
+    if {[string match clock_core_tap* [$inst getName]]} { set tap $inst }
+  }
+  if {$tap eq ""} { utl::error FLW 946 "clock: no register tap" }
+  lassign [$tap getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set before [register_mean]
+  while {$added < 4 && [register_mean] < $target - 0.04} {
+    unset_dont_touch [get_cells [$tap getName]]
+    set input [[$tap findITerm A] getNet]
+    unset_dont_touch [get_nets [$input getName]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$tap getName]/A] \
+      -location [list [expr {$x / double($dbu) - 12.0 * ($added + 1)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_core_delay -net_name clock_core_delay]
+    set_dont_touch $buffer
+    set_dont_touch [get_cells [$tap getName]]
+    set_dont_touch [get_nets [$input getName]]
+    set_dont_touch [get_nets [[[[$block findInst [get_full_name $buffer]] findITerm X] getNet] getName]]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "clock: %d buffers at the register tap, registers' mean %.3f ns before and %.3f ns after, release 1.3 %.3f ns" \
+    $added $before [register_mean] $target]
+}
+
 proc ::delay_sram_tap {aim lag} {
   set block [ord::get_db_block]
   set tap ""
@@ -241,6 +289,7 @@ split_leaves_across_strips
 # The split leaves' buffers hang on their leaves' driver nets, which can now run a long way round a strip
 repair_clock_nets
 clock_summary split
+delay_register_tap 2.441
 delay_sram_tap 0.45 0.05
 clock_summary balanced
 scan_enable_summary
@@ -272,6 +321,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] $sram_clock_pins
 detailed_placement
+source $::env(PROJECT_DIR)/flow/channel_cells.tcl
+::clear_channels "clock tree" 1
+source $::env(PROJECT_DIR)/flow/spare_check.tcl
+::check_spare_cells "clock tree" $::env(RESULTS_DIR)/spare_plan.txt
 estimate_parasitics -placement
 clock_summary repaired
 

@@ -3,13 +3,15 @@
 # A repair can leave a buffer whose load it moved elsewhere (release 1.2's layout kept one, rebuffer27718). Such a
 # cell only takes power and area. remove_dangling_cells takes each standard cell whose every output has no load out of
 # the database, with its output net, and unroutes its input nets so that the stage's own routing reconnects them;
-# check_dangling_cells stops a stage on any that is left.
+# check_dangling_cells stops a stage on any that is left. Spare cells (named spare_) are neither removed nor counted.
 
 proc ::dangling_cells {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
+    # The spare groups' outputs are open by design (flow/spare_check.tcl checks them)
+    if {[string match spare_* [$inst getName]]} continue
     set outputs 0
     set loaded 0
     foreach iterm [$inst getITerms] {

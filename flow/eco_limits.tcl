@@ -13,6 +13,7 @@ set_thread_count $::env(NUM_CORES)
 # only where a limit is broken outright, so it leaves pins between 88% and 100% of their limit.
 set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 source $::env(PROJECT_DIR)/flow/kit_cuts.tcl
+source $::env(PROJECT_DIR)/flow/channel_cells.tcl
 use_kit_cut_resistances
 extract_parasitics -for_timing -ext_model_file $kit_rules
 set eco_cap_margin 15
@@ -60,6 +61,9 @@ proc eco_place_and_route {block before label} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
+  # The routed repairs before this stage and this round's cells can stand in the east column's gaps with a net across a
+  # strip; they move out here, and their nets are routed again with the rest
+  ::clear_channels "eco $label" 1
   check_placement
 
   set touched [dict create]
@@ -98,8 +102,8 @@ global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/port_clocks.tcl
 source $::env(PROJECT_DIR)/flow/dangling_cells.tcl
 # Port registers held at release 1.1's arrivals at the slow corner, by leaf buffers where a group leads by more than
-# half a buffer's delay (flow/port_clocks.tcl)
-hold_port_registers_at_release $::env(PROJECT_DIR)/tests/cases/clock_tree_release_1_1.log 1.05 0.07
+# half a buffer's delay, measured as sign-off measures them (flow/port_clocks.tcl)
+hold_port_registers_as_signoff $::env(PROJECT_DIR)/tests/cases/clock_tree_release_1_1.log 1.05 0.07
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 remove_dangling_cells "limits"
 eco_place_and_route $block $before "limits"

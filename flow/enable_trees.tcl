@@ -3,6 +3,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::largest_fanout 8
+source $::env(PROJECT_DIR)/flow/reset_nets.tcl
+source $::env(PROJECT_DIR)/flow/channel_cells.tcl
 
 # Collect the macro outlines with their halo
 set ::macro_boxes {}
@@ -14,30 +16,52 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 
-# Net that fans out to the sinks, past buffers in series
-proc fanout_net {net} {
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} { return $net }
-    set inst [[lindex $loads 0] getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $net }
-    set net [[$inst findITerm X] getNet]
-  }
-}
-
 # Halve a set of points along its wider side until no group holds more than size
-proc split_groups {points size} {
-  if {[llength $points] <= $size} { return [list $points] }
+# At the first level a group is also halved while it spans more than span um: a first-level buffer at the centre of two
+# spare groups 615 um apart in the north band stood 250 um from both, beyond the spare groups' reach
+proc split_groups {points size {span 0}} {
+  if {[llength $points] <= 1} { return [list $points] }
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
+  set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {[llength $points] <= $size && ($span == 0 || $extent <= $span * [[ord::get_db_block] getDbUnitsPerMicron])} {
+    return [list $points]
+  }
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_groups [lrange $sorted $half end] $size $span]
+}
+
+# Groups of one tree level that keep each branch on one side of a strip
+# Release 1.3's levels grouped their nodes by location alone, and a level whose loads lay on both sides of a strip
+# ran round the strip's west end (scan_enable_tree_3_23_out: 3.2 mm routed for 1.0 mm of half-perimeter). Here the
+# nodes in each gap of the east column (flow/channel_cells.tcl) are grouped among themselves, and a gap's last node
+# joins the nodes outside the column as if it stood at the gap's mouth, so that its buffer stands there.
+proc zone_groups {points size {span 0}} {
+  ::channel_zones
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set zones [dict create]
+  foreach point $points {
+    lassign $point iterm x y
+    dict lappend zones [::channel_zone $x $y] $point
+  }
+  set groups {}
+  set outside {}
+  if {[dict exists $zones -1]} { set outside [dict get $zones -1] }
+  dict for {zone members} $zones {
+    if {$zone < 0} continue
+    if {[llength $members] == 1} {
+      lassign [lindex $members 0] iterm x y
+      lappend outside [list $iterm [expr {$::channel_west - int(20.0 * $dbu)}] $y]
+    } else {
+      set groups [concat $groups [split_groups $members $size $span]]
+    }
+  }
+  if {[llength $outside]} { set groups [concat $groups [split_groups $outside $size $span]] }
+  return $groups
 }
 
 # Move a point out of any macro, with its halo, to the nearest side
@@ -131,7 +155,7 @@ proc build_tree {net prefix {delay_cells 0}} {
     set master [$db findMaster [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 3) - 1}]]]
     set next {}
     set index 0
-    foreach group [split_groups $nodes $::largest_fanout] {
+    foreach group [zone_groups $nodes $::largest_fanout [expr {$level == 1 ? 300.0 : 0}]] {
       set sum_x 0
       set sum_y 0
       foreach node $group {
@@ -199,35 +223,12 @@ proc build_tree {net prefix {delay_cells 0}} {
   puts "tree: $prefix, [expr {$level + 1}] levels of buffers to $sink_count sinks, [llength $stale] earlier buffers taken out"
 }
 
-# Net that a reset synchronizer's output select drives, found from its second stage
-proc reset_net {unit} {
-  set best ""
-  set most 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $unit.second_stage* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-    foreach load [[[$inst findITerm Q] getNet] getITerms] {
-      if {[$load isOutputSignal]} continue
-      foreach iterm [[$load getInst] getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [fanout_net [$iterm getNet]]
-        if {[llength [$net getITerms]] > $most} {
-          set most [llength [$net getITerms]]
-          set best $net
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 951 "tree: no reset net after $unit"
-  }
-  return $best
-}
-
 # A delay cell in front of the core reset synchronizer's reset pins
 # In scan shift the reset pin reaches the synchronizer's flip-flops through its port buffer alone, against about
 # 1.2 ns of clock latency at the fast corner, so that removal met by 1 ps in release 1.2, by whatever the placement
-# left. One delay cell beside the synchronizer, held from the repairs, sets the margin (about 0.1 ns at fast); recovery
-# in the functional mode, which had 0.88 ns at slow, gives up about 0.3 ns of it.
+# left. One delay cell beside the synchronizer, held from the repairs, sets the margin. Release 1.3's dlygate4sd1_1
+# (about 0.15 ns at fast) left 0.059 ns of removal at fast against the 0.1 ns aimed at; dlygate4sd3_1 adds about
+# 0.18 ns at fast and 0.38 ns at slow, out of the recovery in the functional mode (0.88 ns at slow without a delay).
 proc delay_synchronizer_reset {unit master} {
   set block [ord::get_db_block]
   set pins {}
@@ -262,7 +263,7 @@ proc delay_synchronizer_reset {unit master} {
   $delayed setDoNotTouch 1
   puts "reset delay: $name ($master) between [$net getName] and the reset pins of $unit's two stages"
 }
-delay_synchronizer_reset u_core_reset sg13g2_dlygate4sd1_1
+delay_synchronizer_reset u_core_reset sg13g2_dlygate4sd3_1
 
 # Scan enable from its pin, and each reset from its synchronizer
 # The scan enable tree takes about 0.7 ns at the slow corner, and gated clock branches reach their flip-flops up to

@@ -21,3 +21,7 @@ source $::env(PROJECT_DIR)/flow/clock_gate_split.tcl
 # Stitch the scan chains, then build the enable and reset trees
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 source $::env(PROJECT_DIR)/flow/enable_trees.tcl
+
+# Keep out of the east column's gaps every cell with a net across a strip
+source $::env(PROJECT_DIR)/flow/channel_cells.tcl
+::clear_channels "global placement" 0

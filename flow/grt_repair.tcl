@@ -14,6 +14,10 @@ repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper
 detailed_placement
+source $::env(PROJECT_DIR)/flow/channel_cells.tcl
+::clear_channels "global route" 1
+source $::env(PROJECT_DIR)/flow/spare_check.tcl
+::check_spare_cells "global route" $::env(RESULTS_DIR)/spare_plan.txt
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
 puts [format "grt: setup wns %.3f ns, tns %.2f ns, hold wns %.3f ns after the second repair" \

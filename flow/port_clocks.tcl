@@ -140,3 +140,76 @@ proc ::hold_port_registers_at_release {path late_derate aim} {
   }
   return $added
 }
+
+# Port-register arrivals measured as sign-off measures them
+# Release 1.3's measure above (this session's extraction, both corners loaded, the late arrival over the late derate)
+# read about 0.06 ns earlier than sign-off's, so a group that sign-off saw 0.03 ns early could get a leaf buffer and end
+# about 0.115 ns late. Here the routed database goes out as DEF, the open tool extracts it with the kit's rules and cut
+# resistances into one SPEF as the sign-off command does (scripts/extract_spef.tcl), and the project's clock-tree check
+# (scripts/check_clock_tree.tcl, in this session's tool as make clock-tree runs it) times it at the slow corner alone with the functional constraints, each arrival
+# midway between early and late, as in its comparison with release 1.1. Both figures are printed side by side.
+proc ::signoff_port_arrivals {label} {
+  set dir $::env(RESULTS_DIR)/port_measure_$label
+  file mkdir $dir
+  write_def $dir/measure.def
+  set env_common [list DEF=$dir/measure.def PLATFORM_DIR=$::env(PLATFORM_DIR) PDK_ROOT=$::env(PDK_ROOT) \
+    SRAM_DIR=$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
+  if {[catch {exec env {*}$env_common SPEF=$dir/slow_1p08V_125C.spef openroad -no_splash -threads 1 -exit \
+      $::env(PROJECT_DIR)/scripts/extract_spef.tcl > $dir/extract.log 2>@1}]} {
+    utl::error FLW 944 "port clocks: extraction for the sign-off measure failed ($dir/extract.log)"
+  }
+  file mkdir $dir/sdc
+  file copy -force $::env(FUNC_SDC_FILE) $dir/sdc/rv40_recon_func.sdc
+  # The check's other items (skew and slew limits) do not bear on the measure, so its exit status is not read
+  catch {exec env {*}$env_common SPEF_DIR=$dir SDC_DIR=$dir/sdc CLOCK_MODE=func CLOCK_CORNER=slow \
+    [info nameofexecutable] -threads 4 -exit $::env(PROJECT_DIR)/scripts/check_clock_tree.tcl > $dir/clock.log 2>@1}
+  set found [dict create]
+  set file [open $dir/clock.log]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^clock tree: func slow port registers (\w+): \d+, mean ([0-9.]+) ns} $line -> interface mean]} {
+      dict set found $interface $mean
+    }
+  }
+  close $file
+  foreach interface {syntax reference pixels} {
+    if {![dict exists $found $interface]} { utl::error FLW 945 "port clocks: no $interface arrival in $dir/clock.log" }
+  }
+  return $found
+}
+
+proc ::hold_port_registers_as_signoff {path late_derate aim} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set targets [release_port_arrivals $path]
+  set measured [signoff_port_arrivals eco]
+  set added 0
+  foreach {interface patterns} {syntax {syn_*} reference {ref_*} pixels {pix_*}} {
+    set pins [port_register_clocks $patterns]
+    if {![llength $pins]} { utl::error FLW 941 "port clocks: no port registers found for $interface" }
+    set sum 0.0
+    foreach name $pins { set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise] / $late_derate}] }
+    set session [expr {$sum / [llength $pins]}]
+    set before [dict get $measured $interface]
+    set target [dict get $targets $interface]
+    puts [format "port clocks: %s port registers (%d) at %.3f ns as sign-off measures, %.3f ns by this session's measure, release 1.1 %.3f ns" \
+      $interface [llength $pins] $before $session $target]
+    if {$before >= $target - $aim} continue
+    set leaves [dict create]
+    foreach name $pins { dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $name]]] $name }
+    dict for {net loads} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach name $loads {
+        lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] -location $location \
+        -buffer_name clock_port_delay -net_name clock_port_delay
+      incr added
+    }
+    puts [format "port clocks: %s port registers get %d leaf buffers" $interface [dict size $leaves]]
+  }
+  return $added
+}

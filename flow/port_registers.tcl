@@ -86,6 +86,7 @@ foreach blockage [$block getBlockages] {
 # They stay fixed through global placement, so that the placer draws the logic behind them towards the pins,
 # and the hook after global placement releases them for legalization and sizing.
 set ::port_registers {}
+set ::port_windows {}
 foreach {interface patterns} {
   syntax {syn_*}
   reference {ref_*}
@@ -169,6 +170,7 @@ foreach {interface patterns} {
     }
   }
   set window [list $wx0 $wy0 $wx1 $wy1]
+  lappend ::port_windows $window
   puts [format "ports: %s window %.2f to %.2f um by %.2f to %.2f um" $interface [expr {$wx0 / double($dbu)}] \
     [expr {$wx1 / double($dbu)}] [expr {$wy0 / double($dbu)}] [expr {$wy1 / double($dbu)}]]
 

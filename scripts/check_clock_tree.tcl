@@ -81,6 +81,9 @@ set ::clock_tree_built 1
 read_sdc $sdc
 read_spef [input_file SPEF_DIR /[cell_corner $corner].spef]
 set_propagated_clock [all_clocks]
+# The constraints take the spare groups' gates as enabled, as a metal-only change that uses a group would clock it, so
+# their flip-flops count as sinks in both modes
+puts "clock tree: $label: [llength [get_pins -quiet spare_g*_gate/GATE]] spare gates, taken as enabled by the constraints"
 
 # Trace the core clock network from its port
 set block [ord::get_db_block]
@@ -272,9 +275,11 @@ if {$clock_limit eq ""} {
   puts "clock tree: $label: the constraints set no clock-path slew limit, so the kit's Liberty limits apply"
 }
 
-# Every clock gate is the RTL wrapper's cell or a copy that the flow's gate split made of it, and its test enable
-# comes from scan_en, so that scan shift clocks every register behind it
+# Every clock gate is the RTL wrapper's cell or a copy that the flow's gate split made of it, or a spare group's gate
+# (named spare_) whose enable is tied low by a tie cell, and its test enable comes from scan_en, so that scan shift
+# clocks every register behind it
 set gates 0
+set spares 0
 set foreign {}
 set untested {}
 set scan_port [sta::find_pin scan_en]
@@ -283,7 +288,20 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* $master]} continue
   incr gates
   set name [$inst getName]
-  if {![regexp {gate\.u_cell(_split[0-9]+)?$} $name]} { lappend foreign $name; continue }
+  if {[regexp {^spare_g[0-9]+_gate$} $name] && [regexp {^sg13g2_slgcp_} $master]} {
+    set enable [[$inst findITerm GATE] getNet]
+    set tied 0
+    if {$enable ne "NULL"} {
+      foreach iterm [$enable getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} { set tied 1 }
+      }
+    }
+    if {!$tied} { lappend foreign "$name (enable not tied low)"; continue }
+    incr spares
+  } elseif {![regexp {gate\.u_cell(_split[0-9]+)?$} $name]} {
+    lappend foreign $name
+    continue
+  }
   if {![regexp {^sg13g2_slgcp_} $master]} { lappend foreign "$name ($master)"; continue }
   set test [$inst findITerm SCE]
   set found 0
@@ -295,7 +313,7 @@ foreach inst [$block getInsts] {
   if {!$found} { lappend untested $name }
 }
 check [expr {$gates > 0 && [llength $foreign] == 0}] \
-  "$gates clock gates, every one a clock_gate wrapper's cell or its split copy ([llength $foreign] others)"
+  "$gates clock gates, every one a clock_gate wrapper's cell or its split copy, or one of $spares spare gates with its enable tied low ([llength $foreign] others)"
 foreach name [lrange $foreign 0 9] { puts "clock tree: $label not a wrapper's gate: $name" }
 check [expr {[llength $untested] == 0}] "test enable of every clock gate driven from scan_en ([llength $untested] not)"
 foreach name [lrange $untested 0 9] { puts "clock tree: $label test enable not from scan_en: $name" }

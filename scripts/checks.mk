@@ -7,11 +7,11 @@ FINAL_DEF ?= $(FINAL)/$(DESIGN).def
 FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 .PHONY: ci own-checks clock-compare-release clock-tree-reference pin-reference scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees leakage \
-  antenna-strict antenna-strict-bad views-check views-check-bad ir-report
+  antenna-strict antenna-strict-bad views-check views-check-bad ir-report spare-reach spare-checks-bad
 ci:
 	cd $(PROJECT_DIR) && scripts/ci.sh
 
-own-checks: scan-shift clock-tree check-floorplan-final xcheck interfaces enable-trees views-check clock-compare-release
+own-checks: scan-shift clock-tree check-floorplan-final xcheck interfaces enable-trees views-check clock-compare-release spare-reach
 
 # The chip balances its neighbors' trees to the release 1.1 clock arrivals: the core clock's insertion delay at each
 # corner and the mean arrival at each interface's port registers stay within 0.1 ns of release 1.1's. Release 1.1's
@@ -43,6 +43,36 @@ clock-tree:
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(LAYOUT_RUN) scripts/check_clock_tree.tcl 2>&1 \
 	  | tee $(OWN_CHECKS)/clock_tree.log
 	@tail -1 $(OWN_CHECKS)/clock_tree.log | grep -qx 'clock tree: PASS'
+
+# Every standard cell's distance to its nearest spare group, as a route round the macros, within 150 um
+spare-reach:
+	mkdir -p $(OWN_CHECKS)
+	cd $(PROJECT_DIR) && python3 scripts/spare_groups.py check $(FINAL_DEF) $(TECH_LEF) $(SYNTH_LEFS) \
+	  --report $(OWN_CHECKS)/spare_reach.txt
+
+# The spare checks on faulty inputs: the reach check on a layout with one group taken out, the clock-gate check on a
+# spare gate with a functional enable, and the flow's stage checks (spare groups, dangling cells, cells across a strip)
+# on a database with one fault each. Each must fail.
+SPARE_BAD := $(OWN_CHECKS)/spare_bad
+spare-checks-bad:
+	mkdir -p $(SPARE_BAD)/sdc $(SPARE_BAD)/spef
+	cd $(PROJECT_DIR) && python3 tests/cases/spare_bad_def.py $(FINAL_DEF) $(SPARE_BAD)
+	@status=0; cd $(PROJECT_DIR); \
+	  python3 scripts/spare_groups.py check $(SPARE_BAD)/no_group.def $(TECH_LEF) $(SYNTH_LEFS) > $(SPARE_BAD)/reach.log 2>&1; \
+	  code=$$?; echo "spare bad: reach check on no_group.def exit $$code, $$(tail -1 $(SPARE_BAD)/reach.log)"; \
+	  [ $$code = 1 ] && grep -q '^spare reach: FAIL' $(SPARE_BAD)/reach.log || status=1; \
+	  cp constraints/rv40_recon_func.sdc $(SPARE_BAD)/sdc/; cp $(FINAL_SPEF_DIR)/typ_1p20V_25C.spef $(SPARE_BAD)/spef/; \
+	  DEF=$(SPARE_BAD)/gate_enable.def SPEF_DIR=$(SPARE_BAD)/spef SDC_DIR=$(SPARE_BAD)/sdc CLOCK_MODE=func CLOCK_CORNER=typical \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(LAYOUT_RUN) scripts/check_clock_tree.tcl > $(SPARE_BAD)/gate.log 2>&1; \
+	  code=$$?; echo "spare bad: clock-gate check on gate_enable.def exit $$code, $$(grep 'not a wrapper' $(SPARE_BAD)/gate.log | head -1)"; \
+	  [ $$code = 1 ] && grep -q 'spare_g000_gate (enable not tied low)' $(SPARE_BAD)/gate.log || status=1; \
+	  rm -f $(SPARE_BAD)/stage.log; \
+	  for case in 'open input' 'moved spare' 'dangling' 'across a strip'; do \
+	    DB=$(FINAL)/$(DESIGN).odb PLAN=$(ORFS_RESULTS)/spare_plan.txt CASE="$$case" $(LAYOUT_RUN) \
+	      tests/cases/spare_checks_bad.tcl >> $(SPARE_BAD)/stage.log 2>&1; \
+	  done; grep '^spare bad:' $(SPARE_BAD)/stage.log; \
+	  [ $$(grep -c '^spare bad: .* stopped as it should' $(SPARE_BAD)/stage.log) = 4 ] || status=1; \
+	  if [ $$status = 0 ]; then echo 'spare checks bad: PASS'; else echo 'spare checks bad: FAIL'; exit 1; fi
 
 # Write the pin positions of a routed layout (FINAL_DEF) as the reference of the pin check
 pin-reference:
@@ -208,7 +238,7 @@ antenna-strict-bad:
 ECO_OWN_CHECKS := $(PROJECT_DIR)/build/own_checks_eco
 eco-own-checks:
 	@status=0; \
-	  $(MAKE) --no-print-directory -k scan-shift clock-tree check-floorplan-final interfaces enable-trees views-check \
+	  $(MAKE) --no-print-directory -k scan-shift clock-tree check-floorplan-final interfaces enable-trees views-check spare-reach \
 	  OWN_CHECKS=$(ECO_OWN_CHECKS) REVISION=eco SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v FINAL_DEF=$(ECO_FINAL)/$(DESIGN).def \
 	  FINAL_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics VIEWS_DIR=$(ECO_BUILD)/handoff/views \
 	  VIEWS_CHECK_DB=$(ECO_FINAL)/$(DESIGN).odb FUNC_SDC=$(ECO_SDC) || status=1; \
