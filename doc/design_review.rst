@@ -157,3 +157,48 @@ The plan was reviewed against the requirements before design work started, by re
      - low
      - Both run on both revisions' release GDS and layouts.
      - ``make antenna-strict`` and ``make ir-report`` on the base and the ECO revision of the release build, in run record release_1_3.
+   * - R22
+     - Each spare gate hung from a finished leaf puts its two flip-flops one stage (about 0.145 ns at slow) after the leaf's other sinks, past release 1.1's arrivals by up to 0.08 ns, with skew up to about 0.59 ns.
+     - high
+     - The spare gates' clock pins join the clock ports' nets before global placement, so the tree builder takes them with the functional gates, above the leaf buffers and off the port registers' and synchronizers' leaves (``flow/spare_cells.tcl``). The constraints take the spare enables as high, so the spare flip-flops are timed and count as sinks in both modes; a delay at the register tap brings the registers' mean arrival back to release 1.3's (``flow/cts_repair.tcl``).
+     - The clock-tree comparison with release 1.1 in make signoff (``make clock-compare-release``: insertion delay, skew and port-register arrivals at every corner, both modes), and the sign-off command's hold in scan shift at every corner, in run record release_1_4.
+   * - R23
+     - One tie cell a group would drive 25 inputs, over the kit's fanout of 8, and a repair that buffered them would touch spare cells.
+     - medium
+     - Four ties a group (three ``tielo``, one ``tiehi``) driving 8, 8, 4 and 5 inputs, held from the repairs with their nets; a group is 78.24 um and 295.75 um2.
+     - The sign-off command's electrical check (fanout), and the final stage's spare check (``flow/spare_check.tcl``: every spare input on a driven net, every tie on at most 8 inputs), which stopped on a database with one spare input opened (``make spare-checks-bad``).
+   * - R24
+     - Reach measured straight through the strips leaves the east column's channel registers about 700 um from a group, and a square 150 um grid leaves points exactly at the reach before straps and bands shift the groups.
+     - medium
+     - Reach is a Manhattan route round the macros. Each facing channel has groups in both register bands at its east end and middle, and the lattice is staggered (220 um by 110 um, within 110 um of every point), kept where logic stands and filled beside far cells (``scripts/spare_groups.py``).
+     - ``make spare-reach`` on both revisions' routed DEF, which failed on a copy with the group farthest east taken out (``make spare-checks-bad``).
+   * - R25
+     - The spare gates are bare ``sg13g2_slgcp_1`` cells, so the check that every clock gate is a ``clock_gate`` wrapper instance fails on each.
+     - low
+     - The clock-tree check admits a gate named ``spare_gNNN_gate`` only with its enable on a ``tielo`` and its test enable from ``scan_en``, and fails any other bare gate.
+     - The clock-tree check (``make clock-tree``), which failed on a copy of the routed DEF with ``spare_g000_gate``'s enable moved to a functional net (``make spare-checks-bad``).
+   * - F4
+     - Release 1.3's placed timing was -1.385 ns: the channels open after global placement and legalization put a select of the deblocking filter into the lower line-bank channel, across ``u_line_bank4`` from its load.
+     - high
+     - No cell whose inputs or outputs reach another gap of the east column, or none of whose connections is in its own gap, stands in a gap after any stage (``flow/channel_cells.tcl``, at global and detailed placement, the tree, the global-route repair, each ECO round, and the final check); clock-gate copies and tree levels keep to one gap; the bay closes beyond 300 um after global placement; setup is repaired again on the legal placement.
+     - Each stage's ``channels:`` line (cells in each gap, 0 across a strip), the final stage's stop on a database with one buffer moved across a strip (``make spare-checks-bad``), and placed timing on the release build (``make timing``), in run record release_1_4.
+   * - F5
+     - Removal at the core reset synchronizer in scan shift was 0.059 ns at fast against the 0.1 ns that its delay cell was chosen for.
+     - medium
+     - The delay cell is a ``sg13g2_dlygate4sd3_1`` (about 0.18 ns more at fast).
+     - The sign-off command's removal and recovery items at every corner, in run record release_1_4.
+   * - F6
+     - The flow's port-register measure read about 0.06 ns earlier than sign-off's, so a group could get a leaf buffer that sign-off did not ask for.
+     - medium
+     - The ECO-limits stage writes the routed DEF, extracts it as sign-off does (the open tool, the kit's rules and cut resistances, one SPEF) and times it with the clock-tree check's own measure at the slow corner alone (``flow/port_clocks.tcl``); both figures are printed side by side.
+     - ``port clocks:`` lines of the release build, and the clock-tree comparison with release 1.1 at sign-off, in run record release_1_4.
+   * - F7
+     - The static IR drop had two figures, sign-off's 0.108% and the layout's own 0.65% on VSS, not reconciled for three releases.
+     - low
+     - One controlled comparison (``scripts/ir_compare.tcl``): the factor is the flow database's layer resistances (Metal1 at 1.367 ohm a square against the technology LEF's 0.135, cuts at a tenth), which the own report read; it now sets the LEF's values. Sign-off's figure is the block's share of the 2% limit.
+     - Run record ir_reconciliation, and ``make ir-report`` on both revisions of the release build.
+   * - F8
+     - The longest detours were the scan-enable and reset trees' levels round the strips (``scan_enable_tree_3_23_out``: 3.2 mm routed for 1.0 mm of half-perimeter).
+     - low
+     - Each tree level groups the nodes of one gap of the east column among themselves, and a gap's last node joins the nodes outside at the gap's mouth (``flow/enable_trees.tcl``).
+     - ``make enable-trees`` and the longest tree nets against their half-perimeter on the release build, in run record release_1_4.

@@ -172,8 +172,9 @@ ir-report:
 	mkdir -p $(IR_OUT)
 	@cd $(PROJECT_DIR) && CORNER=$(IR_CORNER) SUPPLY=$(IR_SUPPLY) LIBS="$(call corner_libs,$(IR_CORNER))" \
 	  DB=$(IR_DB) SDC=$(FUNC_SDC) POWER_TOML=signoff/$(DESIGN).power.toml ACTIVITY=$(IR_ACTIVITY) SPEF=$(IR_SPEF) OUT=$(IR_OUT) \
+	  TECH_LEF=$(TECH_LEF) \
 	  $(LAYOUT_RUN) scripts/report_ir.tcl > $(IR_OUT)/ir.log 2>&1 || { tail -5 $(IR_OUT)/ir.log; echo "ir report: FAIL"; exit 1; }
-	@test $$(grep -c '^ir: ' $(IR_OUT)/ir.log) -eq 3 || { tail -5 $(IR_OUT)/ir.log; echo "ir report: FAIL, lines missing"; exit 1; }
+	@test $$(grep -c '^ir: ' $(IR_OUT)/ir.log) -eq 4 || { tail -5 $(IR_OUT)/ir.log; echo "ir report: FAIL, lines missing"; exit 1; }
 	@grep '^ir: ' $(IR_OUT)/ir.log
 
 # Antenna ratios with each diode counted only from the metal layer that joins it

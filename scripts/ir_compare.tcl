@@ -89,7 +89,7 @@ if {$::env(POWER) ne "sta"} {
     set fields [split $line " "]
     set watts [lindex $fields end]
     set name [join [lrange $fields 0 end-1] " "]
-    if {![dict exists $by_name $name]} { incr missing; continue }
+    if {![dict exists $by_name $name]} { if {!$missing} { puts "ir compare: no instance $name" }; incr missing; continue }
     set inst [dict get $by_name $name]
     if {[info commands psm::set_inst_power] ne ""} {
       psm::set_inst_power $inst [sta::cmd_scene] $watts

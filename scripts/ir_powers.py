@@ -17,7 +17,8 @@ def main():
     if not match:
         print(f"ir powers: no power list in {path}")
         return 1
-    values = re.findall(r'"([^"]*)"', match.group(1))
+    # The list is Tcl: inside its quotes a backslash stands before a bracket or a dollar sign
+    values = [re.sub(r'\\(.)', r'\1', v) for v in re.findall(r'"((?:[^"\\]|\\.)*)"', match.group(1))]
     if len(values) % 2 or not values:
         print(f"ir powers: cannot read the power list in {path}")
         return 1

@@ -6,6 +6,28 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(DB)
+# The layers' resistances from the technology LEF, as sign-off sets them. The flow's database keeps the values that its
+# wire estimates were given (Metal1 1.367 ohm a square against the LEF's 0.135, cuts at a tenth of theirs), which made
+# this report's drop 4.5 times sign-off's on the same feed points and currents (run record ir_reconciliation).
+proc set_lef_resistances {path} {
+  set tech [ord::get_db_tech]
+  set layer ""
+  set count 0
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; continue }
+    if {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} { set layer ""; continue }
+    if {$layer ne "" && [regexp {^\s+RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      set object [$tech findLayer $layer]
+      if {$object ne "NULL"} { $object setResistance $ohms; incr count }
+    }
+  }
+  close $file
+  if {!$count} { puts "ir: no layer resistance in $path"; exit 1 }
+  puts [format "ir: %d layer resistances from %s (Metal1 %.3f, Via1 %.1f ohm)" $count [file tail $path] \
+    [[$tech findLayer Metal1] getResistance] [[$tech findLayer Via1] getResistance]]
+}
+set_lef_resistances $::env(TECH_LEF)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 }
