@@ -7,7 +7,7 @@ FINAL_DEF ?= $(FINAL)/$(DESIGN).def
 FINAL_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 .PHONY: ci own-checks clock-compare-release clock-tree-reference pin-reference scan-shift clock-tree check-floorplan-final eco-own-checks interfaces enable-trees leakage \
-  antenna-strict antenna-strict-bad views-check views-check-bad ir-report spare-reach spare-checks-bad
+  antenna-strict antenna-strict-bad views-check views-check-bad ir-report spare-reach spare-checks-bad sync-reset
 ci:
 	cd $(PROJECT_DIR) && scripts/ci.sh
 
@@ -73,6 +73,13 @@ spare-checks-bad:
 	  done; grep '^spare bad:' $(SPARE_BAD)/stage.log; \
 	  [ $$(grep -c '^spare bad: .* stopped as it should' $(SPARE_BAD)/stage.log) = 4 ] || status=1; \
 	  if [ $$status = 0 ]; then echo 'spare checks bad: PASS'; else echo 'spare checks bad: FAIL'; exit 1; fi
+
+# Removal and recovery at the core reset synchronizer, every mode and corner (a report)
+sync-reset:
+	mkdir -p $(OWN_CHECKS)
+	cd $(PROJECT_DIR) && DEF=$(FINAL_DEF) SPEF_DIR=$(FINAL_SPEF_DIR) SDC_DIR=constraints PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SRAM_DIR=$(SRAM_DIR) $(LAYOUT_RUN) scripts/report_sync_reset.tcl 2>&1 | tee $(OWN_CHECKS)/sync_reset.log | grep '^sync reset:'
+	@tail -1 $(OWN_CHECKS)/sync_reset.log | grep -qx 'sync reset: done'
 
 # Write the pin positions of a routed layout (FINAL_DEF) as the reference of the pin check
 pin-reference:

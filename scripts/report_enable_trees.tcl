@@ -116,9 +116,16 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [string match Found* $name]} continue
   set port [get_ports -quiet $name]
   if {[llength $port] == 1 && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} continue
-  # A cell output that drives nothing carries no wire either (a repair can leave such a buffer)
+  # A cell output that drives nothing carries no wire either (a repair can leave such a buffer), nor does a spare
+  # group's output, which is on no net at all
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 1 && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] == 1} continue
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$slash > 0 && $inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} continue
+  }
   lappend unannotated $name
 }
 if {$partial < 0} { fail_run "$label: cannot read the parasitic annotation" }

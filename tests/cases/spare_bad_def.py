@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Layouts with one fault in the spare groups each, for the own checks to fail on
 # Generated copies of a routed DEF; run as tests/cases/spare_bad_def.py DEF OUT.
-#   no_group.def     the spare group farthest east (a channel's east end) is taken out of the components, for the
+#   no_group.def     the spare group in the pixel output's port window is taken out of the components, for the
 #                    reach check (scripts/spare_groups.py check)
 #   gate_enable.def  spare_g000_gate's enable moves from its tie to the D net of a functional flip-flop, for the
 #                    clock-gate check (scripts/check_clock_tree.tcl)
@@ -17,12 +17,13 @@ def main():
     with open(source) as handle:
         text = handle.read()
 
-    # Group farthest east, by its first flip-flop
+    # The group in the pixel output's window (x over 2390 um, y 900 to 1020 um), which no other group's reach covers
     places = re.findall(r'- (spare_g(\d+)_ff_0) sg13g2_sdfrbpq_1 .*?\( (\d+) (\d+) \)', text)
+    places = [p for p in places if int(p[2]) > 2390000 and 900000 < int(p[3]) < 1020000]
     if not places:
-        print('spare bad: no spare flip-flop in %s' % source)
+        print('spare bad: no spare group in the pixel window of %s' % source)
         return 1
-    name, group, x, y = max(places, key=lambda p: int(p[2]))
+    name, group, x, y = places[0]
     prefix = 'spare_g%s_' % group
     lines = text.split('\n')
     kept = []

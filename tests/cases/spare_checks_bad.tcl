@@ -29,6 +29,7 @@ proc expect_stop {label script} {
 expect_stop "open input" {
   set inst [[ord::get_db_block] findInst spare_g000_nand2_0]
   $inst setDoNotTouch 0
+  [[$inst findITerm A] getNet] setDoNotTouch 0
   [$inst findITerm A] disconnect
   ::check_spare_cells "open input" $::env(PLAN)
 }
