@@ -67,7 +67,7 @@ timed = start=$$(date +%s); $(2) || exit 1; \
 
 .PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan \
   picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff feed-points eco-revision eco-equivalence eco-picture eco-views \
-  unit-picture congestion-map metal-eco metal-eco-picture spare-reach
+  unit-picture congestion-map metal-eco metal-eco-picture spare-reach spare-picture
 .DEFAULT_GOAL := all
 all: final
 
@@ -261,6 +261,12 @@ unit-picture: $(UNIT_DEF)
 	  $(addprefix --lef ,$(TECH_LEF) $(SYNTH_LEFS)) --title "$(DESIGN) cells by unit ($(notdir $<))" \
 	  $(BUILD)/$(basename $(notdir $<))_units.png
 
+# The spare groups over the cells by unit
+spare-picture: $(UNIT_DEF)
+	cd $(PROJECT_DIR) && python3 flow/unit_picture.py --spares --def $< --netlist $(BUILD)/synth/$(DESIGN).v \
+	  $(addprefix --lef ,$(TECH_LEF) $(SYNTH_LEFS)) --title "$(DESIGN) spare groups over the cells by unit ($(notdir $<))" \
+	  $(BUILD)/$(basename $(notdir $<))_spares.png
+
 # Usage against capacity of each gcell after global routing and its repairs
 congestion-map: $(STAMPS)/grt.done
 	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/5_1_grt.odb CONGESTION=$(BUILD)/$(DESIGN)_congestion.csv \
@@ -275,8 +281,8 @@ ECO_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_eco
 TRIAL_SIGNOFF_OUT ?= $(PROJECT_DIR)/build/signoff_trial
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory final final-picture unit-picture congestion-map views eco-revision eco-picture eco-views \
-	  metal-eco metal-eco-picture
+	$(MAKE) --no-print-directory final final-picture unit-picture spare-picture congestion-map views eco-revision eco-picture \
+	  eco-views metal-eco metal-eco-picture
 	cd $(PROJECT_DIR) && status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \

@@ -17,6 +17,8 @@ parser.add_argument("--netlist", type=Path, required=True,
                     help="synthesized netlist, which tells the cells that the flow added apart")
 parser.add_argument("--title", default="cells by unit")
 parser.add_argument("--width", type=int, default=1600)
+parser.add_argument("--spares", action="store_true",
+                    help="draw the spare groups' cells (named spare_) in a class of their own, over every other")
 parser.add_argument("image", type=Path)
 args = parser.parse_args()
 
@@ -122,6 +124,7 @@ def top_instance(name):
 # Sort the components into macros and classes
 flow_class = "added by the flow"
 fill_class = "fill and decap (flow)"
+spare_class = "spare groups"
 top_class = "top level"
 wrapper_class = "SRAM wrappers"
 macros = []
@@ -138,7 +141,9 @@ for name, master, location, orient in components:
     if kind.startswith("BLOCK"):
         macros.append((name, box))
         continue
-    if name not in synthesized:
+    if args.spares and name.startswith("spare_"):
+        group = spare_class
+    elif name not in synthesized:
         group = fill_class if kind == "CORE SPACER" else flow_class
     elif top_instance(name) is None:
         group = top_class
@@ -152,7 +157,7 @@ for name, master, location, orient in components:
 counts = {}
 for group, box in cells:
     counts[group] = counts.get(group, 0) + 1
-others = [top_class, wrapper_class, flow_class, fill_class]
+others = [spare_class, top_class, wrapper_class, flow_class, fill_class]
 units = sorted((group for group in counts if group not in others), key=lambda group: -counts[group])
 if not units:
     fail(f"no cell of {args.def_file} belongs to a unit of {args.netlist}")
@@ -168,6 +173,7 @@ colour[top_class] = 0x000000
 colour[wrapper_class] = 0x7fc9a9
 colour[flow_class] = 0x8c8c8c
 colour[fill_class] = 0xdedede
+colour[spare_class] = 0xe6004c
 
 # Lay out the canvas in pixels, with the die on the left and the legend on the right
 margin = 20
@@ -212,6 +218,8 @@ logic = pooled.copy()
 if fill_class in index:
     logic[index[fill_class]] = 0
 winner = logic.argmax(axis=0)
+if spare_class in index:
+    winner[pooled[index[spare_class]] > 0] = index[spare_class]
 empty = logic.max(axis=0) == 0
 if fill_class in index:
     winner[empty & (pooled[index[fill_class]] > 0)] = index[fill_class]
