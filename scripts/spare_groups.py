@@ -559,6 +559,25 @@ def check(args):
              f"spare reach: worst {reach[0][0]:.1f} um at {reach[0][1]}, {len(over)} cells over {args.reach:.0f} um"]
     for distance, name in reach[:10]:
         lines.append(f"spare reach: {distance:7.1f} um  {name}")
+    # Groups by region: the columns of macros by their x extent, and the gaps of the east column by its strips
+    east = sorted((m for m in macros if abs(m[2] - max(b[2] for b in macros)) < 1.0), key=lambda m: m[1])
+    centre = [m for m in macros if m not in east and m[0] > min(b[0] for b in macros) + 1.0]
+    east_x0 = min(m[0] for m in east) - 5.0
+    centre_x0, centre_x1 = min(m[0] for m in centre), max(m[2] for m in centre)
+    names = {0: "MB channel", 1: "bay", 2: "line-bank 4/5 channel", 3: "pixel window", 4: "line-bank 2/3 channel",
+             5: "back gap", 6: "line-bank 0/1 channel"}
+    regions = collections.Counter()
+    for x, y in centres.values():
+        if x < centre_x0:
+            regions["west of the centre column"] += 1
+        elif x < centre_x1:
+            regions["centre column"] += 1
+        elif x < east_x0:
+            regions["between the centre and east columns"] += 1
+        else:
+            gap = next((k for k in range(len(east) - 1) if east[k][3] <= y < east[k + 1][1]), None)
+            regions[names.get(gap, "east column, outside its gaps") if gap is not None else "east column, outside its gaps"] += 1
+    lines.append("spare reach: groups by region " + ", ".join(f"{k}: {v}" for k, v in sorted(regions.items())))
     buckets = collections.Counter(min(int(d // 25) * 25, 150) for d, n in reach)
     lines.append("spare reach: cells by distance " + ", ".join(
         f"{'>=' if b == 150 else ''}{b}-{b + 25 if b < 150 else ''}: {buckets[b]}" for b in sorted(buckets)))
