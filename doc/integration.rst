@@ -301,7 +301,7 @@ For the block's figure to hold, the chip must provide:
 
 The block's analysis places an ideal supply at each crossing. ``scripts/feed_points.py`` writes the points from the routed DEF into ``signoff/rv40_recon.power.toml`` (``make feed-points``), and both revisions use the same points. If your straps are wider apart, the block's drop rises, and the analysis must be run again with your pitch.
 
-The static IR-drop limit of 2% of the supply is shared between the block and the chip, because their drops add. The block takes 0.65% of it (the worst drop of VSS at the workload in the layout's own analysis with the sign-off parasitics, ``make ir-report`` on both revisions of run ``release_1_3``, method in run record ir_drop; 0.32% on VDD; 0.53% in release 1.2), and leaves 1.35% to your grid from the bumps down to the TopVia2 arrays. The sign-off command's own analysis of the same layout gives 0.083% on VDD and 0.108% on VSS; the two analyses were not reconciled, and the block's share is the higher figure.
+The static IR-drop limit of 2% of the supply is shared between the block and the chip, because their drops add. The block's share is the sign-off command's figure, its static analysis at the workload's per-instance powers with ideal supplies at the feed points and the kit's layer resistances (see Power on the workload for the figures of the release). The layout's own report (``make ir-report``) stands beside it with the same feed points and resistances. Up to release 1.3 that report read 0.65% on VSS, because it analysed the grid with the resistances that the flow's database keeps for its wire estimates (Metal1 ten times the technology LEF's); with the LEF's values it reads 0.143% on release 1.3's layout against sign-off's 0.108% (run record ir_reconciliation). What the block does not take of the 2% is left to your grid from the bumps down to the TopVia2 arrays.
 
 Power on the workload
 ---------------------
@@ -334,6 +334,21 @@ The figure leaves out the following:
 - The chip's clock sources, its drivers of the block's inputs and clock pins, and its wires beyond the pins, which are the chip's power.
 - Scan shift and test mode, which the workload does not run.
 - Lighter pictures. The workload is the worst case, so decoding ordinary streams takes less.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4 both revisions carry spare cell groups, so that a functional change found after the base layers are fixed can be made in metal alone. Each group is 18 cells in one row, named ``spare_gNNN_<role>``: two scan flip-flops with asynchronous reset (``ff_0``, ``ff_1``) behind their own clock gate (``gate``), two nand2, two nor2, two inv_2, a mux2, an xnor2, an a21oi, an o21ai, a buf_4 and four tie cells (``tielo_0`` to ``tielo_2``, ``tiehi``). Every standard cell lies within 150 um of a group, measured as a route round the macros. The list of every spare cell, with its cell, position, clock and reset domain and gate, is ``rv40_recon_spares.csv`` among the hand-off views of each revision.
+
+Unused, a group draws only leakage: the gate's enable is tied low, so its flip-flops get no clock in the functional mode; in scan shift the test enable (``scan_en``) passes the clock and the flip-flops shift with their chain. Their D inputs are tied low and their resets are on their domain's reset tree. The constraints time the spare flip-flops as if their gate were enabled, so their clock branch, scan links, recovery and removal are signed off like every other flip-flop's.
+
+A metal-only change uses the cells of the groups nearest to the logic it changes, and leaves every cell where it stands:
+
+#. Disconnect each spare input it needs from its tie, and connect it to the net that the change needs; connect the spare output to the loads that move to it. No cell is added, removed, resized or moved, fill included.
+#. To use a flip-flop, tie its group's gate enable high (the gate's clock branch then runs; the tree is unchanged) and connect its D input to the new logic. Mend its hold, if it needs that, with the group's own buffer or gates.
+#. Destroy the wires of the touched nets, route them again by incremental global and detailed routing, and sign off with the sign-off command's frozen check holding ``base_layers``, ``pins``, ``pin_order`` and ``outline`` to the layout that the chip took.
+
+``make metal-eco`` is the start of that flow: on a copy of the routed ECO revision it puts one spare buf_4 into one net of non-critical logic, chosen by rule, and ``signoff/rv40_recon_trial.toml`` signs the result off against the ECO revision (run record release_1_4).
 
 Scan and test
 -------------

@@ -140,7 +140,7 @@ Every clock has 200 ps of setup and 50 ps of hold uncertainty in every mode, and
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released by the wrapper ``reset_synchronizer`` (two flip-flops) in their own domains. With ``test_mode`` at 1 the wrapper passes the port straight through, so that the tester controls every flip-flop's reset. What each reset does alone and its minimum length are stated in the interface document. The minimum length of 8 periods of the slower clock covers the reset synchronizer of the other domain (2 cycles), the peer-reset synchronizer (2 cycles) and the abort of a handshake in flight (2 more), with margin.
 
-The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with 8 or more that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. A group is halved along its wider side until it holds at most 64 registers within 350 um, or fewer than 8; so a copy can serve as few as 4 registers where they are spread. Release 1.1 left groups of 8 whole however far they spread; with release 1.2's gates, eight capture registers of one line bank spread over 900 um left a five-level tree below their copy and the latest sinks 0.27 ns later than 1.1's. The tree builder holds its sink clusters to a span of 80 um, less than a strip with its halos, and its cells to 400 um apart, so that no cluster takes in registers on both sides of a strip (release 1.1). After the tree is built, registers that a leaf still reaches across an SRAM strip get a leaf buffer of their own on their side of the strip where that brings them earlier on the placement estimates, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``). Since release 1.2 the limit ECO on the routed database measures each stream interface's port registers against the registers' mean arrival on extracted wires, and gives a group that leads it by more than 0.03 ns a buffer on each of its leaf nets (``flow/port_clocks.tcl``), so that the port registers stay where release 1.1 had them, which the chip balances its neighbours to.
+The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with 8 or more that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. A group is halved along its wider side until it holds at most 64 registers within 350 um, or fewer than 8; so a copy can serve as few as 4 registers where they are spread. Release 1.1 left groups of 8 whole however far they spread; with release 1.2's gates, eight capture registers of one line bank spread over 900 um left a five-level tree below their copy and the latest sinks 0.27 ns later than 1.1's. The tree builder holds its sink clusters to a span of 80 um, less than a strip with its halos, and its cells to 400 um apart, so that no cluster takes in registers on both sides of a strip (release 1.1). After the tree is built, registers that a leaf still reaches across an SRAM strip get a leaf buffer of their own on their side of the strip where that brings them earlier on the placement estimates, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``). Since release 1.2 the limit ECO on the routed database measures each stream interface's port registers and gives a group that leads release 1.1's arrival by more than half a leaf buffer's delay a buffer on each of its leaf nets (``flow/port_clocks.tcl``), so that the port registers stay where release 1.1 had them, which the chip balances its neighbours to. Since release 1.4 it measures them as sign-off does: it writes the routed DEF, extracts it with the open tool, the kit's rules and cut resistances into one SPEF, and times it with the clock-tree check's own measure at the slow corner alone, each arrival midway between early and late; release 1.3's measure (this session's extraction with both corners loaded, the late arrival over the late derate) read about 0.06 ns earlier than sign-off's, and is printed beside it. Release 1.4's tree, with about 200 spare gates among its sinks, came out with the registers' mean arrival 0.06 ns earlier than release 1.3's on the estimates after the tree, so buffers at the register tap's input delay every register alike until the mean is within half a buffer of release 1.3's 2.441 ns (``flow/cts_repair.tcl``).
 
 Clock-domain crossings
 ----------------------
@@ -485,6 +485,64 @@ The structural count of a line-bank channel is the pair's write data (64) and ma
 *Pins (R20).* Every pin takes the layer and centre that it has in release 1.2's routed layout, from ``tests/cases/pins_release_1_2_base.txt``, before global placement; the floorplan check holds both revisions' routed pins to release 1.2's lists. The flow's pin placer had moved the 67 syntax pins by 33.6 um on the first floorplan.
 
 *Targets.* The router's own report ends global routing and its repair without overflow, and the congestion summary's tracks over capacity around the line banks are at most release 1.0's 1,511. Release 1.3 meets the second and not the first (run record release_1_3, and ``global_route_overflow`` in the pending list).
+
+Spare cells for metal-only changes (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip takes the ECO revision's base layers. A functional change found after they are fixed can only be made in metal, with cells that already stand in the layout, tied off, near the logic that they will join. Both revisions carry spare cell groups for that.
+
+*A group.* A group holds what a typical late change needs in one place: a new register bit written over APB and read back, carried to the core with the picture's configuration, and a decision in a datapath gated by it, which is about 3 flip-flops and 10 gates over up to three places. Each group is 18 cells in one row, named ``spare_gNNN_<role>``:
+
+==========================  =====================  ==============================================================
+role                        cell                   inputs
+==========================  =====================  ==============================================================
+``ff_0``, ``ff_1``          ``sg13g2_sdfrbpq_1``   D on ``tielo_0``; clock from ``gate``; reset on the domain's reset tree; scan pins in the chains
+``gate``                    ``sg13g2_slgcp_1``     enable (GATE) on ``tielo_0``, test enable (SCE) on ``scan_en``, clock from the domain's clock
+``nand2_0``, ``nand2_1``    ``sg13g2_nand2_1``     ``tielo_0``
+``inv_0``, ``inv_1``        ``sg13g2_inv_2``       ``tielo_0``, ``tielo_1``
+``mux2``                    ``sg13g2_mux2_1``      ``tielo_1``
+``xnor2``                   ``sg13g2_xnor2_1``     ``tielo_1``
+``a21oi``                   ``sg13g2_a21oi_1``     A1, A2 on ``tielo_1``, B1 on ``tielo_2``
+``o21ai``                   ``sg13g2_o21ai_1``     ``tielo_2``
+``nor2_0``, ``nor2_1``      ``sg13g2_nor2_1``      ``tiehi``
+``buf``                     ``sg13g2_buf_4``       ``tiehi``
+``tielo_0`` to ``tielo_2``  ``sg13g2_tielo``       drive 8, 8 and 4 inputs
+``tiehi``                   ``sg13g2_tiehi``       drives 5 inputs
+==========================  =====================  ==============================================================
+
+The cells are 78.24 um of one row, 295.75 um2. Every input is tied and no tie drives more than the kit's fanout of 8 (design review R23). The tie values give each gate the state of least leakage in the typical library's state-dependent tables: a nor2 leaks 65.7 pW with both inputs high against 87.1 pW low, a buf_4 291.9 pW high against 382.8 pW low, and every other gate least with its inputs low (nand2 49.1 pW against 164.8 pW high). So the ``tiehi`` takes the nor2s and the buffer, where a tied-low input would leave an output at the state that draws more current. Outputs are open.
+
+*Reach.* Every standard cell of the design has a group within 150 um, measured as a Manhattan route round the macros (not through a strip) from the cell's centre to the group's centre, the mean of its cells' centres (design review R24). The own check ``make spare-reach`` measures it on the routed DEF on a 2 um grid, one bin added to every distance.
+
+*Where the groups stand.* The flow makes the groups before global placement, as fixed cells (``flow/spare_cells.tcl``, planned by ``scripts/spare_groups.py plan``):
+
+#. A trial global placement of the netlist, with the stage's own settings on the same floorplan and fixed registers, shows where the logic stands; the cells go back to where they were, and the stage's global placement starts again from the core's centre.
+#. Each facing channel of the east column gets groups of its own in both register bands (beside each pin edge), at its east end and at its middle, because its registers reach nothing else without crossing a mouth.
+#. A staggered lattice covers the core: points every 220 um along rows 110 um apart, alternate rows offset by 110 um, which keeps every point within 110 um (Manhattan) of a lattice point. A point is kept if a cell of the trial lies within 220 um of it round the macros: the stage's own global placement put the fringes of the logic up to 200 um from the trial's (the south edge under the intra predictor), while the empty west and the empty bands between the columns still get none. A point inside a facing channel moves to its nearest band (a register band or the middle band), and one within 80 um of a channel's own group is not made.
+#. Each group moves to the nearest free row position (at most 45 um across rows and 80 um along them): clear of the macro halos, the first 20 um of rows beyond a pin edge outside the east column (kept for the cells and wires that serve the pins), the port-register windows, the closed parts of the channels and of the bay, the fixed registers and the power grid's TopMetal1 straps, whose via stacks reach Metal1 at every rail (0.6 um kept free beside each strap; a group crosses one strap at its 75.6 um pitch, so it takes about 80 um of its row).
+#. Any cell of the trial, or fixed register, or point every 20 um along a macro's pin edge (where the pins' ties, capture registers and hold cells end up), that is still farther than 135 um from a group gets a group beside it. Such a group may stand in a port-register window: the pixel output's 300 um window holds logic that no group outside it reaches within the rule. Where no row near such a cell is free (the capture registers fill the MB channel's bands at their west ends), a wider search is tried, and a cell within 145 um is accepted.
+#. The groups of this plan stand fixed through a second trial placement, and a second plan adds groups beside the cells of that trial that are still farther than 135 um from one.
+
+The count follows from the rule and the layout, not from a utilization target. The plan's figures for the release build are in run record ``release_1_4``.
+
+*Clocks, scan and resets (R22).* A group in the APB registers' region (160 um over the APB pins) is clocked by ``apb_clk``, every other by ``core_clk``. The gate's clock pin joins the clock port's net before global placement, so the clock tree is built with the spare gates among the functional ones: the tree builder takes them as it takes every gate, above the leaf buffers, and builds the gated branch to the two flip-flops; no spare gate hangs below a finished leaf or on the leaves of the port registers or the reset synchronizers. The gate's enable is tied low and its test enable is on ``scan_en``: unused, the flip-flops draw no clock power in the functional mode, they shift with their chain in scan, and a change that uses them ties the enable high in metal, so that the tree's cells, places and sinks stay as they are. The flip-flops' resets join the reset net of their domain before the reset trees are built, their D inputs are tied low, and the scan stitch takes them into the chains by location like every flip-flop. The constraints of both modes take the spare gates' enables as high (a case analysis on their ``GATE`` pins), as a change that uses a group would clock it: the timer sees no clock through a gate whose enable is a constant 0, in scan shift too, which would leave the spare flip-flops untimed and the next flip-flop of each chain with an unconstrained scan input. So the spare flip-flops' scan links, resets and clock pins are timed in both modes like every other flip-flop's, and they count as sinks in the comparison of the clock tree with release 1.1 (``make clock-compare-release``). Their D inputs are tied, so no other path is added.
+
+*Clock-gate check (R25).* The spare gates are the one kind of gate that is not an instance of the ``clock_gate`` wrapper. The clock-tree check admits a gate named ``spare_gNNN_gate`` only if its enable is on a ``tielo`` and its test enable comes from ``scan_en``, and still fails any other bare gate.
+
+*Held from the repairs.* The groups' cells are fixed (FIRM) from the start. The ties, the gates' data cells and the tie nets are also held from the repairs (dont_touch). The flip-flops and gates are not, because the tree builder and the hold repair connect their clock and scan pins, and a held flip-flop stops the tree builder. The stage that removes cells whose outputs drive nothing leaves cells named ``spare_`` alone. The end of the tree, global-route and final stages checks every group against its plan (``flow/spare_check.tcl``): each cell there with its master, at the plan's position, still fixed, every input on a driven net, each tie on at most 8 inputs, the D inputs and the enable on the group's tie and the flip-flops clocked by their own gate. The final stage still stops on any other cell whose outputs drive nothing.
+
+*A metal-only change.* A change uses the cells of the groups nearest to the logic that it changes, and leaves every cell where it stands. In metal it disconnects a spare input from its tie and connects it to the net that it needs, connects the spare output to the loads that move to it, and reroutes only the touched nets; a flip-flop is used by tying its gate's enable high (its clock branch then runs) and its D input to the new logic, and a used flip-flop's hold can be mended with the group's own buffer or gates. ``make metal-eco`` is the start of that flow: on a copy of the routed ECO revision it puts one spare ``buf_4`` into one net of non-critical logic by rule (the net with one to three loads, at least 2 ns of setup and 0.3 ns of hold slack at each pin, whose driver stands nearest to a spare buffer within 60 um), destroys the wires of the three touched nets, routes them again by incremental global and detailed routing, checks that no cell was added, removed, resized or moved, and writes the result for the stock final steps. ``signoff/rv40_recon_trial.toml`` holds it to the ECO revision's final layout with ``[frozen]`` ``base_layers``, ``pins``, ``pin_order`` and ``outline``.
+
+*Hand-off.* ``make views`` writes the list of every spare cell (name, cell, position, clock and reset domain, its gate) beside the hand-off views.
+
+Cells across a strip (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's channels open to legalization after global placement, and in its release build legalization put a remapped select of the deblocking filter into the lower line-bank channel, across ``u_line_bank4`` from its load; placed timing there was -1.385 ns. From release 1.4 a cell belongs in a gap of the east column only if every cell and pin that its inputs come from and its outputs go to (clock pins aside) lies in that gap or outside the column. A cell none of whose connections lies in its own gap does not belong there either (clock gates and the tree's cells go with their sinks). At the end of global placement, detailed placement, the tree stage, the global-route repair and each round of the routed ECO stages, ``flow/channel_cells.tcl`` moves any other cell out (a cell that serves a strip's pin into that pin's gap, a port register nowhere, any other cell west of the column at the centre of its connections, for up to four rounds of legalization) and stops the stage if one is left; the final stage checks the same. Each stage prints the cells in each gap. The cells moved after the placement repair are repaired for setup again on the legal placement. The clock-gate copies (``flow/clock_gate_split.tcl``) take their registers from one gap at a time.
+
+The bay between ``u_line_bank5`` and ``u_mb_buffer0`` stays open to global placement, which spreads the deblocking filter's logic into it, but closes beyond its first 300 um from the column's west edge after it: in release 1.4's first layouts legalization and the repairs put selects and buffers up to 400 um deep into the bay on nets that start and end west of the column, and one path lost 1.7 ns to those wires. No pin faces the bay, so nothing needs its depth; at 200 um the router's overflow rose to 2,519 tracks, at 300 um it stayed under release 1.3's.
+
+The scan-enable and reset trees follow the same rule (``flow/enable_trees.tcl``): each level groups the nodes in one gap among themselves, and a gap's last node joins the nodes outside the column as if it stood at the gap's mouth, so that no tree net has loads on both sides of a strip. At the first level a group is also halved while it spans more than 300 um, which kept a first-level buffer from standing midway between two spare groups 615 um apart in the north band.
 
 ECO revision
 ~~~~~~~~~~~~
