@@ -41,7 +41,8 @@ PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/global_place
   tests/cases/pins_release_1_2_base.txt flow/channels.tcl \
   flow/port_registers.tcl flow/macro_registers.tcl flow/apb_region.tcl flow/global_place_post.tcl flow/channel_ties.tcl \
   flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/enable_trees.tcl flow/place_repair.tcl flow/reset_nets.tcl \
-  flow/spare_cells.tcl flow/spare_list.tcl scripts/spare_groups.py flow/channel_cells.tcl flow/detail_place_post.tcl
+  flow/spare_cells.tcl flow/spare_list.tcl scripts/spare_groups.py flow/channel_cells.tcl flow/detail_place_post.tcl \
+  tests/cases/pins_release_1_2_eco.txt
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_SDC) $(SHIFT_SDC) flow/config.mk flow/clock_trunk.tcl \
   flow/cts_repair.tcl tools/tools.mk flow/channel_cells.tcl flow/spare_check.tcl flow/spare_list.tcl
 GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl flow/grt_repair.tcl flow/stage_summary.tcl \

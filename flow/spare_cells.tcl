@@ -109,6 +109,34 @@ proc ::spare_plan_input {path} {
   foreach box [[lindex $::apb_region 0] getBoundaries] {
     puts $stream "apb [box_um $box]"
   }
+  # The ECO revision's cells stand beside the pins that it moves (the reference bus on the east third of the north
+  # edge) and along the way from there to where the base has them (its buffers on the long nets to the base's port
+  # registers), so points every 40 um from each moved pin's base place to its ECO place, 12 um inside the core,
+  # count as cells
+  set base_pins [dict create]
+  set eco_points [dict create]
+  foreach {file kind} [list $::env(PIN_POSITIONS) base $::env(PROJECT_DIR)/tests/cases/pins_release_1_2_eco.txt eco] {
+    set pins [open $file]
+    while {[gets $pins line] >= 0} {
+      if {[string match #* $line] || [llength $line] != 4} continue
+      lassign $line name layer x y
+      if {$kind eq "base"} {
+        dict set base_pins $name [list $x $y]
+      } elseif {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [list $x $y]} {
+        lassign [expr {[dict exists $base_pins $name] ? [dict get $base_pins $name] : [list $x $y]}] x0 y0
+        set steps [expr {max(1, int((abs($x - $x0) + abs($y - $y0)) / 40.0))}]
+        for {set step 0} {$step <= $steps} {incr step} {
+          set px [expr {$x0 + ($x - $x0) * $step / double($steps)}]
+          set py [expr {$y0 + ($y - $y0) * $step / double($steps)}]
+          set cx [expr {min(max($px, [um [$core xMin]] + 12.0), [um [$core xMax]] - 12.0)}]
+          set cy [expr {min(max($py, [um [$core yMin]] + 12.0), [um [$core yMax]] - 12.0)}]
+          dict set eco_points [format "%.0f %.0f" $cx $cy] 1
+        }
+      }
+    }
+    close $pins
+  }
+  foreach point [dict keys $eco_points] { puts $stream "cell_at $point" }
   # TopMetal1 straps, whose via stacks reach Metal1 at every rail
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
