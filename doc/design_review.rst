@@ -171,7 +171,7 @@ The plan was reviewed against the requirements before design work started, by re
      - Reach measured straight through the strips leaves the east column's channel registers about 700 um from a group, and a square 150 um grid leaves points exactly at the reach before straps and bands shift the groups.
      - medium
      - Reach is a Manhattan route round the macros. Each facing channel has groups in both register bands at its east end and middle, and the lattice is staggered (220 um by 110 um, within 110 um of every point), kept where logic stands and filled beside far cells (``scripts/spare_groups.py``).
-     - ``make spare-reach`` on both revisions' routed DEF, which failed on a copy with the group farthest east taken out (``make spare-checks-bad``).
+     - ``make spare-reach`` on both revisions' routed DEF, which failed on a copy with the group in the pixel output's window (``spare_g162``) taken out (``make spare-checks-bad``); in run record release_1_4.
    * - R25
      - The spare gates are bare ``sg13g2_slgcp_1`` cells, so the check that every clock gate is a ``clock_gate`` wrapper instance fails on each.
      - low
@@ -186,7 +186,7 @@ The plan was reviewed against the requirements before design work started, by re
      - Removal at the core reset synchronizer in scan shift was 0.059 ns at fast against the 0.1 ns that its delay cell was chosen for.
      - medium
      - The delay cell is a ``sg13g2_dlygate4sd3_1`` (about 0.18 ns more at fast).
-     - The sign-off command's removal and recovery items at every corner, in run record release_1_4.
+     - ``make sync-reset`` (removal and recovery at both stages in each mode and corner: removal in shift 0.641, 0.300 and 0.180 ns on the release build) and the sign-off command's removal and recovery items at every corner, in run record release_1_4.
    * - F6
      - The flow's port-register measure read about 0.06 ns earlier than sign-off's, so a group could get a leaf buffer that sign-off did not ask for.
      - medium

@@ -60,8 +60,18 @@ Release 1.3 adds three checks and a measure, each seen to fail on a bad input on
 
 - The floorplan check's pin positions (``make check-floorplan-final``, against ``tests/cases/pins_release_1_2_base.txt`` or ``_eco.txt``, which ``make pin-reference`` wrote from the release 1.2 build): a pin counts as moved beyond 0.01 um, or on another layer, and an unparsed line of the list fails. It failed on release 1.3's first floorplan with the 67 syntax pins 33.6 um off; the release build has 0 moved in both revisions.
 - The final stage's check of cells whose outputs drive nothing (``flow/dangling_cells.tcl``, in the flow's final report of both revisions): it stops the stage on such a cell, as it did on a copy of the routed base with a probe buffer added on ``rst_n``'s net (``probe_dangling drives nothing``).
-- The floorplan check's utilization item now prints two places; release 1.3's 51.88% stands as an open item (``check_floorplan_utilization`` in ``signoff/pending``), which the check reads and reports as ``open``.
+- The floorplan check's utilization item now prints two places; release 1.3's 51.88% stands as an open item (``check_floorplan_utilization`` in ``signoff/pending``), which the check reads and reports as ``open``. Release 1.4's 53.46% (ECO 53.48%) meets the target, and the row is gone.
 - ``scripts/channel_nets.py`` measures the nets at the east column's channels, the layer usage at the hotspots and the longest detours (run records wires_1_2 and release_1_3). It fails on an unparsed line of its dump (seen with a line ``x,1,2``), on a dump with no die, core, macros or nets, and on a net whose pin count differs from its listed pins.
+
+Release 1.4 adds these checks, each seen to fail on a bad input once (``make spare-checks-bad``, on copies of the routed base of the build of commit dd616b5, which passes only if all six fail):
+
+- The spare reach (``make spare-reach``, ``scripts/spare_groups.py check``): every standard cell (fill and decap aside) within 150 um of the nearest spare group's centre, as a Manhattan route round the macros on a 2 um grid with one bin added; it fails on an unreadable component, a missing LEF size or a layout with no group. It failed on a copy of the DEF with the group in the pixel output's window taken out (``tests/cases/spare_bad_def.py``).
+- The clock-gate check of ``make clock-tree`` admits a bare gate named ``spare_gNNN_gate`` only with its enable on a ``tielo`` and its test enable from ``scan_en``: it failed on a copy with ``spare_g000_gate``'s enable moved to a flip-flop's D net (``not a wrapper's gate: spare_g000_gate (enable not tied low)``).
+- The spare groups' check at the end of the tree, global-route and final stages (``flow/spare_check.tcl``): every cell of every planned group with its master, at the plan's position, fixed, each input on a driven net and on its tie, each tie on at most 8 inputs, the flip-flops clocked by their own gate. It stopped on a database with a spare nand2's input opened and on one with a spare inverter moved by one site (``tests/cases/spare_checks_bad.tcl``).
+- The final stage's check of cells whose outputs drive nothing leaves spare cells out and still stops on any other: it stopped on a database with a functional buffer added that drives nothing.
+- The check of the east column's gaps (``flow/channel_cells.tcl``): no cell with a net across a strip, or with no connection in its gap, in any gap; it stopped on a database with a buffer of the MB channel moved into the bay.
+
+``make sync-reset`` reports removal and recovery at the core reset synchronizer's two stages in every mode and corner (a report: it fails only where a path is missing), and the interface and enable-tree reports let a spare output, which is on no net, pass as they let an output that drives nothing.
 
 Scan shift
 ----------
@@ -123,29 +133,33 @@ The floorplan check of continuous integration (``make check-floorplan``) also ru
 Results on the current layout
 -----------------------------
 
-These figures come from run ``release_1_3`` (the build of commit 445b1ab), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
+These figures come from run ``release_1_4`` (the build of commit dd616b5), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
 
 ===============  ==================================================  ===========================================
 check            input                                               result
 ===============  ==================================================  ===========================================
-scan shift       routed netlist, 15 chains of 774 or 775             PASS
-                 flip-flops and one of 133
-clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.630 ns and skew
-                                                                     0.444 ns at slow, 1.721 and 0.306 ns at
-                                                                     typical, 1.204 and 0.262 ns at fast; 389
+scan shift       routed netlist, 15 chains of 802 flip-flops (one    PASS
+                 of 803) and one of 135, spare flip-flops included
+clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.560 ns and skew
+                                                                     0.421 ns at slow, 1.639 and 0.279 ns at
+                                                                     typical, 1.130 and 0.229 ns at fast; 601
                                                                      clock gates, each a wrapper's cell or its
-                                                                     copy, with its test enable from scan_en
-clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.363 ns at slow
-against 1.1      the base's check against release 1.1's lines        PASS: insertion delay within +0.068 ns,
-                                                                     port registers within 0.069 ns
+                                                                     copy or one of 210 spare gates with its
+                                                                     enable tied low, every test enable from
+                                                                     scan_en
+clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.398 ns at slow
+against 1.1      the base's check against release 1.1's lines        PASS: insertion delay within 0.038 ns,
+                                                                     port registers within 0.060 ns
 outline          final DEF, ``STAGE=final``                          PASS: frozen outline, 3:2, pins at release
-                                                                     1.2's positions; utilization 51.88% open
+                                                                     1.2's positions; utilization 53.46%
 four-state       RTL after reset                                     PASS
 interfaces       final DEF, both budgets, slow and fast              PASS; no input port reaches a clock gate's
                                                                      enable
-enable trees     final DEF, both modes, slow and fast                PASS (report); removal in shift 0.503 ns
-                                                                     (core) and 0.408 ns (APB) at fast
-hand-off views   LEF, Liberty and SPEF of ``make views``             PASS: 15 of 15, worst arc 3.1 ps
+enable trees     final DEF, both modes, slow and fast                PASS (report); removal in shift 0.645 ns
+                                                                     (core) and 0.435 ns (APB) at fast
+hand-off views   LEF, Liberty and SPEF of ``make views``             PASS: 15 of 15, worst arc 3.8 ps
+spare reach      final DEF                                           PASS: 210 groups, worst 146 um, 0 cells
+                                                                     over 150 um
 ===============  ==================================================  ===========================================
 
-At the slow corner the registers spread from 2.186 to 2.630 ns, and the SRAM clock pins lie from 2.267 to 2.527 ns.
+At the slow corner the registers spread from 2.139 to 2.560 ns, and the SRAM clock pins lie from 2.185 to 2.354 ns.

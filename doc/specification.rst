@@ -1,7 +1,7 @@
 Specification of rv40_recon
 ===========================
 
-``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with 52,652 standard cells after synthesis in release 1.3 against an estimate of about 32,000 (see Cell count) and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
+``rv40_recon`` is the RealVideo 9/10 (RV40) reconstruction unit of an HD video decoder. It takes the macroblocks (MBs) that the decoder's entropy unit has parsed, rebuilds 4:2:0 pictures of up to 1280x720 from their residuals and predictions, filters them with the RV40 loop filter, and sends the final pixels out in tiles. It is built in IHP SG13G2 for a 133 MHz core clock, with 52,652 standard cells after synthesis in releases 1.3 and 1.4 against an estimate of about 32,000 (see Cell count) and 14 single-port SRAMs. You find the ports, stream formats and registers in the interface document (:doc:`interface`).
 
 Macroblock pipeline
 -------------------
@@ -298,7 +298,7 @@ Sizes and margins
 Cell count
 ~~~~~~~~~~
 
-The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen for release 1.3 at commit 19c13ba gives 52,652 (run ``release_1_3``): one mask bit a pixel takes 227 flip-flops and 112 select cells out, and a write data and mask register for each pair of line banks adds 144 gated flip-flops. Its placed timing at the slow corner is -1.385 ns, in the deblocking filter alone (see the pending list's ``placed_timing``); the routed layout meets timing with +0.248 ns. The synthesis of the RTL frozen for release 1.2 at commit 71acbb5 gives 53,748 (run ``release_1_2``). Release 1.1, frozen at commit 30faa9c, gave 57,056 (run ``release_1_1``), and release 1.0, frozen at commit 15048b3, 59,911 (run signoff_base); the last two columns of the table below are those syntheses. Release 1.2 adds clock gates (see Clock gates for power): a register that holds now takes its clock through a gate instead of a multiplexer in front of it, so the logic falls by 3,313 cells while the flip-flops stay. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields. Release 1.1 changes only the deblocking filter and the write masks of the MB and line buffers' wrappers; the other units' RTL is that of 1.0, and their counts differ from 1.0's by synthesis's own variation, at most 2%.
+The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen for release 1.3 at commit 19c13ba gives 52,652 (run ``release_1_3``): one mask bit a pixel takes 227 flip-flops and 112 select cells out, and a write data and mask register for each pair of line banks adds 144 gated flip-flops. Its placed timing at the slow corner was -1.385 ns in release 1.3, in the deblocking filter alone, and the routed layout met timing with +0.248 ns. Release 1.4 synthesizes the same RTL to the same 52,652 cells; its layout adds the spare groups' 3,780 cells (see Spare cells for metal-only changes), which synthesis does not count, and its release build has +0.405 ns of placed timing and +0.215 ns of setup slack after routing (run ``release_1_4``). The synthesis of the RTL frozen for release 1.2 at commit 71acbb5 gives 53,748 (run ``release_1_2``). Release 1.1, frozen at commit 30faa9c, gave 57,056 (run ``release_1_1``), and release 1.0, frozen at commit 15048b3, 59,911 (run signoff_base); the last two columns of the table below are those syntheses. Release 1.2 adds clock gates (see Clock gates for power): a register that holds now takes its clock through a gate instead of a multiplexer in front of it, so the logic falls by 3,313 cells while the flip-flops stay. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields. Release 1.1 changes only the deblocking filter and the write masks of the MB and line buffers' wrappers; the other units' RTL is that of 1.0, and their counts differ from 1.0's by synthesis's own variation, at most 2%.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +484,7 @@ The structural count of a line-bank channel is the pair's write data (64) and ma
 
 *Pins (R20).* Every pin takes the layer and centre that it has in release 1.2's routed layout, from ``tests/cases/pins_release_1_2_base.txt``, before global placement; the floorplan check holds both revisions' routed pins to release 1.2's lists. The flow's pin placer had moved the 67 syntax pins by 33.6 um on the first floorplan.
 
-*Targets.* The router's own report ends global routing and its repair without overflow, and the congestion summary's tracks over capacity around the line banks are at most release 1.0's 1,511. Release 1.3 meets the second and not the first (run record release_1_3, and ``global_route_overflow`` in the pending list).
+*Targets.* The router's own report ends global routing and its repair without overflow, and the congestion summary's tracks over capacity around the line banks are at most release 1.0's 1,511. Release 1.3 meets the second and not the first (run record release_1_3, and ``global_route_overflow`` in the pending list), and so does release 1.4: 1,474 tracks after repair, 511 of them around the line banks (run record release_1_4).
 
 Spare cells for metal-only changes (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -523,7 +523,28 @@ The cells are 78.24 um of one row, 295.75 um2. Every input is tied and no tie dr
 #. Any cell of the trial, or fixed register, or point every 20 um along a macro's pin edge (where the pins' ties, capture registers and hold cells end up), that is still farther than 135 um from a group gets a group beside it. Such a group may stand in a port-register window: the pixel output's 300 um window holds logic that no group outside it reaches within the rule. Where no row near such a cell is free (the capture registers fill the MB channel's bands at their west ends), a wider search is tried, and a cell within 145 um is accepted.
 #. The groups of this plan stand fixed through a second trial placement, and a second plan adds groups beside the cells of that trial that are still farther than 135 um from one.
 
-The count follows from the rule and the layout, not from a utilization target. The plan's figures for the release build are in run record ``release_1_4``.
+The count follows from the rule and the layout, not from a utilization target. The lattice's cell is 220 by 110 um, 0.0242 mm2, so the core of 4.774 mm2 holds about 197 points (198 in the plan); the 110 um that a point covers leaves 40 um of the 150 um rule for the way round a macro and for the move to a free row. Of the 198, the plan keeps 131, leaves out 45 in the empty west and between the columns, 5 beside a channel's own group and 17 where no row position is free, and the channels and far cells add the rest. The release build's plan (run ``release_1_4``, the build of commit dd616b5) and the regions that ``make spare-reach`` counts on its routed layout:
+
+=============================================  ======  =========  ========  =======  =========
+region                                         groups  area, um2  channel   lattice  far cells
+                                                                  bands
+=============================================  ======  =========  ========  =======  =========
+west of the centre column                      54      15,971     --        48       6
+centre column (reference store, above rows)    62      18,337     --        44       18
+between the centre and east columns            41      12,126     --        32       9
+MB channel                                     15      4,436      9         --       6
+bay between ``u_line_bank5`` and the MB        5       1,479      --        2        3
+line-bank 4/5 channel                          9       2,662      9         --       --
+pixel window                                   3       887        --        --       3
+line-bank 2/3 channel                          9       2,662      6         1        2
+line-bank 0/1 channel                          8       2,366      7         --       1
+north band above the east column               4       1,183      --        4        --
+all                                            210     62,108     31        131      48
+=============================================  ======  =========  ========  =======  =========
+
+A group's region is that of its cells' mean position in the routed layout, and its kind is the plan's: a lattice point that the plan moved into a channel's band (step 3) counts as lattice. The 48 far-cell groups are 46 of the first plan and 2 of the second.
+
+*Expected utilization.* The floorplan check measures utilization as the area of the standard cells without fill and decap, plus the macros', over the core's. Release 1.3's was 51.88%; the groups add 0.0621 mm2 over 4.774 mm2, 1.30 points, so 53.2% was expected before hold and tree cells. The release build measures 53.46% (ECO 53.48%): the rest is the hold repair of the spare flip-flops' scan links and the port buffers and repair cells that counting the ECO's pin way brought (run record ``release_1_4``).
 
 *Clocks, scan and resets (R22).* A group in the APB registers' region (160 um over the APB pins) is clocked by ``apb_clk``, every other by ``core_clk``. The gate's clock pin joins the clock port's net before global placement, so the clock tree is built with the spare gates among the functional ones: the tree builder takes them as it takes every gate, above the leaf buffers, and builds the gated branch to the two flip-flops; no spare gate hangs below a finished leaf or on the leaves of the port registers or the reset synchronizers. The gate's enable is tied low and its test enable is on ``scan_en``: unused, the flip-flops draw no clock power in the functional mode, they shift with their chain in scan, and a change that uses them ties the enable high in metal, so that the tree's cells, places and sinks stay as they are. The flip-flops' resets join the reset net of their domain before the reset trees are built, their D inputs are tied low, and the scan stitch takes them into the chains by location like every flip-flop. The constraints of both modes take the spare gates' enables as high (a case analysis on their ``GATE`` pins), as a change that uses a group would clock it: the timer sees no clock through a gate whose enable is a constant 0, in scan shift too, which would leave the spare flip-flops untimed and the next flip-flop of each chain with an unconstrained scan input. So the spare flip-flops' scan links, resets and clock pins are timed in both modes like every other flip-flop's, and they count as sinks in the comparison of the clock tree with release 1.1 (``make clock-compare-release``). Their D inputs are tied, so no other path is added.
 

@@ -173,6 +173,8 @@ mutants, all           29 of 30                    29 of 30                    2
 mutants, control       19 of 20                    19 of 20                    19 of 20                    19 of 20     14 of 20
 =====================  ==========================  ==========================  ==========================  ===========  =========
 
+Release 1.4 changes neither the RTL nor the bench. The sign-off runs of its release build (run ``release_1_4``, the build of commit dd616b5) give the release 1.3 column's figures on both revisions: lines 99.77% (3,050 of 3,057), branches 99.69% (1,276 of 1,280), mutants 29 of 30 and 19 of 20 in control logic, with the same two survivors, numbered 18 and 109 in the base's draw and 18 and 108 in the ECO revision's. The spare flip-flops are not in the RTL, so the bench does not exercise them; the scan-shift check (:doc:`signoff_checks`, Scan shift) shifts through them along their chains.
+
 The release 1.3 figures come from the sign-off run of the release build (run ``release_1_3``, RTL frozen at commit 19c13ba), the release 1.2 figures from that of run ``release_1_2`` (RTL frozen at commit 71acbb5), and the release 1.1 figures from that of a clean build of commit 30faa9c. The draw is the command's own and changes with the RTL, so the draws of the releases are not the same mutants.
 
 Release 1.3 takes out the branch that release 1.2's gate made unreachable: the block-base update of the intra predictor's whole-block unit is clocked only at ``STEP_ORIGIN`` or on ``load``, so ``else if (load)`` became ``else`` in ``rtl/intra_whole.sv``. Its branch coverage, 99.688%, misses only the four points that release 1.1 misses; with 1,280 branches against 1.1's 1,305 they weigh a little more than 1.1's 99.693%, and both read 99.69% at two places. The top-level bench is a frozen copy, so no run can be added for those points.

@@ -216,3 +216,23 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - 1,345,300 cells, 51.88%
      - :doc:`release_1_3`
+   * - ir_reconciliation
+     - 445b1ab's layout (release 1.3), script of 4c0983d
+     - the two static IR figures compared with one setting changed at a time (layer resistances, feed points, powers, tool), VSS at typical
+     - --
+     - --
+     - --
+     - --
+     - --
+     - own report 0.651% with the flow database's resistances, 0.143% with the LEF's; sign-off 0.108%
+     - :doc:`ir_reconciliation`
+   * - release_1_4
+     - dd616b5 (build), 91b164c (release runs)
+     - release 1.4: 210 spare groups, the trial metal-only change, release 1.3's findings; ``make signoff`` from a clean checkout, base, ECO and trial SIGNOFF PASS, every own check passes; then ``signoff run --release`` on all three
+     - +0.215 (base and ECO); placed +0.405
+     - 0
+     - +0.087
+     - 1,474 tracks over the adjusted capacity after repair, 511 around the line banks
+     - 0
+     - 1,412,090 cells, 53.46%
+     - :doc:`release_1_4`
