@@ -6,17 +6,54 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # Unit benches, each with its file list in tests/unit/ and its plusargs
+UNIT_LISTS ?= tests/unit
 UNIT_BENCHES := sequencer apb reconstruct syntax_transform interpolator intra_predictor deblocking_filter
 unit_top = $(patsubst apb_tb,apb_registers_tb,$(1)_tb)
 unit_args_syntax_transform := +cases=tests/cases/unit_transform
 
+# Each bench's own pass line, which must be the last line of its log
+unit_pass_sequencer := BENCH PASS
+unit_pass_apb := BENCH PASS
+unit_pass_reconstruct := BENCH PASS
+unit_pass_syntax_transform := syntax_transform_tb: PASS, [0-9]+ MBs
+unit_pass_interpolator := interpolator_tb: [0-9]+ passed, 0 failed
+unit_pass_intra_predictor := intra_predictor_tb: PASS, [0-9]+ blocks checked
+unit_pass_deblocking_filter := [0-9]+ passed, 0 failed
+
 .PHONY: unit-tests xcheck $(addprefix unit-,$(UNIT_BENCHES))
 unit-tests: $(addprefix unit-,$(UNIT_BENCHES))
+# Pass only a clean exit whose last line is the bench's pass line, with no BENCH FAIL in the log, because some
+# benches report a failed check or their watchdog with $display and $finish, which exits 0
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@mkdir -p $(SIM_BUILD)
-	cd $(PROJECT_DIR) && $(SIMULATOR) sim -f tests/unit/$*.f --top $(call unit_top,$*) --seed 1 $(unit_args_$*) \
-	  > $(SIM_BUILD)/unit_$*.log 2>&1 || { tail -20 $(SIM_BUILD)/unit_$*.log; echo "unit $*: FAIL"; exit 1; }
-	@tail -3 $(SIM_BUILD)/unit_$*.log; echo "unit $*: PASS"
+	@log=$(SIM_BUILD)/unit_$*.log; \
+	  cd $(PROJECT_DIR) && $(SIMULATOR) sim -f $(UNIT_LISTS)/$*.f --top $(call unit_top,$*) --seed 1 $(unit_args_$*) \
+	  > $$log 2>&1; status=$$?; last=$$(tail -1 $$log); \
+	  if [ $$status -eq 0 ] && printf '%s\n' "$$last" | grep -qxE '$(unit_pass_$*)' && ! grep -q '^BENCH FAIL' $$log; then \
+	    tail -3 $$log; echo "unit $*: PASS"; \
+	  else \
+	    tail -20 $$log; echo "unit $*: FAIL, exit $$status, last line: $${last:-none}"; exit 1; \
+	  fi
+
+# The unit gate on two faulty copies of the APB registers, each of which must fail: a changed ID_VALUE, which the
+# registers' bench reports with BENCH FAIL and a clean exit, and an apb_pready that never rises, which ends in the
+# bench's watchdog
+UNIT_BAD = $(abspath $(SIM_BUILD)/unit_bad)
+.PHONY: unit-tests-bad
+unit-tests-bad:
+	@status=0; cd $(PROJECT_DIR); \
+	for entry in "id_value:s/ID_VALUE = 32.h5256_3430;/ID_VALUE = 32\x27h5256_3431;/" \
+	  "no_pready:s/apb_pready  <= 1.b1;/apb_pready  <= 1\x27b0;/"; do \
+	  name=$${entry%%:*}; edit=$${entry#*:}; dir=$(UNIT_BAD)/$$name; mkdir -p $$dir; \
+	  sed "$$edit" rtl/apb_registers.sv > $$dir/apb_registers.sv; \
+	  if cmp -s rtl/apb_registers.sv $$dir/apb_registers.sv; then echo "unit bad: $$name: the edit changed nothing"; status=1; continue; fi; \
+	  sed "s#^rtl/apb_registers.sv\$$#$$dir/apb_registers.sv#" tests/unit/apb.f > $$dir/apb.f; \
+	  grep -qx "$$dir/apb_registers.sv" $$dir/apb.f || { echo "unit bad: $$name: file list not changed"; status=1; continue; }; \
+	  $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile unit-apb UNIT_LISTS=$$dir SIM_BUILD=$$dir > $$dir/gate.log 2>&1; \
+	  code=$$?; echo "unit bad: $$name: exit $$code, $$(grep '^BENCH FAIL' $$dir/unit_apb.log | tail -1), $$(grep '^unit apb:' $$dir/gate.log)"; \
+	  [ $$code != 0 ] && grep -q '^unit apb: FAIL' $$dir/gate.log && grep -q '^BENCH FAIL' $$dir/unit_apb.log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo 'unit bad: PASS'; else echo 'unit bad: FAIL'; exit 1; fi
 
 # Design with the kit's SRAM and cell models
 DESIGN_FILES = +define+FUNCTIONAL $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
