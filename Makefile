@@ -66,7 +66,7 @@ endef
 timed = start=$$(date +%s); $(2) || exit 1; \
   echo "$$(date -u +%FT%TZ) $(1) $$(( $$(date +%s) - start )) s" | tee -a $(TIMES)
 
-.PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan \
+.PHONY: all synth floorplan place placed-def early ci-flow ci-checks equivalence check-floorplan check-floorplan-placed check-floorplan-bad \
   picture timing crossings clean-flow tool-versions FORCE cts grt route eco final final-picture signoff feed-points eco-revision eco-equivalence eco-picture eco-views \
   unit-picture congestion-map metal-eco metal-eco-picture spare-reach spare-picture
 .DEFAULT_GOAL := all
@@ -306,10 +306,23 @@ early: $(BUILD)/$(DESIGN)_placed.def
 	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Floorplan and scan targets on the placed design
+# It passes only when the log's last line is the script's PASS, so that a stop part-way fails it
 check-floorplan: $(STAMPS)/place.done
-	cd $(PROJECT_DIR) && DB=$(ORFS_RESULTS)/3_place.odb CONFIG=flow/config.mk STAGE=placed \
-	  $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
-	@! grep -q '^check: FAIL' $(BUILD)/check_floorplan.log
+	@$(MAKE) --no-print-directory check-floorplan-placed
+CHECK_FLOORPLAN_DB ?= $(ORFS_RESULTS)/3_place.odb
+CHECK_FLOORPLAN_LOG ?= $(BUILD)/check_floorplan.log
+check-floorplan-placed:
+	cd $(PROJECT_DIR) && DB=$(CHECK_FLOORPLAN_DB) CONFIG=flow/config.mk STAGE=placed \
+	  $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_FLOORPLAN_LOG)
+	@tail -1 $(CHECK_FLOORPLAN_LOG) | grep -qx 'check: PASS'
+
+# The placed floorplan check on a database that does not exist, which must fail
+check-floorplan-bad:
+	mkdir -p $(BUILD)/check_floorplan_bad
+	@$(MAKE) --no-print-directory check-floorplan-placed CHECK_FLOORPLAN_DB=$(BUILD)/check_floorplan_bad/missing.odb \
+	  CHECK_FLOORPLAN_LOG=$(BUILD)/check_floorplan_bad/check.log > $(BUILD)/check_floorplan_bad/make.log 2>&1; \
+	  code=$$?; echo "check-floorplan bad: missing database: exit $$code, last line: $$(tail -1 $(BUILD)/check_floorplan_bad/check.log)"; \
+	  if [ $$code != 0 ]; then echo 'check-floorplan bad: PASS'; else echo 'check-floorplan bad: FAIL'; exit 1; fi
 
 # Continuous integration: through global placement, then the checks
 ci-flow: $(STAMPS)/global_place.done

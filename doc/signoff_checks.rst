@@ -128,7 +128,7 @@ It leaves out: the LEF's antenna figures, the obstruction of TopMetal1 over the 
 Outline and utilization
 -----------------------
 
-The floorplan check of continuous integration (``make check-floorplan``) also runs on the routed layout with ``STAGE=final``. It then reads the final DEF, and it requires a rectangular die, a core of 3:2 within 0.01 of the ratio, the outline fixed at RTL freeze (since release 1.1 a core of 2676.00 by 1784.16 um in a die of 2696.16 by 1806.84 um, within 0.005 um), and a utilization of 53% within one point. The outline is checked at every stage. Utilization counts the standard cells without fill and decap cells, plus the macros, over the core area. On earlier stages the utilization must stay at or below 53%. The pin sides (syntax west between the coefficient banks, reference bus in the west third of the north edge, pixels east between the line buffers, ``clk`` and ``rst_n`` at the middle of the south edge, and APB, ``irq``, test and scan pins south) are checked at every stage.
+The floorplan check of continuous integration (``make check-floorplan``) reads the placed database with ``STAGE=placed`` and passes only when its log's last line is ``check: PASS``, so that a script stopped part-way fails it; ``make check-floorplan-bad`` runs it on a database that does not exist and passes only if it fails. The same script runs on the routed layout with ``STAGE=final`` (``make check-floorplan-final``). It then reads the final DEF, and it requires a rectangular die, a core of 3:2 within 0.01 of the ratio, the outline fixed at RTL freeze (since release 1.1 a core of 2676.00 by 1784.16 um in a die of 2696.16 by 1806.84 um, within 0.005 um), and a utilization of 53% within one point. The outline is checked at every stage. Utilization counts the standard cells without fill and decap cells, plus the macros, over the core area. On earlier stages the utilization must stay at or below 53%. The pin sides (syntax west between the coefficient banks, reference bus in the west third of the north edge, pixels east between the line buffers, ``clk`` and ``rst_n`` at the middle of the south edge, and APB, ``irq``, test and scan pins south) are checked at every stage.
 
 Results on the current layout
 -----------------------------
