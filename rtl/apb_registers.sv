@@ -86,6 +86,7 @@ module apb_registers
   logic [12:0] mb_count;
   logic [12:0] syntax_error_mb;
   logic        core_in_reset_before;
+  logic [1:0]  core_sync_filled;
 
   // Access decode
   logic        setup_phase;
@@ -252,6 +253,8 @@ module apb_registers
   logic [4:0] set_events;
   logic [4:0] clear_bits;
 
+  // After an APB reset the synchronizer's output is its reset value until it has sampled twice, so it is not
+  // taken as the state before an edge until then: a core reset that overlaps the APB reset raises no event
   assign core_reset_event = core_in_reset & ~core_in_reset_before;
   assign set_events       = {core_reset_event, status_apply ? captured_events : 4'd0};
   assign clear_bits       = (write_accepted && word == WORD_INTERRUPT_STATUS) ? apb_pwdata[4:0] : 5'd0;
@@ -266,9 +269,11 @@ module apb_registers
       cfg_width_mbs        <= 7'd0;
       cfg_height_mbs       <= 6'd0;
       core_in_reset_before <= 1'b1;
+      core_sync_filled     <= 2'b00;
       irq                  <= 1'b0;
     end else begin
-      core_in_reset_before <= core_in_reset;
+      core_sync_filled     <= {core_sync_filled[0], 1'b1};
+      core_in_reset_before <= core_in_reset | ~core_sync_filled[1];
       irq                  <= |(interrupt_status & interrupt_enable);
 
       // Events win over a write of 1 in the same cycle

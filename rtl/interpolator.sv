@@ -182,7 +182,6 @@ module interpolator
       interp_done         <= 1'b0;
       ref_error           <= 1'b0;
       ref_mb_end_pop      <= 1'b0;
-      ref_release_pointer <= 10'd0;
       ref_read_request    <= 1'b0;
       writes_seen         <= 7'd0;
       fill_start          <= 1'b0;

@@ -13,8 +13,8 @@ module reference_input
   input  logic              ref_tlast,
   output logic              ref_tready,
 
-  // Picture control
-  input  logic              picture_start,
+  // Picture control: the port takes words while a picture runs. Words of the next picture taken before its
+  // start stay in the skid buffer and the store, with their MB ends, and are used for it
   input  logic              picture_active,
 
   // Store state for the interpolator, pointers modulo 1024
@@ -65,7 +65,7 @@ module reference_input
     end
   end
 
-  assign port_valid = port_tvalid & port_taken & ~picture_start;
+  assign port_valid = port_tvalid & port_taken;
 
   // Skid buffer of two beats behind the port register
   logic [1:0][63:0] skid_data;
@@ -97,7 +97,7 @@ module reference_input
   assign write_bank    = ref_write_pointer[8];
   assign read_bank     = ref_read_address[8];
   assign bank_conflict = ref_read_request & (read_bank == write_bank);
-  assign write_go      = beat_valid & ~store_full & ~list_full & ~bank_conflict & ~picture_start;
+  assign write_go      = beat_valid & ~store_full & ~list_full & ~bank_conflict;
 
   // Move the port beat into the skid buffer unless it is written at once
   logic port_to_skid;
@@ -151,11 +151,6 @@ module reference_input
       skid_head  <= 1'b0;
       skid_tail  <= 1'b0;
       ref_tready <= 1'b0;
-    end else if (picture_start) begin
-      skid_count <= 2'd0;
-      skid_head  <= 1'b0;
-      skid_tail  <= 1'b0;
-      ref_tready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       if (skid_pop) begin
@@ -191,10 +186,6 @@ module reference_input
       end_head  <= 2'd0;
       end_tail  <= 2'd0;
       end_count <= 3'd0;
-    end else if (picture_start) begin
-      end_head  <= 2'd0;
-      end_tail  <= 2'd0;
-      end_count <= 3'd0;
     end else begin
       if (end_push) begin
         end_tail <= end_tail + 2'd1;
@@ -213,8 +204,6 @@ module reference_input
   // Write pointer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_write_pointer <= 10'd0;
-    end else if (picture_start) begin
       ref_write_pointer <= 10'd0;
     end else if (write_go) begin
       ref_write_pointer <= ref_write_pointer + 10'd1;

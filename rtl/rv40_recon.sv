@@ -311,7 +311,6 @@ module rv40_recon
     .ref_tvalid          (ref_tvalid),
     .ref_tlast           (ref_tlast),
     .ref_tready          (ref_tready),
-    .picture_start       (picture_start),
     .picture_active      (picture_active),
     .ref_write_pointer   (ref_write_pointer),
     .ref_mb_end_valid    (ref_mb_end_valid),

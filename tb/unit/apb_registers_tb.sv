@@ -25,6 +25,51 @@ module apb_registers_tb;
 
   always #(CORE_PERIOD / 2.0) clk = ~clk;
 
+  // Overlapping resets with the APB reset ending first: CORE_RESET stays 0 while the core is still in reset and
+  // after both have ended. A core reset that begins from the second APB cycle after the APB reset's release has
+  // taken effect still raises it
+  task automatic overlap_test();
+    logic [31:0] value;
+    $display("overlapping resets, the APB reset ending first");
+    for (int offset = 1; offset <= 5; offset++) begin
+      apb_write(ADDR_INTERRUPT_STATUS, 32'h1F, 1'b0);
+      apb_check(ADDR_INTERRUPT_STATUS, 32'h0, 1'b0);
+      rst_n_pin <= 1'b0;
+      apb_idle(offset);
+      apb_presetn_pin <= 1'b0;
+      #(RESET_MIN);
+      apb_presetn_pin <= 1'b1;
+      access_after_apb_reset();
+      apb_write(ADDR_INTERRUPT_ENABLE, 32'h10, 1'b0);
+      for (int read = 0; read < 8; read++) begin
+        apb_read(ADDR_INTERRUPT_STATUS, value);
+        if (value != 32'd0) fail($sformatf("overlap at %0d APB cycles, read %0d in the core reset: INTERRUPT_STATUS 0x%02h",
+                                           offset, read, value));
+      end
+      apb_check(ADDR_STATUS, 32'h2, 1'b0);
+      rst_n_pin <= 1'b1;
+      apb_idle(12);
+      apb_check(ADDR_STATUS, 32'h0, 1'b0);
+      apb_check(ADDR_INTERRUPT_STATUS, 32'h0, 1'b0);
+      if (irq) fail($sformatf("overlap at %0d APB cycles: irq after both resets", offset));
+      apb_write(ADDR_INTERRUPT_ENABLE, 32'h0, 1'b0);
+    end
+    for (int delay = 1; delay <= 4; delay++) begin
+      apb_presetn_pin <= 1'b0;
+      #(RESET_MIN);
+      apb_presetn_pin <= 1'b1;
+      @(posedge apb_rst_n);
+      apb_idle(delay);
+      rst_n_pin <= 1'b0;
+      #(RESET_MIN);
+      rst_n_pin <= 1'b1;
+      apb_idle(12);
+      apb_check(ADDR_INTERRUPT_STATUS, 32'h10, 1'b0);
+      apb_write(ADDR_INTERRUPT_STATUS, 32'h10, 1'b0);
+    end
+    normal_picture(1, 1, "overlapping resets");
+  endtask
+
   initial begin
     #3.1;
     forever #(APB_PERIOD / 2.0) apb_pclk = ~apb_pclk;
@@ -535,6 +580,7 @@ module apb_registers_tb;
     register_tests();
     core_reset_test();
     apb_reset_test();
+    overlap_test();
     hits_configuration = 0;
     hits_picture       = 0;
     hits_status        = 0;

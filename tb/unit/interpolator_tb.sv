@@ -73,7 +73,6 @@ module interpolator_tb
     .ref_tvalid          (ref_tvalid),
     .ref_tlast           (ref_tlast),
     .ref_tready          (ref_tready),
-    .picture_start       (picture_start),
     .picture_active      (picture_active),
     .ref_write_pointer   (ref_write_pointer),
     .ref_mb_end_valid    (ref_mb_end_valid),
@@ -273,6 +272,58 @@ module interpolator_tb
     end
   endtask
 
+  // One run of the case from reset. With split above 0, MBs from split on form a second picture: the step side
+  // ends the first picture after its last MB, waits as software would, and starts the second, while the stream
+  // runs on
+  task automatic run_case(input int split);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    picture_start  = 1'b1;
+    picture_active = 1'b1;
+    @(negedge clk);
+    picture_start = 1'b0;
+
+    fork
+      send_stream();
+      begin
+        for (int number = 0; number < mb_count; number++) begin
+          if (split > 0 && number == split) begin
+            repeat (12) @(negedge clk);
+            picture_active = 1'b0;
+            repeat (60) @(negedge clk);
+            if (ref_write_pointer == ref_release_pointer && !ref_mb_end_valid) begin
+              $error("picture split: no word of the second picture was taken before its start");
+              failures++;
+            end
+            $display("interpolator_tb: picture start after MB %0d with %0d words and %0d MB ends stored",
+                     split - 1, 10'(ref_write_pointer - ref_release_pointer),
+                     u_reference_input.end_count);
+            picture_start  = 1'b1;
+            picture_active = 1'b1;
+            @(negedge clk);
+            picture_start = 1'b0;
+          end
+          // Hold the first MBs back so that the stream fills the store
+          if (number < 4) begin
+            repeat (700) @(negedge clk);
+          end else begin
+            repeat ($urandom_range(20)) @(negedge clk);
+          end
+          if (number % 7 == 3) begin
+            run_step(number, 1'b0);
+          end
+          run_step(number, 1'b1);
+          if (number % 8 == 7) begin
+            $display("interpolator_tb: %0d MBs checked, %0d failures", number + 1, failures);
+          end
+        end
+      end
+    join
+    picture_active = 1'b0;
+  endtask
+
   initial begin
     rst_n = 1'b0;
     if (!$value$plusargs("cases=%s", case_dir)) begin
@@ -303,34 +354,11 @@ module interpolator_tb
     for (int kind = 0; kind < 8; kind++) begin
       worst_cycles[kind] = 0;
     end
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (2) @(negedge clk);
-    picture_start  = 1'b1;
-    picture_active = 1'b1;
-    @(negedge clk);
-    picture_start = 1'b0;
-
-    fork
-      send_stream();
-      begin
-        for (int number = 0; number < mb_count; number++) begin
-          // Hold the first MBs back so that the stream fills the store
-          if (number < 4) begin
-            repeat (700) @(negedge clk);
-          end else begin
-            repeat ($urandom_range(20)) @(negedge clk);
-          end
-          if (number % 7 == 3) begin
-            run_step(number, 1'b0);
-          end
-          run_step(number, 1'b1);
-          if (number % 8 == 7) begin
-            $display("interpolator_tb: %0d MBs checked, %0d failures", number + 1, failures);
-          end
-        end
-      end
-    join
+    // Run 1: the case as one picture
+    run_case(0);
+    // Run 2: the case as two pictures, split after MB mb_count/2 - 1. The stream goes on without a break after
+    // the first picture's last window, so the second picture's first words are taken before its start
+    run_case(mb_count / 2);
 
     $display("interpolator_tb: store full for %0d cycles, stream stalled for %0d cycles", full_cycles,
              stall_cycles);
@@ -341,7 +369,7 @@ module interpolator_tb
       failures++;
     end
     if (failures == 0) begin
-      $display("interpolator_tb: %0d passed, 0 failed", mb_count);
+      $display("interpolator_tb: %0d passed, 0 failed", 2 * mb_count);
     end else begin
       $error("interpolator_tb: %0d failures", failures);
     end
