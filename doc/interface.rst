@@ -90,7 +90,7 @@ mb_type 6 or 7                                 the MB is decoded as intra 16x16,
 no ``syn_tlast`` on the MB's last beat         later beats are discarded up to and including the next beat with ``syn_tlast``
 =============================================  =========================================================
 
-Between pictures, and after the last MB of a picture, ``syn_tready`` stays low.
+Between pictures, and after the last MB of a picture, ``syn_tready`` stays low, except that after a faulty last MB at most two beats of the next picture can be accepted, and they are kept for it.
 
 Reference stream
 ----------------
@@ -107,7 +107,7 @@ Cr          5       1                       columns 0 to 4
 
 A quadrant is thus 36 beats, a one-direction MB 144 beats and a bidirectional MB 288 beats. Each window row starts on a beat. Luma window pixel ``(r, c)`` is the reference picture's luma at row ``16y + 8qy + (mv.y >> 2) - 2 + r`` and column ``16x + 8qx + (mv.x >> 2) - 2 + c``, with ``>>`` an arithmetic shift. Chroma window pixel ``(r, c)`` is at row ``8y + 4qy + cy_int + r`` and column ``8x + 4qx + cx_int + c``, with ``cx_int = (mv.x + s) >> 3``, where ``s`` is 1 for a negative ``mv.x`` and 0 otherwise, and ``cy_int`` alike. This is the integer part of the chroma vector, which is half the luma vector rounded toward zero. Coordinates outside the reference picture are clamped to its edge.
 
-The block writes these beats into a 512-word reference store and accepts the next MB's windows while it reads the current ones. A write waits while the store is full, while four MB ends are already listed, and in a cycle in which the interpolator reads the same bank. ``ref_tready`` falls once the skid buffer behind the port register has filled, one or two cycles after writes start to wait. A tlast that falls elsewhere than on an MB's last expected beat raises ``REFERENCE_ERROR``. Between pictures ``ref_tready`` stays low.
+The block writes these beats into a 512-word reference store and accepts the next MB's windows while it reads the current ones. A write waits while the store is full, while four MB ends are already listed, and in a cycle in which the interpolator reads the same bank. ``ref_tready`` falls once the skid buffer behind the port register has filled, one or two cycles after writes start to wait. A tlast that falls elsewhere than on an MB's last expected beat raises ``REFERENCE_ERROR``. ``ref_tready`` can stay high after a picture's last window, until the picture ends: the fetch engine may send the next picture's windows at once, and the words taken before that picture starts are kept and used for it. A picture ends at the first core clock edge after its last pixel beat has passed at which every unit has also finished the picture's last step (in every picture of the testbench, the edge after the one at which the last pixel beat passes). ``ref_tready`` is low from the next edge until the first edge after the next picture starts, and the fetch engine may also wait for START.
 
 Pixel stream
 ------------
@@ -127,13 +127,13 @@ Positions outside the picture (negative, or past its right or bottom edge) are s
 APB registers
 -------------
 
-The APB3 slave answers every access with no wait state: ``apb_pready`` is high in each access phase. Addresses are byte addresses, and every register is a 32-bit word at an address that is a multiple of 4. Bits not listed read 0 and are ignored on write.
+The APB3 slave answers every access with no wait state: ``apb_pready`` is high in each access phase. Addresses are byte addresses, and every register is a 32-bit word at an address that is a multiple of 4. Any other address, including one that is not a multiple of 4, is unmapped. Bits not listed read 0 and are ignored on write.
 
 =======  ====================  ======  ==========  ================================================================
 address  register              access  reset       fields
 =======  ====================  ======  ==========  ================================================================
 0x000    ID                    RO      0x52563430  constant
-0x004    CONTROL               WO      0           bit 0 START: starts a picture
+0x004    CONTROL               WO      0           bit 0 START: starts a picture; a read returns 0
 0x008    PICTURE_SIZE          RW      0           bits 6:0 WIDTH_MBS, bits 13:8 HEIGHT_MBS
 0x00C    STATUS                RO      0           bit 0 BUSY, bit 1 CORE_IN_RESET
 0x010    INTERRUPT_STATUS      RW1C    0           bit 0 PICTURE_DONE, bit 1 SIZE_ERROR, bit 2 SYNTAX_ERROR, bit 3 REFERENCE_ERROR, bit 4 CORE_RESET
@@ -144,7 +144,7 @@ address  register              access  reset       fields
 
 ``apb_pslverr`` is high in the access phase of an access to an unmapped address, of a write to a read-only register, and of a write to PICTURE_SIZE or CONTROL while BUSY is 1. Such a write changes nothing. A read of an unmapped address returns 0.
 
-A write of 1 to START while BUSY is 0 sets BUSY and hands PICTURE_SIZE to the core. The core checks the size. If it is out of range the core raises SIZE_ERROR and BUSY falls, and no stream port accepts data. Otherwise the core accepts the picture's W x H MBs, and once the last tile's last beat has left it reports MB_COUNT and SYNTAX_ERROR_MB, raises PICTURE_DONE (and SYNTAX_ERROR or REFERENCE_ERROR if a fault was seen), and BUSY falls. Status reaches the registers 6 or 7 APB cycles after the event, and ``irq`` follows one cycle later. SYNTAX_ERROR_MB reads 0 after a picture without a syntax fault. ``irq`` is the OR of the INTERRUPT_STATUS bits that INTERRUPT_ENABLE enables, from a register.
+A write of 1 to START while BUSY is 0 sets BUSY and hands PICTURE_SIZE to the core. The core checks the size. If it is out of range the core raises SIZE_ERROR and BUSY falls, and no stream port accepts data. Otherwise the core accepts the picture's W x H MBs, and once the last tile's last beat has left it reports MB_COUNT and SYNTAX_ERROR_MB, raises PICTURE_DONE (and SYNTAX_ERROR or REFERENCE_ERROR if a fault was seen), and BUSY falls. Status reaches the registers 6 or 7 APB cycles after the core clock edge at which the picture's last pixel beat passes, and ``irq`` follows one cycle later. SYNTAX_ERROR_MB reads 0 after a picture without a syntax fault. ``irq`` is the OR of the INTERRUPT_STATUS bits that INTERRUPT_ENABLE enables, from a register.
 
 Where accesses meet
 ~~~~~~~~~~~~~~~~~~~
@@ -161,9 +161,9 @@ Resets
 =====================  ===================================================================================================
 reset                  outcome
 =====================  ===================================================================================================
-``rst_n`` alone        The core stops at once. The stream ports accept and send nothing until the core has left reset and a new picture is started: ``syn_tready``, ``ref_tready`` and ``pix_tvalid`` are 0. The APB registers keep their values, except that BUSY falls, CORE_IN_RESET is 1 while the core is in reset, and CORE_RESET is raised. A start or status transfer in flight is abandoned on both sides, and a START written while CORE_IN_RESET is 1 is ignored. The upstream units must restart their streams from the first MB of a picture.
+``rst_n`` alone        The core stops at once. The stream ports accept and send nothing until the core has left reset and a new picture is started: ``syn_tready``, ``ref_tready`` and ``pix_tvalid`` are 0. The APB registers keep their values, except that BUSY falls, CORE_IN_RESET is 1 while the core is in reset, and CORE_RESET is raised. CORE_IN_RESET rises within 3 APB cycles after ``rst_n`` falls and falls within 3 core cycles plus 3 APB cycles after ``rst_n`` rises. A start or status transfer in flight is abandoned on both sides, and a START is ignored if CORE_IN_RESET is 1 in the write's access phase. The upstream units must restart their streams from the first MB of a picture.
 ``apb_presetn`` alone  The registers return to their reset values and ``irq`` to 0, and ``apb_pready`` is 0 while the reset is low. A picture in progress in the core runs to its end, and its status is discarded. The core takes no new picture until START is written again.
-both                   Both domains return to their reset values. CORE_RESET is not raised when the two resets overlap, and CORE_IN_RESET reads 0 for 2 APB cycles after the APB reset ends.
+both                   Both domains return to their reset values. CORE_RESET is not raised when the two resets overlap, and CORE_IN_RESET reads 0 for 2 APB cycles after the APB reset ends. A core reset that begins in the first APB cycle after the APB reset's release has taken effect counts as overlapping and may not raise CORE_RESET; one that begins later raises it.
 =====================  ===================================================================================================
 
 After a reset ends, you can make an APB access in the first cycle after the release has taken effect, and it is served normally.
@@ -171,4 +171,4 @@ After a reset ends, you can make an APB access in the first cycle after the rele
 Test ports
 ----------
 
-In functional operation ``test_mode`` and ``scan_en`` are 0. In scan shift ``test_mode`` is 1 and ``scan_en`` is 1 while the chains shift and 0 for a capture cycle, both clocks run at 25 MHz from the tester, and each chain ``k`` shifts from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock flip-flops. In the RTL the scan outputs are 0, and the chains are stitched during layout. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` reach the flip-flops directly.
+In functional operation ``test_mode`` and ``scan_en`` are 0. In scan shift ``test_mode`` is 1 and ``scan_en`` is 1 while the chains shift and 0 for a capture cycle, both clocks run at 25 MHz from the tester, and each chain ``k`` shifts from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock flip-flops. In the RTL the scan outputs are 0, and the chains are stitched during layout. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` reach the flip-flops directly. The tester changes ``scan_en`` only while both clocks are stopped.

@@ -163,7 +163,7 @@ Test
 
 The design has full scan with 16 chains. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. No chain starts or ends on a synchronizer's first stage. The scan ports stand in the RTL with their outputs tied low, and the flow swaps the flip-flops for scan flip-flops after the floorplan and stitches them by location after the first global placement. Every clock gate is the wrapper ``clock_gate`` around ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable, so that every flip-flop is clocked during shift.
 
-In the ``shift`` mode ``test_mode`` is 1 and both clocks run at 25 MHz from the tester. ``scan_en`` is timed there as an input, half a period outside, against both clocks, so that the change between shift and capture at every scan input select and every clock gate's test enable has setup and hold checks. The functional mode holds both at 0.
+In the ``shift`` mode ``test_mode`` is 1 and both clocks run at 25 MHz from the tester. ``scan_en`` is timed there as an input, half a period outside, against the core clock, so that the change between shift and capture at every scan input select and clock gate's test enable of the core chains has setup and hold checks. Its paths to the APB clock's registers and clock gates are bounded to one period with no hold check, because the tester changes ``scan_en`` only while both clocks are stopped. The functional mode holds both at 0.
 
 ``scan_en`` and the two synchronized resets each drive a planned buffer tree that the flow builds after global placement. Each level groups the pins below it by location into groups of at most eight, with a buffer at the group's centre, so every branch has the same depth. The ``scan_en`` tree has its root at the south pin and the reset trees at their synchronizers. The repairs leave the trees as built, because the functional constraints hold ``scan_en`` constant and the repairs otherwise rebuilt its distribution for area, as a chain of small buffers 26 to 33 levels deep (run ``closure``). The depth, latest arrival and slew of each tree are reported on the routed layout (``make enable-trees``).
 

@@ -100,7 +100,7 @@ signal                    owner                       meaning
 
 The reference input writes a beat when all of these hold: it has a beat, ``ref_write_pointer - ref_release_pointer`` is less than 512, the MB-end list has fewer than four entries, and the interpolator does not read the beat's bank in that cycle. A read always wins. Reads and writes reach the macros through registers in the reference input, so a read requested in cycle ``t`` returns its data in cycle ``t+2``, and the interpolator captures each bank's data in a register with no logic ahead of it.
 
-``ref_tready`` comes from a register. Behind the port register there is a skid buffer of two beats, and ``ref_tready`` is high in a cycle only if the buffer would still have room after the beat that may arrive in that cycle, so the stream runs at one beat a cycle while the writes keep up. ``ref_tready`` is low while ``picture_active`` is low and while ``picture_start`` is high. ``picture_start`` empties the skid buffer and the MB-end list and sets both pointers to 0.
+``ref_tready`` comes from a register. Behind the port register there is a skid buffer of two beats, and ``ref_tready`` is high in a cycle only if the buffer would still have room after the beat that may arrive in that cycle, so the stream runs at one beat a cycle while the writes keep up. ``ref_tready`` is low while ``picture_active`` is low, from the second edge after it falls until the edge after the next ``picture_start``. ``picture_start`` leaves the port register, the skid buffer, the MB-end list and both pointers as they are, so words of the next picture taken while the current one drains are written and read for it; only a core reset empties them.
 
 The interpolator starts an inter MB at the release pointer, which is where the previous MB's windows ended. It waits until ``ref_mb_end_valid`` is high, pops the entry, and reads the MB only if the entry equals the start plus 144 or 288 words. Because it waits for the whole MB, no read can meet a word that has not been written. The release pointer moves at the end of each quadrant's reads when all earlier words have been read: after every quadrant of a one-direction MB, after each forward quadrant of a bidirectional MB, and to the MB's end after its last quadrant. The next MB's windows can therefore arrive while the current MB is read, since 512 words hold the current MB's 288 and at least 224 more.
 
@@ -160,7 +160,7 @@ One six-tap lane is about 510 cells, and the interpolator has ``2*INTERP_LANES``
 Testing
 -------
 
-``model/gen_unit_interp.py`` writes the unit vectors into ``tests/cases/unit_interp/``: random reference pictures with noise, saturated checkers and ramps, and 48 MBs of every type, with vectors at every quarter position, negative odd vectors, vectors that point outside the picture, and three faulty MBs (a short one, a long one and one of 600 words that overruns the store). The testbench ``tb/unit/interpolator_tb.sv`` streams the windows through ``reference_input`` into the store (the real ``sram_256x64`` wrappers with the PDK's behavioural SRAM models), runs each MB as the sequencer does, with steps of inactive MBs in between, and compares the final MB-buffer contents with the model. It also checks the write count, that no byte is written twice, the ``ref_error`` pulses, and that the store fills. The stream has random gaps in some stretches, and the first MBs are held back so that eight bidirectional MBs fill the store.
+``model/gen_unit_interp.py`` writes the unit vectors into ``tests/cases/unit_interp/``: random reference pictures with noise, saturated checkers and ramps, and 48 MBs of every type, with vectors at every quarter position, negative odd vectors, vectors that point outside the picture, and three faulty MBs (a short one, a long one and one of 600 words that overruns the store). The testbench ``tb/unit/interpolator_tb.sv`` streams the windows through ``reference_input`` into the store (the real ``sram_256x64`` wrappers with the PDK's behavioural SRAM models), runs each MB as the sequencer does, with steps of inactive MBs in between, and compares the final MB-buffer contents with the model. It also checks the write count, that no byte is written twice, the ``ref_error`` pulses, and that the store fills. The stream has random gaps in some stretches, and the first MBs are held back so that eight bidirectional MBs fill the store. The case runs twice from reset: once as one picture, and once as two pictures split after MB 23, where the step side ends the first picture, waits 60 cycles and starts the second while the stream runs on without a break, so that the second picture's first words (266 words and an MB end with seed 1) are taken before its start; it fails if none are.
 
 Generate the vectors from the repository's root with ``python3 -m model.gen_unit_interp 1`` (the argument is the seed), and run the testbench with ``make unit-interpolator``. Its file list is ``tests/unit/interpolator.f``. The testbench's top is ``interpolator_tb``, its parameter ``INTERP_LANES`` sets the width, and ``+cases=DIR`` and ``+seed=N`` choose the vectors and the gaps of the stream.
 

@@ -94,7 +94,7 @@ reset                  behaviour
 =====================  =========================================================================================
 core alone             The sequencer returns to idle, so every stage stops and no stream port accepts data. The registers see ``core_in_reset`` within 3 APB cycles: BUSY falls, a START not yet sent is dropped, a configuration or status transfer in flight is abandoned, CORE_IN_RESET reads 1 and CORE_RESET is set. Every other register keeps its value. A START written while CORE_IN_RESET is 1 is ignored.
 APB alone              Every register returns to its reset value, ``irq`` to 0 and ``apb_pready`` to 0. The sequencer sees ``apb_in_reset`` within 3 core cycles. It drops ``cfg_ack`` or ``status_req``, abandons a configuration that it has not yet confirmed, and marks a running picture so that the picture runs to its end and sends no status. The next picture starts only after a new START.
-both                   Both domains return to their reset values. CORE_RESET is not set when the core is still in reset as the registers leave theirs, because the edge detector starts from "in reset".
+both                   Both domains return to their reset values. CORE_RESET is not set when the core is still in reset as the registers leave theirs, because the edge detector takes the core as in reset until ``core_in_reset``'s synchronizer has sampled twice after the APB reset. A core reset that begins in the first APB cycle after the release is therefore taken as overlapping and may set no CORE_RESET; one that begins later sets it.
 =====================  =========================================================================================
 
 CORE_IN_RESET reads 0 for the first two APB cycles after an APB reset even if the core is still in reset, since its synchronizer starts from 0.
@@ -109,4 +109,4 @@ Verification
 
 ``tb/unit/sequencer_tb.sv`` drives the sequencer with stand-ins for the three stages that finish after random delays. It follows every step and checks the pass order over the grid, the idle stages of flush and fill steps, the record, bank and buffer that each MB carries from stage to stage, the step count, the status fields and the size check. It prints ``FIGURE step_overhead_cycles``, the largest number of cycles from the last done signal to the next ``step_start``, which is 1. You run it with ``make unit-sequencer``.
 
-``tb/unit/apb_registers_tb.sv`` runs the registers and the sequencer together with their reset synchronizers, at 7.5 ns and 20 ns. It covers every register, the read-only, unmapped and locked cases of ``apb_pslverr``, W1C with an event in the same cycle, the size errors, a core reset and an APB reset in the middle of a picture, and a sweep of minimum-length resets (core, APB and both) started at every core cycle of a picture from its START to the end of its status handshake. After each reset of the sweep a full picture must complete with the right MB_COUNT. A monitor fails the run if a picture starts with a size that software did not write. You run it with ``make unit-apb``.
+``tb/unit/apb_registers_tb.sv`` runs the registers and the sequencer together with their reset synchronizers, at 7.5 ns and 20 ns. It covers every register, the read-only, unmapped and locked cases of ``apb_pslverr``, W1C with an event in the same cycle, the size errors, a core reset and an APB reset in the middle of a picture, overlapping resets with the APB reset ending first (1 to 5 APB cycles after the core reset began), in which INTERRUPT_STATUS must read 0 in every cycle of the remaining core reset and after both have ended, core resets that begin 1 to 4 APB cycles after an APB reset's release, which must set CORE_RESET, and a sweep of minimum-length resets (core, APB and both) started at every core cycle of a picture from its START to the end of its status handshake. After each reset of the sweep a full picture must complete with the right MB_COUNT. A monitor fails the run if a picture starts with a size that software did not write. You run it with ``make unit-apb``.
