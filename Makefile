@@ -178,7 +178,7 @@ ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_
   PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD_DIR=$(ECO_BUILD) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
   ECO_SDC=$(PROJECT_DIR)/$(ECO_SDC)
 ECO_INPUTS := $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc flow/config.mk flow/eco_revision.tcl flow/kit_cuts.tcl \
-  $(ECO_SDC)
+  flow/channel_cells.tcl $(ECO_SDC)
 
 eco-revision: $(ECO_STAMPS)/final.done
 $(ECO_STAMPS)/eco.hash: $(STAMPS)/eco.done FORCE

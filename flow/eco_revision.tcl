@@ -12,6 +12,7 @@ set_thread_count $::env(NUM_CORES)
 
 # Extract with the kit's cut resistances, as the base's routed stages do
 source $::env(PROJECT_DIR)/flow/kit_cuts.tcl
+source $::env(PROJECT_DIR)/flow/channel_cells.tcl
 use_kit_cut_resistances
 
 # The ECO routes a few dozen nets into a routed block, which needs a smaller reserve on the lower layers than the full
@@ -185,6 +186,9 @@ proc eco_place_and_route {block before nets} {
     }
   }
   detailed_placement
+  # A new cell can stand in a gap of the east column with a net across a strip; the base cells are locked here, so
+  # only new cells move out, to the column's west side
+  ::clear_channels "eco revision" 1
   check_placement
 
   set touched [dict create]
