@@ -120,6 +120,49 @@ repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -s
 remove_dangling_cells "hold"
 eco_place_and_route $block $before "hold"
 
+# Repair setup on the extraction as sign-off reads it: the kit's nominal rules with 12% more capacitance at the slow
+# corner and 12% less at the fast one, each corner reading its own scaled copy. On a weak cell that drives a long wire
+# the 12% grows the slew along the path, so the nominal extraction of the routed repair can read several tenths of a
+# nanosecond more slack than sign-off; the margin covers the reroute of the repaired nets.
+proc eco_signoff_extract {rules} {
+  extract_parasitics -ext_model_file $rules
+  set nominal $::env(OBJECTS_DIR)/eco_limits_nominal.spef
+  write_spef $nominal
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set source [open $nominal]
+    set scaled $::env(OBJECTS_DIR)/eco_limits_$corner.spef
+    set target [open $scaled w]
+    while {[gets $source line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        puts $target "*C_UNIT $scale PF"
+        break
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    read_spef -corner $corner $scaled
+  }
+}
+eco_signoff_extract $kit_rules
+foreach corner $::env(CORNERS) {
+  puts [format "eco: as sign-off extracts, %s setup wns %.3f ns, hold wns %.3f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+set before [eco_cell_states $block]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -skip_size_down
+remove_dangling_cells "setup"
+eco_place_and_route $block $before "setup"
+eco_signoff_extract $kit_rules
+foreach corner $::env(CORNERS) {
+  puts [format "eco: setup, as sign-off extracts, %s setup wns %.3f ns, hold wns %.3f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+
 # Fill again and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
