@@ -142,10 +142,10 @@ proc ::hold_port_registers_at_release {path late_derate aim} {
 }
 
 # Port-register arrivals measured as sign-off measures them
-# Release 1.3's measure above (this session's extraction, both corners loaded, the late arrival over the late derate)
-# read about 0.06 ns earlier than sign-off's, so a group that sign-off saw 0.03 ns early could get a leaf buffer and end
-# about 0.115 ns late. Here the routed database goes out as DEF, the open tool extracts it with the kit's rules and cut
-# resistances into one SPEF as the sign-off command does (scripts/extract_spef.tcl), and the project's clock-tree check
+# The measure above (this session's extraction, both corners loaded, the late arrival over the late derate) reads
+# earlier than sign-off's. Here the routed database goes out as DEF, the open tool extracts it with the
+# kit's rules and cut resistances into one SPEF as the sign-off command does (scripts/extract_spef.tcl), with its
+# capacitance scaled by 1.12 as sign-off's slow corner scales it, and the project's clock-tree check
 # (scripts/check_clock_tree.tcl, in this session's tool as make clock-tree runs it) times it at the slow corner alone with the functional constraints, each arrival
 # midway between early and late, as in its comparison with release 1.1. Both figures are printed side by side.
 proc ::signoff_port_arrivals {label} {
@@ -158,6 +158,26 @@ proc ::signoff_port_arrivals {label} {
       $::env(PROJECT_DIR)/scripts/extract_spef.tcl > $dir/extract.log 2>@1}]} {
     utl::error FLW 944 "port clocks: extraction for the sign-off measure failed ($dir/extract.log)"
   }
+  # Sign-off's slow parasitics carry 12% more capacitance than the kit's nominal rules, which moves the tree's
+  # arrivals at slow by about 0.08 ns, so the measure's SPEF takes the same scale
+  set nominal $dir/slow_1p08V_125C.spef
+  file rename -force $nominal $nominal.nominal
+  set source [open $nominal.nominal]
+  set target [open $nominal w]
+  set scaled 0
+  while {[gets $source line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      puts $target "*C_UNIT 1.12 PF"
+      set scaled 1
+      break
+    }
+    puts $target $line
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  file delete $nominal.nominal
+  if {!$scaled} { utl::error FLW 946 "port clocks: no C_UNIT line in $nominal" }
   file mkdir $dir/sdc
   file copy -force $::env(FUNC_SDC_FILE) $dir/sdc/rv40_recon_func.sdc
   # The check's other items (skew and slew limits) do not bear on the measure, so its exit status is not read
