@@ -6,7 +6,7 @@ Integration notes
 Revisions
 ---------
 
-The block is delivered in two revisions, and the chip takes one of them. The base revision keeps the reference pins in the west third of the north edge. The ECO revision serves a chip that moves the fetch engine. It puts the reference pins on the east third of the north edge and tightens the budgets of the reference and pixel streams. It was made by a script on the routed base, which added 105 cells (port buffers, delay cells and antenna diodes, run ``release_1_4``; 48 in release 1.3, 98 in release 1.2, 133 in release 1.1) and left the clock tree, the macros and the placed cells of the base where they were. Both revisions have the same outline, function and clock tree.
+The block is delivered in two revisions, and the chip takes one of them. The base revision keeps the reference pins in the west third of the north edge. The ECO revision serves a chip that moves the fetch engine. It puts the reference pins on the east third of the north edge and tightens the budgets of the reference and pixel streams. It was made by a script on the routed base, which added 41 cells (port buffers, delay cells and antenna diodes, run ``release_1_5``; 105 in release 1.4, 48 in release 1.3, 98 in release 1.2, 133 in release 1.1) and left the clock tree, the macros and the placed cells of the base where they were. Both revisions have the same outline, function and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ Clocks and resets
 
 ``clk`` and ``apb_pclk`` enter at the south edge, ``clk`` at the middle beside ``rst_n`` and ``apb_pclk`` at the west end of the APB group. Each drives a buffered tree inside the block, and the two clocks are asynchronous to each other. The trees were timed with an ``sg13g2_buf_2`` driving each clock pin. The core tree is held to an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns over all of its sinks, the clock pins of the 14 SRAMs included. The ECO revision kept the base's tree, and its insertion delay and skew must stay within 0.1 ns of the base's at every corner.
 
-The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``release_1_4`` (the build of commit dd616b5); the ECO revision keeps the base's tree. Release 1.4 holds the insertion delay at each corner and the mean arrival at each interface's port registers within 0.1 ns of release 1.1's (``make clock-compare-release``, the spare flip-flops counted among the sinks): insertion delay changes by -0.038, -0.014 and -0.030 ns at slow, typical and fast, and the largest change at the port registers is +0.060 ns, at the pixel port registers (fast corner); the APB tree is built of inverters, as since release 1.2, and its port registers arrive within 0.024 ns of release 1.1's. The 210 spare clock gates are sinks of the core tree like the functional gates (one stands on the APB tree). The shift mode uses the same trees, and the clock-tree check reports it as well.
+The chip balances its neighbours' trees to the block's mean clock arrival at each corner, which is also where the port budgets count from (see Port budgets). The tables give the functional mode, from run ``release_1_5`` (the build of commit d6d765b); the ECO revision keeps the base's tree. Release 1.5 holds the insertion delay at each corner and the mean arrival at each interface's port registers within 0.1 ns of release 1.1's (``make clock-compare-release``, the spare flip-flops counted among the sinks): insertion delay changes by +0.035, +0.075 and +0.045 ns at slow, typical and fast, and the largest change at the port registers is -0.065 ns, at the pixel port registers (slow corner); the APB tree is built of inverters, as since release 1.2, and its port registers arrive within 0.035 ns of release 1.1's. The 211 spare clock gates are sinks of the core tree like the functional gates (one stands on the APB tree). The shift mode uses the same trees, and the clock-tree check reports it as well.
 
 .. list-table:: Core clock tree (``clk``), functional mode
    :header-rows: 1
@@ -120,48 +120,48 @@ The chip balances its neighbours' trees to the block's mean clock arrival at eac
      - limit (ns)
    * - slow (1.08 V, 125 C)
      - mean arrival at the registers
-     - 2.337
-     - 2.337
+     - 2.413
+     - 2.413
      -
    * -
      - latest sink
-     - 2.560
-     - 2.560
+     - 2.633
+     - 2.633
      - 3.0
    * -
      - skew over all sinks
-     - 0.421
-     - 0.421
+     - 0.439
+     - 0.439
      - 0.6
    * - typical (1.20 V, 25 C)
      - mean arrival at the registers
-     - 1.505
-     - 1.505
+     - 1.561
+     - 1.561
      -
    * -
      - latest sink
-     - 1.639
-     - 1.639
+     - 1.728
+     - 1.728
      - 3.0
    * -
      - skew over all sinks
-     - 0.279
-     - 0.279
+     - 0.302
+     - 0.302
      - 0.6
    * - fast (1.32 V, -40 C)
      - mean arrival at the registers
-     - 1.038
-     - 1.038
+     - 1.074
+     - 1.074
      -
    * -
      - latest sink
-     - 1.130
-     - 1.130
+     - 1.205
+     - 1.205
      - 3.0
    * -
      - skew over all sinks
-     - 0.229
-     - 0.229
+     - 0.221
+     - 0.221
      - 0.6
 
 .. list-table:: APB clock tree (``apb_pclk``), functional mode
@@ -174,40 +174,40 @@ The chip balances its neighbours' trees to the block's mean clock arrival at eac
      - ECO (ns)
    * - slow (1.08 V, 125 C)
      - mean arrival at the registers
-     - 0.375
-     - 0.375
+     - 0.385
+     - 0.385
    * -
      - earliest at the APB port registers
-     - 0.371
-     - 0.371
+     - 0.376
+     - 0.376
    * -
      - latest at the APB port registers
-     - 0.378
-     - 0.378
+     - 0.391
+     - 0.391
    * - typical (1.20 V, 25 C)
      - mean arrival at the registers
-     - 0.241
-     - 0.241
+     - 0.248
+     - 0.248
    * -
      - earliest at the APB port registers
-     - 0.238
-     - 0.238
+     - 0.240
+     - 0.240
    * -
      - latest at the APB port registers
-     - 0.244
-     - 0.244
+     - 0.255
+     - 0.255
    * - fast (1.32 V, -40 C)
      - mean arrival at the registers
-     - 0.166
-     - 0.166
+     - 0.172
+     - 0.172
    * -
      - earliest at the APB port registers
      - 0.163
      - 0.163
    * -
      - latest at the APB port registers
-     - 0.172
-     - 0.172
+     - 0.180
+     - 0.180
 
 Each arrival is the rising edge's arrival at a clock pin, taken midway between its early and late value, so the on-chip-variation derates cancel. The figures come from two places:
 
@@ -301,7 +301,7 @@ For the block's figure to hold, the chip must provide:
 
 The block's analysis places an ideal supply at each crossing. ``scripts/feed_points.py`` writes the points from the routed DEF into ``signoff/rv40_recon.power.toml`` (``make feed-points``), and both revisions use the same points. If your straps are wider apart, the block's drop rises, and the analysis must be run again with your pitch.
 
-The static IR-drop limit of 2% of the supply is shared between the block and the chip, because their drops add. The block's share is the sign-off command's figure, its static analysis at the workload's per-instance powers with ideal supplies at the feed points and the kit's layer resistances (see Power on the workload for the figures of the release). The layout's own report (``make ir-report``) stands beside it with the same feed points and resistances. Up to release 1.3 that report read 0.65% on VSS, because it analysed the grid with the resistances that the flow's database keeps for its wire estimates (Metal1 ten times the technology LEF's); with the LEF's values it reads 0.143% on release 1.3's layout against sign-off's 0.108% (run record ir_reconciliation), and 0.108% on VDD and 0.101% on VSS on both revisions of release 1.4 against sign-off's 0.081% and 0.079% (run ``release_1_4``). The own report is the higher of the two by up to a third; it is a second view, and the sign-off figure is the one that counts against the limit, because it is the signed-off analysis with the kit's resistances, the chip's feed points and the workload's per-instance powers. What the block does not take of the 2% is left to your grid from the bumps down to the TopVia2 arrays.
+The static IR-drop limit of 2% of the supply is shared between the block and the chip, because their drops add. The block's share is the sign-off command's figure, its static analysis at the workload's per-instance powers with ideal supplies at the feed points and the kit's layer resistances (see Power on the workload for the figures of the release). The layout's own report (``make ir-report``) stands beside it with the same feed points and resistances. Up to release 1.3 that report read 0.65% on VSS, because it analysed the grid with the resistances that the flow's database keeps for its wire estimates (Metal1 ten times the technology LEF's); with the LEF's values it reads 0.143% on release 1.3's layout against sign-off's 0.108% (run record ir_reconciliation), 0.108% on VDD and 0.101% on VSS on both revisions of release 1.4 against sign-off's 0.081% and 0.079% (run ``release_1_4``), and 0.088% on VDD and 0.124% on VSS on the base of release 1.5 against sign-off's 0.094% and 0.100% (run ``release_1_5``). The two differ by up to a third either way; it is a second view, and the sign-off figure is the one that counts against the limit, because it is the signed-off analysis with the kit's resistances, the chip's feed points and the workload's per-instance powers. What the block does not take of the 2% is left to your grid from the bumps down to the TopVia2 arrays.
 
 Power on the workload
 ---------------------
@@ -314,18 +314,18 @@ Power on the workload
      - base
      - ECO
    * - power on the bench workload (mW)
-     - 53.7
-     - 53.7
+     - 53.4
+     - 53.4
    * - energy of the workload run of 131,294 ns (nJ)
-     - 7,044
-     - 7,046
+     - 7,009
+     - 7,010
    * - static IR drop, worse of VDD and VSS (% of the supply)
-     - 0.081
-     - 0.081
+     - 0.100
+     - 0.100
 
-The figures come from run ``release_1_4`` (the build of commit dd616b5). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. Release 1.0 drew 60.7 mW on the same run and release 1.1 73.5 mW. Release 1.2 clocks the registers that hold through gates, so that 1,856 flip-flops run in every cycle against 5,379 in 1.1 (53.9 mW, run record power_1_2). Release 1.3 draws 51.3 mW (ECO 51.3 mW): 1,672 flip-flops run in every cycle and the SRAMs take 14.9 mW (run record release_1_3). Release 1.4 draws 53.7 mW on both revisions: its clock tree takes 12.4 mW against 10.2 mW in 1.3, with 4,372 tree cells against 3,851, since the 210 spare gates are sinks of the tree spread over the whole core, and the clock gates 1.4 mW against 1.0 mW; the spare flip-flops get no clock in the functional mode (run record release_1_4).
+The figures come from run ``release_1_5`` (the build of commit d6d765b). The power is the sign-off command's power check. It simulates the testbench's workload run on the final netlist and takes the activity of the pins from it. That run streams a 6x4 picture of worst-case macroblocks (bidirectional, quarter-pel in both directions, every block coded) with no gaps and no back-pressure, with the core clock at 7.5 ns and the APB clock at 20 ns. The power is computed at the typical corner (1.20 V, 25 C) in the functional mode, with parasitics extracted from the layout and with the constraints' drivers and 20 fF output loads. The figure is the average over the whole run, which includes the reset, the configuration over APB and the filling and draining of the pipeline. Release 1.0 drew 60.7 mW on the same run and release 1.1 73.5 mW. Release 1.2 clocks the registers that hold through gates, so that 1,856 flip-flops run in every cycle against 5,379 in 1.1 (53.9 mW, run record power_1_2). Release 1.3 draws 51.3 mW (ECO 51.3 mW): 1,672 flip-flops run in every cycle and the SRAMs take 14.9 mW (run record release_1_3). Release 1.4 draws 53.7 mW on both revisions: its clock tree takes 12.4 mW against 10.2 mW in 1.3, with 4,372 tree cells against 3,851, since the 210 spare gates are sinks of the tree spread over the whole core, and the clock gates 1.4 mW against 1.0 mW; the spare flip-flops get no clock in the functional mode (run record release_1_4).
 
-The IR drop is the sign-off command's static analysis at that power, with ideal supplies at the 420 VDD and 396 VSS feed points of the configuration's power sources on the TopMetal1 straps. The layout's own analysis at the same activity, with the same parasitics and feed points and the technology LEF's resistances, gives 0.108% on VDD and 0.101% on VSS on both revisions (``make ir-report``; method in run records ir_drop and ir_reconciliation). Release 1.3's integration notes gave 0.32% and 0.65% for that report; those figures came from the flow database's estimator resistances and are withdrawn. The block's share of the limit is the sign-off command's figure (see Power and layers).
+The IR drop is the sign-off command's static analysis at that power, with ideal supplies at the 420 VDD and 396 VSS feed points of the configuration's power sources on the TopMetal1 straps. The layout's own analysis at the same activity, with the same parasitics and feed points and the technology LEF's resistances, gives 0.088% on VDD and 0.124% on VSS on the base (``make ir-report``; not run on the ECO revision of release 1.5; method in run records ir_drop and ir_reconciliation). Release 1.3's integration notes gave 0.32% and 0.65% for that report; those figures came from the flow database's estimator resistances and are withdrawn. The block's share of the limit is the sign-off command's figure (see Power and layers).
 
 The figure leaves out the following:
 
@@ -348,12 +348,12 @@ A metal-only change uses the cells of the groups nearest to the logic it changes
 #. To use a flip-flop, tie its group's gate enable high (the gate's clock branch then runs; the tree is unchanged) and connect its D input to the new logic. Mend its hold, if it needs that, with the group's own buffer or gates.
 #. Destroy the wires of the touched nets, route them again by incremental global and detailed routing, and sign off with the sign-off command's frozen check holding ``base_layers``, ``pins``, ``pin_order`` and ``outline`` to the layout that the chip took.
 
-``make metal-eco`` is the start of that flow: on a copy of the routed ECO revision it puts one spare buf_4 into one net of non-critical logic, chosen by rule, and ``signoff/rv40_recon_trial.toml`` signs the result off against the ECO revision (run record release_1_4).
+``make metal-eco`` is the start of that flow: on a copy of the routed ECO revision it puts one spare buf_4 into one net of non-critical logic, chosen by rule, and ``signoff/rv40_recon_trial.toml`` signs the result off against the ECO revision (run records release_1_4 and release_1_5).
 
 Scan and test
 -------------
 
-The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``release_1_4`` (the spare flip-flops included):
+The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the core-clock flip-flops and chain 15 the APB-clock ones, so no chain crosses a clock and no lock-up latch is needed. The chains are stitched by location during layout. The chain lengths are those that the scan-shift check traced in the routed netlist of each revision in run ``release_1_5`` (the spare flip-flops included):
 
 .. list-table::
    :header-rows: 1
@@ -363,11 +363,11 @@ The block has full scan with 16 chains, each from ``scan_in[k]`` to ``scan_out[k
      - chains 0 to 14 (flip-flops each)
      - chain 15 (flip-flops)
    * - base
-     - 802, one of 803
-     - 135
+     - 802, three of 803
+     - 137
    * - ECO
-     - 802, one of 803
-     - 135
+     - 802, three of 803
+     - 137
 
 In shift mode ``test_mode`` is 1, and both clocks run at 25 MHz from the tester. ``scan_en`` is 1 while the chains shift and 0 for a capture cycle. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and ``apb_presetn`` reach the flip-flops directly, and the tester holds both high while the chains shift and capture. Every clock gate takes ``scan_en`` on its test enable, so all flip-flops are clocked during shift.
 
@@ -391,7 +391,7 @@ Every view is written from the routed database of its revision. ``make views`` b
    * - ``rv40_recon.gds``
      - the layout, with the cells and SRAMs merged in
      - copied from the final step of the flow
-     - the sign-off command's DRC and LVS checks, which read the GDS that this file copies. DRC runs without the kit's extra rules and density rules. The strict antenna deck (``make antenna-strict``) found no marker in either revision of release 1.0 (run ``release_1_0``), none in the base of release 1.2 (run ``release_1_2``) none in either revision of release 1.3 (run ``release_1_3``), and none in either revision of release 1.4 or in its trial metal-only change (run ``release_1_4``); it was not run on release 1.1 or on the ECO revision of 1.2
+     - the sign-off command's DRC and LVS checks, which read the GDS that this file copies. DRC runs without the kit's extra rules and density rules. The strict antenna deck (``make antenna-strict``) found no marker in either revision of release 1.0 (run ``release_1_0``), none in the base of release 1.2 (run ``release_1_2``) none in either revision of release 1.3 (run ``release_1_3``), none in either revision of release 1.4 or in its trial metal-only change (run ``release_1_4``), and none in either revision of release 1.5 or in its trial metal-only change (run ``release_1_5``); it was not run on release 1.1 or on the ECO revision of 1.2
    * - ``rv40_recon.lef``
      - the abstract, with outline, pins and obstructions
      - written from the routed database

@@ -133,33 +133,33 @@ The floorplan check of continuous integration (``make check-floorplan``) reads t
 Results on the current layout
 -----------------------------
 
-These figures come from run ``release_1_4`` (the build of commit dd616b5), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
+These figures come from run ``release_1_5`` (the build of commit d6d765b), on the final DEF of the base revision with the parasitics that the sign-off command extracted for each corner. The ECO revision's figures are in that run's record.
 
 ===============  ==================================================  ===========================================
 check            input                                               result
 ===============  ==================================================  ===========================================
-scan shift       routed netlist, 15 chains of 802 flip-flops (one    PASS
-                 of 803) and one of 135, spare flip-flops included
-clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.560 ns and skew
-                                                                     0.421 ns at slow, 1.639 and 0.279 ns at
-                                                                     typical, 1.130 and 0.229 ns at fast; 601
+scan shift       routed netlist, 12 chains of 802 flip-flops, 3 of   PASS
+                 803 and one of 137, spare flip-flops included
+clock tree       final DEF, both modes, three corners                PASS: insertion delay 2.633 ns and skew
+                                                                     0.439 ns at slow, 1.728 and 0.302 ns at
+                                                                     typical, 1.205 and 0.221 ns at fast; 591
                                                                      clock gates, each a wrapper's cell or its
-                                                                     copy or one of 210 spare gates with its
+                                                                     copy or one of 211 spare gates with its
                                                                      enable tied low, every test enable from
                                                                      scan_en
-clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.398 ns at slow
-against 1.1      the base's check against release 1.1's lines        PASS: insertion delay within 0.038 ns,
-                                                                     port registers within 0.060 ns
+clock slew       every clock-tree pin, kit's limits                  PASS, worst 0.281 ns at slow
+against 1.1      the base's check against release 1.1's lines        PASS: insertion delay within 0.075 ns,
+                                                                     port registers within 0.065 ns
 outline          final DEF, ``STAGE=final``                          PASS: frozen outline, 3:2, pins at release
-                                                                     1.2's positions; utilization 53.46%
+                                                                     1.2's positions; utilization 53.42%
 four-state       RTL after reset                                     PASS
 interfaces       final DEF, both budgets, slow and fast              PASS; no input port reaches a clock gate's
                                                                      enable
-enable trees     final DEF, both modes, slow and fast                PASS (report); removal in shift 0.645 ns
-                                                                     (core) and 0.435 ns (APB) at fast
-hand-off views   LEF, Liberty and SPEF of ``make views``             PASS: 15 of 15, worst arc 3.8 ps
-spare reach      final DEF                                           PASS: 210 groups, worst 146 um, 0 cells
+enable trees     final DEF, both modes, slow and fast                PASS (report); removal in shift 0.786 ns
+                                                                     (core) and 0.383 ns (APB) at fast
+hand-off views   LEF, Liberty and SPEF of ``make views``             PASS: 15 of 15, worst arc 5.1 ps
+spare reach      final DEF                                           PASS: 211 groups, worst 142 um, 0 cells
                                                                      over 150 um
 ===============  ==================================================  ===========================================
 
-At the slow corner the registers spread from 2.139 to 2.560 ns, and the SRAM clock pins lie from 2.185 to 2.354 ns.
+At the slow corner the registers spread from 2.194 to 2.633 ns, and the SRAM clock pins lie from 2.287 to 2.466 ns.

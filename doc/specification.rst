@@ -140,7 +140,7 @@ Every clock has 200 ps of setup and 50 ps of hold uncertainty in every mode, and
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released by the wrapper ``reset_synchronizer`` (two flip-flops) in their own domains. With ``test_mode`` at 1 the wrapper passes the port straight through, so that the tester controls every flip-flop's reset. What each reset does alone and its minimum length are stated in the interface document. The minimum length of 8 periods of the slower clock covers the reset synchronizer of the other domain (2 cycles), the peer-reset synchronizer (2 cycles) and the abort of a handshake in flight (2 more), with margin.
 
-The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with 8 or more that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. A group is halved along its wider side until it holds at most 64 registers within 350 um, or fewer than 8; so a copy can serve as few as 4 registers where they are spread. Release 1.1 left groups of 8 whole however far they spread; with release 1.2's gates, eight capture registers of one line bank spread over 900 um left a five-level tree below their copy and the latest sinks 0.27 ns later than 1.1's. The tree builder holds its sink clusters to a span of 80 um, less than a strip with its halos, and its cells to 400 um apart, so that no cluster takes in registers on both sides of a strip (release 1.1). After the tree is built, registers that a leaf still reaches across an SRAM strip get a leaf buffer of their own on their side of the strip where that brings them earlier on the placement estimates, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``). Since release 1.2 the limit ECO on the routed database measures each stream interface's port registers and gives a group that leads release 1.1's arrival by more than half a leaf buffer's delay a buffer on each of its leaf nets (``flow/port_clocks.tcl``), so that the port registers stay where release 1.1 had them, which the chip balances its neighbours to. Since release 1.4 it measures them as sign-off does: it writes the routed DEF, extracts it with the open tool, the kit's rules and cut resistances into one SPEF, and times it with the clock-tree check's own measure at the slow corner alone, each arrival midway between early and late; release 1.3's measure (this session's extraction with both corners loaded, the late arrival over the late derate) read about 0.06 ns earlier than sign-off's, and is printed beside it. Release 1.4's tree, with about 200 spare gates among its sinks, came out with the registers' mean arrival 0.06 ns earlier than release 1.3's on the estimates after the tree, so buffers at the register tap's input delay every register alike until the mean is within half a buffer of release 1.3's 2.441 ns (``flow/cts_repair.tcl``).
+The core clock's tree is built in layout. A trunk of repeaters about 400 um apart takes the clock from its south pin to the die's centre (``flow/clock_trunk.tcl``), where one tap feeds the registers and clock gates and a second tap the 14 SRAM clock pins. Synthesis gives each enable one clock gate, and a gated bank can spread over a millimetre, as the deblocking filter's pixel rows do (128 registers over about 500 by 1000 um in the first global placement of commit e9018bf). After that placement each gate with more than 64 registers, or with 8 or more that lie more than 350 um apart, is copied, one copy for each group of nearby registers, with the same clock, enable and test enable (``flow/clock_gate_split.tcl``), so that the distance is run by the free tree above the gates rather than below them. A group is halved along its wider side until it holds at most 64 registers within 350 um, or fewer than 8; so a copy can serve as few as 4 registers where they are spread. Release 1.1 left groups of 8 whole however far they spread; with release 1.2's gates, eight capture registers of one line bank spread over 900 um left a five-level tree below their copy and the latest sinks 0.27 ns later than 1.1's. The tree builder holds its sink clusters to a span of 80 um, less than a strip with its halos, and its cells to 400 um apart, so that no cluster takes in registers on both sides of a strip (release 1.1). After the tree is built, registers that a leaf still reaches across an SRAM strip get a leaf buffer of their own on their side of the strip where that brings them earlier on the placement estimates, and the SRAM tap gets coarse delay buffers until the SRAMs lead the latest register by at most 0.45 ns, then fine ones until the SRAMs' mean arrival is 0.05 ns after the earliest register's, on the placement estimates (``flow/cts_repair.tcl``). The limit ECO on the routed database measures each stream interface's port registers and gives a group that leads release 1.1's arrival by more than the 0.1 ns that the comparison allows a buffer on each of its leaf nets (``flow/port_clocks.tcl``), so that the port registers stay where release 1.1 had them, which the chip balances its neighbours to. A leaf buffer adds 0.13 to 0.16 ns at slow, so a group within the tolerance keeps its leaves. It measures them as sign-off does: it writes the routed DEF, extracts it with the open tool, the kit's rules and cut resistances into one SPEF whose capacitance it scales by 1.12 as sign-off's slow corner does, and times it with the clock-tree check's own measure at the slow corner alone, each arrival midway between early and late. This session's own measure (its extraction with both corners loaded, the late arrival over the late derate) reads earlier, and is printed beside it. Release 1.4's tree, with about 200 spare gates among its sinks, came out with the registers' mean arrival 0.06 ns earlier than release 1.3's on the estimates after the tree, so buffers at the register tap's input delay every register alike until the mean is within half a buffer of release 1.3's 2.441 ns (``flow/cts_repair.tcl``).
 
 Clock-domain crossings
 ----------------------
@@ -298,7 +298,7 @@ Sizes and margins
 Cell count
 ~~~~~~~~~~
 
-The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen for release 1.3 at commit 19c13ba gives 52,652 (run ``release_1_3``): one mask bit a pixel takes 227 flip-flops and 112 select cells out, and a write data and mask register for each pair of line banks adds 144 gated flip-flops. Its placed timing at the slow corner was -1.385 ns in release 1.3, in the deblocking filter alone, and the routed layout met timing with +0.248 ns. Release 1.4 synthesizes the same RTL to the same 52,652 cells; its layout adds the spare groups' 3,780 cells (see Spare cells for metal-only changes), which synthesis does not count, and its release build has +0.405 ns of placed timing and +0.215 ns of setup slack after routing (run ``release_1_4``). The synthesis of the RTL frozen for release 1.2 at commit 71acbb5 gives 53,748 (run ``release_1_2``). Release 1.1, frozen at commit 30faa9c, gave 57,056 (run ``release_1_1``), and release 1.0, frozen at commit 15048b3, 59,911 (run signoff_base); the last two columns of the table below are those syntheses. Release 1.2 adds clock gates (see Clock gates for power): a register that holds now takes its clock through a gate instead of a multiplexer in front of it, so the logic falls by 3,313 cells while the flip-flops stay. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields. Release 1.1 changes only the deblocking filter and the write masks of the MB and line buffers' wrappers; the other units' RTL is that of 1.0, and their counts differ from 1.0's by synthesis's own variation, at most 2%.
+The requirements estimate about 32,000 cells plus the macros. The synthesis of the RTL frozen for release 1.3 at commit 19c13ba gives 52,652 (run ``release_1_3``): one mask bit a pixel takes 227 flip-flops and 112 select cells out, and a write data and mask register for each pair of line banks adds 144 gated flip-flops. Its placed timing at the slow corner was -1.385 ns in release 1.3, in the deblocking filter alone, and the routed layout met timing with +0.248 ns. Release 1.4 synthesizes the same RTL to the same 52,652 cells; its layout adds the spare groups' 3,780 cells (see Spare cells for metal-only changes), which synthesis does not count, and its release build has +0.405 ns of placed timing and +0.215 ns of setup slack after routing (run ``release_1_4``). The RTL of release 1.5, frozen at commit b68c85f, gives 52,664 cells, with 211 spare groups in its layout, +0.204 ns of placed timing and +0.156 ns of setup slack after routing (run ``release_1_5``). The synthesis of the RTL frozen for release 1.2 at commit 71acbb5 gives 53,748 (run ``release_1_2``). Release 1.1, frozen at commit 30faa9c, gave 57,056 (run ``release_1_1``), and release 1.0, frozen at commit 15048b3, 59,911 (run signoff_base); the last two columns of the table below are those syntheses. Release 1.2 adds clock gates (see Clock gates for power): a register that holds now takes its clock through a gate instead of a multiplexer in front of it, so the logic falls by 3,313 cells while the flip-flops stay. Sign-off counts every standard cell of the synthesized netlist except buffers and tie cells, so inverters and clock gates count as logic here. The flip-flops are ``sg13g2_dfrbpq`` cells before the scan swap, and the design has no latches. You find the count of each instance in ``build/flow/synth/cells_by_unit.txt`` after ``make synth``, since every cell name begins with the path of its unit. The bit counts in the last column are the netlist's flip-flops by register name, checked against the RTL declarations. Synthesis removes declared bits that nothing reads, most of them record fields. Release 1.1 changes only the deblocking filter and the write masks of the MB and line buffers' wrappers; the other units' RTL is that of 1.0, and their counts differ from 1.0's by synthesis's own variation, at most 2%.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +484,7 @@ The structural count of a line-bank channel is the pair's write data (64) and ma
 
 *Pins (R20).* Every pin takes the layer and centre that it has in release 1.2's routed layout, from ``tests/cases/pins_release_1_2_base.txt``, before global placement; the floorplan check holds both revisions' routed pins to release 1.2's lists. The flow's pin placer had moved the 67 syntax pins by 33.6 um on the first floorplan.
 
-*Targets.* The router's own report ends global routing and its repair without overflow, and the congestion summary's tracks over capacity around the line banks are at most release 1.0's 1,511. Release 1.3 meets the second and not the first (run record release_1_3, and ``global_route_overflow`` in the pending list), and so does release 1.4: 1,474 tracks after repair, 511 of them around the line banks (run record release_1_4).
+*Targets.* The router's own report ends global routing and its repair without overflow, and the congestion summary's tracks over capacity around the line banks are at most release 1.0's 1,511. Release 1.3 meets the second and not the first (run record release_1_3, and ``global_route_overflow`` in the pending list), and so does release 1.4: 1,474 tracks after repair, 511 of them around the line banks (run record release_1_4). Release 1.5 meets neither: 4,313 tracks after repair, 1,846 of them around the line banks (run record release_1_5).
 
 Spare cells for metal-only changes (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,9 +542,9 @@ north band above the east column               4       1,183      --        4   
 all                                            210     62,108     31        131      48
 =============================================  ======  =========  ========  =======  =========
 
-A group's region is that of its cells' mean position in the routed layout, and its kind is the plan's: a lattice point that the plan moved into a channel's band (step 3) counts as lattice. The 48 far-cell groups are 46 of the first plan and 2 of the second.
+A group's region is that of its cells' mean position in the routed layout, and its kind is the plan's: a lattice point that the plan moved into a channel's band (step 3) counts as lattice. The 48 far-cell groups are 46 of the first plan and 2 of the second. Release 1.5's build (run ``release_1_5``, commit d6d765b) plans 211 groups, 31 in the channels' bands, 131 on the lattice and 49 beside far cells (47 and 2); by region 54 west of the centre column, 63 in the centre column, 40 between the columns, 15 in the MB channel, 5 in the bay, 9 in each line-bank channel, 3 in the pixel window and 4 in the north band.
 
-*Expected utilization.* The floorplan check measures utilization as the area of the standard cells without fill and decap, plus the macros', over the core's. Release 1.3's was 51.88%; the groups add 0.0621 mm2 over 4.774 mm2, 1.30 points, so 53.2% was expected before hold and tree cells. The release build measures 53.46% (ECO 53.48%): the rest is the hold repair of the spare flip-flops' scan links and the port buffers and repair cells that counting the ECO's pin way brought (run record ``release_1_4``).
+*Expected utilization.* The floorplan check measures utilization as the area of the standard cells without fill and decap, plus the macros', over the core's. Release 1.3's was 51.88%; the groups add 0.0621 mm2 over 4.774 mm2, 1.30 points, so 53.2% was expected before hold and tree cells. The release build measures 53.46% (ECO 53.48%): the rest is the hold repair of the spare flip-flops' scan links and the port buffers and repair cells that counting the ECO's pin way brought (run record ``release_1_4``). Release 1.5's build measures 53.42% (ECO 53.43%).
 
 *Clocks, scan and resets (R22).* A group in the APB registers' region (160 um over the APB pins) is clocked by ``apb_clk``, every other by ``core_clk``. The gate's clock pin joins the clock port's net before global placement, so the clock tree is built with the spare gates among the functional ones: the tree builder takes them as it takes every gate, above the leaf buffers, and builds the gated branch to the two flip-flops; no spare gate hangs below a finished leaf or on the leaves of the port registers or the reset synchronizers. The gate's enable is tied low and its test enable is on ``scan_en``: unused, the flip-flops draw no clock power in the functional mode, they shift with their chain in scan, and a change that uses them ties the enable high in metal, so that the tree's cells, places and sinks stay as they are. The flip-flops' resets join the reset net of their domain before the reset trees are built, their D inputs are tied low, and the scan stitch takes them into the chains by location like every flip-flop. The constraints of both modes take the spare gates' enables as high (a case analysis on their ``GATE`` pins), as a change that uses a group would clock it: the timer sees no clock through a gate whose enable is a constant 0, in scan shift too, which would leave the spare flip-flops untimed and the next flip-flop of each chain with an unconstrained scan input. So the spare flip-flops' scan links, resets and clock pins are timed in both modes like every other flip-flop's, and they count as sinks in the comparison of the clock tree with release 1.1 (``make clock-compare-release``). Their D inputs are tied, so no other path is added.
 
@@ -565,6 +565,11 @@ The bay between ``u_line_bank5`` and ``u_mb_buffer0`` stays open to global place
 
 The scan-enable and reset trees follow the same rule (``flow/enable_trees.tcl``): each level groups the nodes in one gap among themselves, and a gap's last node joins the nodes outside the column as if it stood at the gap's mouth, so that no tree net has loads on both sides of a strip. At the first level a group is also halved while it spans more than 300 um, which kept a first-level buffer from standing midway between two spare groups 615 um apart in the north band.
 
+Setup on the routed base
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed repair extracts the wires with the kit's nominal rules and keeps a setup margin of 0.6 ns, the spread that was seen between that extraction and sign-off's. Sign-off takes 12% more capacitance at the slow corner, and on a weak cell that drives a long wire that grows the slew along the whole path, so on a path through such cells the spread can exceed the margin. After its limit and hold repairs the limit ECO (``flow/eco_limits.tcl``) therefore extracts the routed base as sign-off does, each corner with its own scaled copy, repairs setup to a margin of 0.1 ns and hold again, legalizes the new and resized cells alone and routes their nets again, before the fill.
+
 ECO revision
 ~~~~~~~~~~~~
 
@@ -575,7 +580,7 @@ The script works in this order:
 #. It reads the base database with the ECO constraints and extracts it as the sign-off does, with 12% more capacitance at the slow corner and 12% less at the fast one.
 #. It holds every clock net and every placed cell of the base, so that the repairs can only add buffers. The clock tree, the macros and the port registers therefore keep their cells and places, and the port latencies stay the base's.
 #. It moves each ``ref_*`` pin east by 1814.88 um, the multiple of the Metal2 track pitch nearest to two thirds of the die's width, so the bus keeps its layer, pin size and order.
-#. It repairs slew, capacitance and hold with the margins of the base, legalizes the new cells alone, and routes the moved pins' nets and every net on a new cell.
+#. It repairs slew, capacitance and hold with the margins of the base, legalizes the new cells alone, moves a new cell that stands in a gap of the east column with a net across a strip to the column's west side, as the base's stages do, and routes the moved pins' nets and every net on a new cell.
 #. On the extracted result it repairs the limits again, buffers every path that keeps less than 0.1 ns of setup, repairs hold and routes again.
 #. It counts the cells added, resized and moved against the base and reports the interface slacks, then fills the rows again.
 

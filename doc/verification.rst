@@ -164,14 +164,16 @@ The sign-off's coverage and mutant checks run the twelve runs above::
     signoff run signoff/rv40_recon.toml --only coverage --out build/signoff_coverage
     signoff run signoff/rv40_recon.toml --only mutants --out build/signoff_mutants
 
-=====================  ==========================  ==========================  ==========================  ===========  =========
-figure                 release 1.3                 release 1.2                 release 1.1                 release 1.0  required
-=====================  ==========================  ==========================  ==========================  ===========  =========
-lines                  99.77 % (3,050 of 3,057)    99.77 % (3,037 of 3,044)    99.77 % (3,002 of 3,009)    99.7 %       90 %
-branches               99.69 % (1,276 of 1,280)    99.61 % (1,271 of 1,276)    99.69 % (1,301 of 1,305)    99.7 %       90 %
-mutants, all           29 of 30                    29 of 30                    28 of 30                    29 of 30     26 of 30
-mutants, control       19 of 20                    19 of 20                    19 of 20                    19 of 20     14 of 20
-=====================  ==========================  ==========================  ==========================  ===========  =========
+=====================  ==========================  ==========================  ==========================  ==========================  ===========  =========
+figure                 release 1.5                 release 1.3                 release 1.2                 release 1.1                 release 1.0  required
+=====================  ==========================  ==========================  ==========================  ==========================  ===========  =========
+lines                  99.77 % (3,040 of 3,047)    99.77 % (3,050 of 3,057)    99.77 % (3,037 of 3,044)    99.77 % (3,002 of 3,009)    99.7 %       90 %
+branches               99.69 % (1,273 of 1,277)    99.69 % (1,276 of 1,280)    99.61 % (1,271 of 1,276)    99.69 % (1,301 of 1,305)    99.7 %       90 %
+mutants, all           28 of 30                    29 of 30                    29 of 30                    28 of 30                    29 of 30     26 of 30
+mutants, control       18 of 20                    19 of 20                    19 of 20                    19 of 20                    19 of 20     14 of 20
+=====================  ==========================  ==========================  ==========================  ==========================  ===========  =========
+
+Release 1.5 repairs the reference input, the interpolator and the registers (the next picture's reference words kept across a picture start, and no CORE_RESET after overlapping resets) and leaves the bench unchanged. Its figures come from the sign-off run of its release build (run ``release_1_5``). Branch coverage misses the same four points as releases 1.1 to 1.4. Four mutants of its draw survive, numbered 18, 29, 101 and 109 in the base's draw and 18, 29, 100 and 108 in the ECO revision's: 18 and 109, the two that have survived since release 1.0 (below); 29, the deblocking filter's plane compare in ``item_blocked`` that release 1.1's draw also left (below); and 101, which sets ``ref_mb_end_pop`` in the interpolator's ``picture_start`` branch. That one pops an MB end at a picture start, which loses data only when the next picture's windows are already stored, and the frozen bench's fetch engine waits for each START, so no run sees it. The interpolator's unit bench, whose second run splits its case into two pictures with the stream running on, catches it: with the mutant the second picture's first MB fails with a reference error and 48 writes (``make unit-interpolator`` on a copy of the RTL with the mutant, not kept). Mutant 29 was also run in the deblocking filter's unit bench with the compare stuck at 0 for each slot and buffer in turn: each of the four copies fails (pictures ``w3h2_reopen``, ``w80h2_mixed``, ``w2h2_intra`` and ``w7h2_reopen``, at every stall rate).
 
 Release 1.4 changes neither the RTL nor the bench. The sign-off runs of its release build (run ``release_1_4``, the build of commit dd616b5) give the release 1.3 column's figures on both revisions: lines 99.77% (3,050 of 3,057), branches 99.69% (1,276 of 1,280), mutants 29 of 30 and 19 of 20 in control logic, with the same two survivors, numbered 18 and 109 in the base's draw and 18 and 108 in the ECO revision's. The spare flip-flops are not in the RTL, so the bench does not exercise them; the scan-shift check (:doc:`signoff_checks`, Scan shift) shifts through them along their chains.
 
