@@ -258,7 +258,7 @@ Add ``+verilator+rand+reset+2 +verilator+seed+N`` to start from random register 
 Unit testbenches
 ~~~~~~~~~~~~~~~~
 
-Each unit has its own self-checking testbench, described in its section of the specification, with a file list in ``tests/unit/`` and its vectors in ``tests/cases/unit_*``. ``make unit-tests`` runs all of them in the simulator, and ``make unit-NAME`` runs one, where ``NAME`` is ``sequencer``, ``apb``, ``reconstruct``, ``syntax_transform``, ``interpolator``, ``intra_predictor`` or ``deblocking_filter``. Each prints its last lines and ``PASS`` or ``FAIL``. A bench passes only when the simulator exits with status 0, the log's last line is that bench's own pass line (``BENCH PASS`` for the sequencer, registers and reconstruction benches, the bench's ``PASS`` or ``0 failed`` line for the others) and no line starts with ``BENCH FAIL``, because three benches report a failed check or their watchdog with a message and ``$finish``, which exits 0. ``make unit-tests-bad`` runs the registers' bench on two faulty copies of ``rtl/apb_registers.sv`` in the build folder, one with ``ID_VALUE`` changed (``BENCH FAIL: 164 errors``) and one whose ``apb_pready`` never rises (``BENCH FAIL: watchdog``), and passes only if the gate fails both.
+Each unit has its own self-checking testbench, described in its section of the specification, with a file list in ``tests/unit/`` and its vectors in ``tests/cases/unit_*``. ``make unit-tests`` runs all of them in the simulator, and ``make unit-NAME`` runs one, where ``NAME`` is ``sequencer``, ``apb``, ``reconstruct``, ``syntax_transform``, ``interpolator``, ``intra_predictor`` or ``deblocking_filter``. Each prints its last lines and ``PASS`` or ``FAIL``. A bench passes only when the simulator exits with status 0, the log's last line is that bench's own pass line (``BENCH PASS`` for the sequencer, registers and reconstruction benches, the bench's ``PASS`` or ``0 failed`` line for the others) and no line starts with ``BENCH FAIL``, because three benches report a failed check or their watchdog with a message and ``$finish``, which exits 0. ``make unit-tests-bad`` runs the registers' bench on two faulty copies of ``rtl/apb_registers.sv`` in the build folder, one with ``ID_VALUE`` changed (``BENCH FAIL: 169 errors``) and one whose ``apb_pready`` never rises (``BENCH FAIL: watchdog``), and passes only if the gate fails both.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~

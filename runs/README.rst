@@ -236,3 +236,13 @@ Each row is one run of the flow or of the sign-off that decided something. Figur
      - 0
      - 1,412,090 cells, 53.46%
      - :doc:`release_1_4`
+   * - release_1_5
+     - d6d765b (build), 5b74bcd (release runs)
+     - release 1.5: the RTL repairs of the reference port and the CORE_RESET detector, a new layout of both revisions with setup repaired on sign-off's extraction and the port registers measured with its capacitance; ``make signoff`` from a clean checkout, base, ECO and trial SIGNOFF PASS, every own check passes; then ``signoff run --release`` on all three
+     - +0.156 (base and ECO); placed +0.204 ns
+     - 0
+     - +0.081 (removal); hold +0.109
+     - 4,313 tracks over the adjusted capacity after repair, 1,846 around the line banks
+     - 0
+     - 1,418,859 cells, 53.42%
+     - :doc:`release_1_5`
