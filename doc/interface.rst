@@ -163,7 +163,7 @@ reset                  outcome
 =====================  ===================================================================================================
 ``rst_n`` alone        The core stops at once. The stream ports accept and send nothing until the core has left reset and a new picture is started: ``syn_tready``, ``ref_tready`` and ``pix_tvalid`` are 0. The APB registers keep their values, except that BUSY falls, CORE_IN_RESET is 1 while the core is in reset, and CORE_RESET is raised. CORE_IN_RESET rises within 3 APB cycles after ``rst_n`` falls and falls within 3 core cycles plus 3 APB cycles after ``rst_n`` rises. A start or status transfer in flight is abandoned on both sides, and a START is ignored if CORE_IN_RESET is 1 in the write's access phase. The upstream units must restart their streams from the first MB of a picture.
 ``apb_presetn`` alone  The registers return to their reset values and ``irq`` to 0, and ``apb_pready`` is 0 while the reset is low. A picture in progress in the core runs to its end, and its status is discarded. The core takes no new picture until START is written again.
-both                   Both domains return to their reset values. CORE_RESET is not raised when the two resets overlap, and CORE_IN_RESET reads 0 for 2 APB cycles after the APB reset ends. A core reset that begins in the first APB cycle after the APB reset's release has taken effect counts as overlapping and may not raise CORE_RESET; one that begins later raises it.
+both                   Both domains return to their reset values. CORE_RESET is not raised when the two resets overlap, and CORE_IN_RESET reads 0 for 2 APB cycles after the APB reset ends. A core reset that begins in the first APB cycle after the APB reset's release has taken effect counts as overlapping and raises no CORE_RESET, one that begins later raises it, and one that begins at the end of that cycle can do either.
 =====================  ===================================================================================================
 
 After a reset ends, you can make an APB access in the first cycle after the release has taken effect, and it is served normally.

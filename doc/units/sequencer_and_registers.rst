@@ -94,7 +94,7 @@ reset                  behaviour
 =====================  =========================================================================================
 core alone             The sequencer returns to idle, so every stage stops and no stream port accepts data. The registers see ``core_in_reset`` within 3 APB cycles: BUSY falls, a START not yet sent is dropped, a configuration or status transfer in flight is abandoned, CORE_IN_RESET reads 1 and CORE_RESET is set. Every other register keeps its value. A START written while CORE_IN_RESET is 1 is ignored.
 APB alone              Every register returns to its reset value, ``irq`` to 0 and ``apb_pready`` to 0. The sequencer sees ``apb_in_reset`` within 3 core cycles. It drops ``cfg_ack`` or ``status_req``, abandons a configuration that it has not yet confirmed, and marks a running picture so that the picture runs to its end and sends no status. The next picture starts only after a new START.
-both                   Both domains return to their reset values. CORE_RESET is not set when the core is still in reset as the registers leave theirs, because the edge detector takes the core as in reset until ``core_in_reset``'s synchronizer has sampled twice after the APB reset. A core reset that begins in the first APB cycle after the release is therefore taken as overlapping and may set no CORE_RESET; one that begins later sets it.
+both                   Both domains return to their reset values. CORE_RESET is not set when the core is still in reset as the registers leave theirs, because the edge detector takes the core as in reset until ``core_in_reset``'s synchronizer has sampled twice after the APB reset. A core reset that begins in the first APB cycle after the release is therefore taken as overlapping and sets no CORE_RESET, one that begins later sets it, and one that begins at the end of that cycle can do either.
 =====================  =========================================================================================
 
 CORE_IN_RESET reads 0 for the first two APB cycles after an APB reset even if the core is still in reset, since its synchronizer starts from 0.
